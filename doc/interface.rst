@@ -314,8 +314,12 @@ clk_core cycle as a clear is lost.
 ------------------------
 
 clk_fe and clk_core share a reference, and each lane's crossing buffer runs
-at a fixed occupancy. If the occupancy seen through the synchronized pointers
-leaves the range 2 to 6, ERROR.SLIP of the lane is set. Comparison carries on;
+at a fixed occupancy of about 4 of its 8 entries. The read side starts when
+the synchronized write pointer shows 2 entries, which with the two-cycle
+synchronizer latency is an occupancy of 4. It then reads every cycle. The
+read side adds the synchronizer latency of 2 to the occupancy that it sees
+through the synchronized pointers. If that figure leaves the range 2 to 6,
+ERROR.SLIP of the lane is set. Comparison carries on;
 results after a slip are not guaranteed until the lane is reset.
 
 5.2 Beats without context
@@ -376,8 +380,9 @@ rst_core_n  Every clk_core register is cleared: queues, die states, record
             STATUS.CORE_READY is set again. An access in progress to a
             clk_core address completes with SLVERR. CTRL.ENABLE keeps its
             value, so the engine resumes, with no open page, once clk_core is
-            out of reset.
-rst_cfg_n   Every register of section 6 returns to its reset value, so
+            out of reset. The test sequencer must reissue every page whose
+            records were not all delivered before the reset.
+rst_cfg_n   Every clk_cfg register of section 6 returns to its reset value, so
             CTRL.ENABLE falls and the engine stops: every lane is flushed and
             sq_cmd_ready is low until software restarts the engine. Summary
             and drop counters survive. The AXI master must be reset with it.
@@ -411,7 +416,7 @@ read-only register is refused with SLVERR.
 =============== ==================== ====== ======== ============ ==========================================
 Offset          Name                 Access Domain   Reset        Function
 =============== ==================== ====== ======== ============ ==========================================
-0x0000          ID                   RO     clk_cfg  0x4643450N   ASCII "FCE" and DIES in bits 7:0
+0x0000          ID                   RO     clk_cfg  0x464345nn   ASCII "FCE" and DIES (nn) in bits 7:0
 0x0004          CTRL                 RW     clk_cfg  0            bit 0 ENABLE; bit 1 CLEAR (write 1, reads 0)
 0x0008          STATUS               RO     clk_cfg  0            bit 0 CORE_READY; bit 1 RUNNING
 0x000C          ERROR                W1C    clk_cfg  0            sticky error bits (section 5.4)
@@ -421,8 +426,8 @@ Offset          Name                 Access Domain   Reset        Function
 0x0040 + 4N     DROPPED_BEATS[N]     RO     core     0            beats dropped by lane N
 0x0050 + 4N     DROPPED_RECORDS[N]   RO     core     0            records dropped by lane N
 0x0060          REJECTED_COMMANDS    RO     core     0            commands rejected
-0x0100 + 0x80N  SUMMARY[N][D]        RO     core     0            +0x10D: pages; +0x10D+4: codewords;
-                                                                  +0x10D+8: over threshold; +0x10D+0xC: failing bits
+0x0100 + 0x80N  SUMMARY[N][D]        RO     core     0            at + 0x10 x D: pages; + 4: codewords;
+                                                                  + 8: over threshold; + 0xC: failing bits
 0x1000 + 4I     SEED[I]              RW     core     kept         seed table entry I (0 to 255), *stopped*
 0x1400 + 4I     SCRAMBLE[I]          RW     core     kept         scramble table entry I (0 to 255), *stopped*
 =============== ==================== ====== ======== ============ ==========================================
@@ -430,6 +435,10 @@ Offset          Name                 Access Domain   Reset        Function
 SUMMARY slots for D from DIES to 7 read 0. Reads of the seed and scramble
 tables are also refused with SLVERR while CTRL.ENABLE is 1, because their
 read ports serve the engine. Every other offset gives DECERR.
+
+STATUS.CORE_READY falls within 4 clk_cfg cycles of a fall of rst_core_n and
+stays 0 for at least two clk_cfg cycles on every clk_core reset, so that a
+short reset is always seen. It rises only after clk_core is out of reset.
 
 STATUS.RUNNING is 1 while the clk_core side accepts commands. It follows
 CTRL.ENABLE within 8 clk_cfg cycles, and stays 0 while clk_core or clk_fe is
