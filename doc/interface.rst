@@ -304,8 +304,8 @@ more when the commands keep the minimum lead.
 For each channel and die, the block counts pages completed (all 8 codewords
 recorded), codewords completed, codewords over threshold, and failing bits.
 Abort records are not counted. The counters are 32 bits wide and wrap. They
-are cleared by CTRL.CLEAR and by a reset of clk_core. An event in the same
-clk_core cycle as a clear is lost.
+are cleared by CTRL.CLEAR and by a reset of clk_core. A counter update that
+falls within two clk_core cycles before a clear, or in its cycle, is lost.
 
 5. Errors, flushes and resets
 =============================
@@ -340,8 +340,10 @@ the channel's queued commands, writes one abort record for each die of the
 channel with an open page (in die order, after the records already
 produced), and leaves every die of the channel without an open page, so each
 is reseeded at its next PAGE_START. sq_cmd_ready is low while a flush is in
-progress. The test sequencer must reissue each page that did not deliver all
-8 normal records.
+progress. It falls within 4 clk_core cycles of the start of the flush, so a
+command for the flushed channel accepted in those cycles is discarded with
+the queue, without being counted as rejected. The test sequencer must reissue
+each page that did not deliver all 8 normal records.
 
 5.4 Error register
 ------------------
@@ -392,6 +394,10 @@ rst_fe_n    The capture logic and the clk_fe side of every crossing buffer are
             are ignored. sq_cmd_ready is low until the flush ends.
 =========== ===================================================================
 
+The reset pins may be released in any order. A clk_core or clk_fe reset
+released after rst_cfg_n sets ERROR.CORE_RESET or ERROR.FE_RESET, so software
+clears ERROR after power-up.
+
 Each reset is synchronized to every domain that observes it by a two-flop
 synchronizer without asynchronous clear. Registers are reset synchronously,
 so ports can still complete a transfer in the first two cycles after a reset
@@ -432,7 +438,8 @@ Offset          Name                 Access Domain   Reset        Function
 0x1400 + 4I     SCRAMBLE[I]          RW     core     kept         scramble table entry I (0 to 255), *stopped*
 =============== ==================== ====== ======== ============ ==========================================
 
-SUMMARY slots for D from DIES to 7 read 0. Reads of the seed and scramble
+SUMMARY slots for D from DIES to 7 read 0. Writes to any SUMMARY slot are
+refused with SLVERR. THRESHOLD and MASK can be read at any time. Reads of the seed and scramble
 tables are also refused with SLVERR while CTRL.ENABLE is 1, because their
 read ports serve the engine. Every other offset gives DECERR.
 
