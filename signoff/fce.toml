@@ -1,0 +1,79 @@
+# ------------------------------------------------------------------------------
+# fce.toml
+# Sign-off configuration of the fce block
+# ------------------------------------------------------------------------------
+
+include = "signoff/fce.limits.toml"
+design  = "design.json"
+
+# clk_cfg is divided from clk_core's source with rising edges aligned
+related_clocks = [["clk_core", "clk_cfg"]]
+
+[files]
+synth = "build/fce/synth.v"
+odb   = "build/fce/final.odb"
+gds   = "build/fce/final.gds"
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/fce_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fce_shift.sdc"]
+
+# ---------------------------------------------------------------- macros
+# The layout is built on run-time copies of the SRAM LEFs that give every
+# input a gate area, so that antenna repair protects the nets into them.
+[[macro]]
+name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef   = "build/fce/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[macro]]
+name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef   = "build/fce/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+# ---------------------------------------------------------------- crossings
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_cfg_n", "rst_fe_n"]
+modes  = ["func"]
+reason = "each reset pin is released through a two-flop synchronizer in every domain that uses it"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_cfg_n", "rst_fe_n"]
+modes  = ["shift"]
+reason = "in scan shift the synchronizers are bypassed, so each reset pin drives the synchronous reset of its registers directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_lane*.u_buffer.wr_gray_q[*]_reg"]
+reason = "Gray-coded write pointer of each crossing buffer, sampled by two flops on clk_core"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_lane*.u_buffer.entry_q[*]_reg"]
+reason = "crossing buffer words, read only once the synchronized write pointer has shown them"
+
+# ---------------------------------------------------------------- timing
+# Board driver and load for every pin that the limits leave open: clocks,
+# resets and scan pins, and the functional pins in scan shift
+[[timing.port]]
+name     = "*"
+driver   = "sky130_fd_sc_hd__buf_4"
+load_ff  = 20
+
+[[timing.macro_pin]]
+name   = ["u_*.u_macro/addr0", "u_*.u_macro/addr1", "u_*.u_macro/wmask0"]
+reason = "the SRAM views give these pins a 0.04 ns transition limit that no cell of the kit reaches, so they are held to the SDC's 0.5 ns"
+
+# ---------------------------------------------------------------- scan
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and the eight chains are inserted after synthesis"
