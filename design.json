@@ -37,7 +37,7 @@
   ],
   "bench": {
     "top": "fce_tb",
-    "files": ["tb/fce_tb.sv"],
+    "files": ["tb/fce_tb_pkg.sv", "tb/fce_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,

@@ -32,7 +32,7 @@ die        one of ``DIES`` dies per channel, each with its own page state
 ========== ==================================================================
 
 ``DIES`` is a build parameter of the RTL package. This release is built with
-``DIES`` = 4. Every die field is 3 bits wide whatever the value, and the
+``DIES`` = 2. Every die field is 3 bits wide whatever the value, and the
 register ``ID`` reports it.
 
 2. Ports

@@ -635,16 +635,22 @@ records are dropped. The 512 words of the macro hold exactly 128 records.
 field is 3 bits wide whatever its value. Each tracked die is function (its own
 randomizer state, position, counters and summary), so no value of ``DIES``
 adds logic only to reach a size. After trial synthesis ``DIES`` is set to the
-value whose cell count comes nearest 37,000. The planned value is 4. The
-counts of the trial synthesis are recorded in the table below.
+value whose cell count comes nearest 37,000. The planned value was 4. The
+counts of the trial synthesis (flow synthesis script at the slow corner, RTL
+of commit 8e7112b, run dies-trial) are given in the table below.
 
-==== =====================
-DIES Cells after synthesis
-==== =====================
-2    not yet measured
-4    not yet measured
-8    not yet measured
-==== =====================
+==== ===================== ==================
+DIES Cells after synthesis Cell area (mm2)
+==== ===================== ==================
+2    38,973                0.520
+3    41,508                0.551
+4    44,249                0.584
+8    51,277                0.685
+==== ===================== ==================
+
+``DIES`` = 2 comes nearest and is the value built. The count lies above the
+estimate because the burst queues hold each burst's seed and first two
+scramble words, and because sequential cells are two thirds of the area.
 
 The value chosen is also given in the Interface Specification, section 1, and
 read back in the register ID.

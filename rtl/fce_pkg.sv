@@ -6,7 +6,7 @@
 package fce_pkg;
 
   // Sizing
-  localparam int DIES          = 4;
+  localparam int DIES          = 2;
   localparam int CHANNELS      = 4;
   localparam int DIE_BITS      = 3;
 
