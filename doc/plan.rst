@@ -272,31 +272,29 @@ mesochronous elastic buffer of 8 entries. An entry holds 67 bits: a valid bit,
 the first-beat and last-beat marks and the 64-bit beat.
 
 The write side stores an entry in every clk_fe cycle, idle cycles included,
-and the valid bit shows whether the entry carries a beat. The read side waits
-until the synchronized write pointer shows a preload of 4 entries, then reads
-one entry in every clk_core cycle without consulting the pointers. Only
-entries with the valid bit set advance the die's state and the counters, so an
-idle cycle inside a burst is never compared as a beat.
+and the valid bit shows whether the entry carries a beat. The read side starts
+when the synchronized write pointer shows 2 entries and then reads one entry
+in every clk_core cycle without consulting the pointers. Only entries with the
+valid bit set advance the die's state and the counters, so an idle cycle
+inside a burst is never compared as a beat.
 
 The two-flop synchronizer shows the write pointer two cycles late, or three
-when a Gray bit changes inside the first flop's sampling window. When the read
-side starts, the buffer therefore holds 6 or 7 entries at the read edge. A
-drift of the phase by less than a period moves a clk_fe edge across at most
-one clk_core edge, so the occupancy then stays within 5 to 7, and each entry
-is read four to seven cycles after it is written. An entry is safe to read
-from an occupancy of 2, at which the word has had a full period to settle, up
-to 7, at which the write side has not yet reused it.
+when a Gray bit changes inside the first flop's sampling window. A start at a
+seen occupancy of 2, decided one cycle ahead in a register, therefore puts the
+buffer at a true occupancy of about 4, the preload. A drift of the phase by
+less than a period moves a clk_fe edge across at most one clk_core edge, so
+the occupancy stays within 3 to 5, and each entry is read three to five
+cycles after it is written. An entry is safe to read from an occupancy of 2,
+at which the word has had a full period to settle, up to 7, at which the write
+side has not yet reused it, so two entries of margin remain on either side.
 
-The Gray pointers are still compared. When the occupancy seen through the
-synchronizers is outside 2 to 6 in two successive cycles, the lane sets
-ERROR.SLIP. The two cycles cover a reset of clk_fe, which clears the write
-pointer up to one cycle before the read side sees its own copy of the reset. A
-lost clk_fe edge lowers the occupancy, and the slip is flagged while the
-occupancy is still 3 or more, inside the safe range. A gained edge raises it,
-and because the synchronizer hides two or three entries, the occupancy can
-reach 8, where an entry is rewritten just after it is read, before the slip is
-flagged. A gained edge needs clk_fe to run faster than clk_core, which the
-common reference excludes, whereas a stopped clk_fe loses edges.
+The Gray pointers are still compared. The read side adds the synchronizer
+delay of 2 to the occupancy that it sees, and when that estimate is outside 2
+to 6 in two successive cycles, the lane sets ERROR.SLIP. The two cycles cover
+a reset of clk_fe, which clears the write pointer up to one cycle before the
+read side sees its own copy of the reset. A stopped or lost clk_fe edge lowers
+the occupancy and is flagged before an entry is read too early, and a gained
+edge, which the common reference excludes, is flagged at an estimate of 7.
 
 An ordinary FIFO that reads only when its synchronized write pointer shows
 data would overflow under gapless traffic. A Gray bit that changes in the
@@ -602,12 +600,12 @@ cycles ahead with such bursts.
 9.3 Crossing buffer
 -------------------
 
-The read side starts at a synchronized occupancy of 4 and then runs at 5 to 7
-as the phase drifts (section 5). An entry is safe from an occupancy of 2 to 7,
-so the drift uses the margin above, and at least three entries remain below
-for lost clk_fe edges. The margin is placed below because a fault of clk_fe
-loses edges and cannot add them. A preload of 4 keeps the flag latency from
-the pins within the 16 cycles of the Interface Specification, section 4.3.
+The read side runs at a true occupancy of 4 and stays within 3 to 5 as the
+phase drifts (section 5). An entry is safe from an occupancy of 2 to 7, so
+the drift leaves at least one entry of margin below and two above. A preload
+of 4 keeps the flag latency from the pins well within the 16 cycles of the
+Interface Specification, section 4.3, which the top-level testbench checks
+for every flag.
 
 9.4 Scramble port load
 ----------------------
