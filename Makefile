@@ -1,0 +1,168 @@
+# ------------------------------------------------------------------------------
+# Makefile
+# Physical flow of the fce block
+# ------------------------------------------------------------------------------
+
+DESIGN      := fce
+TOP         := fce
+BUILD       := build/$(DESIGN)
+THREADS     ?= 8
+PYTHON      ?= python3
+PYTHON_EXE  ?= python3
+
+PDK_ROOT    ?= /opt/pdk
+KIT         := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+SRAM_KIT    := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+TECH_LEF    := $(KIT)/techlef/sky130_fd_sc_hd__nom.tlef
+CELL_LEF    := $(KIT)/lef/sky130_fd_sc_hd.lef
+LIB_SLOW    := $(KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SRAMS       := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+
+RTL         ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC         ?= constraints/fce_func.sdc
+
+CORE_UTILIZATION ?= 0.46
+CORE_ASPECT      ?= 1.6
+PLACE_DENSITY    ?= 0.55
+PLACE_TIMING     ?= 1
+SIGNAL_LAYERS    := met1-met4
+CLOCK_LAYERS     := met3-met4
+
+STAMP       := $(PYTHON) flow/stamp.py
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+OPENROAD    := openroad -no_init -no_splash -exit
+TIMED        = /usr/bin/time -a -o $(BUILD)/stage_times.log -f '$(@F) %e s'
+
+export THREADS TOP TECH_LEF CELL_LEF LIB_SLOW CORE_UTILIZATION CORE_ASPECT PLACE_DENSITY PLACE_TIMING \
+       SIGNAL_LAYERS CLOCK_LAYERS
+
+.PHONY: synth floorplan pdn scan global_place place ci-flow check-floorplan \
+        check-floorplan-selftest dies-trial clean FORCE
+
+synth:        $(BUILD)/synth.v
+floorplan:    $(BUILD)/floorplan.odb
+pdn:          $(BUILD)/pdn.odb
+scan:         $(BUILD)/scan.odb
+global_place: $(BUILD)/global_place.odb
+place:        $(BUILD)/place.odb
+
+# ==============================================================================
+# Run-time macro views
+# ==============================================================================
+
+# The address and mask pins' 0.04 ns max_transition is met by no cell at the
+# slow corner; the SDC sets a limit there instead. The LEF gets a gate area on
+# every input so that antenna repair protects the nets into the macros.
+MACRO_LIBS  := $(foreach sram,$(SRAMS),$(BUILD)/views/$(sram).lib)
+MACRO_LEFS  := $(foreach sram,$(SRAMS),$(BUILD)/views/$(sram).lef)
+export MACRO_LIBS MACRO_LEFS
+
+$(BUILD)/views/%.lib: $(SRAM_KIT)/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@.tmp
+	! grep -q 'max_transition *: *0\.04' $@.tmp
+	mv $@.tmp $@
+
+$(BUILD)/views/%.lef: $(SRAM_KIT)/lef/%.lef
+	@mkdir -p $(@D)
+	sed 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@.tmp
+	test $$(grep -c 'ANTENNAGATEAREA 0.06' $@.tmp) -eq $$(grep -c 'DIRECTION INPUT' $@.tmp)
+	mv $@.tmp $@
+
+# ==============================================================================
+# Stages
+# ==============================================================================
+
+# Each stage runs again only when the digest of its inputs changes.
+$(BUILD)/synth.stamp: FORCE $(MACRO_LIBS)
+	@$(STAMP) $@ flow/synth.tcl $(RTL) $(LIB_SLOW) $(MACRO_LIBS) --set TOP=$(TOP)
+
+$(BUILD)/synth.v: $(BUILD)/synth.stamp
+	STAGE_DIR=$(BUILD) RTL_FILES="$(RTL)" $(TIMED) yosys -c flow/synth.tcl -q -l $(BUILD)/synth.log
+	@grep -E '^ +[0-9]+ .* cells$$' $(BUILD)/synth_stat.rpt | head -1 | sed 's/^ */synth: /'
+
+$(BUILD)/floorplan.stamp: FORCE $(BUILD)/synth.v $(MACRO_LIBS) $(MACRO_LEFS)
+	@$(STAMP) $@ flow/floorplan.tcl $(BUILD)/synth.v $(TECH_LEF) $(CELL_LEF) $(LIB_SLOW) \
+	  $(MACRO_LIBS) $(MACRO_LEFS) --set CORE_UTILIZATION=$(CORE_UTILIZATION) --set CORE_ASPECT=$(CORE_ASPECT) \
+	  --set THREADS=$(THREADS)
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
+	STAGE_DIR=$(BUILD) $(TIMED) $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD)/floorplan.log
+
+$(BUILD)/pdn.stamp: FORCE $(BUILD)/floorplan.odb
+	@$(STAMP) $@ flow/pdn.tcl flow/checks.tcl $(BUILD)/floorplan.odb --set THREADS=$(THREADS)
+
+$(BUILD)/pdn.odb: $(BUILD)/pdn.stamp
+	STAGE_DIR=$(BUILD) $(TIMED) $(OPENROAD) flow/pdn.tcl 2>&1 | tee $(BUILD)/pdn.log
+
+$(BUILD)/scan.stamp: FORCE $(BUILD)/pdn.odb
+	@$(STAMP) $@ flow/scan.tcl flow/checks.tcl $(BUILD)/pdn.odb --set THREADS=$(THREADS)
+
+$(BUILD)/scan.odb: $(BUILD)/scan.stamp
+	STAGE_DIR=$(BUILD) $(TIMED) $(OPENROAD) flow/scan.tcl 2>&1 | tee $(BUILD)/scan.log
+
+$(BUILD)/global_place.stamp: FORCE $(BUILD)/scan.odb
+	@$(STAMP) $@ flow/global_place.tcl flow/checks.tcl $(BUILD)/scan.odb $(SDC) $(LIB_SLOW) $(MACRO_LIBS) \
+	  --set SIGNAL_LAYERS=$(SIGNAL_LAYERS) --set CLOCK_LAYERS=$(CLOCK_LAYERS) --set PLACE_DENSITY=$(PLACE_DENSITY) \
+	  --set PLACE_TIMING=$(PLACE_TIMING) --set THREADS=$(THREADS)
+
+$(BUILD)/global_place.odb: $(BUILD)/global_place.stamp
+	STAGE_DIR=$(BUILD) SDC=$(SDC) $(TIMED) $(OPENROAD) flow/global_place.tcl 2>&1 | tee $(BUILD)/global_place.log
+
+$(BUILD)/place.stamp: FORCE $(BUILD)/global_place.odb
+	@$(STAMP) $@ flow/place.tcl flow/checks.tcl $(BUILD)/global_place.odb $(SDC) $(LIB_SLOW) $(MACRO_LIBS) \
+	  --set THREADS=$(THREADS)
+
+$(BUILD)/place.odb: $(BUILD)/place.stamp
+	STAGE_DIR=$(BUILD) SDC=$(SDC) $(TIMED) $(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/place.log
+	$(PYTHON_EXE) flow/layout_image.py $(BUILD)/place.def $(BUILD)/place.png $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+
+# ==============================================================================
+# Checks
+# ==============================================================================
+
+CHECK_ODB ?= $(BUILD)/place.odb
+
+check-floorplan: $(CHECK_ODB)
+	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py $(CHECK_ODB)
+
+# The copy has one record buffer turned and moved onto its neighbour, so
+# the check must fail on it.
+check-floorplan-selftest: $(BUILD)/global_place.odb
+	openroad -no_init -no_splash -exit -python flow/damage_floorplan.py $< $(BUILD)/selftest.odb
+	! openroad -no_init -no_splash -exit -python scripts/check_floorplan.py $(BUILD)/selftest.odb \
+	  > $(BUILD)/selftest.log 2>&1
+	grep -E '^FAIL +macro_orientation' $(BUILD)/selftest.log
+	grep -E '^FAIL +macro_spacing' $(BUILD)/selftest.log
+	@echo "check-floorplan-selftest: the damaged copy fails as it should"
+
+# CI places without timing-driven mode, in about a fifth of the time, since
+# its checks do not depend on it. make place then runs global placement again.
+ci-flow:
+	$(MAKE) check-floorplan PLACE_TIMING=0 CHECK_ODB=$(BUILD)/global_place.odb
+
+# ==============================================================================
+# Dies per channel
+# ==============================================================================
+
+# Synthesizes a copy of the RTL with DIES set in the package, for example
+# make dies-trial DIES=8. The committed package is not touched.
+DIES ?= 4
+TRIAL := build/dies$(DIES)
+
+dies-trial: $(MACRO_LIBS)
+	rm -rf $(TRIAL) && mkdir -p $(TRIAL)/rtl
+	cp $(RTL) $(TRIAL)/rtl/
+	sed -i 's/\(localparam int DIES *= *\)[0-9]\+;/\1$(DIES);/' $(TRIAL)/rtl/fce_pkg.sv
+	grep -q 'localparam int DIES *= *$(DIES);' $(TRIAL)/rtl/fce_pkg.sv
+	STAGE_DIR=$(TRIAL) RTL_FILES="$(addprefix $(TRIAL)/rtl/,$(notdir $(RTL)))" \
+	  yosys -c flow/synth.tcl -q -l $(TRIAL)/synth.log
+	@grep -E '^ +[0-9]+ .* cells$$' $(TRIAL)/synth_stat.rpt | head -1 | sed 's/^ */DIES $(DIES): /'
+
+clean:
+	rm -rf $(BUILD) build/dies*
+
+FORCE:
+
+.DELETE_ON_ERROR:

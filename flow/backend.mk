@@ -1,0 +1,65 @@
+# ------------------------------------------------------------------------------
+# backend.mk
+# Clock tree, routing, fill and GDS stages
+# ------------------------------------------------------------------------------
+
+LIB_FAST    := $(KIT)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+LIB_TYPICAL := $(KIT)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+SDC_SHIFT   ?= constraints/fce_shift.sdc
+RCX_RULES   := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.%s.calibre
+LAYER_MAP   := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
+CELL_GDS    := $(KIT)/gds/sky130_fd_sc_hd.gds
+SRAM_GDS    := $(foreach sram,$(SRAMS),$(SRAM_KIT)/gds/$(sram).gds)
+RCX_FILES   := $(foreach corner,min nom max,$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(corner).calibre)
+
+export LIB_FAST LIB_TYPICAL SDC_SHIFT RCX_RULES
+
+.PHONY: cts route finish gds clock-report hold-report
+
+cts:    $(BUILD)/cts.odb
+route:  $(BUILD)/route.odb
+finish: $(BUILD)/final.odb
+gds:    $(BUILD)/final.gds
+
+# ==============================================================================
+# Stages
+# ==============================================================================
+
+$(BUILD)/cts.stamp: FORCE $(BUILD)/place.odb
+	@$(STAMP) $@ flow/cts.tcl flow/checks.tcl $(BUILD)/place.odb $(SDC) $(SDC_SHIFT) $(LIB_SLOW) $(LIB_FAST) \
+	  $(MACRO_LIBS) --set THREADS=$(THREADS)
+
+$(BUILD)/cts.odb: $(BUILD)/cts.stamp
+	STAGE_DIR=$(BUILD) SDC=$(SDC) $(TIMED) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/cts.log
+
+$(BUILD)/route.stamp: FORCE $(BUILD)/cts.odb
+	@$(STAMP) $@ flow/route.tcl flow/checks.tcl $(BUILD)/cts.odb $(SDC) $(LIB_SLOW) $(MACRO_LIBS) \
+	  --set SIGNAL_LAYERS=$(SIGNAL_LAYERS) --set CLOCK_LAYERS=$(CLOCK_LAYERS) --set THREADS=$(THREADS)
+
+$(BUILD)/route.odb: $(BUILD)/route.stamp
+	STAGE_DIR=$(BUILD) SDC=$(SDC) $(TIMED) $(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/route.log
+
+$(BUILD)/finish.stamp: FORCE $(BUILD)/route.odb
+	@$(STAMP) $@ flow/finish.tcl flow/checks.tcl $(BUILD)/route.odb $(SDC) $(LIB_SLOW) $(LIB_TYPICAL) $(LIB_FAST) \
+	  $(MACRO_LIBS) $(RCX_FILES) --set THREADS=$(THREADS)
+
+$(BUILD)/final.odb: $(BUILD)/finish.stamp
+	STAGE_DIR=$(BUILD) SDC=$(SDC) $(TIMED) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/finish.log
+
+$(BUILD)/gds.stamp: FORCE $(BUILD)/final.odb
+	@$(STAMP) $@ flow/gds.py $(BUILD)/final.def $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(CELL_GDS) $(SRAM_GDS) $(LAYER_MAP)
+
+$(BUILD)/final.gds: $(BUILD)/gds.stamp
+	$(TIMED) $(PYTHON_EXE) flow/gds.py $(BUILD)/final.def $@ $(TOP) --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
+	  --layout $(CELL_GDS) $(SRAM_GDS) --map $(LAYER_MAP) 2>&1 | tee $(BUILD)/gds.log
+	$(PYTHON_EXE) flow/layout_image.py $(BUILD)/final.def $(BUILD)/final.png $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+
+# ==============================================================================
+# Clock and hold reports
+# ==============================================================================
+
+clock-report: $(BUILD)/final.odb
+	$(PYTHON) scripts/clock_report.py $< | tee $(BUILD)/clock_report.txt
+
+hold-report: $(BUILD)/final.odb
+	$(PYTHON) scripts/hold_report.py $< | tee $(BUILD)/hold_report.txt

@@ -1,0 +1,53 @@
+# ------------------------------------------------------------------------------
+# place.tcl
+# Electrical repair, legalization and placement timing
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] checks.tcl]
+
+set_thread_count $::env(THREADS)
+read_db $::env(STAGE_DIR)/global_place.odb
+load_timing
+
+check_macros
+check_constrained
+
+# ==============================================================================
+# Repair and legalization
+# ==============================================================================
+
+# The functional constraints hold scan_mode and scan_en constant, and repair
+# passes over constant nets, which would leave the test nets unbuffered for
+# shift. They are released for the electrical repair only.
+set test_ports [get_ports {scan_mode scan_en}]
+estimate_parasitics -placement
+unset_case_analysis $test_ports
+repair_design -slew_margin 5 -cap_margin 5
+set_case_analysis 0 $test_ports
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement -verbose
+
+global_connect
+check_supplies
+
+# ==============================================================================
+# Timing at the slow corner
+# ==============================================================================
+
+estimate_parasitics -placement
+
+set report_dir $::env(STAGE_DIR)/reports
+file mkdir $report_dir
+
+report_worst_slack -max
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -format full_clock_expanded > $report_dir/place_setup.rpt
+report_checks -path_delay max -group_path_count 5 -fields {fanout}
+report_design_area
+
+write_db  $::env(STAGE_DIR)/place.odb
+write_def $::env(STAGE_DIR)/place.def

@@ -1,0 +1,100 @@
+# ------------------------------------------------------------------------------
+# route.tcl
+# Global route, antenna repair and detailed route
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] checks.tcl]
+
+set_thread_count $::env(THREADS)
+read_db $::env(STAGE_DIR)/cts.odb
+
+set ::clock_tree_built 1
+load_timing
+
+set block      [ord::get_db_block]
+set report_dir $::env(STAGE_DIR)/reports
+file mkdir $report_dir
+
+# ==============================================================================
+# Global route
+# ==============================================================================
+
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+# Capacity held back per layer. met1 loses most to the cells' pins and the
+# rails; met4 already gives a third of its tracks to the power straps.
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.10
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Overflow stops the stage here: the report and picture of the congestion
+# are written and detailed routing is not started.
+set congestion_report $report_dir/congestion.rpt
+file delete -force $congestion_report
+if {[catch {
+  global_route \
+    -guide_file                $::env(STAGE_DIR)/route.guide \
+    -congestion_iterations     50 \
+    -congestion_report_file    $congestion_report \
+    -critical_nets_percentage  10 \
+    -verbose
+} message]} {
+  puts "route: global route failed: $message"
+  write_db $::env(STAGE_DIR)/global_route_failed.odb
+  exit 1
+}
+
+# ==============================================================================
+# Timing at global route
+# ==============================================================================
+
+estimate_parasitics -global_routing
+
+puts "route: timing with global-route parasitics, slow corner"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+  -format full_clock_expanded > $report_dir/global_route_setup.rpt
+
+# Detailed routing starts only from a setup slack within reach of repair
+# after extraction.
+set setup_floor -0.30
+set setup_slack [sta::worst_slack_cmd max]
+if {$setup_slack < $setup_floor * 1e-9} {
+  puts [format "route: setup slack %.3f ns is below %.2f ns, detailed route not started" \
+    [expr {$setup_slack * 1e9}] $setup_floor]
+  write_db $::env(STAGE_DIR)/global_route_failed.odb
+  exit 1
+}
+
+# ==============================================================================
+# Antennas
+# ==============================================================================
+
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_antennas
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+check_placement -verbose
+
+global_connect
+check_supplies
+
+# ==============================================================================
+# Detailed route
+# ==============================================================================
+
+detailed_route \
+  -output_drc        $report_dir/route_drc.rpt \
+  -bottom_routing_layer met1 \
+  -top_routing_layer    met4 \
+  -save_guide_updates \
+  -verbose              1
+
+check_antennas
+
+write_db $::env(STAGE_DIR)/route.odb

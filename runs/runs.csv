@@ -1,0 +1,10 @@
+run,commit,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
+001-first-synthesis,d6e30e8,synth,,,,,,574840,43333,first synthesis of the full RTL with DIES 4; 18885 flops; RTL from the working tree
+001-first-synthesis,64e4fc0,synth,,,,,,519382,38947,DIES 2 trial on a copy of the package
+001-first-synthesis,64e4fc0,synth,,,,,,584309,44242,DIES 4 on the same RTL as the DIES 2 and 8 trials
+001-first-synthesis,64e4fc0,synth,,,,,,685454,51266,DIES 8 trial on a copy of the package
+002-unconstrained-resets,d6e30e8,global_place (stopped by check),,,,,,,,6 unconstrained endpoints: the first stage of every reset synchronizer
+003-scan-enable-repair,d6e30e8,global_place (stopped after 15 min),,,,,,,,repair inside timing-driven placement did not finish; scan_en drove 19089 SCE pins
+004-reset-fanout,4936438,place (trial without timing-driven placement),-6.32,-117.72,,,,,,reset fan-out from u_rst_core_sync built as a 25-buffer chain; -0.36 with the reset paths set aside
+005-first-place,64e4fc0,place,0.25,0.00,,,,800084,53926,clk_fe capture +0.25 and clk_core +1.31 at ideal clocks; 7 pins 0.01 ns over max_transition; trial SDC with reset input delays
+006-dies2-place,3dce5a5,place,0.25,0.00,,,,709240,47235,DIES 2; committed SDC; clk_core +1.14 and clk_cfg +8.12 at ideal clocks; no max_transition violator; check-floorplan 14 of 14
