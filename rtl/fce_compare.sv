@@ -12,8 +12,9 @@ module fce_compare (
   input  logic [63:0] beat,
   input  logic [63:0] expected,
 
-  // Mask source, clk_cfg
+  // Mask source, clk_cfg, and its load enable
   input  logic [63:0] mask,
+  input  logic        shadow_load,
 
   // Failing bits at C2
   input  logic        advance,
@@ -21,9 +22,17 @@ module fce_compare (
 );
 
   // Mask shadow
+  logic        mask_clk;
   logic [63:0] mask_shadow_q;
 
-  always_ff @(posedge clk) begin
+  fce_clock_gate u_mask_gate (
+    .clk         (clk),
+    .enable      (shadow_load),
+    .test_enable (scan_en),
+    .gated_clk   (mask_clk)
+  );
+
+  always_ff @(posedge mask_clk) begin
     mask_shadow_q <= mask;
   end
 

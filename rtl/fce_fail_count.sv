@@ -10,8 +10,9 @@ module fce_fail_count
   input  logic                             rst,
   input  logic                             scan_en,
 
-  // Threshold source, clk_cfg
+  // Threshold source, clk_cfg, and its load enable
   input  logic [COUNT_BITS-1:0]            threshold,
+  input  logic                             shadow_load,
 
   // Beat or abort at C4
   input  logic                             beat_valid,
@@ -48,7 +49,9 @@ module fce_fail_count
   logic [COUNT_BITS-1:0] threshold_shadow_q;
 
   always_ff @(posedge clk) begin
-    threshold_shadow_q <= threshold;
+    if (shadow_load) begin
+      threshold_shadow_q <= threshold;
+    end
   end
 
   // ---------------------------------------------------------------------------

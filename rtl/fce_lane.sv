@@ -163,6 +163,26 @@ module fce_lane
                       | (read_valid & read_first & in_burst_q & live);
 
   assign run_fall      = run_q & ~engine_run;
+
+  // Configuration shadows
+  // THRESHOLD and MASK are refused while the engine runs, so under a running
+  // engine they change only when clk_cfg is reset. The shadows load only
+  // after the engine has been stopped for longer than the beat pipeline, so
+  // every beat already accepted is counted with the values it started with.
+  logic [2:0] stopped_count_q;
+  logic       shadow_load;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      stopped_count_q <= '1;
+    end else if (engine_run) begin
+      stopped_count_q <= '0;
+    end else if (stopped_count_q != '1) begin
+      stopped_count_q <= stopped_count_q + 1'b1;
+    end
+  end
+
+  assign shadow_load = rst_core | (stopped_count_q == '1);
   assign flush_request = rst_fe_on_core | run_fall | missing_context | length_error;
   assign flush_begin   = flush_request & ~flush_active;
 
@@ -473,7 +493,8 @@ module fce_lane
     .load      (compared),
     .beat      (read_data),
     .expected  (expected),
-    .mask      (mask),
+    .mask        (mask),
+    .shadow_load (shadow_load),
     .advance   (c1_valid_q),
     .fail_bits (fail_bits)
   );
@@ -513,6 +534,7 @@ module fce_lane
     .rst                  (rst_core),
     .scan_en              (scan_en),
     .threshold            (threshold),
+    .shadow_load          (shadow_load),
     .beat_valid           (c4_valid_q),
     .abort                (c4_abort_q),
     .die                  (c4_tag_q.die),
