@@ -37,7 +37,7 @@ WORKLOAD_MASKS      = [MASK64, 0xF0F0F0F0FFFFFFFF, MASK64, 0x00FF00FFFF00FF00]
 
 # Wrap page: channel, die, page, block, threshold, mask and burst split
 WRAP_CHANNEL   = 1
-WRAP_DIE       = 2
+WRAP_DIE       = 1
 WRAP_PAGE      = 0xC3
 WRAP_BLOCK     = 0x5A7
 WRAP_THRESHOLD = 3
@@ -316,7 +316,7 @@ FLUSH_THRESHOLD = 10
 FLUSH_MASK      = 0xFFFF0000FFFFFFFF
 
 # Steps: (die, page start, segments), ("orphan", beats) or ("stop",)
-FLUSH_STEPS = [(0, True, 60), (1, True, 36), (0, False, 40), (2, True, 5), ("orphan", 24),
+FLUSH_STEPS = [(0, True, 60), (1, True, 36), (0, False, 40), (1, False, 5), ("orphan", 24),
                (0, True, 40), ("stop",)]
 
 STEP_BURST  = 0
