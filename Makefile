@@ -37,7 +37,7 @@ TIMED        = /usr/bin/time -a -o $(BUILD)/stage_times.log -f '$(@F) %e s'
 export THREADS TOP TECH_LEF CELL_LEF LIB_SLOW CORE_UTILIZATION CORE_ASPECT PLACE_DENSITY PLACE_TIMING \
        SIGNAL_LAYERS CLOCK_LAYERS
 
-.PHONY: synth floorplan pdn scan global_place place ci-flow check-floorplan \
+.PHONY: synth floorplan pdn scan global_place place ci ci-function ci-early ci-flow check-floorplan \
         check-floorplan-selftest dies-trial clean FORCE
 
 synth:        $(BUILD)/synth.v
@@ -166,3 +166,27 @@ clean:
 FORCE:
 
 .DELETE_ON_ERROR:
+
+# ==============================================================================
+# Continuous integration
+# ==============================================================================
+
+# Each step runs even when an earlier one fails; the summary line counts them.
+CI_STEPS := ci-function ci-flow check-floorplan-selftest ci-early
+CI_JOBS  ?= 8
+
+ci:
+	@pass=0; fail=0; \
+	for step in $(CI_STEPS); do \
+	  echo "==== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then pass=$$((pass + 1)); \
+	  else fail=$$((fail + 1)); echo "==== $$step FAILED"; fi; \
+	done; \
+	echo "$$pass passed, $$fail failed"; \
+	test $$fail -eq 0
+
+ci-function:
+	signoff run signoff/fce.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out build/signoff/ci-function
+
+ci-early: $(BUILD)/global_place.odb
+	signoff run signoff/fce.toml --early $(BUILD)/global_place.odb -j $(CI_JOBS) --out build/signoff/ci-early
