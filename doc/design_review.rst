@@ -18,96 +18,106 @@ fault, its fix and the test or run that covers it are given in the table
 below. A test is a run of the top-level testbench (+test=NAME), and a run is a
 stage or check of the flow.
 
+The status column gives the state of the latest runs. For the testbench it is
+the sign-off command's bench check on the RTL of the commit that records this
+table, in which workload, reset_core, reset_fe, record_full, thresholds, axi
+and wrap_gaps pass, reset_cfg and errors fail, and phase and slip are not
+written yet. For the floorplan it is the target check of run 007, which
+passed 15 of 15 items. Clock trees, routing and the hold report have not been
+run. A row reads pass when every test that covers it passes, partial when some
+do, open when none has run or passed, and done when the recorded run settles
+it.
+
 ===== ================================== ======== ======================================== ========================== =======
 ID    Failing case                       Severity Fix or reason for none                   Covered by                 Status
 ===== ================================== ======== ======================================== ========================== =======
-RF-1  With clk_fe and clk_core at one    high     Mesochronous buffer written every clk_fe +test=phase, +test=slip    planned
+RF-1  With clk_fe and clk_core at one    high     Mesochronous buffer written every clk_fe +test=phase, +test=slip    open
       frequency, a FIFO that reads only           cycle and read every clk_core cycle
       when its synchronized write                 after a preload of 4. ERROR.SLIP when
       pointer shows data gains an entry           the occupancy leaves 2 to 6.
       at each synchronizer slip and
       overflows under gapless traffic,
       so beats are lost.
-RF-2  Four channels start a page in one  high     Minimum command lead of 32 clk_core      +test=workload,            planned
+RF-2  Four channels start a page in one  high     Minimum command lead of 32 clk_core      +test=workload,            partial
       cycle, each command one cycle               cycles. Seed and first two scramble      +test=errors
       before its beats. The shared seed           words read at queue time. A burst
       port delivers the last seed about           without context is dropped, counted and
       7 cycles late, and first beats are          flushed.
       compared against the previous
       page.
-RF-3  A reset of one domain in mid-burst high     First-beat mark in each buffer entry.    +test=reset_core,          planned
+RF-3  A reset of one domain in mid-burst high     First-beat mark in each buffer entry.    +test=reset_core,          partial
       leaves the rest of the burst                After a reset or flush the next valid    +test=reset_cfg,
       without context or shifted by the           beat starts a burst and queued contexts  +test=reset_fe
       lost beats, and every later burst           are discarded (RC-1). Open pages get
       of the channel is compared against          abort records and are reseeded at their
       the wrong context or position.              next page start.
-RF-4  rst_fe_n alone clears only the     high     Each buffer side also takes the other    +test=reset_fe,            planned
+RF-4  rst_fe_n alone clears only the     high     Each buffer side also takes the other    +test=reset_fe,            pass
       write pointer of an idle buffer.            domain's reset through its own           +test=reset_core
       Several Gray bits fall at once and          synchronizer, so both pointer pairs and
       the read side reads stale or                synchronizers clear together.
       misordered entries.
-RF-5  An AXI write to a table during     high     STATUS.CORE_READY rises after clk_core   +test=reset_core,          planned
+RF-5  An AXI write to a table during     high     STATUS.CORE_READY rises after clk_core   +test=reset_core,          pass
       rst_core_n, or in the first cycle           leaves reset. awready and arready stay   +test=axi
       after it, completes its handshake           low for every clk_core address until
       but is never applied.                       then.
-RF-6  A clk_core tree rooted at the die  high     Spine of clkbuf_16 with long segments    clock-tree stage,          planned
+RF-6  A clk_core tree rooted at the die  high     Spine of clkbuf_16 with long segments    clock-tree stage,          open
       centre reaches lane 3, about 4 mm           along the south strip, the channel and   insertion and skew script
       of route from the clock pins, in            the lane band, derived stage by stage    at every corner
       3.5 to 4.1 ns at ss, above the 3.5          (Implementation Plan, section 8.3).
       ns target.                                  Lanes move west if it fails.
-RF-7  Four record buffers with 60 um     medium   Region map derived from the LEF          floorplan stage and target planned
+RF-7  Four record buffers with 60 um     medium   Region map derived from the LEF          floorplan stage and target partial
       channels need 1,426 x 893 um                outlines, with read ports facing a 120   check, global route
       against a quadrant of 1,310 x 818           um middle channel and the drain at its
       um, so they cover the die centre,           east end (Implementation Plan, section
       and flipping them turns read ports          7.2).
       against the south edge.
-RF-8  Every macro face carries pins, so  medium   No macro abuts the core edge or another  floorplan target check,    planned
+RF-8  Every macro face carries pins, so  medium   No macro abuts the core edge or another  floorplan target check,    partial
       abutting any face strands them,             macro. 60 um on a face with a bus, 20 um global route
       and a 20 um strip under a table's           only on a face with at most 9 pins. Each
       74 south-face pins overflows.               orientation stated.
-RF-9  clk_cfg and clk_core trees share   medium   clk_core register bank beside each       hold report per corner,    planned
+RF-9  clk_cfg and clk_core trees share   medium   clk_core register bank beside each       hold report per corner,    open
       no common path and lose 0.35 ns to          table's port 0. clk_cfg tree on the      mode and clock pair,
       derate. At ff an AXI write from a           early side of clk_core, never above 3.5  clock-tree script for
       clk_cfg flop to a table's port 0            ns. Hold budgeted at every clk_cfg and   clk_cfg
       pins is 0.2 to 0.5 ns short on              clk_core pair.
       hold.
-RF-10 Segment 256 of a page has no       medium   Segment s uses entry s mod 256           +test=wrap_gaps            planned
+RF-10 Segment 256 of a page has no       medium   Segment s uses entry s mod 256           +test=wrap_gaps            pass
       scramble entry of its own, and an           (Interface Specification, section 3.2).
       8-bit index wraps without a stated
       rule.
-RF-11 An asynchronous reset assertion    medium   Registers between clk_cfg and clk_core   +test=reset_cfg,           planned
+RF-11 An asynchronous reset assertion    medium   Registers between clk_cfg and clk_core   +test=reset_cfg,           partial
       reaches lane 0's shadow threshold           are reset synchronously, now every       +test=reset_core
       before a clk_core edge and lane             register (RC-3).
       3's after it, or clears a counter
       while an AXI read of it is
       answered.
-RF-12 DIES chosen by cell count could    not      The requirements let DIES be set from 2  trial synthesis at DIES 2, planned
+RF-12 DIES chosen by cell count could    not      The requirements let DIES be set from 2  trial synthesis at DIES 2, done
       pick 8 and add about 8,000 cells   accepted to 8 after trial synthesis, and each die 4 and 8
       only to approach the estimate.              is function, not padding. The chosen
                                                   DIES and its counts are recorded
                                                   (Implementation Plan, section 9.6).
-RC-1  After a reset, the capture marks   high     After a lane reset or flush the next     +test=reset_core,          planned
+RC-1  After a reset, the capture marks   high     After a lane reset or flush the next     +test=reset_core,          partial
       no first beat until it sees a               valid beat is a first beat and the       +test=reset_cfg,
       last, so the first burst is                 lane's queued contexts are discarded.    +test=reset_fe
       dropped and its context is left             The test sequencer issues new commands
       for the next burst.                         only after earlier bursts end.
-RC-2  The crossing buffer stores idle    high     Entries of 67 bits with a valid bit.     +test=wrap_gaps            planned
+RC-2  The crossing buffer stores idle    high     Entries of 67 bits with a valid bit.     +test=wrap_gaps            pass
       cycles without a valid bit, so an           Only valid entries advance the die's
       idle cycle inside a burst is                state and the counters.
       compared as a beat.
-RC-3  An asynchronous reset assertion    high     Both edges of every reset pass two plain +test=reset_cfg,           planned
+RC-3  An asynchronous reset assertion    high     Both edges of every reset pass two plain +test=reset_cfg,           partial
       can corrupt the SRAM tables and             flops, and every register that has a     +test=reset_core
       the registers between clk_cfg and           reset takes it synchronously.
       clk_core.
-RC-4  An AXI access to a clk_core        high     fce_regs tracks its outstanding clk_core +test=reset_core           planned
+RC-4  An AXI access to a clk_core        high     fce_regs tracks its outstanding clk_core +test=reset_core           pass
       address in flight when clk_core is          access and completes it with SLVERR when
       reset never completes, and the bus          CORE_READY falls. CORE_READY is held low
       hangs.                                      for at least two clk_cfg cycles.
-RC-5  A clk_cfg reset alone changes      medium   A clk_cfg reset clears CTRL.ENABLE,      +test=reset_cfg, +test=axi planned
+RC-5  A clk_cfg reset alone changes      medium   A clk_cfg reset clears CTRL.ENABLE,      +test=reset_cfg, +test=axi open
       masks and thresholds in                     which stops the engine and flushes every
       mid-codeword, and the result is             lane with abort records. THRESHOLD and
       not marked.                                 MASK writes are refused while running.
-RC-6  A clk_core reset erases the        medium   A clk_core reset discards all contexts   +test=reset_core           planned
+RC-6  A clk_core reset erases the        medium   A clk_core reset discards all contexts   +test=reset_core           pass
       contexts that were to be reported           and undrained records without abort
       as aborted, so lost pages go                records and sets the sticky
       unreported.                                 ERROR.CORE_RESET in clk_cfg, on which

@@ -107,14 +107,22 @@ proc check_constrained {} {
   utl::redirectStringBegin
   check_setup -verbose -unconstrained_endpoints
   set log [utl::redirectStringEnd]
+  set listed  0
+  regexp {There are ([0-9]+) unconstrained endpoints} $log -> listed
+  set names   [regexp -all -inline -line {^\s+\S+$} $log]
+  if {[llength $names] != $listed} {
+    error "check_setup listed $listed unconstrained endpoints, [llength $names] read"
+  }
   set bounded 0
   set open    {}
-  foreach line [split $log "\n"] {
-    if {![regexp {^\s+(\S+)$} $line -> name]} {
-      continue
+  foreach name $names {
+    set name [string trim $name]
+    if {[string first / $name] >= 0} {
+      set endpoint [get_pins -quiet $name]
+    } else {
+      set endpoint [get_ports -quiet $name]
     }
-    set endpoint [expr {[string first / $name] >= 0 ? [get_pins $name] : [get_ports $name]}]
-    if {[llength [find_timing_paths -to $endpoint -path_delay max]] > 0} {
+    if {[llength $endpoint] > 0 && [llength [find_timing_paths -to $endpoint -path_delay max]] > 0} {
       incr bounded
     } else {
       lappend open $name

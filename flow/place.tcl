@@ -27,6 +27,14 @@ set_case_analysis 0 $test_ports
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
+
+# Legalization lengthens a few nets past the limits; a second repair on the
+# legal placement catches them.
+estimate_parasitics -placement
+unset_case_analysis $test_ports
+repair_design -slew_margin 5 -cap_margin 5
+set_case_analysis 0 $test_ports
+detailed_placement
 check_placement -verbose
 
 global_connect

@@ -8,3 +8,4 @@ run,commit,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
 004-reset-fanout,4936438,place (trial without timing-driven placement),-6.32,-117.72,,,,,,reset fan-out from u_rst_core_sync built as a 25-buffer chain; -0.36 with the reset paths set aside
 005-first-place,64e4fc0,place,0.25,0.00,,,,800084,53926,clk_fe capture +0.25 and clk_core +1.31 at ideal clocks; 7 pins 0.01 ns over max_transition; trial SDC with reset input delays
 006-dies2-place,3dce5a5,place,0.25,0.00,,,,709240,47235,DIES 2; committed SDC; clk_core +1.14 and clk_cfg +8.12 at ideal clocks; no max_transition violator; check-floorplan 14 of 14
+007-read-registers,0638218,place,0.25,0.00,,,,711965,47530,SRAM read and input registers set at their macro pins before global placement; farthest read register 20.8 um (was 783 um); no electrical violator; check-floorplan 15 of 15

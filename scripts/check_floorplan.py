@@ -20,6 +20,7 @@ BUS_CHANNEL            = 60.0
 NARROW_CHANNEL         = 20.0
 NARROW_FACE_PINS       = 9
 CORNER_DISTANCE        = 250.0
+READ_REGISTER_DISTANCE = 50.0
 
 # A final utilization above about 68% has failed to route on met1 to met4.
 PLACED_UTILIZATION_MAX = 68.0
@@ -206,6 +207,28 @@ def check_macros(block, core):
            "tables R0, record buffers 0 and 1 R0, 2 and 3 MX, read ports as planned"
            if not faults else "; ".join(faults))
 
+    # Every read-data pin has its register close by.
+    farthest = 0.0
+    far = []
+    for inst in macros:
+        for iterm in inst.getITerms():
+            if not iterm.getMTerm().getName().startswith("dout") or iterm.getNet() is None:
+                continue
+            pin = iterm.getBBox()
+            px, py = (pin.xMin() + pin.xMax()) / 2, (pin.yMin() + pin.yMax()) / 2
+            for load in iterm.getNet().getITerms():
+                if load.getInst() == inst:
+                    continue
+                cell = load.getInst().getBBox()
+                cx, cy = (cell.xMin() + cell.xMax()) / 2, (cell.yMin() + cell.yMax()) / 2
+                distance = microns(block, abs(cx - px) + abs(cy - py))
+                farthest = max(farthest, distance)
+                if distance > READ_REGISTER_DISTANCE:
+                    far.append(f"{inst.getName()}/{iterm.getMTerm().getName()} {distance:.0f} um")
+    report(not far, "read_registers",
+           f"every read-data pin's register within {farthest:.1f} um (at most {READ_REGISTER_DISTANCE:.0f})"
+           if not far else f"{len(far)} beyond {READ_REGISTER_DISTANCE:.0f} um, first: " + ", ".join(far[:4]))
+
     # The channels between SRAMs carry soft or partial placement blockages.
     blockages = [box_um(block, b.getBBox()) for b in block.getBlockages()]
     uncovered = []
@@ -329,7 +352,7 @@ def check_layers(block):
 
 def source_net(net):
     """Name of the net above any buffers that repair put on this one."""
-    for _ in range(16):
+    for _ in range(64):
         driver = net.getFirstOutput()
         if driver is None or not driver.getInst().getMaster().getName().startswith(("sky130_fd_sc_hd__buf_", "sky130_fd_sc_hd__clkbuf_")):
             return net.getName()

@@ -2398,6 +2398,7 @@ module fce_tb;
       traffic_paused[channel] = 1'b0;
     end
     hold_page_starts = 1'b0;
+    quiet            = 1'b0;
     cmd_enable       = 1'b1;
   endfunction
 
@@ -2712,6 +2713,8 @@ module fce_tb;
 
     // Resets at other phases against clk_core: the lanes use the reset
     // values of THRESHOLD and MASK, and the counters survive
+    traffic_on = '{default: 1'b0};
+    disable_engine();
     for (int phase = 0; phase < 3; phase++) begin
       note($sformatf("rst_cfg_n at phase %0d", phase));
       program_lanes();
@@ -2741,8 +2744,11 @@ module fce_tb;
     job = make_burst(0, command_word(0, 2, 1'b1, 40, 700, 36));
     jobs[0].push_back(job);
     cmd_enable = 1'b1;
-    while (!job.started || driven_in_job[0] < 100)
+    for (int waited = 0; waited < 2000 && (!job.started || driven_in_job[0] < 100); waited++)
       core_cycles(1);
+    if (!job.started)
+      fail($sformatf("burst on channel 0 never started: issued %0d accepted %0d rejected %0d, hold %0d, jobs %0d",
+                     job.issued, job.accepted, job.rejected, fe_hold[0], jobs[0].size()));
     @(posedge clk_fe);
     #(FE_DRIVE - 1.0);
     cut_bursts();

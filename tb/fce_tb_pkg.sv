@@ -203,6 +203,9 @@ package fce_tb_pkg;
     logic [31:0]      error_maybe;
     int               seen_slack  [CHANNELS];
     int               post_slack  [CHANNELS];
+    bit               carry_on    [CHANNELS];
+    logic [63:0]      carry_state [CHANNELS];
+    int               carry_position[CHANNELS];
     realtime          codeword_time[CHANNELS];
     bit               stopped;
 
@@ -240,6 +243,9 @@ package fce_tb_pkg;
         buffered[channel]        = 0;
         seen_slack[channel]      = 0;
         post_slack[channel]      = 0;
+        carry_on[channel]        = 1'b0;
+        carry_state[channel]     = '0;
+        carry_position[channel]  = 0;
         codeword_time[channel]   = 0.0;
         for (int die = 0; die < MAX_DIES; die++) begin
           open[channel][die]         = 1'b0;
@@ -298,8 +304,12 @@ package fce_tb_pkg;
     function void stop(int post = 0);
       stopped = 1'b1;
       for (int channel = 0; channel < CHANNELS; channel++) begin
-        if (in_burst[channel] && !dropping[channel])
-          post_slack[channel] = post;
+        if (in_burst[channel] && !dropping[channel]) begin
+          post_slack[channel]     = post;
+          carry_on[channel]       = 1'b1;
+          carry_state[channel]    = state[channel][current[channel].die];
+          carry_position[channel] = position[channel][current[channel].die];
+        end
         flush(channel);
         if (in_burst[channel]) begin
           dropping[channel]   = 1'b1;
@@ -480,6 +490,7 @@ package fce_tb_pkg;
       if (!in_burst[channel]) begin
         in_burst[channel]   = 1'b1;
         burst_beat[channel] = 0;
+        carry_on[channel]   = 1'b0;
         dropping[channel]   = 1'b0;
         drop_maybe[channel] = 1'b0;
         if (stopped) begin
@@ -507,8 +518,15 @@ package fce_tb_pkg;
         end
       end
 
-      // Dropped beat
+      // Dropped beat; the rest of a burst cut by a stop keeps its page's data
       if (dropping[channel]) begin
+        data = flip;
+        if (carry_on[channel]) begin
+          data = expected_word(carry_state[channel],
+                               scrambles[(carry_position[channel] / BEATS_PER_SEGMENT) % TABLE_WORDS]) ^ flip;
+          carry_state[channel]    = xorshift(carry_state[channel]);
+          carry_position[channel] = carry_position[channel] + 1;
+        end
         if (post_slack[channel] > 0) begin
           post_slack[channel]    = post_slack[channel] - 1;
           dropped_slack[channel] = dropped_slack[channel] + 1;
@@ -517,9 +535,11 @@ package fce_tb_pkg;
           dropped_slack[channel] = dropped_slack[channel] + 1;
         else
           dropped_beats[channel] = dropped_beats[channel] + 1;
-        if (last)
+        if (last) begin
           in_burst[channel] = 1'b0;
-        return flip;
+          carry_on[channel] = 1'b0;
+        end
+        return data;
       end
 
       // Compared beat
@@ -561,6 +581,7 @@ package fce_tb_pkg;
     // The bench cut the channel's burst at the pins
     function void cut_burst(int channel);
       post_slack[channel] = 0;
+      carry_on[channel]   = 1'b0;
       in_burst[channel]   = 1'b0;
       dropping[channel]   = 1'b0;
       drop_maybe[channel] = 1'b0;
