@@ -51,9 +51,10 @@ place:        $(BUILD)/place.odb
 # Run-time macro views
 # ==============================================================================
 
-# The address and mask pins' 0.04 ns max_transition is met by no cell at the
-# slow corner; the SDC sets a limit there instead. The LEF gets a gate area on
-# every input so that antenna repair protects the nets into the macros.
+# The SRAM Liberty asks 0.04 ns of transition at the address and mask pins,
+# which no cell reaches at the slow corner, so the copy drops it and the
+# constraints hold those pins to their own limit. The LEF copy gives every
+# input a gate area, so that antenna repair protects the nets into the macros.
 MACRO_LIBS  := $(foreach sram,$(SRAMS),$(BUILD)/views/$(sram).lib)
 MACRO_LEFS  := $(foreach sram,$(SRAMS),$(BUILD)/views/$(sram).lef)
 export MACRO_LIBS MACRO_LEFS
@@ -137,8 +138,8 @@ check-floorplan-selftest: $(BUILD)/global_place.odb
 	grep -E '^FAIL +macro_spacing' $(BUILD)/selftest.log
 	@echo "check-floorplan-selftest: the damaged copy fails as it should"
 
-# CI places without timing-driven mode, in about a fifth of the time, since
-# its checks do not depend on it. make place then runs global placement again.
+# CI places without timing-driven mode, which takes well under half the time,
+# since its checks do not depend on it. make place then places again.
 ci-flow:
 	$(MAKE) check-floorplan PLACE_TIMING=0 CHECK_ODB=$(BUILD)/global_place.odb
 
@@ -146,8 +147,8 @@ ci-flow:
 # Dies per channel
 # ==============================================================================
 
-# Synthesizes a copy of the RTL with DIES set in the package, for example
-# make dies-trial DIES=8. The committed package is not touched.
+# Synthesizes a copy of the RTL with another DIES, for example
+# make dies-trial DIES=8. The package in rtl/ stays as it is.
 DIES ?= 4
 TRIAL := build/dies$(DIES)
 
@@ -172,6 +173,8 @@ FORCE:
 # ==============================================================================
 
 # Each step runs even when an earlier one fails; the summary line counts them.
+# Every step sees the same global placement, made without timing-driven mode,
+# so that none of them places the design a second time.
 CI_STEPS := ci-function ci-flow check-floorplan-selftest ci-early
 CI_JOBS  ?= 8
 
@@ -179,7 +182,7 @@ ci:
 	@pass=0; fail=0; \
 	for step in $(CI_STEPS); do \
 	  echo "==== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then pass=$$((pass + 1)); \
+	  if $(MAKE) --no-print-directory $$step PLACE_TIMING=0; then pass=$$((pass + 1)); \
 	  else fail=$$((fail + 1)); echo "==== $$step FAILED"; fi; \
 	done; \
 	echo "$$pass passed, $$fail failed"; \
