@@ -23,9 +23,11 @@ middle channel, and the lanes along the north edge under their fe_ pins.
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench and the flow through
-placement exist; clock trees, routing, GDS and a full sign-off run are the
-next work. Open items are listed in `signoff/pending` and `tb/pending`.
+The design is **not signed off**. The RTL, the reference model, the testbench
+and the flow through placement exist, and the placed design meets setup at the
+slow corner with ideal clocks. Four testbench runs are open, mutants cannot
+run until they pass, and clock trees, routing, GDS and a full sign-off run are
+the next work. Open items are listed in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -34,16 +36,23 @@ in `runs/` (table `runs/runs.csv`, one `.rst` record per run).
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Compare throughput | 32 bytes per clk_core cycle | 32.001 | see `runs/runs.csv`, bench run test=workload | met |
-| Cells (synthesis) | about 37,000; DIES from 2 to 8 | 38,973 at DIES 2 | 3dce5a5, runs/dies-trial.rst | DIES set to 2 |
-| Setup at ss, placed, ideal clocks | worst slack no worse than -0.67 ns | +0.25 ns, TNS 0 | 3dce5a5, run 006 | met |
-| Starting utilization | 46% at 1.6:1, long side east-west | 46.0%, aspect 1.6002; 47.8% placed | 3dce5a5, run 006 | met |
+| Compare throughput | 32 bytes per clk_core cycle | 32.002 | 4df2c48, `signoff run --only bench`, run test=workload | met |
+| Testbench runs | every run ends BENCH PASS | 13 of 17 items; reset_cfg and errors fail, phase and slip not written | 4df2c48, `make ci` | open |
+| Mutants | 85% of 30 and 70% of 20 caught | not run: every bench run must pass first | 4df2c48, `make ci` | open |
+| Cells (synthesis) | about 37,000; DIES from 2 to 8 | 38,973 at DIES 2 (44,249 at DIES 4) | 8e7112b, runs/dies-trial.rst | DIES set to 2 |
+| Setup at ss, placed, ideal clocks | worst slack no worse than -0.67 ns | +0.25 ns, TNS 0 | 0638218, run 007 | met |
+| Starting utilization and outline | 46% at 1.6:1, long side east-west | 46.0%, 2,739.76 x 1,702.72 um core, 1.6005:1 | 0638218, run 007 | met |
+| Floorplan targets | channels, orientations, pin sides, layers | 15 of 15 items of `make check-floorplan` | 0638218, run 007 | met |
 | Setup and hold, every corner and mode | slack not negative | not yet routed | | open |
-| clk_core, clk_cfg insertion and skew | 3.5 ns, 0.7 ns | not yet built | | open |
-| clk_fe insertion and skew | 3.0 ns, 0.5 ns | not yet built | | open |
-| Hold buffers and delay cells | at most 8% of cell area | not yet built | | open |
+| clk_core, clk_cfg insertion and skew | 3.5 ns, 0.7 ns | tree not yet built | | open |
+| clk_fe insertion and skew | 3.0 ns, 0.5 ns | tree not yet built | | open |
+| Hold buffers and delay cells | at most 8% of cell area | tree not yet built | | open |
 | Static IR drop | 3% per rail, 10 mW per SRAM | not yet run | | open |
-| Signal layers | met1 to met4; met5 power only | held by the floorplan check | run 006 | met in the settings |
+| Scan | 8 balanced chains with lockup latches | flops swapped (17,002), chains not yet stitched | 0638218, run 007 | open |
+
+The placed figures are at ss_100C_1v60 with ideal clocks, 5% OCV, 0.4 ns
+setup uncertainty and wires estimated from placement. Hold, clock trees and
+routing are not covered by any run yet.
 
 ## Layout of the repository
 
