@@ -29,8 +29,10 @@ $(BUILD)/cts.stamp: FORCE $(BUILD)/place.odb
 	@$(STAMP) $@ flow/cts.tcl flow/checks.tcl $(BUILD)/place.odb $(SDC) $(SDC_SHIFT) $(LIB_SLOW) $(LIB_FAST) \
 	  $(MACRO_LIBS) --set THREADS=$(THREADS)
 
+# The second run repairs hold in scan shift on the first one's result
 $(BUILD)/cts.odb: $(BUILD)/cts.stamp
 	STAGE_DIR=$(BUILD) SDC=$(SDC) $(TIMED) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/cts.log
+	STAGE_DIR=$(BUILD) SDC=$(SDC) CTS_PHASE=shift $(TIMED) $(OPENROAD) flow/cts.tcl 2>&1 | tee -a $(BUILD)/cts.log
 
 $(BUILD)/route.stamp: FORCE $(BUILD)/cts.odb
 	@$(STAMP) $@ flow/route.tcl flow/checks.tcl $(BUILD)/cts.odb $(SDC) $(LIB_SLOW) $(MACRO_LIBS) \

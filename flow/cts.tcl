@@ -6,7 +6,16 @@
 source [file join [file dirname [info script]] checks.tcl]
 
 set_thread_count $::env(THREADS)
-read_db $::env(STAGE_DIR)/place.odb
+
+# The stage runs twice: the trees and the functional repair, then hold repair
+# in scan shift on the result. One session times one mode only, since port
+# budgets taken from the mean clock arrival are not kept apart per mode.
+set phase [expr {[info exists ::env(CTS_PHASE)] ? $::env(CTS_PHASE) : "tree"}]
+if {$phase eq "tree"} {
+  read_db $::env(STAGE_DIR)/place.odb
+} else {
+  read_db $::env(STAGE_DIR)/cts.odb
+}
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -18,15 +27,15 @@ file mkdir $report_dir
 # Timing views
 # ==============================================================================
 
-# One scene per corner and mode. The SRAMs have a typical view only, which
-# serves both corners; the SDC carries their extra derate.
+# A scene per corner. The SRAMs have a typical view only, which serves both
+# corners; the SDC carries their extra derate.
 set slow_libs [concat $::env(LIB_SLOW) $::env(MACRO_LIBS)]
 set fast_libs [concat $::env(LIB_FAST) $::env(MACRO_LIBS)]
 foreach lib [concat $::env(LIB_SLOW) $::env(LIB_FAST) $::env(MACRO_LIBS)] {
   read_liberty $lib
 }
 
-# As read_constraints, for one mode of several
+# As read_constraints, into a named mode
 proc read_mode {mode sdc} {
   utl::teeStringBegin
   read_sdc -mode $mode $sdc
@@ -37,11 +46,46 @@ proc read_mode {mode sdc} {
   puts "check: $sdc read as mode $mode without warnings"
 }
 
+set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+
+# ==============================================================================
+# Hold repair in scan shift
+# ==============================================================================
+
+# Crossings between the clk_fe and clk_core halves of a lane are bounded
+# without hold in the functional mode, but both ends share scan_clk in shift.
+if {$phase eq "shift"} {
+  set ::clock_tree_built 1
+  read_mode shift $::env(SDC_SHIFT)
+  define_scene ss_shift -mode shift -liberty $slow_libs
+  define_scene ff_shift -mode shift -liberty $fast_libs
+  set_wire_rc -signal -layer met2
+  set_wire_rc -clock  -layer met4
+  estimate_parasitics -placement
+
+  report_worst_slack -min
+  set instances_before [llength [$block getInsts]]
+  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
+  puts "cts: [expr {[llength [$block getInsts]] - $instances_before}] hold buffers inserted for scan shift"
+
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  check_supplies
+
+  estimate_parasitics -placement
+  report_worst_slack -max
+  report_worst_slack -min
+  report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+    -format full_clock_expanded > $report_dir/cts_shift_hold.rpt
+  write_db $::env(STAGE_DIR)/cts.odb
+  exit
+}
+
 read_mode func $::env(SDC)
 define_scene ss_func -mode func -liberty $slow_libs
 define_scene ff_func -mode func -liberty $fast_libs
-
-set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
 
 set_wire_rc -signal -layer met2
 set_wire_rc -clock  -layer met4
@@ -70,10 +114,22 @@ proc move_beside_pin {inst_name port_name} {
     [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
+# The muxes are sized up to drive the first spine segment themselves
 set root_muxes {u_clk_core_mux.u_cell u_clk_cfg_mux.u_cell u_clk_fe_mux.u_cell}
+foreach name $root_muxes {
+  replace_cell [get_cells $name] sky130_fd_sc_hd__mux2_8
+}
 move_beside_pin u_clk_core_mux.u_cell clk_core
 move_beside_pin u_clk_cfg_mux.u_cell  clk_cfg
 move_beside_pin u_clk_fe_mux.u_cell   clk_fe
+
+# Every gated branch costs a gate and a subtree more than a free one, so
+# the gates are sized up to drive their subtree's root quickly.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__sdlclkp_2"} {
+    replace_cell [get_cells [$inst getName]] sky130_fd_sc_hd__sdlclkp_4
+  }
+}
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
@@ -86,13 +142,13 @@ foreach name $root_muxes {
 # ==============================================================================
 
 # Trunk stages of the plan, in um from the die origin, driving the tree
-# builder's root. clk_core runs east along the south strip to the foot of
-# the channel between the tables and the record block, and the tree builder
-# takes it north from there. The stages go in as buf_16 because the tree
-# builder skips a net that a clock buffer already drives; they become
-# clkbuf_16 once the trees are built.
+# builder's root. clk_core runs east from its mux along the south strip to
+# the foot of the channel between the tables and the record block, and the
+# tree builder takes it north from there. The stages go in as buf_16
+# because the tree builder skips a net that a clock buffer already drives;
+# they become clkbuf_16 once the trees are built.
 set spines {
-  core_clk {{25.0 18.0} {1110.0 150.0}}
+  core_clk {{1110.0 150.0}}
   cfg_clk  {{30.0 18.0}}
   fe_clk   {{1400.0 1735.0}}
 }
@@ -144,17 +200,18 @@ foreach inst [$block getInsts] {
 # ==============================================================================
 
 # clkbuf_16 drives the H-tree levels and clkbuf_4 and clkbuf_8 the leaves.
-# Leaves take up to 50 registers within 150 um, which keeps the tree to four
-# or five levels below the spine; buffers stand 800 um apart on the longest
-# branches. Clock gates are clustered eight to a buffer.
+# Leaves take up to 30 registers within 100 um: larger clusters shorten the
+# tree but left clk_fe's capture flops along the north edge 0.54 ns apart
+# from the lanes' buffer words. Buffers stand 800 um apart on the longest
+# branches, and clock gates are clustered eight to a buffer within 250 um.
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 
 clock_tree_synthesis \
   -root_buf                      sky130_fd_sc_hd__clkbuf_16 \
   -buf_list                      $clock_buffers \
   -sink_clustering_enable \
-  -sink_clustering_size          50 \
-  -sink_clustering_max_diameter  150 \
+  -sink_clustering_size          30 \
+  -sink_clustering_max_diameter  100 \
   -macro_clustering_size         8 \
   -macro_clustering_max_diameter 250 \
   -distance_between_buffers      800 \
@@ -227,7 +284,7 @@ proc clock_sinks {net} {
   return $sinks
 }
 
-# Earliest and latest arrival below a net at the slow corner, in ns
+# Earliest and latest sink arrival below a net at the slow corner, in ns
 proc clock_range {root_net} {
   set low  1e9
   set high -1e9
@@ -264,13 +321,8 @@ detailed_placement
 # Constraints on the built tree
 # ==============================================================================
 
-# Port budgets count from the mean clock arrival, which exists only now. The
-# shift mode joins here, so that hold is repaired in both modes at once.
+# Port budgets count from the mean clock arrival, which exists only now
 read_mode func $::env(SDC)
-read_mode shift $::env(SDC_SHIFT)
-define_scene ss_shift -mode shift -liberty $slow_libs
-define_scene ff_shift -mode shift -liberty $fast_libs
-
 estimate_parasitics -placement
 
 puts "cts: timing after the tree, before repair"
@@ -284,16 +336,10 @@ report_tns
 
 # Repair passes over nets held by case analysis, which would leave the test
 # nets unbuffered. They are released for the electrical repair only.
-set test_ports {scan_mode scan_en}
-foreach mode {func shift} {
-  set_mode $mode
-  unset_case_analysis [get_ports $test_ports]
-}
+set test_ports [get_ports {scan_mode scan_en}]
+unset_case_analysis $test_ports
 repair_design -slew_margin 5 -cap_margin 5
-set_mode func
-set_case_analysis 0 [get_ports $test_ports]
-set_mode shift
-set_case_analysis 1 [get_ports $test_ports]
+set_case_analysis 0 $test_ports
 
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 6
 

@@ -8,6 +8,7 @@
 (run with the klayout Python)"""
 
 import argparse
+import re
 import sys
 from pathlib import Path
 
@@ -21,6 +22,21 @@ VIA_LAYERS = {
     "via3": (70, 44),
     "via4": (71, 44),
 }
+
+
+def routed_vias(def_path, lef_paths):
+    """Number of via placements in the NETS section of a DEF."""
+    names = set()
+    for path in lef_paths:
+        names.update(re.findall(r"^VIA (\S+)", Path(path).read_text(), re.M))
+    text = Path(def_path).read_text()
+    vias = re.search(r"^VIAS \d+ ;(.*?)^END VIAS", text, re.S | re.M)
+    if vias:
+        names.update(re.findall(r"^\s*- (\S+)", vias.group(1), re.M))
+    nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
+    if not nets:
+        return 0
+    return sum(1 for token in nets.group(1).split() if token in names)
 
 
 def parse(argv):
@@ -88,7 +104,18 @@ def main(argv):
         if cell.name != args.top and cell.parent_cells() == 0:
             faults.append(f"cell {cell.name} is not placed")
 
-    # Cuts of every level must reach the top, signal routing included
+    # Every via of the routed nets must be in the stream: the DEF's routing
+    # vias are counted by name and held against the via cells placed at the top.
+    routed = routed_vias(args.def_path, args.lef)
+    streamed = 0
+    for instance in top.each_inst():
+        if instance.cell.name.startswith("VIA"):
+            streamed += instance.size()
+    if routed == 0:
+        faults.append("no vias in the DEF's routed nets")
+    if streamed < routed:
+        faults.append(f"{streamed} vias streamed for {routed} in the DEF's routed nets")
+
     cuts = {}
     for name, (layer, datatype) in VIA_LAYERS.items():
         index = result.find_layer(layer, datatype)
@@ -102,14 +129,19 @@ def main(argv):
         if count == 0:
             faults.append(f"no {name} cuts")
 
-    macros = [cell.name for cell in result.each_cell() if cell.name.startswith("sky130_sram_")]
+    macros = sorted(name for name in abstracts if name.startswith("sky130_sram_"))
+    for name in macros:
+        cell = result.cell(name)
+        if cell is None or cell.is_empty() or cell.child_cells() == 0:
+            faults.append(f"macro {name} has no layout")
     if not macros:
         faults.append("no SRAM macro in the layout")
 
     instances = sum(1 for _ in top.each_inst())
     print(f"gds.py: {len(abstracts)} cell masters, {instances} instances at the top")
     print(f"gds.py: macros {' '.join(sorted(macros))}")
-    print("gds.py: cuts " + ", ".join(f"{name} {count}" for name, count in cuts.items()))
+    print(f"gds.py: {routed} vias in the DEF's routed nets, {streamed} via cells placed at the top")
+    print("gds.py: cut shapes " + ", ".join(f"{name} {count}" for name, count in cuts.items()))
 
     if faults:
         for fault in faults:

@@ -21,8 +21,8 @@ file mkdir $report_dir
 
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
-# Capacity held back per layer. met1 loses most to the cells' pins and the
-# rails; met4 already gives a third of its tracks to the power straps.
+# Capacity held back per layer: met1 for the cells' pins and rails, met2 for
+# pin access, little on met3 and met4.
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.10
@@ -30,22 +30,31 @@ set_global_routing_layer_adjustment met4 0.10
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# Overflow stops the stage here: the report and picture of the congestion
-# are written and detailed routing is not started.
+# Overflow stops the stage here: the congestion report and the database are
+# written, and detailed routing is not started. The router is given a bounded
+# number of rounds and asked to finish, since with overflow left it would
+# otherwise start round after round.
 set congestion_report $report_dir/congestion.rpt
 file delete -force $congestion_report
-if {[catch {
-  global_route \
-    -guide_file                $::env(STAGE_DIR)/route.guide \
-    -congestion_iterations     50 \
-    -congestion_report_file    $congestion_report \
-    -critical_nets_percentage  10 \
-    -verbose
-} message]} {
-  puts "route: global route failed: $message"
+utl::teeStringBegin
+global_route \
+  -guide_file               $::env(STAGE_DIR)/route.guide \
+  -congestion_iterations    30 \
+  -congestion_report_file   $congestion_report \
+  -critical_nets_percentage 10 \
+  -allow_congestion \
+  -verbose
+set log [utl::teeStringEnd]
+
+if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s+\d+ /\s+(\d+)} $log -> overflow]} {
+  error "no overflow total in the global route report"
+}
+if {$overflow > 0} {
+  puts "route: global route left $overflow overflow, detailed route not started"
   write_db $::env(STAGE_DIR)/global_route_failed.odb
   exit 1
 }
+puts "route: global route without overflow"
 
 # ==============================================================================
 # Timing at global route
