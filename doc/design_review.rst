@@ -23,8 +23,11 @@ the sign-off command's bench check on the RTL of the commit that records this
 table, in which workload, reset_core, reset_fe, record_full, thresholds, axi
 and wrap_gaps pass, reset_cfg and errors fail, and phase and slip are not
 written yet. For the floorplan it is the target check of run 007, which
-passed 15 of 15 items. Clock trees, routing and the hold report have not been
-run. A row reads pass when every test that covers it passes, partial when some
+passed 15 of 15 items. The clock-tree stage of run 008 was judged with
+placement parasitics only: clk_core reached 3.75 ns of insertion and 0.708 ns
+of skew at ss (RF-6 open), and clk_cfg stayed at 2.97 ns, on clk_core's early
+side, with hold repaired in both modes (RF-9 partial). Routing and the hold
+report on a routed database have not been run. A row reads pass when every test that covers it passes, partial when some
 do, open when none has run or passed, and done when the recorded run settles
 it.
 
@@ -75,7 +78,7 @@ RF-8  Every macro face carries pins, so  medium   No macro abuts the core edge o
       abutting any face strands them,             macro. 60 um on a face with a bus, 20 um global route
       and a 20 um strip under a table's           only on a face with at most 9 pins. Each
       74 south-face pins overflows.               orientation stated.
-RF-9  clk_cfg and clk_core trees share   medium   clk_core register bank beside each       hold report per corner,    open
+RF-9  clk_cfg and clk_core trees share   medium   clk_core register bank beside each       hold report per corner,    partial
       no common path and lose 0.35 ns to          table's port 0. clk_cfg tree on the      mode and clock pair,
       derate. At ff an AXI write from a           early side of clk_core, never above 3.5  clock-tree script for
       clk_cfg flop to a table's port 0            ns. Hold budgeted at every clk_cfg and   clk_cfg

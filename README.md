@@ -44,15 +44,17 @@ in `runs/` (table `runs/runs.csv`, one `.rst` record per run).
 | Starting utilization and outline | 46% at 1.6:1, long side east-west | 46.0%, 2,739.76 x 1,702.72 um core, 1.6005:1 | 0638218, run 007 | met |
 | Floorplan targets | channels, orientations, pin sides, layers | 15 of 15 items of `make check-floorplan` | 0638218, run 007 | met |
 | Setup and hold, every corner and mode | slack not negative | not yet routed | | open |
-| clk_core, clk_cfg insertion and skew | 3.5 ns, 0.7 ns | tree not yet built | | open |
-| clk_fe insertion and skew | 3.0 ns, 0.5 ns | tree not yet built | | open |
-| Hold buffers and delay cells | at most 8% of cell area | tree not yet built | | open |
+| clk_core insertion and skew | 3.5 ns, 0.7 ns | 3.750 ns, 0.708 ns at ss (estimate, placement parasitics) | 2341897, run 008 | open |
+| clk_cfg insertion and skew | 3.5 ns, 0.7 ns | 2.968 ns, 0.140 ns at ss (estimate) | 2341897, run 008 | met at estimate |
+| clk_fe insertion and skew | 3.0 ns, 0.5 ns | 2.433 ns, 0.497 ns at ss (estimate) | 2341897, run 008 | met at estimate |
+| Hold buffers and delay cells | at most 8% of cell area | 1.20% after the tree (estimate, not routed) | 2341897, run 008 | met at estimate |
 | Static IR drop | 3% per rail, 10 mW per SRAM | not yet run | | open |
 | Scan | 8 balanced chains with lockup latches | flops swapped (17,002), chains not yet stitched | 0638218, run 007 | open |
 
 The placed figures are at ss_100C_1v60 with ideal clocks, 5% OCV, 0.4 ns
 setup uncertainty and wires estimated from placement. Hold, clock trees and
-routing are not covered by any run yet.
+routing are not signed off by any run yet, apart from the clock-tree estimates of
+run 008, which use placement parasitics and no routed database.
 
 ## Layout of the repository
 
