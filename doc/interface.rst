@@ -406,9 +406,13 @@ After a reset pin rises, a port accepts nothing until its logic is out of
 reset. A transfer offered in the first cycle after the release waits for the
 ready signal and is then served normally.
 
-After any flush or reset of a lane, the capture logic treats the next beat as
-the first of a burst. The test sequencer must issue new commands for a
-channel only after the bursts of its earlier commands have ended at the pins.
+After a reset of clk_fe or clk_core, the capture logic treats the next beat as
+the first of a burst. Otherwise it marks a first beat only after a beat with
+``last``, so after a flush that is not a reset, the lane drops beats until the
+burst in progress at the pins has ended with ``last``. A burst that the front
+end cuts off without ``last`` is recovered by a reset of clk_fe. The test
+sequencer must issue new commands for a channel only after the bursts of its
+earlier commands have ended at the pins.
 
 6. Registers
 ============

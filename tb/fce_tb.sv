@@ -2741,13 +2741,13 @@ module fce_tb;
     // flush the next beat starts a burst
     note("engine stopped after a burst ended without its last beat");
     enable();
-    job = make_burst(0, command_word(0, 2, 1'b1, 40, 700, 36));
+    job = make_burst(0, command_word(0, 0, 1'b1, 40, 700, 36));
     jobs[0].push_back(job);
     cmd_enable = 1'b1;
     for (int waited = 0; waited < 2000 && (!job.started || driven_in_job[0] < 100); waited++)
       core_cycles(1);
     if (!job.started)
-      fail($sformatf("burst on channel 0 never started: issued %0d accepted %0d rejected %0d, hold %0d, jobs %0d",
+      fail($sformatf("burst %016h on channel 0 never started: issued %0d accepted %0d rejected %0d, hold %0d, jobs %0d", job.word,
                      job.issued, job.accepted, job.rejected, fe_hold[0], jobs[0].size()));
     @(posedge clk_fe);
     #(FE_DRIVE - 1.0);
@@ -2757,7 +2757,7 @@ module fce_tb;
     foreach (fe_hold[channel])
       fe_hold[channel] = 1'b0;
     enable();
-    job = make_burst(0, command_word(0, 3, 1'b1, 41, 701, 36));
+    job = make_burst(0, command_word(0, 1, 1'b1, 41, 701, 36));
     job.error_rate = 100;
     jobs[0].push_back(job);
     wait_results("reset_cfg, burst after a stop that cut a burst");
