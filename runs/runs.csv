@@ -9,3 +9,4 @@ run,commit,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
 005-first-place,64e4fc0,place,0.25,0.00,,,,800084,53926,clk_fe capture +0.25 and clk_core +1.31 at ideal clocks; 7 pins 0.01 ns over max_transition; trial SDC with reset input delays
 006-dies2-place,3dce5a5,place,0.25,0.00,,,,709240,47235,DIES 2; committed SDC; clk_core +1.14 and clk_cfg +8.12 at ideal clocks; no max_transition violator; check-floorplan 14 of 14
 007-read-registers,0638218,place,0.25,0.00,,,,711965,47530,SRAM read and input registers set at their macro pins before global placement; farthest read register 20.8 um (was 783 um); no electrical violator; check-floorplan 15 of 15
+008-clock-tree,2341897,cts (placement parasitics),1.25,0.00,0.05,,,,,clk_core 3.750 ns insertion and 0.708 ns skew at ss (limit 3.5 and 0.7); clk_cfg 2.968/0.140; clk_fe 2.433/0.497; hold cells 1.20% of cell area; shift hold repaired in its own session
