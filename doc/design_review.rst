@@ -20,9 +20,8 @@ stage or check of the flow.
 
 The status column gives the state of the latest runs. For the testbench it is
 the sign-off command's bench check on the RTL of the commit that records this
-table, in which workload, reset_core, reset_fe, record_full, thresholds, axi
-and wrap_gaps pass, reset_cfg and errors fail, and phase and slip are not
-written yet. For the floorplan it is the target check of run 007, which
+table, in which workload, reset_core, reset_fe, record_full, thresholds, axi,
+wrap_gaps, phase and slip pass, and reset_cfg and errors fail. For the floorplan it is the target check of run 007, which
 passed 15 of 15 items. The clock-tree stage of run 008 was judged with
 placement parasitics only: clk_core reached 3.75 ns of insertion and 0.708 ns
 of skew at ss (RF-6 open), and clk_cfg stayed at 2.97 ns, on clk_core's early
@@ -34,7 +33,7 @@ it.
 ===== ================================== ======== ======================================== ========================== =======
 ID    Failing case                       Severity Fix or reason for none                   Covered by                 Status
 ===== ================================== ======== ======================================== ========================== =======
-RF-1  With clk_fe and clk_core at one    high     Mesochronous buffer written every clk_fe +test=phase, +test=slip    open
+RF-1  With clk_fe and clk_core at one    high     Mesochronous buffer written every clk_fe +test=phase, +test=slip    pass
       frequency, a FIFO that reads only           cycle and read every clk_core cycle
       when its synchronized write                 after a preload of 4. ERROR.SLIP when
       pointer shows data gains an entry           the occupancy leaves 2 to 6.

@@ -658,6 +658,8 @@ module fce_tb;
       if (!offer.defer && !model.command(offer.word)) begin
         offer.rejected = 1'b1;
         offer.done     = 1'b1;
+        if (debug)
+          note($sformatf("command %016h rejected", offer.word));
       end
       offer_active = 1'b0;
     end
@@ -1666,6 +1668,59 @@ module fce_tb;
                        file_records[channel].size()));
     end
     check_error_register("workload");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: phase
+  // ---------------------------------------------------------------------------
+
+  // The workload with clk_fe's edge 0.1 ns ahead of clk_core's and jittered by
+  // 0.3 ns either way, so that its edges cross clk_core's in both directions
+  // throughout the gapless traffic. No beat may be lost and no slip raised.
+  task automatic test_phase();
+    #(1.0);
+    fe_phase  = period - 0.1;
+    fe_jitter = 0.3;
+    note($sformatf("clk_fe phase %0.3f ns, jitter %0.3f ns", fe_phase, fe_jitter));
+    test_workload();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: slip
+  // ---------------------------------------------------------------------------
+
+  // clk_fe stops for three periods with the lanes idle, which drains three
+  // entries from every crossing buffer. Each lane must raise ERROR.SLIP. A
+  // reset of clk_fe then restarts the buffers, and traffic is exact again.
+  task automatic test_slip();
+    logic [31:0] error;
+    #(1.0);
+    fe_phase = 6.0;
+    start_up(64);
+    program_lanes();
+    enable();
+    core_cycles(200);
+
+    fe_stop = 1'b1;
+    repeat (3) @(posedge clk_core);
+    fe_stop = 1'b0;
+    core_cycles(20);
+    reg_read(REG_ERROR, error);
+    if (error[ERR_SLIP +: CHANNELS] !== {CHANNELS{1'b1}})
+      fail($sformatf("ERROR reads %08h after clk_fe stopped for three periods, expected SLIP on every lane", error));
+    else
+      note($sformatf("ERROR reads %08h after clk_fe stopped for three periods", error));
+
+    // Recovery
+    set_rst_fe(1'b0);
+    core_cycles(9);
+    model.reset_fe();
+    set_rst_fe(1'b1);
+    core_cycles(3);
+    clear_errors();
+    short_traffic(120);
+    check_counters("slip, after the reset of clk_fe");
+    check_error_register("slip, after the reset of clk_fe");
   endtask
 
   task automatic wait_done(burst_job job);
@@ -2847,6 +2902,8 @@ module fce_tb;
       "reset_fe":  test_reset_fe();
       "reset_core": test_reset_core();
       "reset_cfg": test_reset_cfg();
+      "phase":     test_phase();
+      "slip":      test_slip();
       "idle":     begin power_up(); core_cycles(7500); end
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
