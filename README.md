@@ -36,9 +36,9 @@ in `runs/` (table `runs/runs.csv`, one `.rst` record per run).
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Compare throughput | 32 bytes per clk_core cycle | 32.002 | `make ci` on a clean clone, run test=workload (see runs/runs.csv) | met |
-| Testbench runs | every run ends BENCH PASS | 9 of 11 runs pass; reset_cfg and errors fail | see the closing row of runs/runs.csv | open |
-| Mutants | 85% of 30 and 70% of 20 caught | not run: every bench run must pass first | `make ci` on a clean clone (see runs/runs.csv) | open |
+| Compare throughput | 32 bytes per clk_core cycle | 32.002 | 6a65f93, `make ci` on a clean clone, run test=workload | met |
+| Testbench runs | every run ends BENCH PASS | 9 of 11 runs pass; reset_cfg and errors fail | 6a65f93, `make ci` on a clean clone (runs/runs.csv) | open |
+| Mutants | 85% of 30 and 70% of 20 caught | not run: every bench run must pass first | 6a65f93, `make ci` on a clean clone | open |
 | Cells (synthesis) | about 37,000; DIES from 2 to 8 | 38,973 at DIES 2 (44,249 at DIES 4) | 8e7112b, runs/dies-trial.rst | DIES set to 2 |
 | Setup at ss, placed, ideal clocks | worst slack no worse than -0.67 ns | +0.25 ns, TNS 0 | 0638218, run 007 | met |
 | Starting utilization and outline | 46% at 1.6:1, long side east-west | 46.0%, 2,739.76 x 1,702.72 um core, 1.6005:1 | 0638218, run 007 | met |
