@@ -54,7 +54,6 @@ $(BUILD)/gds.stamp: FORCE $(BUILD)/final.odb
 $(BUILD)/final.gds: $(BUILD)/gds.stamp
 	$(TIMED) $(PYTHON_EXE) flow/gds.py $(BUILD)/final.def $@ $(TOP) --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
 	  --layout $(CELL_GDS) $(SRAM_GDS) --map $(LAYER_MAP) 2>&1 | tee $(BUILD)/gds.log
-	$(PYTHON_EXE) flow/layout_image.py $(BUILD)/final.def $(BUILD)/final.png $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 
 # ==============================================================================
 # Clock and hold reports

@@ -98,10 +98,9 @@ check_supplies
 # ==============================================================================
 
 detailed_route \
-  -output_drc        $report_dir/route_drc.rpt \
+  -output_drc           $report_dir/route_drc.rpt \
   -bottom_routing_layer met1 \
   -top_routing_layer    met4 \
-  -save_guide_updates \
   -verbose              1
 
 check_antennas

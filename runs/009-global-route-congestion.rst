@@ -67,5 +67,20 @@ To be decided at placement: the lane band of the plan (each lane under its
 fe_ pins, with region constraints), and either the units that use the south
 and west pins placed south of the tables or a wider gap between the tables.
 
-Not run: detailed routing, antenna repair, fill, extraction, the GDS, and the
-sign-off command, all of which need a routed database.
+To see what would come next, a scratch copy of ``flow/route.tcl`` in build/
+went on past the overflow. With global-route parasitics the slow corner gave
+-0.32 ns of setup (TNS -0.46 ns), in the summary counters' bit-fail add
+(u_summary.g_channel[1].bits_op_q[0] to carry_q[3]), just past the 0.3 ns
+at which the stage would also stop. Antenna repair reported::
+
+    [INFO GRT-0006] Repairing antennas, iteration 1.
+    [INFO GRT-0012] Found 1260 antenna violations.
+    [INFO GRT-0012] Found 866 antenna violations.
+    [INFO GRT-0015] Inserted 4317 diodes.
+    [INFO GRT-0009] rerouting 3523 nets.
+
+Rerouting those nets with the overflow still there took over 25 minutes,
+and the copy was stopped before detailed routing.
+
+Not run: detailed routing, fill, extraction, the GDS, and the sign-off
+command, all of which need a routed database.
