@@ -339,8 +339,7 @@ class FceModel:
             if last != final:
                 self.error |= 1 << (ERROR_BURST_LENGTH + channel)
                 self.flush(channel)
-                # Beats after a missing last arrive while the lane flushes
-                # or as a burst without context; either way they are dropped
+                # The lane drops the beats up to the late last
                 self.dropped_beats[channel] += len(beats) - index - 1
                 return "length"
             if final:

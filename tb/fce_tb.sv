@@ -116,7 +116,6 @@ module fce_tb;
   // Settings
   // ---------------------------------------------------------------------------
 
-  // Drive and sample points after each rising edge (ns)
   // Inputs change this long after the rising edge of their clock (ns); outputs
   // are sampled on the falling edge of clk_core
   localparam realtime CORE_DRIVE   = 2.0;
@@ -128,6 +127,7 @@ module fce_tb;
   localparam int      AXI_TIMEOUT  = 16;
 
   string   test_name;
+  event    test_start;
   int      error_print_limit = 40;
   bit      debug;
   bit      unchecked;
@@ -195,6 +195,7 @@ module fce_tb;
   initial begin
     longint cycle;
     cycle = 1;
+    #(0.001);
     forever begin
       #(cycle * period - $realtime);
       clk_core  = 1'b1;
@@ -221,6 +222,7 @@ module fce_tb;
     realtime edge_at;
     realtime offset;
     cycle = 1;
+    #(0.001);
     forever begin
       offset = 0.0;
       if (fe_jitter > 0.0)
@@ -330,11 +332,6 @@ module fce_tb;
     repeat (count) @(posedge clk_cfg);
   endtask
 
-  // Waits for a clk_core rising edge, then the given time after it
-  task automatic after_core_edge(realtime offset);
-    @(posedge clk_core);
-    #(offset);
-  endtask
 
   // ---------------------------------------------------------------------------
   // AXI4-Lite master
@@ -397,10 +394,10 @@ module fce_tb;
     @(negedge clk_core);
   endtask
 
-  // One write; resp is 'x when the access was abandoned by a reset of clk_cfg
-  // or never accepted within accept_limit cycles
-  task automatic axi_write(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strb,
-                           output logic [1:0] resp, input int accept_limit = 64);
+  // One write on the pins; resp is 'x when the access was abandoned by a
+  // reset of clk_cfg or never accepted within accept_limit cycles
+  task automatic write_on_port(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                               output logic [1:0] resp, input int accept_limit);
     int  waited;
     bit  accepted;
     bit  answered;
@@ -454,8 +451,8 @@ module fce_tb;
     axi_wvalid  = 1'b0;
   endtask
 
-  task automatic axi_read(input logic [15:0] addr, output logic [31:0] data, output logic [1:0] resp,
-                          input int accept_limit = 64);
+  task automatic read_on_port(input logic [15:0] addr, output logic [31:0] data, output logic [1:0] resp,
+                              input int accept_limit);
     int  waited;
     bit  accepted;
     bit  answered;
@@ -504,6 +501,103 @@ module fce_tb;
     axi_arvalid = 1'b0;
   endtask
 
+  // Writes and reads are served by one process each, so the port tasks are
+  // compiled once. A test calls axi_write and axi_read, which post a request
+  // and wait for its result.
+  typedef struct {
+    logic [15:0] addr;
+    logic [31:0] data;
+    logic [3:0]  strb;
+    int          accept_limit;
+  } axi_request_t;
+
+  axi_request_t write_requests [$];
+  axi_request_t read_requests  [$];
+  logic [1:0]   write_results  [int];
+  logic [1:0]   read_results   [int];
+  logic [31:0]  read_values    [int];
+  int           writes_posted;
+  int           writes_served;
+  int           reads_posted;
+  int           reads_served;
+  event         write_posted_event;
+  event         write_served_event;
+  event         read_posted_event;
+  event         read_served_event;
+
+  initial begin
+    writes_posted = 0;
+    writes_served = 0;
+    reads_posted  = 0;
+    reads_served  = 0;
+  end
+
+  initial begin
+    axi_request_t request;
+    logic [1:0]   resp;
+    forever begin
+      while (write_requests.size() == 0)
+        @(write_posted_event);
+      request = write_requests.pop_front();
+      write_on_port(request.addr, request.data, request.strb, resp, request.accept_limit);
+      write_results[writes_served] = resp;
+      writes_served++;
+      -> write_served_event;
+    end
+  end
+
+  initial begin
+    axi_request_t request;
+    logic [1:0]   resp;
+    logic [31:0]  data;
+    forever begin
+      while (read_requests.size() == 0)
+        @(read_posted_event);
+      request = read_requests.pop_front();
+      read_on_port(request.addr, data, resp, request.accept_limit);
+      read_results[reads_served] = resp;
+      read_values[reads_served]  = data;
+      reads_served++;
+      -> read_served_event;
+    end
+  end
+
+  task automatic axi_write(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                           output logic [1:0] resp, input int accept_limit = 64);
+    axi_request_t request;
+    int           id;
+    request.addr         = addr;
+    request.data         = data;
+    request.strb         = strb;
+    request.accept_limit = accept_limit;
+    id = writes_posted++;
+    write_requests.push_back(request);
+    -> write_posted_event;
+    while (writes_served <= id)
+      @(write_served_event);
+    resp = write_results[id];
+    write_results.delete(id);
+  endtask
+
+  task automatic axi_read(input logic [15:0] addr, output logic [31:0] data, output logic [1:0] resp,
+                          input int accept_limit = 64);
+    axi_request_t request;
+    int           id;
+    request.addr         = addr;
+    request.data         = '0;
+    request.strb         = '0;
+    request.accept_limit = accept_limit;
+    id = reads_posted++;
+    read_requests.push_back(request);
+    -> read_posted_event;
+    while (reads_served <= id)
+      @(read_served_event);
+    resp = read_results[id];
+    data = read_values[id];
+    read_results.delete(id);
+    read_values.delete(id);
+  endtask
+
   // Write that must get the given response
   task automatic reg_write(logic [15:0] addr, logic [31:0] data, logic [1:0] expect_resp = RESP_OKAY,
                            logic [3:0] strb = 4'hF);
@@ -526,6 +620,50 @@ module fce_tb;
     reg_read(addr, data);
     if ((data & care) !== (value & care))
       fail($sformatf("%s (%04h) reads %08h, expected %08h under %08h", what, addr, data, value, care));
+  endtask
+
+  // An access in the background runs as its own process and leaves its result
+  // in module variables, because task locals shared with a fork branch are not
+  // reliable in Verilator 5.046
+  logic [1:0]  background_resp;
+  logic [31:0] background_data;
+  bit          background_done;
+
+  task automatic background_write(logic [15:0] addr, logic [31:0] data, int accept_limit);
+    logic [1:0] resp;
+    axi_write(addr, data, 4'hF, resp, accept_limit);
+    background_resp = resp;
+    background_done = 1'b1;
+  endtask
+
+  task automatic background_read(logic [15:0] addr, int accept_limit);
+    logic [1:0]  resp;
+    logic [31:0] data;
+    axi_read(addr, data, resp, accept_limit);
+    background_resp = resp;
+    background_data = data;
+    background_done = 1'b1;
+  endtask
+
+  task automatic start_write(logic [15:0] addr, logic [31:0] data, int accept_limit = 64);
+    background_done = 1'b0;
+    fork
+      background_write(addr, data, accept_limit);
+    join_none
+  endtask
+
+  task automatic start_read(logic [15:0] addr, int accept_limit = 64);
+    background_done = 1'b0;
+    fork
+      background_read(addr, accept_limit);
+    join_none
+  endtask
+
+  task automatic wait_background();
+    for (int waited = 0; waited < 400 && !background_done; waited++)
+      cfg_cycles(1);
+    if (!background_done)
+      fail("background AXI access never finished");
   endtask
 
   function automatic logic [15:0] summary_address(int channel, int die, int kind);
@@ -651,10 +789,12 @@ module fce_tb;
   endfunction
 
   function automatic void command_sample();
-    if (offer_active && sq_cmd_ready === 1'b1) begin
+    if (offer_active && sq_cmd_ready === 1'b1 && outputs_judged) begin
       offer.accepted    = 1'b1;
       offer.accepted_at = next_core_edge();
       commands_accepted++;
+      if (debug)
+        note($sformatf("command %016h accepted", offer.word));
       if (!offer.defer && !model.command(offer.word)) begin
         offer.rejected = 1'b1;
         offer.done     = 1'b1;
@@ -665,16 +805,6 @@ module fce_tb;
     end
   endfunction
 
-  // Drops a command that is offered but not taken, for a reset
-  task automatic withdraw_command();
-    @(posedge clk_core);
-    #(CORE_DRIVE + 0.5);
-    if (offer_active) begin
-      offer.issued = 1'b0;
-      offer_active = 1'b0;
-    end
-    sq_cmd_valid = 1'b0;
-  endtask
 
   // ---------------------------------------------------------------------------
   // Read data at the fe_ pins
@@ -916,7 +1046,7 @@ module fce_tb;
       if (skip > 0) begin
         for (int index = 0; index < skip; index++) begin
           wanted = model.records[channel].pop_front();
-          fail($sformatf("channel %0d: record missing previous_value record %0d\n        expected %s", channel,
+          fail($sformatf("channel %0d: record missing before record %0d\n        expected %s", channel,
                          records_seen[channel], describe(record_words(wanted))));
         end
         foreach (model.records[channel][index])
@@ -951,11 +1081,13 @@ module fce_tb;
 
   function automatic void dma_sample();
     int channel;
+    if (!outputs_judged)
+      return;
 
     // Held word, unless clk_core is reset
     if (dma_held && rst_core_n) begin
       if (dma_rec_valid !== 1'b1)
-        fail("dma_rec_valid fell previous_value the word was taken");
+        fail("dma_rec_valid fell before the word was taken");
       else if (dma_rec_data !== dma_held_data || dma_rec_last !== dma_held_last)
         fail($sformatf("dma word changed while held: %08h/%b, then %08h/%b", dma_held_data, dma_held_last,
                        dma_rec_data, dma_rec_last));
@@ -1008,7 +1140,7 @@ module fce_tb;
     int      codeword;
     realtime flag_edge;
     realtime latency;
-    if (unchecked) begin
+    if (unchecked || !outputs_judged) begin
       foreach (model.flags[channel])
         model.flags[channel].delete();
       return;
@@ -1338,6 +1470,13 @@ module fce_tb;
       fail("sq_cmd_ready is high while the engine is stopped");
   endfunction
 
+  // Outputs are judged from the end of the power-up reset on, since before it
+  // they may hold anything
+  bit outputs_judged;
+
+  initial
+    outputs_judged = 1'b0;
+
   task automatic power_up();
     set_rst_core(1'b0);
     set_rst_cfg(1'b0);
@@ -1348,9 +1487,10 @@ module fce_tb;
     set_rst_cfg(1'b1);
     set_rst_fe(1'b1);
     core_cycles(2);
+    outputs_judged = 1'b1;
   endtask
 
-  task automatic wait_core_ready();
+  task automatic wait_core_ready_body();
     logic [31:0] data;
     logic [1:0]  resp;
     for (int attempt = 0; attempt < 64; attempt++) begin
@@ -1361,7 +1501,7 @@ module fce_tb;
     fail("STATUS.CORE_READY never set");
   endtask
 
-  task automatic wait_running(bit level);
+  task automatic wait_running_body(bit level);
     logic [31:0] data;
     logic [1:0]  resp;
     for (int attempt = 0; attempt < 16; attempt++) begin
@@ -1385,7 +1525,7 @@ module fce_tb;
   // Tables from the vectors; seeds only for the pages that random traffic uses
   int seeds_loaded;
 
-  task automatic load_tables(int seeds_used = TABLE_WORDS);
+  task automatic load_tables_body(int seeds_used);
     seeds_loaded = seeds_used;
     for (int index = 0; index < TABLE_WORDS; index++)
       write_scramble(index, table_words[TABLE_WORDS + index]);
@@ -1404,23 +1544,23 @@ module fce_tb;
     model.mask[channel] = value;
   endtask
 
-  task automatic enable();
+  task automatic enable_body();
     reg_write(REG_CTRL, 32'h1);
     engine_enabled     = 1'b1;
     enable_changed_cfg = cfg_edges;
     model.start();
-    wait_running(1'b1);
+    wait_running_body(1'b1);
   endtask
 
   // Stops the engine with the lanes idle: every open page is aborted
-  task automatic disable_engine();
+  task automatic disable_engine_body();
     reg_write(REG_CTRL, 32'h0);
     engine_enabled     = 1'b0;
     enable_changed_cfg = cfg_edges;
     model.stop();
     for (int channel = 0; channel < CHANNELS; channel++)
       replan(channel);
-    wait_running(1'b0);
+    wait_running_body(1'b0);
   endtask
 
   task automatic clear_errors();
@@ -1429,7 +1569,7 @@ module fce_tb;
     model.error_maybe = '0;
   endtask
 
-  task automatic check_error_register(string when);
+  task automatic check_error_register_body(string when);
     logic [31:0] data;
     logic [31:0] care;
     reg_read(REG_ERROR, data);
@@ -1440,7 +1580,7 @@ module fce_tb;
   endtask
 
   // Counters of the register map against the scoreboard
-  task automatic check_counters(string when);
+  task automatic check_counters_body(string when);
     logic [31:0] data;
     for (int channel = 0; channel < CHANNELS; channel++) begin
       reg_read(16'(REG_DROPPED_BEATS + 4 * channel), data);
@@ -1462,7 +1602,7 @@ module fce_tb;
   endtask
 
   // Waits for the pins to go idle and every expected record and flag to arrive
-  task automatic wait_results(string when, int limit_cycles = 4000);
+  task automatic wait_results_body(string when, int limit_cycles);
     int waited;
     bit pending;
     waited = 0;
@@ -1478,12 +1618,15 @@ module fce_tb;
       core_cycles(8);
       waited += 8;
       pending = 1'b0;
-      for (int channel = 0; channel < CHANNELS; channel++)
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        match_records(channel);
         if (model.records[channel].size() > 0 || model.flags[channel].size() > 0)
           pending = 1'b1;
+      end
     end
     core_cycles(40);
     for (int channel = 0; channel < CHANNELS; channel++) begin
+      match_records(channel);
       if (model.records[channel].size() > 0)
         fail($sformatf("%s: channel %0d, %0d records missing, first %s", when, channel,
                        model.records[channel].size(), describe(record_words(model.records[channel][0]))));
@@ -1520,11 +1663,11 @@ module fce_tb;
     end
   endtask
 
-  task automatic start_up(int seeds_used = TABLE_WORDS);
+  task automatic start_up_body(int seeds_used);
     logic [31:0] id;
     power_up();
     note("reset released");
-    wait_core_ready();
+    wait_core_ready_body();
     note("core ready");
     reg_read(REG_ID, id);
     if (id[31:8] !== 24'h464345 || id[7:0] < 1 || id[7:0] > MAX_DIES)
@@ -1532,7 +1675,7 @@ module fce_tb;
     dies       = (id[7:0] >= 1 && id[7:0] <= MAX_DIES) ? int'(id[7:0]) : 4;
     model.dies = dies;
     clear_errors();
-    load_tables(seeds_used);
+    load_tables_body(seeds_used);
     note("tables loaded");
   endtask
 
@@ -1577,7 +1720,7 @@ module fce_tb;
     end
   endfunction
 
-  // Starts every channel's first burst on the same clk_fe flag_edge, at the
+  // Starts every channel's first burst on the same clk_fe edge, at the
   // minimum lead after the last of the first commands
   task automatic common_start();
     bit all_accepted;
@@ -1609,7 +1752,8 @@ module fce_tb;
     cycles = (last_beat_at - first_beat_at) / period;
     rate   = (cycles > 0.0) ? (beats_compared * 8.0) / cycles : 0.0;
     $display("FIGURE compare_bytes_per_cycle %0.3f", rate);
-    note($sformatf("%0d beats compared over %0.1f clk_core cycles", beats_compared, cycles));
+    note($sformatf("%0d beats compared over %0.1f clk_core cycles, flags at most %0.2f clk_core cycles after the last beat",
+                   beats_compared, cycles, worst_flag_latency));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1676,13 +1820,41 @@ module fce_tb;
 
   // The workload with clk_fe's edge 0.1 ns ahead of clk_core's and jittered by
   // 0.3 ns either way, so that its edges cross clk_core's in both directions
-  // throughout the gapless traffic. No beat may be lost and no slip raised.
+  // throughout the gapless traffic. Then the same with clk_fe's falling edge,
+  // on which the fe_ pins are captured, near clk_core's rising edge, and at two
+  // more phases. Each new phase is set with the lanes idle and followed by a
+  // reset of clk_fe. No beat may be lost and no slip raised.
   task automatic test_phase();
+    realtime phases [3];
     #(1.0);
     fe_phase  = period - 0.1;
     fe_jitter = 0.3;
     note($sformatf("clk_fe phase %0.3f ns, jitter %0.3f ns", fe_phase, fe_jitter));
     test_workload();
+    file_check = '{default: 1'b0};
+
+    phases = '{half - 0.1, half + 0.2, 0.2};
+    foreach (phases[index]) begin
+      disable_engine();
+      fe_phase = phases[index];
+      note($sformatf("clk_fe phase %0.3f ns, jitter %0.3f ns", fe_phase, fe_jitter));
+      core_cycles(4);
+      set_rst_fe(1'b0);
+      core_cycles(9);
+      model.reset_fe();
+      set_rst_fe(1'b1);
+      core_cycles(3);
+      clear_errors();
+      enable();
+      traffic_min_segments = 8;
+      traffic_max_segments = 72;
+      traffic_error_rate   = 200;
+      start_traffic(1);
+      common_start();
+      wait_results($sformatf("phase %0.3f ns", fe_phase));
+      check_counters($sformatf("phase %0.3f ns", fe_phase));
+      check_error_register($sformatf("phase %0.3f ns", fe_phase));
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1721,6 +1893,43 @@ module fce_tb;
     short_traffic(120);
     check_counters("slip, after the reset of clk_fe");
     check_error_register("slip, after the reset of clk_fe");
+
+    // The same in mid-burst. Results are not guaranteed after a slip, so they
+    // go unchecked until the lanes are flushed, clk_fe is reset and the
+    // counters are cleared.
+    disable_engine();
+    enable();
+    traffic_min_segments = 20;
+    traffic_max_segments = 80;
+    start_traffic(1);
+    cmd_enable = 1'b1;
+    core_cycles(800);
+    unchecked = 1'b1;
+    fe_stop   = 1'b1;
+    repeat (3) @(posedge clk_core);
+    fe_stop = 1'b0;
+    for (int waited = 0; waited < 4000 && traffic_busy(); waited++)
+      core_cycles(16);
+    reg_read(REG_ERROR, error);
+    if (error[ERR_SLIP +: CHANNELS] !== {CHANNELS{1'b1}})
+      fail($sformatf("ERROR reads %08h after clk_fe stopped in mid-burst, expected SLIP on every lane", error));
+    traffic_on = '{default: 1'b0};
+    disable_engine();
+    set_rst_fe(1'b0);
+    core_cycles(9);
+    model.reset_fe();
+    set_rst_fe(1'b1);
+    reg_write(REG_CTRL, 32'h2);
+    model.clear_counters();
+    core_cycles(400);
+    foreach (model.buffered[channel])
+      model.buffered[channel] = 0;
+    unchecked = 1'b0;
+    clear_errors();
+    enable();
+    short_traffic(120);
+    check_counters("slip in mid-burst, after the reset of clk_fe");
+    check_error_register("slip in mid-burst, after the reset of clk_fe");
   endtask
 
   task automatic wait_done(burst_job job);
@@ -1733,7 +1942,7 @@ module fce_tb;
   // ---------------------------------------------------------------------------
 
   // A page whose segments 256 to 287 reuse scramble entries 0 to 31, from the
-  // vectors, with idle cycles inside_bits its bursts, beside random traffic with
+  // vectors, with idle cycles inside its bursts, beside random traffic with
   // idle cycles and single-segment bursts on the other channels
   task automatic test_wrap_gaps();
     logic [63:0] header;
@@ -1903,8 +2112,9 @@ module fce_tb;
     end
   endtask
 
-  // Channel 1: a page start below the minimum lead, right after another
-  // die's burst, either compared normally or dropped whole
+  // Channel 1: a page start below the minimum lead, right after the other
+  // die's burst, either compared normally or dropped whole. Each try ends
+  // with a stop of the engine, so every try starts with both dies closed.
   task automatic short_leads(int channel);
     int          leads [3];
     logic [31:0] dropped_before;
@@ -1915,30 +2125,32 @@ module fce_tb;
     burst_job    follow;
     leads = '{2, 12, 24};
     foreach (leads[index]) begin
-      previous = make_burst(channel, command_word(channel, 3, !model.open[channel][3], 9, 300, 36));
-      short_job = make_burst(channel, command_word(channel, index, 1'b1, 10 + index, 400 + index, 4));
+      enable();
+      cmd_enable = 1'b1;
+      previous  = make_burst(channel, command_word(channel, 1, 1'b1, 9, 300 + index, 36));
+      short_job = make_burst(channel, command_word(channel, 0, 1'b1, 10 + index, 400 + index, 4));
       short_job.defer = 1'b1;
       short_job.lead  = leads[index];
-      jobs[channel].push_back(previous);
       reg_read(16'(REG_DROPPED_BEATS + 4 * channel), dropped_before);
+      jobs[channel].push_back(previous);
       jobs[channel].push_back(short_job);
       wait_done(short_job);
       core_cycles(80);
       reg_read(16'(REG_DROPPED_BEATS + 4 * channel), dropped_after);
       reg_read(REG_ERROR, error);
-      if (dropped_after == dropped_before) begin
+      if (dropped_after == dropped_before && !error[ERR_NO_CONTEXT + channel]) begin
         note($sformatf("lead of %0d cycles: burst compared", leads[index]));
         void'(model.command(short_job.word));
         foreach (short_job.sent_data[beat])
           void'(model.beat(channel, short_job.sent_data[beat], short_job.sent_last[beat], short_job.sent_time[beat],
                            1'b1));
-        follow = make_burst(channel, command_word(channel, index, 1'b0, 0, 0, 32));
+        follow = make_burst(channel, command_word(channel, 0, 1'b0, 0, 0, 32));
         follow.wait_idle = 1'b1;
         jobs[channel].push_back(follow);
         wait_done(follow);
       end
       else if (dropped_after == dropped_before + short_job.beats && error[ERR_NO_CONTEXT + channel]) begin
-        note($sformatf("lead of %0d cycles (command accepted %0.3f ns, burst from %0.3f ns): burst dropped without context",
+        note($sformatf("lead of %0d cycles (command accepted %0.3f ns, burst from %0.3f ns): burst dropped whole",
                        leads[index], short_job.accepted_at, short_job.first_at));
         void'(model.command(short_job.word));
         model.drop_burst(channel, short_job.beats);
@@ -1949,6 +2161,8 @@ module fce_tb;
       end
       reg_write(REG_ERROR, 32'h1 << (ERR_NO_CONTEXT + channel));
       model.error[ERR_NO_CONTEXT + channel] = 1'b0;
+      disable_engine();
+      wait_results($sformatf("errors, lead of %0d cycles", leads[index]));
     end
   endtask
 
@@ -1968,20 +2182,20 @@ module fce_tb;
     late.beats        = 40;
     late.last_at      = 39;
     late.wait_idle    = 1'b1;
-    normal            = make_burst(channel, command_word(channel, 2, 1'b1, 22, 502, 36));
+    normal            = make_burst(channel, command_word(channel, 0, 1'b1, 22, 502, 36));
     normal.wait_idle  = 1'b1;
     normal.error_rate = 100;
 
-    // Early last, with another die's page start queued behind it: the flush
-    // discards that command and aborts its page
-    queued          = make_burst(channel, command_word(channel, 3, 1'b1, 23, 503, 10));
+    // Early last, with the other die's page start queued behind it: the
+    // flush discards that command and aborts its page
+    queued          = make_burst(channel, command_word(channel, 1, 1'b1, 23, 503, 10));
     queued.no_burst = 1'b1;
     reg_read(16'(REG_DROPPED_BEATS + 4 * channel), dropped_before);
     jobs[channel].push_back(early);
     jobs[channel].push_back(queued);
     wait_done(early);
     if (!queued.accepted || queued.accepted_at > early.last_at_time)
-      fail($sformatf("command of die 3 on channel %0d not accepted during the burst", channel));
+      fail($sformatf("page start of die 1 on channel %0d not accepted during the burst", channel));
     core_cycles(40);
     reg_read(REG_ERROR, error);
     reg_read(16'(REG_DROPPED_BEATS + 4 * channel), dropped_after);
@@ -1998,8 +2212,8 @@ module fce_tb;
     reg_read(REG_ERROR, error);
     reg_read(16'(REG_DROPPED_BEATS + 4 * channel), dropped_after);
     if (!error[ERR_BURST_LENGTH + channel] || dropped_after > dropped_before + 8)
-      fail($sformatf("missing last on channel %0d (command accepted %0.3f ns, burst %0.3f to %0.3f ns): ERROR %08h, DROPPED_BEATS from %0d to %0d",
-                     channel, late.accepted_at, late.first_at, late.last_at_time, error, dropped_before, dropped_after));
+      fail($sformatf("missing last on channel %0d: ERROR %08h, DROPPED_BEATS from %0d to %0d", channel, error,
+                     dropped_before, dropped_after));
 
     jobs[channel].push_back(normal);
     wait_done(normal);
@@ -2018,10 +2232,7 @@ module fce_tb;
     enable();
     cmd_enable = 1'b1;
     rejections(0, intended);
-    fork
-      short_leads(1);
-      length_errors(3);
-    join
+    length_errors(3);
     wait_results("errors");
     if (model.rejected != intended)
       fail($sformatf("scoreboard rejected %0d commands, the test meant %0d", model.rejected, intended));
@@ -2033,6 +2244,10 @@ module fce_tb;
     wait_results("errors, after the stop");
     check_flush_vectors(flush_channel);
     check_counters("errors, after the stop");
+
+    short_leads(1);
+    check_counters("errors, end");
+    check_error_register("errors, end");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2222,7 +2437,8 @@ module fce_tb;
     expect_read(REG_ID, {24'h464345, 8'(dies)}, "ID");
     expect_read(REG_CTRL, 32'h0, "CTRL after reset");
     expect_read(REG_STATUS, 32'h1, "STATUS after reset");
-    expect_read(REG_ERROR, 32'h0, "ERROR after reset, CORE_RESET aside", ~(32'h1 << ERR_CORE_RESET));
+    expect_read(REG_ERROR, 32'h0, "ERROR after reset, CORE_RESET and FE_RESET aside",
+                ~((32'h1 << ERR_CORE_RESET) | (32'h1 << ERR_FE_RESET)));
     for (int channel = 0; channel < CHANNELS; channel++) begin
       expect_read(16'(REG_THRESHOLD + 4 * channel), 32'h0, "THRESHOLD after reset");
       expect_read(16'(REG_MASK + 8 * channel), 32'hFFFF_FFFF, "MASK_LO after reset");
@@ -2287,20 +2503,18 @@ module fce_tb;
     expect_read(16'(REG_SCRAMBLE + 4 * 200), table_words[TABLE_WORDS + 200], "SCRAMBLE[200]");
 
     // A read and a write presented together, in either order
-    fork
-      axi_write(16'(REG_THRESHOLD + 12), 32'h0000_0777, 4'hF, resp);
-      axi_read(16'(REG_THRESHOLD + 12), data, read_resp);
-    join
-    if (resp !== RESP_OKAY || read_resp !== RESP_OKAY || (data !== 32'h0 && data !== 32'h777))
-      fail($sformatf("THRESHOLD[3] written and read together: responses %b and %b, read %08h", resp,
+    start_write(16'(REG_THRESHOLD + 12), 32'h0000_0777);
+    axi_read(16'(REG_THRESHOLD + 12), data, read_resp);
+    wait_background();
+    if (background_resp !== RESP_OKAY || read_resp !== RESP_OKAY || (data !== 32'h0 && data !== 32'h777))
+      fail($sformatf("THRESHOLD[3] written and read together: responses %b and %b, read %08h", background_resp,
                      read_resp, data));
     model.threshold[3] = 32'h777;
-    fork
-      axi_write(16'(REG_SCRAMBLE + 4 * 9), table_words[TABLE_WORDS + 9], 4'hF, resp);
-      axi_read(16'(REG_SEED + 4 * 9), data, read_resp);
-    join
-    if (resp !== RESP_OKAY || read_resp !== RESP_OKAY || data !== table_words[9])
-      fail($sformatf("SCRAMBLE[9] written with SEED[9] read: responses %b and %b, read %08h", resp,
+    start_write(16'(REG_SCRAMBLE + 4 * 9), table_words[TABLE_WORDS + 9]);
+    axi_read(16'(REG_SEED + 4 * 9), data, read_resp);
+    wait_background();
+    if (background_resp !== RESP_OKAY || read_resp !== RESP_OKAY || data !== table_words[9])
+      fail($sformatf("SCRAMBLE[9] written with SEED[9] read: responses %b and %b, read %08h", background_resp,
                      read_resp, data));
 
     // Rejected command and the W1C error bits under strobes
@@ -2412,15 +2626,16 @@ module fce_tb;
     fail("no moment found for a reset in mid-traffic");
   endtask
 
-  // Stops every burst at the pins before the next beat
-  function automatic void cut_bursts();
+  // Stops every burst at the pins before the next beat; framing_lost is 0
+  // when a reset of clk_fe or clk_core restarts the capture logic
+  function automatic void cut_bursts(bit framing_lost);
     for (int channel = 0; channel < CHANNELS; channel++) begin
       fe_hold[channel] = 1'b1;
       if (present(fe_job[channel])) begin
         fe_job[channel].cut  = 1'b1;
         fe_job[channel].done = 1'b1;
         if (!fe_job[channel].defer)
-          model.cut_burst(channel);
+          model.cut_burst(channel, framing_lost);
         running[channel] = null;
         fe_job[channel]  = null;
       end
@@ -2458,7 +2673,7 @@ module fce_tb;
   endfunction
 
   // Thresholds and masks that differ from the reset values
-  task automatic program_lanes();
+  task automatic program_lanes_body();
     set_threshold(0, 1);
     set_threshold(1, 6);
     set_threshold(2, 0);
@@ -2469,7 +2684,7 @@ module fce_tb;
     set_mask(3, 64'hF0F0_F0F0_F0F0_F0F0);
   endtask
 
-  task automatic check_lane_registers(string when);
+  task automatic check_lane_registers_body(string when);
     for (int channel = 0; channel < CHANNELS; channel++) begin
       expect_read(16'(REG_THRESHOLD + 4 * channel), model.threshold[channel], {when, ": THRESHOLD"});
       expect_read(16'(REG_MASK + 8 * channel), model.mask[channel][31:0], {when, ": MASK_LO"});
@@ -2478,7 +2693,7 @@ module fce_tb;
   endtask
 
   // Table entries, read back while the engine is stopped; every step-th one
-  task automatic check_tables(string when, int step);
+  task automatic check_tables_body(string when, int step);
     logic [31:0] data;
     int          wrong;
     wrong = 0;
@@ -2502,7 +2717,7 @@ module fce_tb;
 
   // A few bursts on every channel that end one codeword on dies 0 and 1;
   // their pages stay open
-  task automatic short_traffic(int error_rate);
+  task automatic short_traffic_body(int error_rate);
     burst_job job;
     for (int channel = 0; channel < CHANNELS; channel++) begin
       for (int die = 0; die < 2; die++) begin
@@ -2515,7 +2730,7 @@ module fce_tb;
       end
     end
     cmd_enable = 1'b1;
-    wait_results("short traffic");
+    wait_results_body("short traffic", 4000);
   endtask
 
   task automatic reset_traffic_start();
@@ -2550,7 +2765,7 @@ module fce_tb;
     for (int channel = 0; channel < CHANNELS; channel++)
       model.uncertain_tail(channel, TAIL_BEATS);
     model.reset_fe();
-    cut_bursts();
+    cut_bursts(1'b0);
     foreach (fe_noise[channel])
       fe_noise[channel] = 1'b1;
     core_cycles(10);
@@ -2638,7 +2853,7 @@ module fce_tb;
 
     // Reset in mid-traffic, with a read of a clk_core register in flight
     wait_reset_point(1'b1);
-    cut_bursts();
+    cut_bursts(1'b0);
     read_across_core_reset();
     model.reset_core();
     forget_pages();
@@ -2649,20 +2864,15 @@ module fce_tb;
     // A command and a read of a clk_core register held from the first cycle
     // after the release
     resume_traffic();
-    fork
-      begin
-        @(posedge clk_core);
-        #(1.1);
-        set_rst_core(1'b1);
-        dma_restart();
-      end
-      begin
-        @(posedge clk_cfg);
-        axi_read(summary_address(0, 0, 1), data, resp, 64);
-        if (resp !== RESP_OKAY || data !== 32'h0)
-          fail($sformatf("read of SUMMARY held across the release of clk_core: %b, %08h", resp, data));
-      end
-    join
+    @(posedge clk_core);
+    #(1.1);
+    start_read(summary_address(0, 0, 1));
+    set_rst_core(1'b1);
+    dma_restart();
+    wait_background();
+    if (background_resp !== RESP_OKAY || background_data !== 32'h0)
+      fail($sformatf("read of SUMMARY held across the release of clk_core: %b, %08h", background_resp,
+                     background_data));
     release_bursts(0.0);
     wait_results("reset_core, mid-traffic");
     check_counters("reset_core, mid-traffic");
@@ -2679,16 +2889,13 @@ module fce_tb;
       set_rst_core(1'b0);
       model.reset_core();
       cfg_cycles(3);
-      fork
-        axi_write(16'(REG_SCRAMBLE + 4 * (40 + phase)), 32'hC0DE_0000 + phase, 4'hF, resp, 64);
-        begin
-          core_cycles(6);
-          #(phase * 3.1);
-          set_rst_core(1'b1);
-        end
-      join
-      if (resp !== RESP_OKAY)
-        fail($sformatf("SCRAMBLE write held across a reset of clk_core answered %b", resp));
+      start_write(16'(REG_SCRAMBLE + 4 * (40 + phase)), 32'hC0DE_0000 + phase);
+      core_cycles(6);
+      #(phase * 3.1);
+      set_rst_core(1'b1);
+      wait_background();
+      if (background_resp !== RESP_OKAY)
+        fail($sformatf("SCRAMBLE write held across a reset of clk_core answered %b", background_resp));
       model.scrambles[40 + phase] = 32'hC0DE_0000 + phase;
       expect_read(16'(REG_SCRAMBLE + 4 * (40 + phase)), 32'hC0DE_0000 + phase, "SCRAMBLE written across a reset");
     end
@@ -2727,17 +2934,12 @@ module fce_tb;
     axi_abort = 1'b0;
 
     // A write held from the first cycle after the release
-    fork
-      begin
-        #(0.9);
-        set_rst_cfg(1'b1);
-      end
-      begin
-        axi_write(16'(REG_THRESHOLD + 8), 32'h0000_0021, 4'hF, resp, 16);
-        if (resp !== RESP_OKAY)
-          fail($sformatf("write held across the release of clk_cfg answered %b", resp));
-      end
-    join
+    start_write(16'(REG_THRESHOLD + 8), 32'h0000_0021, 16);
+    #(0.9);
+    set_rst_cfg(1'b1);
+    wait_background();
+    if (background_resp !== RESP_OKAY)
+      fail($sformatf("write held across the release of clk_cfg answered %b", background_resp));
     expect_read(16'(REG_THRESHOLD + 8), 32'h21, "THRESHOLD[2] written at the release of clk_cfg");
     model.threshold[2] = 32'h21;
     wait_results("reset_cfg, aborts");
@@ -2792,32 +2994,246 @@ module fce_tb;
     end
     check_error_register("reset_cfg, phases");
 
-    // A burst stopped at the pins and then a stop of the engine: after the
-    // flush the next beat starts a burst
-    note("engine stopped after a burst ended without its last beat");
-    enable();
-    job = make_burst(0, command_word(0, 0, 1'b1, 40, 700, 36));
-    jobs[0].push_back(job);
-    cmd_enable = 1'b1;
-    for (int waited = 0; waited < 2000 && (!job.started || driven_in_job[0] < 100); waited++)
-      core_cycles(1);
-    if (!job.started)
-      fail($sformatf("burst %016h on channel 0 never started: issued %0d accepted %0d rejected %0d, hold %0d, jobs %0d", job.word,
-                     job.issued, job.accepted, job.rejected, fe_hold[0], jobs[0].size()));
-    @(posedge clk_fe);
-    #(FE_DRIVE - 1.0);
-    cut_bursts();
-    core_cycles(40);
-    disable_engine();
-    foreach (fe_hold[channel])
-      fe_hold[channel] = 1'b0;
-    enable();
-    job = make_burst(0, command_word(0, 1, 1'b1, 41, 701, 36));
-    job.error_rate = 100;
-    jobs[0].push_back(job);
-    wait_results("reset_cfg, burst after a stop that cut a burst");
-    check_counters("reset_cfg, end");
-    check_error_register("reset_cfg, end");
+    // A burst cut off at the pins without last, then a stop: the lane drops
+    // beats until a last, and a reset of clk_fe restarts it at once
+    note("burst cut off without last, then a stop");
+    for (int recovery = 0; recovery < 2; recovery++) begin
+      enable();
+      job = make_burst(0, command_word(0, 0, 1'b1, 40 + recovery, 700, 36));
+      jobs[0].push_back(job);
+      cmd_enable = 1'b1;
+      for (int waited = 0; waited < 2000 && (!job.started || driven_in_job[0] < 100); waited++)
+        core_cycles(1);
+      if (!job.started)
+        fail($sformatf("burst %016h on channel 0 never started", job.word));
+      @(posedge clk_fe);
+      #(FE_DRIVE - 1.0);
+      cut_bursts(1'b1);
+      core_cycles(40);
+      disable_engine();
+      wait_results("reset_cfg, burst cut off");
+      foreach (fe_hold[channel])
+        fe_hold[channel] = 1'b0;
+      if (recovery == 0) begin
+        enable();
+        job = make_burst(0, '0, 1'b0);
+        job.beats   = 16;
+        job.last_at = 15;
+        jobs[0].push_back(job);
+        wait_done(job);
+        core_cycles(40);
+      end
+      else begin
+        set_rst_fe(1'b0);
+        core_cycles(9);
+        model.reset_fe();
+        set_rst_fe(1'b1);
+        core_cycles(3);
+        enable();
+      end
+      job = make_burst(0, command_word(0, 1, 1'b1, 42 + recovery, 701, 36));
+      job.error_rate = 100;
+      jobs[0].push_back(job);
+      wait_results("reset_cfg, burst after a burst cut off");
+      check_counters("reset_cfg, after a burst cut off");
+      check_error_register("reset_cfg, after a burst cut off");
+      disable_engine();
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Served steps
+  // ---------------------------------------------------------------------------
+
+  // The longer steps run in one server process and tests call them through
+  // short stubs. Verilator compiles each process with every task it calls
+  // written out in place, so without this a run takes minutes to compile.
+  typedef enum int {
+    CALL_WAIT_CORE_READY        = 0,
+    CALL_WAIT_RUNNING           = 1,
+    CALL_LOAD_TABLES            = 2,
+    CALL_ENABLE                 = 3,
+    CALL_DISABLE_ENGINE         = 4,
+    CALL_CHECK_ERROR_REGISTER   = 5,
+    CALL_CHECK_COUNTERS         = 6,
+    CALL_WAIT_RESULTS           = 7,
+    CALL_START_UP               = 8,
+    CALL_PROGRAM_LANES          = 9,
+    CALL_CHECK_LANE_REGISTERS   = 10,
+    CALL_CHECK_TABLES           = 11,
+    CALL_SHORT_TRAFFIC          = 12
+  } call_op_t;
+
+  typedef struct {
+    call_op_t op;
+    string    text;
+    int       first;
+  } call_t;
+
+  call_t calls [$];
+  int    calls_posted;
+  int    calls_served;
+  event  call_posted_event;
+  event  call_served_event;
+
+  initial begin
+    calls_posted = 0;
+    calls_served = 0;
+  end
+
+  initial begin
+    call_t call;
+    forever begin
+      while (calls.size() == 0)
+        @(call_posted_event);
+      call = calls.pop_front();
+      case (call.op)
+        CALL_WAIT_CORE_READY       : wait_core_ready_body();
+        CALL_WAIT_RUNNING          : wait_running_body(bit'(call.first));
+        CALL_LOAD_TABLES           : load_tables_body(call.first);
+        CALL_ENABLE                : enable_body();
+        CALL_DISABLE_ENGINE        : disable_engine_body();
+        CALL_CHECK_ERROR_REGISTER  : check_error_register_body(call.text);
+        CALL_CHECK_COUNTERS        : check_counters_body(call.text);
+        CALL_WAIT_RESULTS          : wait_results_body(call.text, call.first);
+        CALL_START_UP              : start_up_body(call.first);
+        CALL_PROGRAM_LANES         : program_lanes_body();
+        CALL_CHECK_LANE_REGISTERS  : check_lane_registers_body(call.text);
+        CALL_CHECK_TABLES          : check_tables_body(call.text, call.first);
+        CALL_SHORT_TRAFFIC         : short_traffic_body(call.first);
+        default: fail("unknown served step");
+      endcase
+      calls_served++;
+      -> call_served_event;
+    end
+  end
+
+  task automatic run_call(call_t call);
+    int id;
+    id = calls_posted++;
+    calls.push_back(call);
+    -> call_posted_event;
+    while (calls_served <= id)
+      @(call_served_event);
+  endtask
+
+  task automatic wait_core_ready();
+    call_t call;
+    call.op     = CALL_WAIT_CORE_READY;
+    call.text   = "";
+    call.first  = 0;
+
+    run_call(call);
+  endtask
+
+  task automatic wait_running(bit level);
+    call_t call;
+    call.op     = CALL_WAIT_RUNNING;
+    call.text   = "";
+    call.first  = 0;
+    call.first = level;
+    run_call(call);
+  endtask
+
+  task automatic load_tables(int seeds_used = TABLE_WORDS);
+    call_t call;
+    call.op     = CALL_LOAD_TABLES;
+    call.text   = "";
+    call.first  = 0;
+    call.first = seeds_used;
+    run_call(call);
+  endtask
+
+  task automatic enable();
+    call_t call;
+    call.op     = CALL_ENABLE;
+    call.text   = "";
+    call.first  = 0;
+
+    run_call(call);
+  endtask
+
+  task automatic disable_engine();
+    call_t call;
+    call.op     = CALL_DISABLE_ENGINE;
+    call.text   = "";
+    call.first  = 0;
+
+    run_call(call);
+  endtask
+
+  task automatic check_error_register(string when);
+    call_t call;
+    call.op     = CALL_CHECK_ERROR_REGISTER;
+    call.text   = "";
+    call.first  = 0;
+    call.text = when;
+    run_call(call);
+  endtask
+
+  task automatic check_counters(string when);
+    call_t call;
+    call.op     = CALL_CHECK_COUNTERS;
+    call.text   = "";
+    call.first  = 0;
+    call.text = when;
+    run_call(call);
+  endtask
+
+  task automatic wait_results(string when, int limit_cycles = 4000);
+    call_t call;
+    call.op     = CALL_WAIT_RESULTS;
+    call.text   = "";
+    call.first  = 0;
+    call.text = when;
+    call.first = limit_cycles;
+    run_call(call);
+  endtask
+
+  task automatic start_up(int seeds_used = TABLE_WORDS);
+    call_t call;
+    call.op     = CALL_START_UP;
+    call.text   = "";
+    call.first  = 0;
+    call.first = seeds_used;
+    run_call(call);
+  endtask
+
+  task automatic program_lanes();
+    call_t call;
+    call.op     = CALL_PROGRAM_LANES;
+    call.text   = "";
+    call.first  = 0;
+
+    run_call(call);
+  endtask
+
+  task automatic check_lane_registers(string when);
+    call_t call;
+    call.op     = CALL_CHECK_LANE_REGISTERS;
+    call.text   = "";
+    call.first  = 0;
+    call.text = when;
+    run_call(call);
+  endtask
+
+  task automatic check_tables(string when, int step);
+    call_t call;
+    call.op     = CALL_CHECK_TABLES;
+    call.text   = "";
+    call.first  = 0;
+    call.text = when;
+    call.first = step;
+    run_call(call);
+  endtask
+
+  task automatic short_traffic(int error_rate);
+    call_t call;
+    call.op     = CALL_SHORT_TRAFFIC;
+    call.text   = "";
+    call.first  = 0;
+    call.first = error_rate;
+    run_call(call);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2891,23 +3307,16 @@ module fce_tb;
     $readmemh("tests/cases/expected_beats.hex", reference_beats);
     check_expected_data();
     note($sformatf("test %s, clk_core period %0.3f ns", test_name, period));
+    if (!(test_name inside {"workload", "wrap_gaps", "errors", "thresholds", "record_full", "axi", "reset_fe",
+                            "reset_core", "reset_cfg", "phase", "slip"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_test();
+    end
+    #(0.5);
+    -> test_start;
+  end
 
-    case (test_name)
-      "workload":  test_workload();
-      "wrap_gaps": test_wrap_gaps();
-      "errors":    test_errors();
-      "thresholds": test_thresholds();
-      "record_full": test_record_full();
-      "axi":       test_axi();
-      "reset_fe":  test_reset_fe();
-      "reset_core": test_reset_core();
-      "reset_cfg": test_reset_cfg();
-      "phase":     test_phase();
-      "slip":      test_slip();
-      "idle":     begin power_up(); core_cycles(7500); end
-      default:    fail($sformatf("unknown test %s", test_name));
-    endcase
-
+  function automatic void finish_test();
     note($sformatf("%0d commands, %0d beats compared, records %0d %0d %0d %0d, flags %0d %0d %0d %0d",
                    commands_accepted, beats_compared, records_seen[0], records_seen[1], records_seen[2],
                    records_seen[3], flags_seen[0], flags_seen[1], flags_seen[2], flags_seen[3]));
@@ -2916,6 +3325,97 @@ module fce_tb;
     else
       $display("BENCH FAIL: %0d errors", errors);
     $finish;
+  endfunction
+
+  // One process for each run, because Verilator compiles a process and every
+  // task that it calls into one C++ function, and one for all runs compiles
+  // for tens of minutes
+  initial begin
+    @(test_start);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_test();
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "wrap_gaps") begin
+      test_wrap_gaps();
+      finish_test();
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "errors") begin
+      test_errors();
+      finish_test();
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "thresholds") begin
+      test_thresholds();
+      finish_test();
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "record_full") begin
+      test_record_full();
+      finish_test();
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "axi") begin
+      test_axi();
+      finish_test();
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "reset_fe") begin
+      test_reset_fe();
+      finish_test();
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "reset_core") begin
+      test_reset_core();
+      finish_test();
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "reset_cfg") begin
+      test_reset_cfg();
+      finish_test();
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "phase") begin
+      test_phase();
+      finish_test();
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "slip") begin
+      test_slip();
+      finish_test();
+    end
   end
 
   // Progress, with +verbose

@@ -204,6 +204,7 @@ package fce_tb_pkg;
     int               seen_slack  [CHANNELS];
     int               post_slack  [CHANNELS];
     bit               carry_on    [CHANNELS];
+    bit               resync      [CHANNELS];
     logic [63:0]      carry_state [CHANNELS];
     int               carry_position[CHANNELS];
     realtime          codeword_time[CHANNELS];
@@ -244,6 +245,7 @@ package fce_tb_pkg;
         seen_slack[channel]      = 0;
         post_slack[channel]      = 0;
         carry_on[channel]        = 1'b0;
+        resync[channel]          = 1'b0;
         carry_state[channel]     = '0;
         carry_position[channel]  = 0;
         codeword_time[channel]   = 0.0;
@@ -296,8 +298,10 @@ package fce_tb_pkg;
     endfunction
 
     function void reset_fe();
-      for (int channel = 0; channel < CHANNELS; channel++)
+      for (int channel = 0; channel < CHANNELS; channel++) begin
         flush(channel);
+        resync[channel] = 1'b0;
+      end
       error[ERR_FE_RESET] = 1'b1;
     endfunction
 
@@ -493,7 +497,14 @@ package fce_tb_pkg;
         carry_on[channel]   = 1'b0;
         dropping[channel]   = 1'b0;
         drop_maybe[channel] = 1'b0;
-        if (stopped) begin
+        if (resync[channel]) begin
+          // After a burst cut off without last, the lane drops beats until a
+          // last; whether it counts them is not specified
+          dropping[channel]   = 1'b1;
+          drop_maybe[channel] = 1'b1;
+          error_maybe[ERR_NO_CONTEXT + channel] = 1'b1;
+        end
+        else if (stopped) begin
           dropping[channel] = 1'b1;
           error_maybe[ERR_NO_CONTEXT + channel] = 1'b1;
         end
@@ -538,6 +549,7 @@ package fce_tb_pkg;
         if (last) begin
           in_burst[channel] = 1'b0;
           carry_on[channel] = 1'b0;
+          resync[channel]   = 1'b0;
         end
         return data;
       end
@@ -578,8 +590,10 @@ package fce_tb_pkg;
       flush(channel);
     endfunction
 
-    // The bench cut the channel's burst at the pins
-    function void cut_burst(int channel);
+    // The bench cut the channel's burst at the pins; unless a reset of
+    // clk_fe or clk_core follows, the lane then waits for a last
+    function void cut_burst(int channel, bit framing_lost = 1'b1);
+      resync[channel]     = framing_lost && in_burst[channel];
       post_slack[channel] = 0;
       carry_on[channel]   = 1'b0;
       in_burst[channel]   = 1'b0;
