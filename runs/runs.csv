@@ -12,3 +12,4 @@ run,commit,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
 008-clock-tree,2341897,cts (placement parasitics),1.25,0.00,0.05,,,,,clk_core 3.750 ns insertion and 0.708 ns skew at ss (limit 3.5 and 0.7); clk_cfg 2.968/0.140; clk_fe 2.433/0.497; hold cells 1.20% of cell area; shift hold repaired in its own session
 ci-6a65f93,6a65f93,make ci on a clean clone (function sign-off; global placement),,,,,,,,bench 15 of 17 items (9 of 11 runs; reset_cfg and errors listed open); workload 32.002 bytes per cycle; mutants not run; floorplan check and self-test pass; early sign-off open only on the scan_in and scan_out bounds; 4 passed 0 failed in 8 min 54 s
 009-global-route-congestion,2341897,global route (stopped by overflow),,,,8909,,,47526,met1 to met4 with 0.45/0.35/0.10/0.10 held back; 81% of overflow vertical over the table block and the channel mouth; detailed route not started; cause is placement (lanes clustered west)
+ci-21d92b3,21d92b3,make ci on a clean clone (function sign-off; global placement),,,,,,,,bench 16 of 17 items (10 of 11 runs; errors listed open); mutants not run; floorplan check and self-test pass; early sign-off open only on the scan_in and scan_out bounds; 4 passed 0 failed in 10 min 34 s

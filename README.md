@@ -25,7 +25,7 @@ middle channel, and the lanes along the north edge under their fe_ pins.
 
 The design is **not signed off**. The RTL, the reference model, the testbench
 and the flow through placement exist, and the placed design meets setup at the
-slow corner with ideal clocks. Two testbench runs are open, mutants cannot
+slow corner with ideal clocks. One testbench run is open, mutants cannot
 run until they pass, and clock trees, routing, GDS and a full sign-off run are
 the next work. Open items are listed in `signoff/pending`.
 
@@ -37,7 +37,7 @@ in `runs/` (table `runs/runs.csv`, one `.rst` record per run).
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
 | Compare throughput | 32 bytes per clk_core cycle | 32.002 | 6a65f93, `make ci` on a clean clone, run test=workload | met |
-| Testbench runs | every run ends BENCH PASS | 9 of 11 runs pass; reset_cfg and errors fail | 6a65f93, `make ci` on a clean clone (runs/runs.csv) | open |
+| Testbench runs | every run ends BENCH PASS | 10 of 11 runs pass; errors fails | 21d92b3, `make ci` on a clean clone (runs/runs.csv) | open |
 | Mutants | 85% of 30 and 70% of 20 caught | not run: every bench run must pass first | 6a65f93, `make ci` on a clean clone | open |
 | Cells (synthesis) | about 37,000; DIES from 2 to 8 | 38,973 at DIES 2 (44,249 at DIES 4) | 8e7112b, runs/dies-trial.rst | DIES set to 2 |
 | Setup at ss, placed, ideal clocks | worst slack no worse than -0.67 ns | +0.25 ns, TNS 0 | 0638218, run 007 | met |
