@@ -20,8 +20,9 @@ stage or check of the flow.
 
 The status column gives the state of the latest runs. For the testbench it is
 the sign-off command's bench check on the RTL of the commit that records this
-table, in which workload, reset_core, reset_fe, record_full, thresholds, axi,
-wrap_gaps, phase and slip pass, and reset_cfg and errors fail. For the floorplan it is the target check of run 007, which
+table (commit 21d92b3, make ci on a clean clone), in which workload,
+reset_core, reset_cfg, reset_fe, record_full, thresholds, axi, wrap_gaps,
+phase and slip pass, and errors fails. For the floorplan it is the target check of run 007, which
 passed 15 of 15 items. The clock-tree stage of run 008 was judged with
 placement parasitics only: clk_core reached 3.75 ns of insertion and 0.708 ns
 of skew at ss (RF-6 open), and clk_cfg stayed at 2.97 ns, on clk_core's early
@@ -47,7 +48,7 @@ RF-2  Four channels start a page in one  high     Minimum command lead of 32 clk
       7 cycles late, and first beats are          flushed.
       compared against the previous
       page.
-RF-3  A reset of one domain in mid-burst high     First-beat mark in each buffer entry.    +test=reset_core,          partial
+RF-3  A reset of one domain in mid-burst high     First-beat mark in each buffer entry.    +test=reset_core,          pass
       leaves the rest of the burst                After a reset or flush the next valid    +test=reset_cfg,
       without context or shifted by the           beat starts a burst and queued contexts  +test=reset_fe
       lost beats, and every later burst           are discarded (RC-1). Open pages get
@@ -87,7 +88,7 @@ RF-10 Segment 256 of a page has no       medium   Segment s uses entry s mod 256
       scramble entry of its own, and an           (Interface Specification, section 3.2).
       8-bit index wraps without a stated
       rule.
-RF-11 An asynchronous reset assertion    medium   Registers between clk_cfg and clk_core   +test=reset_cfg,           partial
+RF-11 An asynchronous reset assertion    medium   Registers between clk_cfg and clk_core   +test=reset_cfg,           pass
       reaches lane 0's shadow threshold           are reset synchronously, now every       +test=reset_core
       before a clk_core edge and lane             register (RC-3).
       3's after it, or clears a counter
@@ -98,7 +99,7 @@ RF-12 DIES chosen by cell count could    not      The requirements let DIES be s
       only to approach the estimate.              is function, not padding. The chosen
                                                   DIES and its counts are recorded
                                                   (Implementation Plan, section 9.6).
-RC-1  After a reset, the capture marks   high     After a lane reset or flush the next     +test=reset_core,          partial
+RC-1  After a reset, the capture marks   high     After a lane reset or flush the next     +test=reset_core,          pass
       no first beat until it sees a               valid beat is a first beat and the       +test=reset_cfg,
       last, so the first burst is                 lane's queued contexts are discarded.    +test=reset_fe
       dropped and its context is left             The test sequencer issues new commands
@@ -107,7 +108,7 @@ RC-2  The crossing buffer stores idle    high     Entries of 67 bits with a vali
       cycles without a valid bit, so an           Only valid entries advance the die's
       idle cycle inside a burst is                state and the counters.
       compared as a beat.
-RC-3  An asynchronous reset assertion    high     Both edges of every reset pass two plain +test=reset_cfg,           partial
+RC-3  An asynchronous reset assertion    high     Both edges of every reset pass two plain +test=reset_cfg,           pass
       can corrupt the SRAM tables and             flops, and every register that has a     +test=reset_core
       the registers between clk_cfg and           reset takes it synchronously.
       clk_core.
@@ -115,7 +116,7 @@ RC-4  An AXI access to a clk_core        high     fce_regs tracks its outstandin
       address in flight when clk_core is          access and completes it with SLVERR when
       reset never completes, and the bus          CORE_READY falls. CORE_READY is held low
       hangs.                                      for at least two clk_cfg cycles.
-RC-5  A clk_cfg reset alone changes      medium   A clk_cfg reset clears CTRL.ENABLE,      +test=reset_cfg, +test=axi open
+RC-5  A clk_cfg reset alone changes      medium   A clk_cfg reset clears CTRL.ENABLE,      +test=reset_cfg, +test=axi pass
       masks and thresholds in                     which stops the engine and flushes every
       mid-codeword, and the result is             lane with abort records. THRESHOLD and
       not marked.                                 MASK writes are refused while running.
