@@ -339,7 +339,17 @@ reset of clk_fe, and on every lane when the engine stops. A flush discards
 the channel's queued commands, writes one abort record for each die of the
 channel with an open page (in die order, after the records already
 produced), and leaves every die of the channel without an open page, so each
-is reseeded at its next PAGE_START. sq_cmd_ready is low while a flush is in
+is reseeded at its next PAGE_START. An open page is one whose PAGE_START
+command was accepted (section 3.1), whether or not any of its beats were
+compared. The abort record of a page with compared beats carries the
+codeword reached, its counts so far and SEGMENTS_SEEN. The abort record of a
+page whose PAGE_START command was still queued carries that command's BLOCK
+and PAGE, CODEWORD 0, FAIL_COUNT 0, SEGMENT_FAIL 0 and SEGMENTS_SEEN 0. A die
+whose last command of a page was accepted has no open page, so its page gets
+no abort record even while its last bursts are still being compared. The
+block tells the two cases apart by BLOCK and PAGE: should the same BLOCK and
+PAGE be started again while the earlier page's last bursts are still
+compared, the abort record carries the earlier page's counts. sq_cmd_ready is low while a flush is in
 progress. It falls within 4 clk_core cycles of the start of the flush, so a
 command for the flushed channel accepted in those cycles is discarded with
 the queue, without being counted as rejected. The test sequencer must reissue

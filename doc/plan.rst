@@ -121,7 +121,10 @@ flags, so a codeword may be split over several bursts of its die.
 
 A burst whose first beat finds no context is dropped whole, and its lane is
 flushed. A flush discards the channel's queued contexts and closes every open
-page of the channel with an abort record. After a flush or a reset of a lane,
+page of the channel with an abort record. The sequencer keeps the page and
+block of each die's last accepted PAGE_START and a copy of the channel's open
+set taken at the flush, so the lane can also close a page whose start command
+was still queued. After a flush or a reset of a lane,
 the next valid beat is taken as the first beat of a burst. The test sequencer
 issues new commands for a channel only after the bursts of its earlier
 commands have ended at the pins, so a burst is never matched with the context

@@ -188,6 +188,9 @@ module fce
 
   logic       [CHANNELS-1:0]                 flushing;
   logic       [CHANNELS-1:0]                 flush_start;
+  logic [CHANNELS-1:0][DIES-1:0]             flush_open;
+  logic [CHANNELS-1:0][DIES-1:0][7:0]        open_page;
+  logic [CHANNELS-1:0][DIES-1:0][11:0]       open_block;
   logic       [CHANNELS-1:0]                 ev_slip;
   logic       [CHANNELS-1:0]                 ev_drop_beat;
   logic       [CHANNELS-1:0]                 ev_drop_record;
@@ -247,6 +250,9 @@ module fce
     .result_page_done (result_page_done[0]),
     .flushing         (flushing[0]),
     .flush_start      (flush_start[0]),
+    .flush_open       (flush_open[0]),
+    .open_page        (open_page[0]),
+    .open_block       (open_block[0]),
     .ev_slip          (ev_slip[0]),
     .ev_drop_beat     (ev_drop_beat[0]),
     .ev_drop_record   (ev_drop_record[0]),
@@ -290,6 +296,9 @@ module fce
     .result_page_done (result_page_done[1]),
     .flushing         (flushing[1]),
     .flush_start      (flush_start[1]),
+    .flush_open       (flush_open[1]),
+    .open_page        (open_page[1]),
+    .open_block       (open_block[1]),
     .ev_slip          (ev_slip[1]),
     .ev_drop_beat     (ev_drop_beat[1]),
     .ev_drop_record   (ev_drop_record[1]),
@@ -333,6 +342,9 @@ module fce
     .result_page_done (result_page_done[2]),
     .flushing         (flushing[2]),
     .flush_start      (flush_start[2]),
+    .flush_open       (flush_open[2]),
+    .open_page        (open_page[2]),
+    .open_block       (open_block[2]),
     .ev_slip          (ev_slip[2]),
     .ev_drop_beat     (ev_drop_beat[2]),
     .ev_drop_record   (ev_drop_record[2]),
@@ -376,6 +388,9 @@ module fce
     .result_page_done (result_page_done[3]),
     .flushing         (flushing[3]),
     .flush_start      (flush_start[3]),
+    .flush_open       (flush_open[3]),
+    .open_page        (open_page[3]),
+    .open_block       (open_block[3]),
     .ev_slip          (ev_slip[3]),
     .ev_drop_beat     (ev_drop_beat[3]),
     .ev_drop_record   (ev_drop_record[3]),
@@ -477,7 +492,10 @@ module fce
     .ctx_ready       (ctx_ready),
     .ctx             (ctx),
     .flush_start     (flush_start),
-    .flushing        (flushing)
+    .flushing        (flushing),
+    .flush_open      (flush_open),
+    .open_page       (open_page),
+    .open_block      (open_block)
   );
 
   logic        seed_p1_enable;

@@ -39,7 +39,12 @@ module fce_burst_seq
   input  logic       [CHANNELS-1:0] ctx_ready,
   output burst_ctx_t [CHANNELS-1:0] ctx,
   input  logic       [CHANNELS-1:0] flush_start,
-  input  logic       [CHANNELS-1:0] flushing
+  input  logic       [CHANNELS-1:0] flushing,
+
+  // Pages open at the flush, for the lanes' abort records
+  output logic [CHANNELS-1:0][DIES-1:0]       flush_open,
+  output logic [CHANNELS-1:0][DIES-1:0][7:0]  open_page,
+  output logic [CHANNELS-1:0][DIES-1:0][11:0] open_block
 );
 
   localparam int QUEUE_DEPTH = 8;
@@ -223,6 +228,48 @@ module fce_burst_seq
       end
     end
   end
+
+  // Page and block of each die's last accepted page start. A flush takes a
+  // copy of the open set as it clears it; the lane reads the copy and these
+  // registers after its pipeline has drained, three or more cycles later,
+  // and no command is accepted until the flush ends.
+  logic [CHANNELS-1:0][DIES-1:0] flush_open_q;
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_open_page
+    for (genvar d = 0; d < DIES; d++) begin : g_die
+      logic        start_clk;
+      logic [7:0]  page_q;
+      logic [11:0] block_q;
+
+      fce_clock_gate u_start_gate (
+        .clk         (clk),
+        .enable      (command_accept && command_page_start && command_channel == 2'(c) &&
+                      command_die == DIE_BITS'(d)),
+        .test_enable (scan_en),
+        .gated_clk   (start_clk)
+      );
+
+      always_ff @(posedge start_clk) begin
+        page_q  <= command_page;
+        block_q <= command_block;
+      end
+
+      assign open_page[c][d]  = page_q;
+      assign open_block[c][d] = block_q;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        flush_open_q[c] <= '0;
+      end else if (flush_seen_q[c]) begin
+        for (int d = 0; d < DIES; d++) begin
+          flush_open_q[c][d] <= die_open_q[c][d];
+        end
+      end
+    end
+  end
+
+  assign flush_open = flush_open_q;
 
   // ===========================================================================
   // Fetch queue: commands waiting for their seed and scramble words

@@ -25,7 +25,17 @@ module fce_fail_count
   input  logic [7:0]                       page,
   input  logic [11:0]                      block,
 
+  // An abort of a page that had no beat compared yet, with its page and
+  // block; and the end of a flush, which leaves no page open
+  input  logic                             abort_fresh,
+  input  logic [7:0]                       abort_page,
+  input  logic [11:0]                      abort_block,
+  input  logic                             flush_clear,
+
+  // Pages that have had a beat compared and not yet ended
   output logic [DIES-1:0]                  open,
+  output logic [DIES-1:0][7:0]             open_page,
+  output logic [DIES-1:0][11:0]            open_block,
 
   // Record at C4
   output logic                             record_valid,
@@ -95,7 +105,8 @@ module fce_fail_count
     end
   end
 
-  // The first beat of a page starts from a cleared codeword
+  // The first beat of a page, and the abort of a page not yet started, start
+  // from a cleared codeword
   logic                  start;
   logic [COUNT_BITS-1:0] base_count;
   logic [SEGMENTS-1:0]   base_segment_fail;
@@ -108,7 +119,7 @@ module fce_fail_count
   logic                  page_end;
   logic                  over;
 
-  assign start             = beat_valid & page_start;
+  assign start             = (beat_valid & page_start) | (abort & abort_fresh);
   assign base_count        = start ? '0 : selected_count;
   assign base_segment_fail = start ? '0 : selected_segment_fail;
   assign base_segment      = start ? '0 : selected_segment;
@@ -209,7 +220,7 @@ module fce_fail_count
 
     // Open page
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (rst || flush_clear) begin
         open_q <= 1'b0;
       end else if (abort && die == DIE_BITS'(d)) begin
         open_q <= 1'b0;
@@ -228,6 +239,8 @@ module fce_fail_count
     assign die_page[d]         = page_q;
     assign die_block[d]        = block_q;
     assign open[d]             = open_q;
+    assign open_page[d]        = page_q;
+    assign open_block[d]       = block_q;
   end
 
   // ---------------------------------------------------------------------------
@@ -240,11 +253,13 @@ module fce_fail_count
   assign record_abort         = abort;
   assign record_page_done     = page_end;
   assign record_die           = die;
-  assign record_page          = selected_page;
-  assign record_block         = selected_block;
+  assign record_page          = (abort & abort_fresh) ? abort_page : selected_page;
+  assign record_block         = (abort & abort_fresh) ? abort_block : selected_block;
   assign record_codeword      = base_codeword;
   assign record_fail_count    = new_count;
   assign record_segment_fail  = new_segment_fail;
-  assign record_segments_seen = abort ? selected_segment + 6'(selected_partial) : 6'(SEGMENTS);
+  assign record_segments_seen = !abort     ? 6'(SEGMENTS)
+                              : abort_fresh ? 6'd0
+                              :               selected_segment + 6'(selected_partial);
 
 endmodule

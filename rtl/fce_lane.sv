@@ -59,6 +59,12 @@ module fce_lane
   // Status
   output logic                  flushing,
   output logic                  flush_start,
+
+  // Dies of this channel with an open page at the last flush, and the page
+  // and block of each die's last accepted page start, from the sequencer
+  input  logic [DIES-1:0]       flush_open,
+  input  logic [DIES-1:0][7:0]  open_page,
+  input  logic [DIES-1:0][11:0] open_block,
   output logic                  ev_slip,
   output logic                  ev_drop_beat,
   output logic                  ev_drop_record,
@@ -454,6 +460,10 @@ module fce_lane
   beat_tag_t           c4_tag_q;
   logic                abort_issue;
   logic [DIE_BITS-1:0] abort_die;
+  logic                abort_fresh;
+  logic                c4_fresh_q;
+  logic [7:0]          c4_abort_page_q;
+  logic [11:0]         c4_abort_block_q;
 
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
@@ -487,6 +497,18 @@ module fce_lane
     end
   end
 
+  // An aborted page is fresh unless the counters hold it open, that is, unless
+  // one of its beats was compared. A die whose last command of a page was
+  // accepted has no open page in the command sense, so the flush writes no
+  // abort record for it even while its last bursts are compared.
+  always_ff @(posedge clk_core) begin
+    if (abort_issue) begin
+      c4_fresh_q       <= abort_fresh;
+      c4_abort_page_q  <= open_page[abort_die];
+      c4_abort_block_q <= open_block[abort_die];
+    end
+  end
+
   fce_compare u_compare (
     .clk       (clk_core),
     .scan_en   (scan_en),
@@ -505,7 +527,10 @@ module fce_lane
 
   logic [6:0]      beat_count;
   logic            beat_fail;
-  logic [DIES-1:0] open;
+  logic [DIES-1:0]        open;
+  logic [DIES-1:0][7:0]   count_page;
+  logic [DIES-1:0][11:0]  count_block;
+  logic                   flush_clear;
 
   logic                             record_valid;
   logic                             record_over;
@@ -544,7 +569,13 @@ module fce_lane
     .any_fail             (beat_fail),
     .page                 (pending_page_q),
     .block                (pending_block_q),
+    .abort_fresh          (c4_fresh_q),
+    .abort_page           (c4_abort_page_q),
+    .abort_block          (c4_abort_block_q),
+    .flush_clear          (flush_clear),
     .open                 (open),
+    .open_page            (count_page),
+    .open_block           (count_block),
     .record_valid         (record_valid),
     .record_over          (record_over),
     .record_abort         (record_abort),
@@ -620,6 +651,9 @@ module fce_lane
   end
 
   assign abort_issue  = (flush_phase_q == FLUSH_ABORT) && flush_timer_q == '0 && abort_pending_q != '0;
+  assign abort_fresh  = ~open[abort_die] | (count_page[abort_die] != open_page[abort_die])
+                      | (count_block[abort_die] != open_block[abort_die]);
+  assign flush_clear  = (flush_phase_q == FLUSH_ABORT) && flush_timer_q == '0 && abort_pending_q == '0;
   assign flush_active = flush_phase_q != FLUSH_IDLE;
 
   always_ff @(posedge clk_core) begin
@@ -642,7 +676,7 @@ module fce_lane
         FLUSH_DRAIN: begin
           if (flush_timer_q == '0) begin
             flush_phase_q   <= FLUSH_ABORT;
-            abort_pending_q <= open;
+            abort_pending_q <= flush_open;
           end else begin
             flush_timer_q <= flush_timer_q - 1'b1;
           end
