@@ -159,6 +159,8 @@ module fce_regs
   logic [1:0]  resp_q;
   logic [31:0] rdata_q;
   logic        core_req_q;
+  logic        core_held_q;
+  logic        withdraw;
   logic        core_ack;
   logic [31:0] core_rdata;
 
@@ -225,6 +227,7 @@ module fce_regs
       resp_q         <= RESP_OKAY;
       rdata_q        <= '0;
       core_req_q     <= 1'b0;
+      core_held_q    <= 1'b0;
       access_write_q <= 1'b0;
     end else begin
       case (state_q)
@@ -234,6 +237,7 @@ module fce_regs
             arready_q      <= take_read;
             access_write_q <= take_write;
             prefer_read_q  <= take_write;
+            core_held_q    <= take_write ? is_core(write_target) : is_core(read_target);
             state_q        <= ST_ACCEPT;
           end
         end
@@ -241,7 +245,7 @@ module fce_regs
         ST_ACCEPT: begin
           awready_q <= 1'b0;
           arready_q <= 1'b0;
-          state_q   <= ST_EXECUTE;
+          state_q   <= withdraw ? ST_IDLE : ST_EXECUTE;
         end
 
         ST_EXECUTE: begin
@@ -314,10 +318,14 @@ module fce_regs
     access_wstrb_q <= axi_wstrb;
   end
 
-  // Handshakes stop in the cycle the synchronized reset rises
-  assign axi_awready = awready_q & ~rst_cfg;
-  assign axi_wready  = awready_q & ~rst_cfg;
-  assign axi_arready = arready_q & ~rst_cfg;
+  // Handshakes stop in the cycle the synchronized reset rises. The ready of
+  // a clk_core access chosen in the cycle that clk_core's reset reached
+  // clk_cfg is withdrawn as well, and the access waits in IDLE, so no port
+  // accepts a core access later than two cycles after rst_core_n falls.
+  assign withdraw    = core_held_q & rst_core_on_cfg;
+  assign axi_awready = awready_q & ~rst_cfg & ~withdraw;
+  assign axi_wready  = awready_q & ~rst_cfg & ~withdraw;
+  assign axi_arready = arready_q & ~rst_cfg & ~withdraw;
   assign axi_bvalid  = bvalid_q & ~rst_cfg;
   assign axi_bresp   = resp_q;
   assign axi_rvalid  = rvalid_q & ~rst_cfg;

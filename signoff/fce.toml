@@ -72,8 +72,24 @@ name   = ["u_*.u_macro/addr0", "u_*.u_macro/addr1", "u_*.u_macro/wmask0"]
 reason = "the SRAM views give these pins a 0.04 ns transition limit that no cell of the kit reaches, so they are held to the SDC's 0.5 ns"
 
 # ---------------------------------------------------------------- scan
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to the next, open while the launching clock is low"
+
 [[inserted]]
 hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and the eight chains are inserted after synthesis"
+
+# ---------------------------------------------------------------- coverage
+[[coverage.exclude]]
+module = "fce_regs"
+text   = ["default: begin"]
+reason = "state_q is reset to IDLE and only ever loaded with one of the six named states, so codes 6 and 7 cannot be reached"
+
+[[coverage.exclude]]
+module = "fce_sram_512x32"
+text   = ["always_ff @(posedge rdata0_clk) begin"]
+reason = "every record buffer ties p0_write high, so port 0 never reads and its read data flop is never clocked"

@@ -344,6 +344,14 @@ module fce_tb;
   int  axi_reads_answered;
   bit  axi_abort;
 
+  // Response channel stalls: bready and rready low in this share of cycles
+  int          axi_stall_percent;
+  bit          b_held;
+  bit          r_held;
+  logic [1:0]  b_held_resp;
+  logic [1:0]  r_held_resp;
+  logic [31:0] r_held_data;
+
   initial begin
     axi_awaddr          = '0;
     axi_awvalid         = 1'b0;
@@ -359,7 +367,18 @@ module fce_tb;
     axi_writes_answered = 0;
     axi_reads_answered  = 0;
     axi_abort           = 1'b0;
+    axi_stall_percent   = 0;
+    b_held              = 1'b0;
+    r_held              = 1'b0;
+    b_held_resp         = '0;
+    r_held_resp         = '0;
+    r_held_data         = '0;
   end
+
+  function automatic void axi_response_drive();
+    axi_bready = ($urandom_range(99) >= axi_stall_percent);
+    axi_rready = ($urandom_range(99) >= axi_stall_percent);
+  endfunction
 
   function automatic bit core_address(logic [15:0] addr);
     return addr >= REG_DROPPED_BEATS && addr < 16'h1800;
@@ -367,7 +386,22 @@ module fce_tb;
 
   // Every handshake on the port, checked against the accesses in flight
   function automatic void check_axi_handshakes();
-    if (rst_cfg_n) begin
+    if (!rst_cfg_n) begin
+      b_held = 1'b0;
+      r_held = 1'b0;
+    end
+    else begin
+      // A response waits unchanged for its ready
+      if (b_held && (axi_bvalid !== 1'b1 || axi_bresp !== b_held_resp))
+        fail($sformatf("write response %b/%b changed before bready", axi_bvalid, axi_bresp));
+      if (r_held && (axi_rvalid !== 1'b1 || axi_rresp !== r_held_resp || axi_rdata !== r_held_data))
+        fail($sformatf("read response %b/%b/%08h changed before rready", axi_rvalid, axi_rresp, axi_rdata));
+      b_held      = axi_bvalid === 1'b1 && !axi_bready;
+      r_held      = axi_rvalid === 1'b1 && !axi_rready;
+      b_held_resp = axi_bresp;
+      r_held_resp = axi_rresp;
+      r_held_data = axi_rdata;
+
       if (axi_awvalid && axi_wvalid && (axi_awready !== axi_wready))
         fail($sformatf("awready %b and wready %b differ with both valid", axi_awready, axi_wready));
       if (axi_awvalid && axi_awready && axi_wvalid && axi_wready)
@@ -400,9 +434,11 @@ module fce_tb;
                                output logic [1:0] resp, input int accept_limit);
     int  waited;
     bit  accepted;
+    bit  offered;
     bit  answered;
     resp     = 'x;
     accepted = 1'b0;
+    offered  = 1'b0;
     answered = 1'b0;
     waited   = 0;
     @(posedge clk_cfg);
@@ -421,15 +457,18 @@ module fce_tb;
         waited   = 0;
       end
       else if (accepted && axi_bvalid) begin
-        resp     = axi_bresp;
-        answered = 1'b1;
+        offered = 1'b1;
+        if (axi_bready) begin
+          resp     = axi_bresp;
+          answered = 1'b1;
+        end
       end
       waited++;
       if (!accepted && waited > accept_limit) begin
         fail($sformatf("write to %04h not accepted in %0d clk_cfg cycles", addr, accept_limit));
         break;
       end
-      if (accepted && waited > AXI_TIMEOUT) begin
+      if (accepted && !offered && waited > AXI_TIMEOUT) begin
         fail($sformatf("write to %04h without response in %0d clk_cfg cycles", addr, AXI_TIMEOUT));
         break;
       end
@@ -455,10 +494,12 @@ module fce_tb;
                               input int accept_limit);
     int  waited;
     bit  accepted;
+    bit  offered;
     bit  answered;
     resp     = 'x;
     data     = 'x;
     accepted = 1'b0;
+    offered  = 1'b0;
     answered = 1'b0;
     waited   = 0;
     @(posedge clk_cfg);
@@ -474,16 +515,19 @@ module fce_tb;
         waited   = 0;
       end
       else if (accepted && axi_rvalid) begin
-        resp     = axi_rresp;
-        data     = axi_rdata;
-        answered = 1'b1;
+        offered = 1'b1;
+        if (axi_rready) begin
+          resp     = axi_rresp;
+          data     = axi_rdata;
+          answered = 1'b1;
+        end
       end
       waited++;
       if (!accepted && waited > accept_limit) begin
         fail($sformatf("read of %04h not accepted in %0d clk_cfg cycles", addr, accept_limit));
         break;
       end
-      if (accepted && waited > AXI_TIMEOUT) begin
+      if (accepted && !offered && waited > AXI_TIMEOUT) begin
         fail($sformatf("read of %04h without response in %0d clk_cfg cycles", addr, AXI_TIMEOUT));
         break;
       end
@@ -1244,8 +1288,10 @@ module fce_tb;
   int  traffic_page_limit;
   int  next_page_id;
 
-  // Failing bits per codeword, cycled, for channels that aim at exact counts
+  // Failing bits per codeword, cycled, for channels that aim at exact counts.
+  // In dense mode the bits fill whole beats from the end of the codeword.
   bit          count_mode [CHANNELS];
+  bit          dense_mode [CHANNELS];
   int          count_plan [CHANNELS][$];
   int          count_next [CHANNELS];
   logic [63:0] page_flips [CHANNELS][MAX_DIES][int];
@@ -1262,6 +1308,7 @@ module fce_tb;
     for (int channel = 0; channel < CHANNELS; channel++) begin
       traffic_on[channel] = 1'b0;
       count_mode[channel] = 1'b0;
+      dense_mode[channel] = 1'b0;
       count_next[channel] = 0;
       for (int die = 0; die < MAX_DIES; die++) begin
         pages_left[channel][die]     = 0;
@@ -1287,6 +1334,27 @@ module fce_tb;
       pages_finished[channel][die]++;
   endfunction
 
+  // Every masked bit of the codeword's last beats fails, and the remainder
+  // goes into the beat before them, so the last beat adds a full count
+  function automatic void place_dense(int channel, int die, int codeword, int target, logic [63:0] mask);
+    logic [63:0] flip;
+    int          left;
+    int          beat;
+    left = target;
+    beat = (codeword + 1) * BEATS_PER_CODEWORD - 1;
+    while (left > 0 && beat >= codeword * BEATS_PER_CODEWORD) begin
+      flip = '0;
+      for (int bit_index = 0; bit_index < 64 && left > 0; bit_index++) begin
+        if (mask[bit_index]) begin
+          flip[bit_index] = 1'b1;
+          left--;
+        end
+      end
+      page_flips[channel][die][beat] = flip;
+      beat--;
+    end
+  endfunction
+
   // Failing bits of a page: each codeword gets the next count of the plan,
   // inside the channel's mask, and a few bits outside it
   function automatic void plan_page_flips(int channel, int die);
@@ -1301,6 +1369,10 @@ module fce_tb;
     for (int codeword = 0; codeword < CODEWORDS_PER_PAGE; codeword++) begin
       target = count_plan[channel][count_next[channel] % count_plan[channel].size()];
       count_next[channel]++;
+      if (dense_mode[channel] && inside_bits > 0) begin
+        place_dense(channel, die, codeword, target, mask);
+        continue;
+      end
       if (inside_bits == 0 || target >= inside_bits * BEATS_PER_CODEWORD) begin
         for (int offset = 0; offset < BEATS_PER_CODEWORD; offset++)
           page_flips[channel][die][codeword * BEATS_PER_CODEWORD + offset] = (inside_bits == 0) ? ~64'h0 : mask;
@@ -2219,6 +2291,35 @@ module fce_tb;
     wait_done(normal);
   endtask
 
+  // Page starts still queued on every channel and die when the engine stops.
+  // Each abort record carries its command's BLOCK and PAGE, alternated
+  // between two patterns so that every bit of both fields takes each value.
+  task automatic queued_page_aborts();
+    burst_job queued [$];
+    bit       pattern;
+    file_check = '{default: 1'b0};
+    for (int round = 0; round < 2; round++) begin
+      enable();
+      queued.delete();
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        for (int die = 0; die < dies; die++) begin
+          pattern = 1'((round + die + channel) % 2);
+          queued.push_back(make_burst(channel, command_word(channel, die, 1'b1, pattern ? 8'hAA : 8'h55,
+                                                          pattern ? 12'hAAA : 12'h555, 36)));
+          queued[$].no_burst = 1'b1;
+          jobs[channel].push_back(queued[$]);
+        end
+      end
+      cmd_enable = 1'b1;
+      foreach (queued[index])
+        while (!queued[index].done)
+          core_cycles(4);
+      core_cycles(8);
+      disable_engine();
+      wait_results($sformatf("errors, queued page starts aborted, round %0d", round));
+    end
+  endtask
+
   task automatic test_errors();
     int flush_channel;
     int intended;
@@ -2246,6 +2347,7 @@ module fce_tb;
     check_counters("errors, after the stop");
 
     short_leads(1);
+    queued_page_aborts();
     check_counters("errors, end");
     check_error_register("errors, end");
   endtask
@@ -2281,6 +2383,7 @@ module fce_tb;
     logic [63:0] masks [CHANNELS];
     int          plans [CHANNELS][$];
     int          middle;
+    int          high;
     logic [31:0] data;
 
     start_up();
@@ -2308,6 +2411,20 @@ module fce_tb;
     plans[2]   = '{5, 0};
     plans[3]   = '{middle, middle + 1, middle - 1};
     threshold_round(1, thresholds, masks, plans, 1);
+
+    // Round 2: whole failing beats at the end of each codeword, so that the
+    // last beat carries into bits 14:7 of the count, around thresholds whose
+    // bits 6:0 are below a beat's count
+    thresholds = '{389, 788, 296, 1281};
+    masks      = '{default: ~64'h0};
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      high            = thresholds[channel] / 128;
+      plans[channel]  = '{(high - 1) * 128 + 63, high * 128 + 63, thresholds[channel], thresholds[channel] + 1,
+                          thresholds[channel] - 1, high * 128 + 100, 40, (high + 1) * 128 + 10};
+    end
+    dense_mode = '{default: 1'b1};
+    threshold_round(2, thresholds, masks, plans, 1);
+    dense_mode = '{default: 1'b0};
 
     // Registers keep 15 bits
     reg_write(REG_THRESHOLD, 32'hFFFF_FFFF);
@@ -2427,6 +2544,9 @@ module fce_tb;
     logic [15:0] holes [$];
     logic [15:0] read_only [$];
     burst_job    job;
+
+    // bready and rready are low in 40% of the cycles of this run
+    axi_stall_percent = 40;
 
     // Reset values
     power_up();
@@ -2819,7 +2939,7 @@ module fce_tb;
     fall_at     = 0.0;
     for (waited = 0; waited < 40 && !answered; waited++) begin
       cfg_sample_point();
-      if (accepted && axi_rvalid === 1'b1) begin
+      if (accepted && axi_rvalid === 1'b1 && axi_rready) begin
         answered = 1'b1;
         if (axi_rresp !== RESP_SLVERR && $realtime - fall_at > 2 * 2 * period + 1.0)
           fail($sformatf("read in flight at the reset of clk_core answered %b", axi_rresp));
@@ -2898,6 +3018,31 @@ module fce_tb;
         fail($sformatf("SCRAMBLE write held across a reset of clk_core answered %b", background_resp));
       model.scrambles[40 + phase] = 32'hC0DE_0000 + phase;
       expect_read(16'(REG_SCRAMBLE + 4 * (40 + phase)), 32'hC0DE_0000 + phase, "SCRAMBLE written across a reset");
+    end
+
+    // Table reads offered in each of the first clk_cfg cycles after the fall,
+    // at both phases of clk_cfg. Only a read offered in the first cycle may
+    // be taken before the reset and answered with SLVERR; the others wait for
+    // CORE_READY and return the word.
+    for (int step = 0; step < 6; step++) begin
+      @(posedge clk_cfg);
+      #((step % 2) * period + 0.2);
+      set_rst_core(1'b0);
+      model.reset_core();
+      cfg_cycles(step / 2);
+      start_read(16'(REG_SEED + 4 * (50 + step)));
+      core_cycles(10);
+      set_rst_core(1'b1);
+      wait_background();
+      if (background_resp === RESP_OKAY) begin
+        if (background_data !== model.seeds[50 + step])
+          fail($sformatf("SEED[%0d] read across a reset of clk_core returned %08h, expected %08h", 50 + step,
+                         background_data, model.seeds[50 + step]));
+      end
+      else if (background_resp !== RESP_SLVERR || step >= 2) begin
+        fail($sformatf("SEED read offered in clk_cfg cycle %0d after rst_core_n fell at phase %0d answered %b",
+                       step / 2 + 1, step % 2, background_resp));
+      end
     end
     check_lane_registers("reset_core, after resets at three phases");
     check_error_register("reset_core, after resets at three phases");
@@ -3260,6 +3405,8 @@ module fce_tb;
     #(0.001);
     forever begin
       @(posedge clk_cfg);
+      #(CFG_DRIVE);
+      axi_response_drive();
       cfg_sample_point();
       check_axi_handshakes();
       cfg_reset_sample();
