@@ -37,14 +37,15 @@ TIMED        = /usr/bin/time -a -o $(BUILD)/stage_times.log -f '$(@F) %e s'
 export THREADS TOP TECH_LEF CELL_LEF LIB_SLOW CORE_UTILIZATION CORE_ASPECT PLACE_DENSITY PLACE_TIMING \
        SIGNAL_LAYERS CLOCK_LAYERS
 
-.PHONY: synth floorplan pdn scan global_place place ci ci-function ci-early ci-flow check-floorplan \
-        check-floorplan-selftest dies-trial clean FORCE
+.PHONY: synth floorplan pdn scan global_place stitch place ci ci-function ci-early ci-flow check-floorplan \
+        check-floorplan-selftest check-scan check-scan-selftest reset-sim dies-trial clean FORCE
 
 synth:        $(BUILD)/synth.v
 floorplan:    $(BUILD)/floorplan.odb
 pdn:          $(BUILD)/pdn.odb
 scan:         $(BUILD)/scan.odb
 global_place: $(BUILD)/global_place.odb
+stitch:       $(BUILD)/stitch.odb
 place:        $(BUILD)/place.odb
 
 # ==============================================================================
@@ -111,8 +112,14 @@ $(BUILD)/global_place.stamp: FORCE $(BUILD)/scan.odb
 $(BUILD)/global_place.odb: $(BUILD)/global_place.stamp
 	STAGE_DIR=$(BUILD) SDC=$(SDC) $(TIMED) $(OPENROAD) flow/global_place.tcl 2>&1 | tee $(BUILD)/global_place.log
 
-$(BUILD)/place.stamp: FORCE $(BUILD)/global_place.odb
-	@$(STAMP) $@ flow/place.tcl flow/checks.tcl $(BUILD)/global_place.odb $(SDC) $(LIB_SLOW) $(MACRO_LIBS) \
+$(BUILD)/stitch.stamp: FORCE $(BUILD)/global_place.odb
+	@$(STAMP) $@ flow/stitch.tcl flow/checks.tcl $(BUILD)/global_place.odb --set THREADS=$(THREADS)
+
+$(BUILD)/stitch.odb: $(BUILD)/stitch.stamp
+	STAGE_DIR=$(BUILD) $(TIMED) $(OPENROAD) flow/stitch.tcl 2>&1 | tee $(BUILD)/stitch.log
+
+$(BUILD)/place.stamp: FORCE $(BUILD)/stitch.odb
+	@$(STAMP) $@ flow/place.tcl flow/checks.tcl flow/fences.tcl $(BUILD)/stitch.odb $(SDC) $(LIB_SLOW) $(MACRO_LIBS) \
 	  --set THREADS=$(THREADS)
 
 $(BUILD)/place.odb: $(BUILD)/place.stamp
@@ -138,10 +145,27 @@ check-floorplan-selftest: $(BUILD)/global_place.odb
 	grep -E '^FAIL +macro_spacing' $(BUILD)/selftest.log
 	@echo "check-floorplan-selftest: the damaged copy fails as it should"
 
+# The chains of the stitched database, and a copy with one chain damaged,
+# which the check must fail
+check-scan: $(BUILD)/stitch.odb
+	openroad -no_init -no_splash -exit -python scripts/check_scan.py $<
+
+check-scan-selftest: $(BUILD)/stitch.odb
+	openroad -no_init -no_splash -exit -python flow/damage_scan.py $< $(BUILD)/scan_selftest.odb
+	! openroad -no_init -no_splash -exit -python scripts/check_scan.py $(BUILD)/scan_selftest.odb \
+	  > $(BUILD)/scan_selftest.log 2>&1
+	grep -E '^FAIL +(balance|lockups|falling_head|tails)' $(BUILD)/scan_selftest.log
+	@echo "check-scan-selftest: the damaged copy fails as it should"
+
+# Four-state simulation of the synthesized netlist through reset
+reset-sim: $(BUILD)/synth.v
+	$(PYTHON) scripts/reset_sim.py --netlist $< --work $(BUILD)/reset_sim
+
 # CI places without timing-driven mode, which takes well under half the time,
 # since its checks do not depend on it. make place then places again.
 ci-flow:
-	$(MAKE) check-floorplan PLACE_TIMING=0 CHECK_ODB=$(BUILD)/global_place.odb
+	$(MAKE) check-floorplan PLACE_TIMING=0 CHECK_ODB=$(BUILD)/stitch.odb
+	$(MAKE) check-scan PLACE_TIMING=0
 
 # ==============================================================================
 # Dies per channel
@@ -175,7 +199,7 @@ FORCE:
 # Each step runs even when an earlier one fails; the summary line counts them.
 # Every step sees the same global placement, made without timing-driven mode,
 # so that none of them places the design a second time.
-CI_STEPS := ci-function ci-flow check-floorplan-selftest ci-early
+CI_STEPS := ci-function reset-sim ci-flow check-floorplan-selftest check-scan-selftest ci-early
 CI_JOBS  ?= 8
 
 ci:
@@ -189,7 +213,13 @@ ci:
 	test $$fail -eq 0
 
 ci-function:
-	signoff run signoff/fce.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out build/signoff/ci-function
+	signoff run signoff/fce.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff/ci-function
 
-ci-early: $(BUILD)/global_place.odb
-	signoff run signoff/fce.toml --early $(BUILD)/global_place.odb -j $(CI_JOBS) --out build/signoff/ci-early
+ci-early: $(BUILD)/stitch.odb
+	signoff run signoff/fce.toml --early $(BUILD)/stitch.odb -j $(CI_JOBS) --out build/signoff/ci-early
+
+# ==============================================================================
+# Back end
+# ==============================================================================
+
+include flow/backend.mk

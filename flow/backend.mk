@@ -26,7 +26,7 @@ gds:    $(BUILD)/final.gds
 # ==============================================================================
 
 $(BUILD)/cts.stamp: FORCE $(BUILD)/place.odb
-	@$(STAMP) $@ flow/cts.tcl flow/checks.tcl $(BUILD)/place.odb $(SDC) $(SDC_SHIFT) $(LIB_SLOW) $(LIB_FAST) \
+	@$(STAMP) $@ flow/cts.tcl flow/checks.tcl flow/fences.tcl $(BUILD)/place.odb $(SDC) $(SDC_SHIFT) $(LIB_SLOW) $(LIB_FAST) \
 	  $(MACRO_LIBS) --set THREADS=$(THREADS)
 
 # The second run repairs hold in scan shift on the first one's result

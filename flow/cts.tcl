@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] fences.tcl]
 
 set_thread_count $::env(THREADS)
 
@@ -69,6 +70,7 @@ if {$phase eq "shift"} {
   puts "cts: [expr {[llength [$block getInsts]] - $instances_before}] hold buffers inserted for scan shift"
 
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  join_fences
   detailed_placement
   check_placement -verbose
   global_connect
@@ -132,6 +134,7 @@ foreach inst [$block getInsts] {
 }
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+join_fences
 detailed_placement
 foreach name $root_muxes {
   [$block findInst $name] setPlacementStatus FIRM
@@ -141,30 +144,52 @@ foreach name $root_muxes {
 # Spines
 # ==============================================================================
 
-# Trunk stages of the plan, in um from the die origin, driving the tree
-# builder's root. clk_core runs east from its mux along the south strip to
-# the foot of the channel between the tables and the record block, and the
-# tree builder takes it north from there. The stages go in as buf_16
+# Trunk stages of the plan driving the tree builder's root. clk_core runs
+# east from its mux along the south strip to the foot of the channel between
+# the table block and the record block, and north through the channel to the
+# foot of the lane band, where the tree builder takes it. clk_fe starts at
+# its pin in the middle of the north edge. The stages go in as buf_16
 # because the tree builder skips a net that a clock buffer already drives;
 # they become clkbuf_16 once the trees are built.
-set spines {
-  core_clk {{1110.0 150.0}}
-  cfg_clk  {{30.0 18.0}}
-  fe_clk   {{1400.0 1735.0}}
+proc macro_box {pattern} {
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      set box [$inst getBBox]
+      return [list [expr {[$box xMin] / double($::dbu)}] [expr {[$box yMin] / double($::dbu)}] \
+                   [expr {[$box xMax] / double($::dbu)}] [expr {[$box yMax] / double($::dbu)}]]
+    }
+  }
+  error "no macro matching $pattern"
 }
 
+set core      [$block getCoreArea]
+set core_y0   [expr {[$core yMin] / double($dbu)}]
+set core_y1   [expr {[$core yMax] / double($dbu)}]
+set channel_x [expr {([lindex [macro_box *scramble*] 2] + [lindex [macro_box *record_buf0*] 0]) / 2.0}]
+set band_foot [expr {[lindex [macro_box *record_buf2*] 3] - 40.0}]
+set fe_pin    [lindex [[lindex [[$block findBTerm clk_fe] getBPins] 0] getBoxes] 0]
+set fe_x      [expr {([$fe_pin xMin] + [$fe_pin xMax]) / 2.0 / $dbu}]
+
+set spines [dict create \
+  core_clk [list [list $channel_x [expr {$core_y0 + 140.0}]] [list $channel_x $band_foot]] \
+  cfg_clk  [list {30.0 18.0}] \
+  fe_clk   [list [list $fe_x [expr {$core_y1 - 10.0}]]]]
+
 set spine_buffers {}
-dict for {net points} $spines {
+dict for {root points} $spines {
+  set net   $root
   set index 0
   foreach point $points {
     set inst [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -net $net -location $point \
-      -buffer_name ${net}_spine_$index -net_name ${net}_spine_$index]
+      -buffer_name ${root}_spine_$index -net_name ${root}_spine_${index}_net]
     lappend spine_buffers [get_full_name $inst]
     puts "cts: spine stage [get_full_name $inst] at $point"
+    set net ${root}_spine_${index}_net
     incr index
   }
 }
 
+join_fences
 detailed_placement
 foreach name $spine_buffers {
   [$block findInst $name] setPlacementStatus FIRM
@@ -310,11 +335,12 @@ while {$stages < 12} {
     break
   }
   insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net cfg_clk -location {45.0 18.0} \
-    -buffer_name cfg_clk_early_$stages -net_name cfg_clk_early_$stages
+    -buffer_name cfg_clk_early_$stages -net_name cfg_clk_early_${stages}_net
   incr stages
 }
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+join_fences
 detailed_placement
 
 # ==============================================================================
@@ -349,6 +375,7 @@ set hold_buffers [expr {[llength [$block getInsts]] - $instances_before}]
 puts "cts: $hold_buffers hold buffers inserted"
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+join_fences
 detailed_placement
 check_placement -verbose
 

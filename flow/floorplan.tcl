@@ -152,23 +152,28 @@ if {[llength [find_macros $table_master *]] + [llength [find_macros $record_mast
 set record_width  [um [[$db findMaster $record_master] getWidth]]
 set record_height [um [[$db findMaster $record_master] getHeight]]
 
-# Table block: seed west of scramble, read ports (dout1) north, with the
-# region map's gap between them.
-set table_x     [expr {$margin_x + 40.0 * $scale_x}]
-set table_y     [expr {$margin_y + 280.0 * $scale_y}]
-set table_gap   60.44
+# The macros are set as far east as the record block's east faces allow,
+# which carry six pins each and so need 20 um. The west margin takes the
+# rest of the width: it carries the AXI and table-write buses and the
+# sequencer's pins north past the tables to the control region.
+set table_width    [um [[$db findMaster $table_master] getWidth]]
+set table_gap      60.44
+set record_gap     60.0
+set middle_channel 120.0
+set spine_channel  [expr {74.0 * $scale_x}]
+set east_channel   24.0
+set record_x       [expr {$margin_x + $core_width - $east_channel - 2 * $record_width - $record_gap}]
+set table_x        [expr {$record_x - $spine_channel - 2 * $table_width - $table_gap}]
+
+# Table block: seed west of scramble, read ports (dout1) north
+set table_y      [expr {$margin_y + 280.0 * $scale_y}]
 set seed_box     [place_sram $seed_table     $table_x $table_y R0]
 set scramble_box [place_sram $scramble_table [expr {[lindex $seed_box 2] + $table_gap}] $table_y R0]
 
 # Record block, 2 x 2: lanes 2 and 3 above (MX, write ports north toward
 # the lanes), lanes 0 and 1 below (R0, write ports on the south channel).
-# Both rows turn their read ports into the middle channel. The block keeps
-# the clock spine's channel to the tables, so a wider core widens the east
-# channel, where the drain sits.
-set record_gap     60.0
-set middle_channel 120.0
-set spine_channel  [expr {74.0 * $scale_x}]
-set record_x       [expr {[lindex $scramble_box 2] + $spine_channel}]
+# Both rows turn their read ports into the middle channel, where the drain
+# sits at the east end.
 set lower_y        [expr {$margin_y + 80.0 * $scale_y}]
 set upper_y        [expr {$lower_y + $record_height + $middle_channel}]
 

@@ -102,6 +102,117 @@ dict for {register pins} $pins_of {
 puts "global_place: [llength $moved] registers set beside their SRAM pins"
 
 # ==============================================================================
+# Regions
+# ==============================================================================
+
+# Each lane is fenced into its column of the lane band, under its fe_ pins.
+# Left free, the placer draws the lanes toward the sequencer in the west, and
+# the buses to the south and west pins then cross the tables. The
+# sequencer, table scheduler, summary counters and AXI registers stay free,
+# so they settle below the band between the lanes and their pins. The
+# registers set beside SRAM pins stay free as well.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+set column  [expr {($core_x1 - $core_x0) / 4.0}]
+set band_y  [expr {$core_y0 + 1093.0 * ($core_y1 - $core_y0) / 1636.0}]
+
+set regions [dict create]
+foreach lane {0 1 2 3} {
+  dict set regions u_lane$lane [list [expr {$core_x0 + $lane * $column}] $band_y \
+    [expr {$core_x0 + ($lane + 1) * $column}] $core_y1]
+}
+set units [dict create u_lane0 u_lane0 u_lane1 u_lane1 u_lane2 u_lane2 u_lane3 u_lane3]
+
+dict for {name box} $regions {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  lassign $box x0 y0 x1 y1
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  odb::dbGroup_create $region $name
+  puts [format "global_place: region %-8s %7.1f %7.1f %7.1f %7.1f" $name $x0 $y0 $x1 $y1]
+}
+
+set members [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set unit [lindex [split [$inst getName] .] 0]
+  if {[dict exists $units $unit]} {
+    set region_name [dict get $units $unit]
+    [$block findGroup $region_name] addInst $inst
+    dict incr members $region_name
+  }
+}
+# Cells that synthesis left without a unit's name follow the registers they
+# connect to: a cell takes the region, or the freedom, of most of its
+# neighbours, a step at a time out from the registers and macros. Fences are
+# exclusive, so a lane's compare and popcount logic must join its lane.
+set region_of [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [regexp {__sdf} [[$inst getMaster] getName]]} {
+    dict set region_of [$inst getId] free
+  }
+}
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    dict set region_of [$inst getId] [$group getName]
+  }
+}
+for {set step 0} {$step < 8} {incr step} {
+  set joined {}
+  foreach inst [$block getInsts] {
+    set id [$inst getId]
+    if {[dict exists $region_of $id] || [$inst getPlacementStatus] ne "NONE" && [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    if {[[$inst getMaster] isBlock] || [regexp {__sdf} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set votes [dict create]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > 40} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_id [[$other getInst] getId]
+        if {$other_id != $id && [dict exists $region_of $other_id]} {
+          dict incr votes [dict get $region_of $other_id]
+        }
+      }
+    }
+    if {[dict size $votes] > 0} {
+      set best [lindex [lsort -integer -decreasing -stride 2 -index 1 $votes] 0]
+      lappend joined $id $inst $best
+    }
+  }
+  if {[llength $joined] == 0} {
+    break
+  }
+  set count 0
+  foreach {id inst best} $joined {
+    dict set region_of $id $best
+    if {$best ne "free"} {
+      [$block findGroup $best] addInst $inst
+      dict incr members $best
+      incr count
+    }
+  }
+  puts "global_place: step $step, $count cells joined a region"
+}
+
+dict for {name count} $members {
+  puts "global_place: $count instances in region $name"
+}
+
+# ==============================================================================
 # Placement
 # ==============================================================================
 
@@ -116,6 +227,22 @@ if {$::env(PLACE_TIMING)} {
 foreach register $moved {
   $register setPlacementStatus PLACED
 }
+
+# The placer leaves a few free cells inside the fences, pulled there by the
+# lanes, and legalization will not carry them out of a fence that is deeper
+# than its search. Each is set just below the band at its own x.
+set pulled 0
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {$y + [[$inst getMaster] getHeight] > $band_y * $dbu} {
+    $inst setLocation $x [expr {round(($band_y - 3.0) * $dbu) - [[$inst getMaster] getHeight]}]
+    incr pulled
+  }
+}
+puts "global_place: $pulled free cells set below the lane band"
 
 global_connect
 check_supplies

@@ -4,9 +4,10 @@
 # ------------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] fences.tcl]
 
 set_thread_count $::env(THREADS)
-read_db $::env(STAGE_DIR)/global_place.odb
+read_db $::env(STAGE_DIR)/stitch.odb
 load_timing
 
 check_macros
@@ -26,6 +27,7 @@ repair_design -slew_margin 5 -cap_margin 5
 set_case_analysis 0 $test_ports
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+join_fences
 detailed_placement
 
 # Legalization lengthens a few nets past the limits; a second repair on the
@@ -34,6 +36,13 @@ estimate_parasitics -placement
 unset_case_analysis $test_ports
 repair_design -slew_margin 5 -cap_margin 5
 set_case_analysis 0 $test_ports
+
+# The per-die counters' select, add and compare come out of synthesis as a
+# ripple of maj3_1 cells, about 1 ns a bit at the slow corner, and the lane
+# fences spread each lane over its column. Sizing up at ideal clocks keeps
+# the clock-tree stage's repair small.
+repair_timing -setup -setup_margin 0.05 -max_passes 6
+join_fences
 detailed_placement
 check_placement -verbose
 

@@ -32,14 +32,13 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # Overflow stops the stage here: the congestion report and the database are
 # written, and detailed routing is not started. The router is asked to finish
-# with whatever overflow is left, since otherwise it starts round after round;
-# short rounds of five iterations keep the stage to minutes.
+# with whatever overflow is left, since otherwise it starts round after round.
 set congestion_report $report_dir/congestion.rpt
 file delete -force $congestion_report
 utl::teeStringBegin
 global_route \
   -guide_file               $::env(STAGE_DIR)/route.guide \
-  -congestion_iterations    5 \
+  -congestion_iterations    30 \
   -congestion_report_file   $congestion_report \
   -critical_nets_percentage 10 \
   -allow_congestion \

@@ -149,7 +149,7 @@ proc buffer_level {block driver_net loads group master prefix} {
   for {set index 0} {$index < [llength $loads]} {incr index $group} {
     set name   "${prefix}_[expr {$index / $group}]"
     set buffer [odb::dbInst_create $block $library $name]
-    set net    [odb::dbNet_create $block $name]
+    set net    [odb::dbNet_create $block ${name}_net]
     [$buffer findITerm A] connect $driver_net
     [$buffer findITerm X] connect $net
     foreach load [lrange $loads $index [expr {$index + $group - 1}]] {

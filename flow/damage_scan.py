@@ -1,0 +1,104 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------------------
+# damage_scan.py
+# Copy of a stitched database with chain faults
+# ------------------------------------------------------------------------------
+
+"""usage: openroad -python -exit flow/damage_scan.py IN.odb OUT.odb
+
+Removes the first lockup latch, so that its flops meet without one, moves a
+falling-edge head flop behind the first rising flop of its chain, and moves a
+synchronizer's first stage from the middle of a chain to the tail of the
+longest other, which also unbalances the two. Each fault is made in a chain
+of its own. The scan check must fail on the copy in balance, lockups,
+falling_head and tails.
+"""
+
+import os
+import sys
+
+import odb
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
+from check_scan import CHAINS, FIRST_STAGE, trace_chain  # noqa: E402
+
+
+def reconnect(inst, pin, net):
+    if pin == "SCD" and "__dlxtn_" in inst.getMaster().getName():
+        pin = "D"
+    iterm = inst.findITerm(pin)
+    iterm.disconnect()
+    iterm.connect(net)
+
+
+def main(argv):
+    if len(argv) != 3:
+        print(__doc__, file=sys.stderr)
+        return 2
+    db = odb.dbDatabase.create()
+    if odb.read_db(db, argv[1]) is None:
+        print(f"damage_scan.py: cannot read {argv[1]}", file=sys.stderr)
+        return 1
+    block = db.getChip().getBlock()
+
+    chains = []
+    for index in range(CHAINS):
+        elements, fault = trace_chain(block, index, 100000)
+        if fault:
+            print(f"damage_scan.py: chain {index} {fault}", file=sys.stderr)
+            return 1
+        chains.append(elements)
+
+    # Faults chosen in three separate chains before any is made
+    latched = [(chain, inst) for chain, elements in enumerate(chains) for inst in elements
+               if "__dlxtn_" in inst.getMaster().getName()]
+    falling = [chain for chain, elements in enumerate(chains) if elements[0].findITerm("CLK_N") is not None]
+    if not latched or not falling:
+        print("damage_scan.py: no lockup latch or no falling-edge head", file=sys.stderr)
+        return 1
+    latch_chain, latch = latched[0]
+    falling_chain = next((c for c in falling if c != latch_chain), falling[0])
+    used = {latch_chain, falling_chain}
+    found = [(chain, position) for chain, elements in enumerate(chains) if chain not in used
+             for position, inst in enumerate(elements[1:-1], 1) if FIRST_STAGE.search(inst.getName())]
+    if not found:
+        print("damage_scan.py: no synchronizer inside a free chain", file=sys.stderr)
+        return 1
+    source_chain, position = found[0]
+    target = max((c for c in range(CHAINS) if c not in used | {source_chain}), key=lambda c: len(chains[c]))
+
+    # Lockup removed
+    source = latch.findITerm("D").getNet()
+    latched_net = latch.findITerm("Q").getNet()
+    for iterm in list(latched_net.getITerms()):
+        if iterm.getInst() != latch:
+            reconnect(iterm.getInst(), iterm.getMTerm().getName(), source)
+    name = latch.getName()
+    odb.dbInst.destroy(latch)
+    odb.dbNet.destroy(latched_net)
+
+    # Falling-edge head moved behind the first rising flop
+    elements = chains[falling_chain]
+    rising = next(position for position, inst in enumerate(elements) if inst.findITerm("CLK") is not None)
+    head, second, first_rising = elements[0], elements[1], elements[rising]
+    reconnect(second, "SCD", block.findBTerm(f"scan_in[{falling_chain}]").getNet())
+    reconnect(head, "SCD", first_rising.findITerm("Q").getNet())
+    reconnect(elements[rising + 1], "SCD", head.findITerm("Q").getNet())
+
+    # Synchronizer at a tail
+    elements = chains[source_chain]
+    stage = elements[position]
+    reconnect(elements[position + 1], "SCD", elements[position - 1].findITerm("Q").getNet())
+    reconnect(stage, "SCD", chains[target][-1].findITerm("Q").getNet())
+    port = block.findBTerm(f"scan_out[{target}]").getNet().getFirstOutput().getInst()
+    reconnect(port, "A", stage.findITerm("Q").getNet())
+
+    odb.write_db(db, argv[2])
+    print(f"damage_scan.py: {name} removed, {head.getName()} moved behind "
+          f"{first_rising.getName()} in chain {falling_chain}, {stage.getName()} moved from chain "
+          f"{source_chain} to the tail of chain {target}, written to {argv[2]}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv))
