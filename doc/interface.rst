@@ -412,6 +412,11 @@ Each reset is synchronized to every domain that observes it by a two-flop
 synchronizer without asynchronous clear. Registers are reset synchronously,
 so ports can still complete a transfer in the first two cycles after a reset
 pin falls. Such a transfer is discarded with the rest of the domain's state.
+sq_cmd_ready and dma_rec_valid are gated by a synchronizer of rst_core_n of
+their own. It samples the pin on the same clk_core edges as the synchronizer
+of the clk_core registers, and the two can differ only when the fall of the
+pin meets a clk_core edge within the flops' resolution window. A transfer can
+then complete in the third cycle, and it is discarded in the same way.
 After a reset pin rises, a port accepts nothing until its logic is out of
 reset. A transfer offered in the first cycle after the release waits for the
 ready signal and is then served normally.

@@ -106,12 +106,23 @@ module fce
   logic rst_core_on_fe;
   logic rst_fe_on_core;
   logic rst_core_on_cfg;
+  logic rst_core_port;
 
   fce_reset_sync u_rst_core_sync (
     .clk       (core_clk),
     .rst_n     (rst_core_n),
     .scan_mode (scan_mode),
     .rst       (rst_core)
+  );
+
+  // A second clk_core synchronizer gates sq_cmd_ready and dma_rec_valid, so
+  // that the gating does not wait on the reset's distribution to every
+  // clk_core register.
+  fce_reset_sync u_rst_core_port_sync (
+    .clk       (core_clk),
+    .rst_n     (rst_core_n),
+    .scan_mode (scan_mode),
+    .rst       (rst_core_port)
   );
 
   fce_reset_sync u_rst_cfg_sync (
@@ -469,6 +480,7 @@ module fce
   fce_burst_seq u_burst_seq (
     .clk             (core_clk),
     .rst             (rst_core),
+    .rst_port        (rst_core_port),
     .rst_fe_on_core  (rst_fe_on_core),
     .rst_cfg         (rst_cfg),
     .scan_en         (scan_en),
@@ -647,6 +659,7 @@ module fce
   fce_drain u_drain (
     .clk           (core_clk),
     .rst           (rst_core),
+    .rst_port      (rst_core_port),
     .scan_en       (scan_en),
     .rec_wr_ptr    (rec_wr_ptr),
     .rec_rd_ptr    (rec_rd_ptr),

@@ -8,6 +8,7 @@ module fce_burst_seq
 (
   input  logic                      clk,
   input  logic                      rst,
+  input  logic                      rst_port,
   input  logic                      rst_fe_on_core,
   input  logic                      rst_cfg,
   input  logic                      scan_en,
@@ -81,7 +82,7 @@ module fce_burst_seq
   logic        command_clk;
 
   // Ready falls in the cycle the synchronized reset rises, not one later
-  assign sq_cmd_ready = ready_q & ~rst;
+  assign sq_cmd_ready = ready_q & ~rst_port;
   assign command_take = sq_cmd_valid & sq_cmd_ready;
 
   // Pin register, then a held copy that the check stages read in place: the

@@ -8,6 +8,7 @@ module fce_drain
 (
   input  logic                      clk,
   input  logic                      rst,
+  input  logic                      rst_port,
   input  logic                      scan_en,
 
   // Record buffer pointers, lane side
@@ -257,7 +258,7 @@ module fce_drain
   end
 
   assign dma_rec_data  = out_q.data;
-  assign dma_rec_valid = out_valid_q & ~rst;
+  assign dma_rec_valid = out_valid_q & ~rst_port;
   assign dma_rec_last  = out_q.last;
 
   // ===========================================================================
