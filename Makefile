@@ -23,8 +23,8 @@ SDC         ?= constraints/fce_func.sdc
 
 CORE_UTILIZATION ?= 0.46
 CORE_ASPECT      ?= 1.6
-PLACE_DENSITY    ?= 0.55
-PLACE_TIMING     ?= 1
+PLACE_DENSITY    ?= 0.50
+PLACE_TIMING     ?= 0
 SIGNAL_LAYERS    := met1-met4
 CLOCK_LAYERS     := met3-met4
 
@@ -34,8 +34,10 @@ SHELL       := /bin/bash
 OPENROAD    := openroad -no_init -no_splash -exit
 TIMED        = /usr/bin/time -a -o $(BUILD)/stage_times.log -f '$(@F) %e s'
 
+ROUTE_MAX_OVERFLOW ?= 0
+
 export THREADS TOP TECH_LEF CELL_LEF LIB_SLOW CORE_UTILIZATION CORE_ASPECT PLACE_DENSITY PLACE_TIMING \
-       SIGNAL_LAYERS CLOCK_LAYERS
+       SIGNAL_LAYERS CLOCK_LAYERS ROUTE_MAX_OVERFLOW
 
 .PHONY: synth floorplan pdn scan global_place stitch place ci ci-function ci-early ci-flow check-floorplan \
         check-floorplan-selftest check-scan check-scan-selftest reset-sim dies-trial clean FORCE
@@ -161,8 +163,10 @@ check-scan-selftest: $(BUILD)/stitch.odb
 reset-sim: $(BUILD)/synth.v
 	$(PYTHON) scripts/reset_sim.py --netlist $< --work $(BUILD)/reset_sim
 
-# CI places without timing-driven mode, which takes well under half the time,
-# since its checks do not depend on it. make place then places again.
+# Global placement is not timing-driven by default. With the lane fences, the
+# timing-driven placer packed the control logic along the fences' edge, and
+# global routing of that placement left tens of thousands of overflows after
+# five rounds; the place and clock-tree stages repair timing instead.
 ci-flow:
 	$(MAKE) check-floorplan PLACE_TIMING=0 CHECK_ODB=$(BUILD)/stitch.odb
 	$(MAKE) check-scan PLACE_TIMING=0
@@ -223,3 +227,4 @@ ci-early: $(BUILD)/stitch.odb
 # ==============================================================================
 
 include flow/backend.mk
+include flow/signoff.mk

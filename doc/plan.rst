@@ -266,6 +266,16 @@ cycle. The falling-edge capture flops stand at the head of their chain. Behind
 a rising-edge flop they would take the new bit in the same shift cycle, and
 one bit would be lost.
 
+The chains are stitched after global placement. The die is cut into four
+columns of equal flop count and each column into a north and a south half,
+one chain to each, and within its region a chain walks to the nearest flop,
+one clock domain and edge at a time, with the falling-edge flops first. No
+chain ends on the first stage of a synchronizer. A chain of L flops whose
+head holds falling-edge flops shifts in L - 1 cycles, since its first rising
+flop takes the bit that the last falling flop took half a cycle before; any
+other chain shifts in L cycles. The chains of commit 35571ad hold 2,156 or
+2,157 flops each, 17,255 in all, with 10 lockup latches.
+
 5. Crossing buffer
 ==================
 
@@ -378,28 +388,43 @@ channel of at least 60 um, and a channel of 20 um is allowed only on a face
 with at most 9 pins. The region map below is derived from the LEF outlines and
 given in um from the core's south-west corner.
 
-================ ================= =========================================================
-Region           Place (um)        Contents
-================ ================= =========================================================
-Lane band        y 1,093 to 1,636, lanes 0 to 3 west to east, each under its fe\_ pins, with
-                 full width        the capture and buffer write sides along the north edge
-                                   and the clk_core stages in the lower half
-Table block      x 40 to 1,060,    seed and scramble tables side by side
-                 y 280 to 678
-Record block     x 1,134 to 2,560, record buffers in two rows of two, read ports facing a
-                 y 80 to 1,033     120 um middle channel
-Drain            east end of the   fce_drain beside the dma\_ pins
+================ ================== ========================================================
+Region           Place (um)         Contents
+================ ================== ========================================================
+Lane band        y 1,141 to 1,708,  lanes 0 to 3 west to east, each fenced into a quarter of
+                 full width         the width under its fe\_ pins
+Table block      x 199 to 1,219,    seed and scramble tables side by side
+                 y 289 to 687
+Record block     x 1,296 to 2,723,  record buffers in two rows of two, read ports facing a
+                 y 84 to 1,039      122 um middle channel
+Drain            east end of the    fce_drain beside the dma\_ pins
                  middle channel
-South-west strip x 0 to 1,100,     fce_regs at the corner beside the axi\_ pins, burst
-                 y 0 to 220        sequencer and flag registers beside the sq\_ pins
-Centre-west      x 0 to 1,060,     table scheduler, summary counters, threshold and mask
-                 y 678 to 1,093    fan-out toward the lanes
-================ ================= =========================================================
+West margin      x 0 to 199,        AXI, table-write and command buses running north past
+                 y 0 to 1,141       the tables
+Control region   x 0 to 1,296,      burst sequencer, table scheduler, summary counters and
+                 y 687 to 1,141     fce_regs, between the lanes and the south and west pins
+================ ================== ========================================================
 
-The record block is two buffers and a 60 um channel wide (2 x 683.10 + 60 =
-1,426 um) and two buffers and the 120 um middle channel high (2 x 416.54 + 120
-= 953 um). The table block is 2 x 479.78 + 60 = 1,020 um wide. The 74 um
+The coordinates are those of the placed design of commit 35571ad, whose core
+is 2,746.66 x 1,708.16 um. The record block is two buffers and a 60 um
+channel wide (2 x 683.10 + 60 = 1,426 um) and two buffers and the middle
+channel high. The table block is 2 x 479.78 + 60 = 1,020 um wide. The 78 um
 channel between the two blocks carries the clk_core spine north (section 8.3).
+The macros are set as far east as the record buffers' east faces allow: those
+faces carry six pins each, so a 24 um channel serves them, and the west margin
+takes the remaining 199 um.
+
+The first placement kept the macros 40 um from the west edge and left the
+units free. The lanes then gathered in the west beside the burst sequencer, and
+the buses from the south and west pins crossed the table block, whose macros
+block met1 to met3 and most of met4. Global routing stopped with 8,909
+overflows, 81% of them over the table block and its channels. The lanes are
+therefore fenced, and every cell that synthesis left without a unit's name
+joins the fence of the registers it connects to. The control units stay free
+and settle between the band and the table block. With the fences and the
+wider west margin, a trial global route of the same netlist ended with 79
+overflows.
+
 The orientation of each macro is given below.
 
 ========================= =========== ================================== =================================

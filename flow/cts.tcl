@@ -20,6 +20,7 @@ if {$phase eq "tree"} {
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+release_fences
 
 set report_dir $::env(STAGE_DIR)/reports
 file mkdir $report_dir
@@ -70,7 +71,6 @@ if {$phase eq "shift"} {
   puts "cts: [expr {[llength [$block getInsts]] - $instances_before}] hold buffers inserted for scan shift"
 
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-  join_fences
   detailed_placement
   check_placement -verbose
   global_connect
@@ -134,7 +134,6 @@ foreach inst [$block getInsts] {
 }
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-join_fences
 detailed_placement
 foreach name $root_muxes {
   [$block findInst $name] setPlacementStatus FIRM
@@ -146,8 +145,9 @@ foreach name $root_muxes {
 
 # Trunk stages of the plan driving the tree builder's root. clk_core runs
 # east from its mux along the south strip to the foot of the channel between
-# the table block and the record block, and north through the channel to the
-# foot of the lane band, where the tree builder takes it. clk_fe starts at
+# the table block and the record block, where the tree builder takes it. A
+# second stage at the top of the channel added 0.34 ns and the builder padded
+# every other branch to match. clk_fe starts at
 # its pin in the middle of the north edge. The stages go in as buf_16
 # because the tree builder skips a net that a clock buffer already drives;
 # they become clkbuf_16 once the trees are built.
@@ -166,12 +166,11 @@ set core      [$block getCoreArea]
 set core_y0   [expr {[$core yMin] / double($dbu)}]
 set core_y1   [expr {[$core yMax] / double($dbu)}]
 set channel_x [expr {([lindex [macro_box *scramble*] 2] + [lindex [macro_box *record_buf0*] 0]) / 2.0}]
-set band_foot [expr {[lindex [macro_box *record_buf2*] 3] - 40.0}]
 set fe_pin    [lindex [[lindex [[$block findBTerm clk_fe] getBPins] 0] getBoxes] 0]
 set fe_x      [expr {([$fe_pin xMin] + [$fe_pin xMax]) / 2.0 / $dbu}]
 
 set spines [dict create \
-  core_clk [list [list $channel_x [expr {$core_y0 + 140.0}]] [list $channel_x $band_foot]] \
+  core_clk [list [list $channel_x [expr {$core_y0 + 140.0}]]] \
   cfg_clk  [list {30.0 18.0}] \
   fe_clk   [list [list $fe_x [expr {$core_y1 - 10.0}]]]]
 
@@ -184,12 +183,11 @@ dict for {root points} $spines {
       -buffer_name ${root}_spine_$index -net_name ${root}_spine_${index}_net]
     lappend spine_buffers [get_full_name $inst]
     puts "cts: spine stage [get_full_name $inst] at $point"
-    set net ${root}_spine_${index}_net
+    set net [[[[$block findInst [get_full_name $inst]] findITerm X] getNet] getName]
     incr index
   }
 }
 
-join_fences
 detailed_placement
 foreach name $spine_buffers {
   [$block findInst $name] setPlacementStatus FIRM
@@ -225,6 +223,9 @@ foreach inst [$block getInsts] {
 # ==============================================================================
 
 # clkbuf_16 drives the H-tree levels and clkbuf_4 and clkbuf_8 the leaves.
+# The trees take no non-default rule: with double spacing on 404 clock nets,
+# global routing dropped the rule net by net, ten rounds each, for over 40
+# minutes.
 # Leaves take up to 30 registers within 100 um: larger clusters shorten the
 # tree but left clk_fe's capture flops along the north edge 0.54 ns apart
 # from the lanes' buffer words. Buffers stand 800 um apart on the longest
@@ -241,6 +242,7 @@ clock_tree_synthesis \
   -macro_clustering_max_diameter 250 \
   -distance_between_buffers      800 \
   -dont_use_dummy_load \
+  -apply_ndr                     none \
   -repair_clock_nets
 
 foreach name $spine_buffers {
@@ -321,9 +323,11 @@ proc clock_range {root_net} {
   return [list $low $high]
 }
 
-# clk_cfg is brought to the early edge of clk_core so that paths between the
-# two need little hold repair and never lose setup to a late clk_cfg. Each
-# stage goes after the spine, ahead of the whole clk_cfg tree.
+# clk_cfg is brought toward the early edge of clk_core so that paths between
+# the two need little hold repair and never lose setup to a late clk_cfg. Each
+# stage goes after the spine, ahead of the whole clk_cfg tree, and none goes
+# in that would take clk_cfg past 3.2 ns, which keeps it inside the 3.5 ns
+# limit with the 5% derate that these arrivals carry.
 set stages 0
 while {$stages < 12} {
   estimate_parasitics -placement
@@ -331,7 +335,7 @@ while {$stages < 12} {
   lassign [clock_range cfg_clk]  cfg_low  cfg_high
   puts [format "cts: clk_core %.3f to %.3f ns, clk_cfg %.3f to %.3f ns, %d stages added to clk_cfg" \
     $core_low $core_high $cfg_low $cfg_high $stages]
-  if {$cfg_high > $core_low - 0.15} {
+  if {$cfg_high > $core_low - 0.15 || $cfg_high + 0.35 > 3.2} {
     break
   }
   insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net cfg_clk -location {45.0 18.0} \
@@ -340,7 +344,6 @@ while {$stages < 12} {
 }
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-join_fences
 detailed_placement
 
 # ==============================================================================
@@ -375,7 +378,6 @@ set hold_buffers [expr {[llength [$block getInsts]] - $instances_before}]
 puts "cts: $hold_buffers hold buffers inserted"
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-join_fences
 detailed_placement
 check_placement -verbose
 

@@ -34,3 +34,21 @@ proc join_fences {} {
   }
   puts "fences: $joined free cells joined the fence they stand in"
 }
+
+# The fences have done their work once the placement is legal. Later stages
+# legalize without them: the legalizer crashed on a group after the clock
+# tree had added its buffers (signal 11 in placeGroups2).
+proc release_fences {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach group [$block getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+  }
+  foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+    incr count
+  }
+  puts "fences: $count fences released"
+}

@@ -220,6 +220,14 @@ soft_blockage [lindex $scramble_box 2] [lindex $lower_west 1] [lindex $lower_wes
 # Between the record columns, both rows and the middle channel
 soft_blockage [lindex $lower_west 2] [lindex $lower_west 1] [lindex $lower_east 0] [lindex $upper_east 3]
 
+# The strip between the record block's top and the lane band is where the
+# contexts, masks and thresholds bound for lanes 2 and 3 pass the top of the
+# spine channel, and global routing overflowed there. Cells are kept sparse.
+set band_y [expr {$margin_y + 1093.0 * $scale_y}]
+set mouth  [soft_blockage [expr {[lindex $scramble_box 2] - 150.0}] [lindex $upper_west 3] \
+  [expr {[lindex $upper_west 0] + 250.0}] $band_y]
+$mouth setMaxDensity 30
+
 # The middle channel holds the read-data registers, which must stay within
 # 50 um of the dout1 pins, so it only gets a density limit.
 set middle [soft_blockage [lindex $lower_west 0] [lindex $lower_west 3] [lindex $lower_east 2] [lindex $upper_west 1]]

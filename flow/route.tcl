@@ -30,15 +30,17 @@ set_global_routing_layer_adjustment met4 0.10
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# Overflow stops the stage here: the congestion report and the database are
-# written, and detailed routing is not started. The router is asked to finish
-# with whatever overflow is left, since otherwise it starts round after round.
+# Overflow above ROUTE_MAX_OVERFLOW (0 unless a run sets it) stops the stage
+# here: the congestion report and the database are written, and detailed
+# routing is not started. The router is asked to finish with whatever
+# overflow is left, since its extra rounds on the last few overflows took
+# minutes each.
 set congestion_report $report_dir/congestion.rpt
 file delete -force $congestion_report
 utl::teeStringBegin
 global_route \
   -guide_file               $::env(STAGE_DIR)/route.guide \
-  -congestion_iterations    30 \
+  -congestion_iterations    10 \
   -congestion_report_file   $congestion_report \
   -critical_nets_percentage 10 \
   -allow_congestion \
@@ -48,12 +50,12 @@ set log [utl::teeStringEnd]
 if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s+\d+ /\s+(\d+)} $log -> overflow]} {
   error "no overflow total in the global route report"
 }
-if {$overflow > 0} {
+if {$overflow > $::env(ROUTE_MAX_OVERFLOW)} {
   puts "route: global route left $overflow overflow, detailed route not started"
   write_db $::env(STAGE_DIR)/global_route_failed.odb
   exit 1
 }
-puts "route: global route without overflow"
+puts "route: global route left $overflow overflow (at most $::env(ROUTE_MAX_OVERFLOW) allowed)"
 
 # ==============================================================================
 # Timing at global route

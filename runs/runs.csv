@@ -13,3 +13,5 @@ run,commit,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
 ci-6a65f93,6a65f93,make ci on a clean clone (function sign-off; global placement),,,,,,,,bench 15 of 17 items (9 of 11 runs; reset_cfg and errors listed open); workload 32.002 bytes per cycle; mutants not run; floorplan check and self-test pass; early sign-off open only on the scan_in and scan_out bounds; 4 passed 0 failed in 8 min 54 s
 009-global-route-congestion,2341897,global route (stopped by overflow),,,,8909,,,47526,met1 to met4 with 0.45/0.35/0.10/0.10 held back; 81% of overflow vertical over the table block and the channel mouth; detailed route not started; cause is placement (lanes clustered west)
 ci-21d92b3,21d92b3,make ci on a clean clone (function sign-off; global placement),,,,,,,,bench 16 of 17 items (10 of 11 runs; errors listed open); mutants not run; floorplan check and self-test pass; early sign-off open only on the scan_in and scan_out bounds; 4 passed 0 failed in 10 min 34 s
+010-lane-fences,906c289,global route (trial; five rounds),,,,79,,,,lane fences and a 199 um west margin; global placement not timing-driven; 79 overflow in 39 s against 8909 in run 009; committed in 35571ad
+011-timing-driven-route,35571ad,global route (stopped),0.11,0.00,0.04,,,,,placed +0.17 ns at ideal clocks; clk_core 4.497 ns and 0.820 ns at ss (estimate) with two spine stages and 4.155/0.775 with one; global route did not finish in 80 min; timing-driven placement with released fences gave 48854 overflow; global placement no longer timing-driven
