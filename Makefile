@@ -35,9 +35,11 @@ OPENROAD    := openroad -no_init -no_splash -exit
 TIMED        = /usr/bin/time -a -o $(BUILD)/stage_times.log -f '$(@F) %e s'
 
 ROUTE_MAX_OVERFLOW ?= 0
+ROUTE_ANTENNA_ROUNDS ?= 5
+ROUTE_DR_ROUNDS ?= 64
 
 export THREADS TOP TECH_LEF CELL_LEF LIB_SLOW CORE_UTILIZATION CORE_ASPECT PLACE_DENSITY PLACE_TIMING \
-       SIGNAL_LAYERS CLOCK_LAYERS ROUTE_MAX_OVERFLOW
+       SIGNAL_LAYERS CLOCK_LAYERS ROUTE_MAX_OVERFLOW ROUTE_ANTENNA_ROUNDS ROUTE_DR_ROUNDS
 
 .PHONY: synth floorplan pdn scan global_place stitch place ci ci-function ci-early ci-flow check-floorplan \
         check-floorplan-selftest check-scan check-scan-selftest reset-sim dies-trial clean FORCE

@@ -37,7 +37,8 @@ $(BUILD)/cts.odb: $(BUILD)/cts.stamp
 $(BUILD)/route.stamp: FORCE $(BUILD)/cts.odb
 	@$(STAMP) $@ flow/route.tcl flow/checks.tcl $(BUILD)/cts.odb $(SDC) $(LIB_SLOW) $(MACRO_LIBS) \
 	  --set SIGNAL_LAYERS=$(SIGNAL_LAYERS) --set CLOCK_LAYERS=$(CLOCK_LAYERS) --set THREADS=$(THREADS) \
-	  --set ROUTE_MAX_OVERFLOW=$(ROUTE_MAX_OVERFLOW)
+	  --set ROUTE_MAX_OVERFLOW=$(ROUTE_MAX_OVERFLOW) --set ROUTE_ANTENNA_ROUNDS=$(ROUTE_ANTENNA_ROUNDS) \
+	  --set ROUTE_DR_ROUNDS=$(ROUTE_DR_ROUNDS)
 
 $(BUILD)/route.odb: $(BUILD)/route.stamp
 	STAGE_DIR=$(BUILD) SDC=$(SDC) $(TIMED) $(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/route.log

@@ -75,9 +75,10 @@ foreach lib $::env(MACRO_LIBS) {
 
 set ::clock_tree_built 1
 read_sdc -mode func $::env(SDC)
+# A scene takes its parasitics by the name they were read under
 dict for {corner lib} $libraries {
-  define_scene $corner -mode func -liberty [concat $lib $::env(MACRO_LIBS)] \
-    -spef $stage_dir/final.$corner.spef
+  read_spef -name $corner $stage_dir/final.$corner.spef
+  define_scene $corner -mode func -liberty [concat $lib $::env(MACRO_LIBS)] -spef $corner
 }
 
 dict for {corner lib} $libraries {

@@ -8,6 +8,7 @@ source [file join [file dirname [info script]] fences.tcl]
 
 set_thread_count $::env(THREADS)
 read_db $::env(STAGE_DIR)/stitch.odb
+release_fences
 load_timing
 
 check_macros
@@ -27,7 +28,6 @@ repair_design -slew_margin 5 -cap_margin 5
 set_case_analysis 0 $test_ports
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-join_fences
 detailed_placement
 
 # Legalization lengthens a few nets past the limits; a second repair on the
@@ -42,7 +42,6 @@ set_case_analysis 0 $test_ports
 # fences spread each lane over its column. Sizing up at ideal clocks keeps
 # the clock-tree stage's repair small.
 repair_timing -setup -setup_margin 0.05 -max_passes 6
-join_fences
 detailed_placement
 check_placement -verbose
 

@@ -85,7 +85,15 @@ if {$setup_slack < $setup_floor * 1e-9} {
 # Antennas
 # ==============================================================================
 
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+# Each round of antenna repair reroutes the repaired nets in one thread. In
+# run 012 the first round alone, 7,519 diodes and 4,805 nets over 859
+# overflows, ran past 15 minutes. ROUTE_ANTENNA_ROUNDS = 0 leaves the repair
+# out, and the violations to the check after detailed routing.
+if {$::env(ROUTE_ANTENNA_ROUNDS) > 0} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations $::env(ROUTE_ANTENNA_ROUNDS) -ratio_margin 30
+} else {
+  puts "route: antenna repair left out"
+}
 check_antennas
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -98,11 +106,13 @@ check_supplies
 # Detailed route
 # ==============================================================================
 
+# The layers come from set_routing_layers above. ROUTE_DR_ROUNDS caps the
+# router's rounds (its own default is 64); a capped run leaves violations
+# for the checks to count.
 detailed_route \
-  -output_drc           $report_dir/route_drc.rpt \
-  -bottom_routing_layer met1 \
-  -top_routing_layer    met4 \
-  -verbose              1
+  -output_drc      $report_dir/route_drc.rpt \
+  -droute_end_iter $::env(ROUTE_DR_ROUNDS) \
+  -verbose         1
 
 check_antennas
 
