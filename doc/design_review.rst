@@ -19,17 +19,16 @@ below. A test is a run of the top-level testbench (+test=NAME), and a run is a
 stage or check of the flow.
 
 The status column gives the state of the latest runs. For the testbench it is
-the sign-off command's bench check on the RTL of the commit that records this
-table (commit 21d92b3, make ci on a clean clone), in which workload,
-reset_core, reset_cfg, reset_fe, record_full, thresholds, axi, wrap_gaps,
-phase and slip pass, and errors fails. For the floorplan it is the target check of run 007, which
-passed 15 of 15 items. The clock-tree stage of run 008 was judged with
-placement parasitics only: clk_core reached 3.75 ns of insertion and 0.708 ns
-of skew at ss (RF-6 open), and clk_cfg stayed at 2.97 ns, on clk_core's early
-side, with hold repaired in both modes (RF-9 partial). Routing and the hold
-report on a routed database have not been run. A row reads pass when every test that covers it passes, partial when some
-do, open when none has run or passed, and done when the recorded run settles
-it.
+the sign-off command's bench check on the RTL of commit d09c09f (bench5), in
+which all eleven runs pass, with mutants and coverage from commit 38c9701
+(func3). For the floorplan it is the target check on the placed design of
+commit 35571ad, which passed 15 of 15 items. The clock trees are judged by
+``scripts/clock_report.py`` on the clock-tree database of run 012: clk_core
+misses its 3.5 ns insertion and 0.7 ns skew at ss (RF-6 open), and clk_cfg
+stays within 3.5 ns. Global routing of run 012 left overflow over the record
+block and at the mouth of the spine channel (RF-7 and RF-8 partial). A row
+reads pass when every test that covers it passes, partial when some do, open
+when none has run or passed, and done when the recorded run settles it.
 
 ===== ================================== ======== ======================================== ========================== =======
 ID    Failing case                       Severity Fix or reason for none                   Covered by                 Status
@@ -41,7 +40,7 @@ RF-1  With clk_fe and clk_core at one    high     Mesochronous buffer written ev
       at each synchronizer slip and
       overflows under gapless traffic,
       so beats are lost.
-RF-2  Four channels start a page in one  high     Minimum command lead of 32 clk_core      +test=workload,            partial
+RF-2  Four channels start a page in one  high     Minimum command lead of 32 clk_core      +test=workload,            pass
       cycle, each command one cycle               cycles. Seed and first two scramble      +test=errors
       before its beats. The shared seed           words read at queue time. A burst
       port delivers the last seed about           without context is dropped, counted and

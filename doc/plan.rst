@@ -566,6 +566,18 @@ higher, each spine stage is about 0.1 ns slower and the total rises to about
 3.3 ns. If the spine does not close once the floorplan is fixed, the fe\_ pin
 field and the lanes are moved west before any other change.
 
+The implemented tree keeps one spine stage, a clkbuf_16 at the foot of the
+channel between the table block and the record block, from which the tree
+builder takes clk_core over the die. A second stage at the top of the
+channel added 0.34 ns, and the builder then padded the other branches to
+match (run 011). Each of the 192 clock gates has two buffer levels below it,
+so the gated branches are about 0.8 ns deeper than the free ones, and the
+builder pads the free branches with delay buffers to balance them. With the
+lanes fenced under their pins the farthest registers are about 2.9 mm of
+route from the spine, and the tree misses the 3.5 ns target at the slow
+corner (run 012). The gates' own subtrees are the next place to take delay
+out: one level below each gate, and gates placed beside their registers.
+
 clk_fe is short by comparison. A clock mux, one trunk buffer over 1.3 mm and
 two leaf levels take about 1.6 ns, or 2.0 ns with a clock gate. The clk_cfg
 registers sit at the corner, so the clk_cfg tree is short and arrives on the

@@ -74,7 +74,7 @@ def check_outline(block):
         area = master_area(block, master)
         if master.isBlock():
             macro_area += area
-        elif master.getType() != "CORE_WELLTAP":
+        elif master.getType() not in ("CORE_WELLTAP", "CORE_SPACER") and "__decap_" not in master.getName():
             placed_area += area
     if macro_area == 0.0 or placed_area == 0.0:
         raise RuntimeError("no cells or no macros in the database")
@@ -88,7 +88,7 @@ def check_outline(block):
     report(abs(start - START_UTILIZATION) <= UTILIZATION_TOLERANCE, "utilization_start",
            f"{start:.1f}% of the core sized the outline (target {START_UTILIZATION:.0f}%)")
     report(start <= placed <= PLACED_UTILIZATION_MAX, "utilization_placed",
-           f"{placed:.1f}% placed, taps left out (between the start and {PLACED_UTILIZATION_MAX:.0f}%)")
+           f"{placed:.1f}% placed, taps, fill and decap left out (between the start and {PLACED_UTILIZATION_MAX:.0f}%)")
 
     width = die[2] - die[0]
     height = die[3] - die[1]

@@ -71,6 +71,24 @@ load_ff  = 20
 name   = ["u_*.u_macro/addr0", "u_*.u_macro/addr1", "u_*.u_macro/wmask0"]
 reason = "the SRAM views give these pins a 0.04 ns transition limit that no cell of the kit reaches, so they are held to the SDC's 0.5 ns"
 
+# ---------------------------------------------------------------- unread inputs
+[[allow]]
+what   = "unread_input"
+names  = ["sq_cmd_data[35]", "sq_cmd_data[36]", "sq_cmd_data[37]", "sq_cmd_data[38]",
+          "sq_cmd_data[39]", "sq_cmd_data[40]", "sq_cmd_data[41]", "sq_cmd_data[42]",
+          "sq_cmd_data[43]", "sq_cmd_data[44]", "sq_cmd_data[45]", "sq_cmd_data[46]",
+          "sq_cmd_data[47]", "sq_cmd_data[48]", "sq_cmd_data[49]", "sq_cmd_data[50]",
+          "sq_cmd_data[51]", "sq_cmd_data[52]", "sq_cmd_data[53]", "sq_cmd_data[54]",
+          "sq_cmd_data[55]", "sq_cmd_data[56]", "sq_cmd_data[57]", "sq_cmd_data[58]",
+          "sq_cmd_data[59]", "sq_cmd_data[60]", "sq_cmd_data[61]", "sq_cmd_data[62]",
+          "sq_cmd_data[63]"]
+reason = "command bits 63 to 35 are ignored (Interface Specification, section 3.1)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "addresses are word aligned and address bits 1:0 are ignored (Interface Specification, section 2.5)"
+
 # ---------------------------------------------------------------- scan
 [[allow]]
 what   = "latch"
