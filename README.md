@@ -56,9 +56,9 @@ in `runs/` (table `runs/runs.csv`, one `.rst` record per run).
 | clk_cfg insertion and skew | 3.5 ns, 0.7 ns | 5.791 ns, 2.172 ns at ss, routed | 328bbc3, run 012 | open |
 | clk_fe insertion and skew | 3.0 ns, 0.5 ns | 3.187 ns, 0.621 ns at ss, routed | 328bbc3, run 012 | open |
 | Hold buffers and delay cells | at most 8% of cell area | 2.08% (1,705 cells, 16,904 um2) | 328bbc3, run 012 | met |
-| Setup and hold, every corner and mode | slack not negative | RUN12_SLACK | 328bbc3, run 012 | open |
-| Static IR drop | 3% per rail, 10 mW per SRAM | RUN12_IR | 328bbc3, run 012 | RUN12_IR_STATE |
-| Sign-off | SIGNOFF PASS | RUN12_VERDICT | 328bbc3, run 012 | open |
+| Setup and hold, every corner and mode | slack not negative | setup -4.88 ns (func, ss), hold -2.15 ns at ss and -0.78 ns at ff, after a capped route | 328bbc3, run 012 | open |
+| Static IR drop | 3% per rail, 10 mW per SRAM | 0.09% on vccd1 and on vssd1 (1.62 mV and 1.60 mV), fed over every met5 strap; SRAM power from the 10 mW figures (estimate) | 328bbc3, run 012, signoff ir | met |
+| Sign-off | SIGNOFF PASS | not signed off: structure, antenna, electrical, slack, clocks, routing and lvs fail, 21 checks pass (drc see run 012) | 328bbc3, run 012 | open |
 
 Figures of run 012 rest on typical-only SRAM views, which serve every
 corner with a 10% derate of their own, so the SRAM arcs in them are
