@@ -34,6 +34,15 @@ misses its insertion and skew limits at the slow corner, global routing
 leaves overflow for detailed routing to clear, and timing after extraction is
 not yet met at every corner.
 
+## RTL freeze
+
+The RTL is frozen at commit d09c09f. Its synthesis has 39,907 cells and
+530,062 um2 of standard cells, and 638,022 um2 once every flop is swapped
+for its scan twin (17,257 flops, +107,960 um2). With the 1,519,579 um2 of the
+six macros, 46% starting utilization at 1.6:1 gives a core of 2,746.66 x
+1,708.16 um and a die of 2,766.90 x 1,729.92 um (aspect 1.5994). Later RTL
+changes need a reason from a report, a review or a failing test.
+
 ## Targets and measured results
 
 Each figure names the commit and the run that produced it. Runs are recorded
