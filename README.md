@@ -36,7 +36,7 @@ not yet met at every corner.
 
 ## RTL freeze
 
-The RTL is frozen at commit d09c09f. Its synthesis has 39,907 cells and
+The RTL is frozen at commit d09c09f. Its synthesis has 39,907 cells (Yosys's count) and
 530,062 um2 of standard cells, and 638,022 um2 once every flop is swapped
 for its scan twin (17,257 flops, +107,960 um2). With the 1,519,579 um2 of the
 six macros, 46% starting utilization at 1.6:1 gives a core of 2,746.66 x
@@ -67,7 +67,7 @@ in `runs/` (table `runs/runs.csv`, one `.rst` record per run).
 | Hold buffers and delay cells | at most 8% of cell area | 2.08% (1,705 cells, 16,904 um2) | 328bbc3, run 012 | met |
 | Setup and hold, every corner and mode | slack not negative | setup -4.88 ns (func, ss), hold -2.15 ns at ss and -0.78 ns at ff, after a capped route | 328bbc3, run 012 | open |
 | Static IR drop | 3% per rail, 10 mW per SRAM | 0.09% on vccd1 and on vssd1 (1.62 mV and 1.60 mV), fed over every met5 strap; SRAM power from the 10 mW figures (estimate) | 328bbc3, run 012, signoff ir | met |
-| Sign-off | SIGNOFF PASS | not signed off: structure, antenna, electrical, slack, clocks, routing and lvs fail, 21 checks pass (drc see run 012) | 328bbc3, run 012 | open |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; structure, routing, antenna, drc, lvs, slack, clocks and electrical fail | 328bbc3, run 012 | open |
 
 Figures of run 012 rest on typical-only SRAM views, which serve every
 corner with a 10% derate of their own, so the SRAM arcs in them are
@@ -87,7 +87,7 @@ estimates.
 | scripts/ | the project's own checks: floorplan and scan targets, clock insertion and skew, hold report, scan shift and reset simulations, sign-off summary |
 | signoff/ | sign-off configuration, locked limits and the pending list |
 | doc/ | plan (the specification), interface specification, integration notes, review table |
-| runs/ | run table, run records and layout pictures |
+| runs/ | run table, run records, layout pictures, and runs/signoff.csv, the figures that `signoff run --record` wrote |
 
 ## Tools
 
