@@ -26,7 +26,9 @@ commit 35571ad, which passed 15 of 15 items. The clock trees are judged by
 ``scripts/clock_report.py`` on the clock-tree database of run 012: clk_core
 misses its 3.5 ns insertion and 0.7 ns skew at ss (RF-6 open), and clk_cfg
 stays within 3.5 ns. Global routing of run 012 left overflow over the record
-block and at the mouth of the spine channel (RF-7 and RF-8 partial). A row
+block and at the mouth of the spine channel (RF-7 and RF-8 partial). The hold
+report of run 012 found clk_cfg to clk_core at -0.086 ns at ss and -0.081 ns
+at ff, on a routed block whose clk_core skew was 3.3 ns (RF-9 partial). A row
 reads pass when every test that covers it passes, partial when some do, open
 when none has run or passed, and done when the recorded run settles it.
 

@@ -53,5 +53,7 @@ Global-route runtime         9 min 40 s     39 s
 Vertical share of overflow   81%            87%
 ============================ ============== ===============
 
-The changes were committed in 35571ad. Not run here: timing-driven
+The global placement of this trial is shown in 010-lane-fences.png (cells
+blue, macros grey, channel blockages hatched), before the 550 free cells were
+set below the band. The changes were committed in 35571ad. Not run here: timing-driven
 placement, the clock tree and detailed routing (run 011).

@@ -61,6 +61,8 @@ incrementally, timing-driven. Five rounds of global routing then left::
     met4            387780        164362           42.39%             1 /  7 / 10275
     Total          2017944        931851           46.18%            14 / 24 / 48854
 
+Its global placement is shown in 011-released-fences.png. The lanes kept
+their columns, and the control logic stayed packed along the foot of the band.
 The routing demand of that placement (931,851) is 46% above that of the
 placement of run 010 (639,879), which was not timing-driven. Global
 placement is therefore no longer timing-driven (PLACE_TIMING = 0), and

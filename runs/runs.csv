@@ -17,3 +17,4 @@ ci-21d92b3,21d92b3,make ci on a clean clone (function sign-off; global placement
 011-timing-driven-route,35571ad,global route (stopped),0.11,0.00,0.04,,,,,placed +0.17 ns at ideal clocks; clk_core 4.497 ns and 0.820 ns at ss (estimate) with two spine stages and 4.155/0.775 with one; global route did not finish in 80 min; timing-driven placement with released fences gave 48854 overflow; global placement no longer timing-driven
 012-first-full-pass,328bbc3,GDS and full sign-off (capped route),-4.88,-286.4,-2.15,859,2147,812425,,placed +0.06 ns at ideal clocks; global route 859 overflow; no antenna repair; four detailed-route rounds; clk_core 7.784 ns and 3.345 ns at ss routed; hold cells 2.08%; IR 0.09%; gatesim 22 of 22; scan shift 8 of 8 chains
 ci-328bbc3,328bbc3,make ci on a clean clone (function sign-off with coverage and mutants; reset simulation; global placement and stitching with floorplan and scan checks and self-tests; early sign-off),,,,,,,,6 passed 0 failed in about 12 min
+ci-54a14b5,54a14b5,make ci on a clean clone (function sign-off with coverage and mutants; reset simulation; global placement and stitching with floorplan and scan checks and self-tests; early sign-off),,,,,,,,6 passed 0 failed in about 13 min
