@@ -21,8 +21,6 @@ SRAMS       := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512
 RTL         ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC         ?= constraints/fce_func.sdc
 
-CORE_UTILIZATION ?= 0.46
-CORE_ASPECT      ?= 1.6
 PLACE_DENSITY    ?= 0.50
 PLACE_TIMING     ?= 0
 SIGNAL_LAYERS    := met1-met4
@@ -38,7 +36,7 @@ ROUTE_MAX_OVERFLOW ?= 0
 ROUTE_ANTENNA_ROUNDS ?= 5
 ROUTE_DR_ROUNDS ?= 64
 
-export THREADS TOP TECH_LEF CELL_LEF LIB_SLOW CORE_UTILIZATION CORE_ASPECT PLACE_DENSITY PLACE_TIMING \
+export THREADS TOP TECH_LEF CELL_LEF LIB_SLOW PLACE_DENSITY PLACE_TIMING \
        SIGNAL_LAYERS CLOCK_LAYERS ROUTE_MAX_OVERFLOW ROUTE_ANTENNA_ROUNDS ROUTE_DR_ROUNDS
 
 .PHONY: synth floorplan pdn scan global_place stitch place ci ci-function ci-early ci-flow check-floorplan \
@@ -90,8 +88,7 @@ $(BUILD)/synth.v: $(BUILD)/synth.stamp
 
 $(BUILD)/floorplan.stamp: FORCE $(BUILD)/synth.v $(MACRO_LIBS) $(MACRO_LEFS)
 	@$(STAMP) $@ flow/floorplan.tcl $(BUILD)/synth.v $(TECH_LEF) $(CELL_LEF) $(LIB_SLOW) \
-	  $(MACRO_LIBS) $(MACRO_LEFS) --set CORE_UTILIZATION=$(CORE_UTILIZATION) --set CORE_ASPECT=$(CORE_ASPECT) \
-	  --set THREADS=$(THREADS)
+	  $(MACRO_LIBS) $(MACRO_LEFS) --set THREADS=$(THREADS)
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
 	STAGE_DIR=$(BUILD) $(TIMED) $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD)/floorplan.log
@@ -158,7 +155,7 @@ check-scan-selftest: $(BUILD)/stitch.odb
 	openroad -no_init -no_splash -exit -python flow/damage_scan.py $< $(BUILD)/scan_selftest.odb
 	! openroad -no_init -no_splash -exit -python scripts/check_scan.py $(BUILD)/scan_selftest.odb \
 	  > $(BUILD)/scan_selftest.log 2>&1
-	grep -E '^FAIL +(balance|lockups|falling_head|tails)' $(BUILD)/scan_selftest.log
+	grep -E '^FAIL +(balance|lockups|falling_head|tails|port_gates)' $(BUILD)/scan_selftest.log
 	@echo "check-scan-selftest: the damaged copy fails as it should"
 
 # Four-state simulation of the synthesized netlist through reset

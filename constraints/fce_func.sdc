@@ -94,22 +94,20 @@ set_max_delay  13.333 -ignore_clock_latency -from $reset_pins
 set_false_path -hold                        -from $reset_pins
 
 # scan_en holds every scan flop on its functional input, so scan_in captures
-# nothing and scan_out is watched by nothing in this mode. Both are bounded
-# like the reset pins.
-set scan_inputs  [get_ports scan_in*]
-set scan_outputs [get_ports scan_out*]
+# nothing in this mode. It is bounded like the reset pins. scan_out is held
+# low by scan_mode and has no path here.
+set scan_inputs [get_ports scan_in*]
 set_max_delay  13.333 -ignore_clock_latency -from $scan_inputs
 set_false_path -hold                        -from $scan_inputs
-set_max_delay  13.333 -ignore_clock_latency -to   $scan_outputs
 
 # ================================================================ crossings, clk_fe to clk_core
 # Write pointers of the crossing buffers, Gray coded. Every bit is bounded to
-# one clk_core period, so the bits of one pointer value never reach the
-# synchronizer more than a cycle apart. The phase is unknown, so there is no
-# hold check.
+# half a clk_fe period, so the bits of one pointer value reach the
+# synchronizer within half a source cycle of each other and a sample never
+# mixes two pointer steps. The phase is unknown, so there is no hold check.
 set write_pointers [get_cells u_lane*.u_buffer.wr_gray_q*]
 set pointer_syncs  [get_cells u_lane*.u_buffer.u_wr_sync.stage1*]
-set_max_delay  13.333 -ignore_clock_latency -from $write_pointers -to $pointer_syncs
+set_max_delay   6.667 -ignore_clock_latency -from $write_pointers -to $pointer_syncs
 set_false_path -hold                        -from $write_pointers -to $pointer_syncs
 
 # A buffer word is read about four cycles after it was written (the preload),

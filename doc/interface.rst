@@ -58,7 +58,7 @@ rst_fe_n      in    reset of the clk_fe domain (all four capture paths)
 scan_mode     in    1 selects scan_clk for every flop; 0 in functional mode
 scan_en       in    1 shifts the scan chains; 0 in functional mode
 scan_in[7:0]  in    scan chain inputs
-scan_out[7:0] out   scan chain outputs
+scan_out[7:0] out   scan chain outputs, held low while scan_mode is 0
 ============= ===== ======================================================
 
 clk_fe must run without interruption while the engine is enabled, because the
@@ -409,14 +409,19 @@ released after rst_cfg_n sets ERROR.CORE_RESET or ERROR.FE_RESET, so software
 clears ERROR after power-up.
 
 Each reset is synchronized to every domain that observes it by a two-flop
-synchronizer without asynchronous clear. Registers are reset synchronously,
-so ports can still complete a transfer in the first two cycles after a reset
-pin falls. Such a transfer is discarded with the rest of the domain's state.
+synchronizer without asynchronous clear. In the clk_core domain a third
+register follows for each region of the block (each lane, the sequencer and
+tables, the record buffers and drain, the status counters and the registers
+beside the pins), so the clk_core logic enters and leaves reset three clk_core
+cycles after rst_core_n changes. Registers are reset synchronously, so ports
+can still complete a transfer in the first three cycles after a reset pin
+falls. Such a transfer is discarded with the rest of the domain's state.
 sq_cmd_ready and dma_rec_valid are gated by a synchronizer of rst_core_n of
-their own. It samples the pin on the same clk_core edges as the synchronizer
-of the clk_core registers, and the two can differ only when the fall of the
-pin meets a clk_core edge within the flops' resolution window. A transfer can
-then complete in the third cycle, and it is discarded in the same way.
+their own, with the same three stages. It samples the pin on the same
+clk_core edges as the synchronizer of the clk_core registers, and the two can
+differ only when the fall of the pin meets a clk_core edge within the flops'
+resolution window. A transfer can then complete in the fourth cycle, and it
+is discarded in the same way.
 After a reset pin rises, a port accepts nothing until its logic is out of
 reset. A transfer offered in the first cycle after the release waits for the
 ready signal and is then served normally.

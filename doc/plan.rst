@@ -317,11 +317,17 @@ With no idle cycle the reader never catches up, and after a few such steps the
 buffer overflows and drops a beat. Every later codeword of that die is then
 counted over the wrong beats.
 
-The paths from the Gray registers to their synchronizers and from the entries
-to the read side are bounded to one clk_core period (13.333 ns) with
-set_max_delay and -ignore_clock_latency, and their hold checks are removed by
-endpoint. The bound keeps the skew between the Gray bits, and the settling
-time of an entry, within one period.
+The paths from the Gray registers to their synchronizers are bounded to half
+a clk_fe period (6.667 ns), and those from the entries to the read side to
+one clk_core period (13.333 ns), with set_max_delay and -ignore_clock_latency.
+Their hold checks are removed by endpoint. A Gray pointer steps once per
+source cycle, so its bits must reach the first synchronizer flop less than a
+source period apart, or a sample can combine bits of two steps and show a
+value that the pointer never held. A bound of one full period allows exactly
+that limit with no margin. Half a period leaves half a source cycle between
+the latest bit of one step and the earliest bit of the next, and it costs
+nothing, since both ends of these paths lie inside one lane. The entries need only to settle within
+one read period.
 
 6. Interfaces
 =============

@@ -9,9 +9,10 @@
 Removes the first lockup latch, so that its flops meet without one, moves a
 falling-edge head flop behind the first rising flop of its chain, and moves a
 synchronizer's first stage from the middle of a chain to the tail of the
-longest other, which also unbalances the two. Each fault is made in a chain
-of its own. The scan check must fail on the copy in balance, lockups,
-falling_head and tails.
+longest other, which also unbalances the two and joins that chain's port
+buffer to the moved flop past its scan-mode gate. Each fault is made in a
+chain of its own. The scan check must fail on the copy in balance, lockups,
+falling_head, tails and port_gates.
 """
 
 import os

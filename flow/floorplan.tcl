@@ -53,10 +53,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-set utilization $::env(CORE_UTILIZATION)
-set aspect      $::env(CORE_ASPECT)
-set core_area   [expr {($cell_area + $scan_extra + $macro_area) / $utilization}]
-
 # Die edge to core rows: whole sites and rows, room for the pins.
 foreach lib [$db getLibs] {
   set site [$lib findSite unithd]
@@ -69,13 +65,10 @@ set row_height   [um [$site getHeight]]
 set margin_x     [expr {22 * $site_width}]
 set margin_y     [expr {4 * $row_height}]
 
-# Outline of aspect 1.6 whose core holds the area above.
-set a           $aspect
-set b           [expr {-2.0 * ($margin_x + $aspect * $margin_y)}]
-set c           [expr {4.0 * $margin_x * $margin_y - $core_area}]
-set die_height  [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set core_width  [expr {round(($aspect * $die_height - 2 * $margin_x) / $site_width) * $site_width}]
-set core_height [expr {round(($die_height - 2 * $margin_y) / $row_height) * $row_height}]
+# Outline of the RTL freeze, held fixed so that a later netlist cannot move
+# it: 46% of the core at 1.6:1 for the netlist of that freeze.
+set core_width  [expr {5971 * $site_width}]
+set core_height [expr {628 * $row_height}]
 set die_width   [expr {$core_width + 2 * $margin_x}]
 set die_height  [expr {$core_height + 2 * $margin_y}]
 

@@ -144,6 +144,10 @@ foreach inst [$block getInsts] {
     continue
   }
   set unit [lindex [split [$inst getName] .] 0]
+  # Each lane's copy of the clk_core reset joins its lane
+  if {[regexp {^u_rst_core_sync\.g_copy\\?\[([0-3])\\?\]\.} [$inst getName] -> lane]} {
+    set unit u_lane$lane
+  }
   if {[dict exists $units $unit]} {
     set region_name [dict get $units $unit]
     [$block findGroup $region_name] addInst $inst

@@ -296,6 +296,11 @@ set lockup_master [$db findMaster sky130_fd_sc_hd__dlxtn_1]
 if {$lockup_master eq "NULL"} {
   error "no sky130_fd_sc_hd__dlxtn_1"
 }
+set gate_master [$db findMaster sky130_fd_sc_hd__and2_1]
+if {$gate_master eq "NULL"} {
+  error "no sky130_fd_sc_hd__and2_1"
+}
+set scan_mode_net [[$block findBTerm scan_mode] getNet]
 set core [$block getCoreArea]
 
 proc connect_scan_input {inst net} {
@@ -377,7 +382,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   set tie_net [$input getNet]
   $input disconnect
-  $input connect [[[dict get $flops [lindex $walk end] inst] findITerm Q] getNet]
+
+  # Outside scan mode the port is held low, so that it shows no register state
+  # and is known after reset.
+  set gate [odb::dbInst_create $block $gate_master scan_out_gate_$chain]
+  set gated [odb::dbNet_create $block scan_out_gated_$chain]
+  [$gate findITerm A] connect [[[dict get $flops [lindex $walk end] inst] findITerm Q] getNet]
+  [$gate findITerm B] connect $scan_mode_net
+  [$gate findITerm X] connect $gated
+  $input connect $gated
+  lassign [$buffer getLocation] x y
+  $gate setLocation [expr {max($x - [$gate_master getWidth], [$core xMin])}] $y
+  $gate setPlacementStatus PLACED
   set tie_loads 0
   foreach iterm [[$tie getInst] getITerms] {
     if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL" && [$iterm getNet] ne $tie_net} {

@@ -100,7 +100,15 @@ module fce
   // Reset synchronizers
   // ===========================================================================
 
-  logic rst_core;
+  // Regions of the clk_core reset
+  // Lanes take the copy of their own index.
+  localparam int REGION_SEQUENCER = 4;
+  localparam int REGION_RECORD    = 5;
+  localparam int REGION_STATUS    = 6;
+  localparam int REGION_TOP       = 7;
+  localparam int REGIONS          = 8;
+
+  logic [REGIONS-1:0] rst_region;
   logic rst_cfg;
   logic rst_fe;
   logic rst_core_on_fe;
@@ -108,17 +116,23 @@ module fce
   logic rst_core_on_cfg;
   logic rst_core_port;
 
-  fce_reset_sync u_rst_core_sync (
+  fce_reset_sync #(
+    .COPIES  (REGIONS),
+    .RETIMED (1'b1)
+  ) u_rst_core_sync (
     .clk       (core_clk),
     .rst_n     (rst_core_n),
     .scan_mode (scan_mode),
-    .rst       (rst_core)
+    .rst       (rst_region)
   );
 
   // A second clk_core synchronizer gates sq_cmd_ready and dma_rec_valid, so
   // that the gating does not wait on the reset's distribution to every
-  // clk_core register.
-  fce_reset_sync u_rst_core_port_sync (
+  // clk_core register. It is retimed as well, so both release together.
+  fce_reset_sync #(
+    .COPIES  (1),
+    .RETIMED (1'b1)
+  ) u_rst_core_port_sync (
     .clk       (core_clk),
     .rst_n     (rst_core_n),
     .scan_mode (scan_mode),
@@ -213,7 +227,7 @@ module fce
 
   // Engine state, registered again beside each lane
   always_ff @(posedge core_clk) begin
-    if (rst_core) begin
+    if (rst_region[REGION_TOP]) begin
       lane_run_q <= '0;
     end else begin
       lane_run_q <= {CHANNELS{engine_run}};
@@ -229,7 +243,7 @@ module fce
   ) u_lane0 (
     .clk_core         (core_clk),
     .clk_fe           (fe_clk),
-    .rst_core         (rst_core),
+    .rst_core         (rst_region[0]),
     .rst_fe           (rst_fe),
     .rst_core_on_fe   (rst_core_on_fe),
     .rst_fe_on_core   (rst_fe_on_core),
@@ -275,7 +289,7 @@ module fce
   ) u_lane1 (
     .clk_core         (core_clk),
     .clk_fe           (fe_clk),
-    .rst_core         (rst_core),
+    .rst_core         (rst_region[1]),
     .rst_fe           (rst_fe),
     .rst_core_on_fe   (rst_core_on_fe),
     .rst_fe_on_core   (rst_fe_on_core),
@@ -321,7 +335,7 @@ module fce
   ) u_lane2 (
     .clk_core         (core_clk),
     .clk_fe           (fe_clk),
-    .rst_core         (rst_core),
+    .rst_core         (rst_region[2]),
     .rst_fe           (rst_fe),
     .rst_core_on_fe   (rst_core_on_fe),
     .rst_fe_on_core   (rst_fe_on_core),
@@ -367,7 +381,7 @@ module fce
   ) u_lane3 (
     .clk_core         (core_clk),
     .clk_fe           (fe_clk),
-    .rst_core         (rst_core),
+    .rst_core         (rst_region[3]),
     .rst_fe           (rst_fe),
     .rst_core_on_fe   (rst_core_on_fe),
     .rst_fe_on_core   (rst_fe_on_core),
@@ -418,7 +432,7 @@ module fce
 
   // Die and codeword load only with a flag, so they stay known after reset
   always_ff @(posedge core_clk) begin
-    if (rst_core) begin
+    if (rst_region[REGION_TOP]) begin
       flag_valid_q    <= '0;
       flag_die_q      <= '0;
       flag_codeword_q <= '0;
@@ -447,7 +461,7 @@ module fce
   logic [CHANNELS-1:0] burst_length_q;
 
   always_ff @(posedge core_clk) begin
-    if (rst_core) begin
+    if (rst_region[REGION_TOP]) begin
       slip_q         <= '0;
       drop_beat_q    <= '0;
       drop_record_q  <= '0;
@@ -479,7 +493,7 @@ module fce
 
   fce_burst_seq u_burst_seq (
     .clk             (core_clk),
-    .rst             (rst_core),
+    .rst             (rst_region[REGION_SEQUENCER]),
     .rst_port        (rst_core_port),
     .rst_fe_on_core  (rst_fe_on_core),
     .rst_cfg         (rst_cfg),
@@ -519,7 +533,7 @@ module fce
 
   fce_table_sched u_table_sched (
     .clk             (core_clk),
-    .rst             (rst_core),
+    .rst             (rst_region[REGION_SEQUENCER]),
     .scan_en         (scan_en),
     .fetch_valid     (fetch_valid),
     .fetch_ready     (fetch_ready),
@@ -559,7 +573,7 @@ module fce
 
   fce_sram_256x32 u_seed_table (
     .clk       (core_clk),
-    .rst       (rst_core),
+    .rst       (rst_region[REGION_SEQUENCER]),
     .scan_en   (scan_en),
     .p0_enable (seed_p0_enable),
     .p0_write  (table_write),
@@ -574,7 +588,7 @@ module fce
 
   fce_sram_256x32 u_scramble_table (
     .clk       (core_clk),
-    .rst       (rst_core),
+    .rst       (rst_region[REGION_SEQUENCER]),
     .scan_en   (scan_en),
     .p0_enable (scramble_p0_enable),
     .p0_write  (table_write),
@@ -598,7 +612,7 @@ module fce
   // Port 0 is write-only here, so its read data is left open
   fce_sram_512x32 u_record_buf0 (
     .clk       (core_clk),
-    .rst       (rst_core),
+    .rst       (rst_region[REGION_RECORD]),
     .scan_en   (scan_en),
     .p0_enable (rec_write[0]),
     .p0_write  (1'b1),
@@ -613,7 +627,7 @@ module fce
 
   fce_sram_512x32 u_record_buf1 (
     .clk       (core_clk),
-    .rst       (rst_core),
+    .rst       (rst_region[REGION_RECORD]),
     .scan_en   (scan_en),
     .p0_enable (rec_write[1]),
     .p0_write  (1'b1),
@@ -628,7 +642,7 @@ module fce
 
   fce_sram_512x32 u_record_buf2 (
     .clk       (core_clk),
-    .rst       (rst_core),
+    .rst       (rst_region[REGION_RECORD]),
     .scan_en   (scan_en),
     .p0_enable (rec_write[2]),
     .p0_write  (1'b1),
@@ -643,7 +657,7 @@ module fce
 
   fce_sram_512x32 u_record_buf3 (
     .clk       (core_clk),
-    .rst       (rst_core),
+    .rst       (rst_region[REGION_RECORD]),
     .scan_en   (scan_en),
     .p0_enable (rec_write[3]),
     .p0_write  (1'b1),
@@ -658,7 +672,7 @@ module fce
 
   fce_drain u_drain (
     .clk           (core_clk),
-    .rst           (rst_core),
+    .rst           (rst_region[REGION_RECORD]),
     .rst_port      (rst_core_port),
     .scan_en       (scan_en),
     .rec_wr_ptr    (rec_wr_ptr),
@@ -682,7 +696,7 @@ module fce
 
   fce_summary u_summary (
     .clk              (core_clk),
-    .rst              (rst_core),
+    .rst              (rst_region[REGION_STATUS]),
     .scan_en          (scan_en),
     .clear            (clear),
     .result_valid     (result_valid),
@@ -699,7 +713,7 @@ module fce
     .clk_cfg         (cfg_clk),
     .clk_core        (core_clk),
     .rst_cfg         (rst_cfg),
-    .rst_core        (rst_core),
+    .rst_core        (rst_region[REGION_STATUS]),
     .rst_core_on_cfg (rst_core_on_cfg),
     .scan_en         (scan_en),
     .axi_awaddr      (axi_awaddr),

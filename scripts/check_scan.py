@@ -21,6 +21,7 @@ SCAN_FLOP   = re.compile(r"__sdf[a-z]+_\d+$")
 LOCKUP      = re.compile(r"__dlxtn_\d+$")
 BUFFER      = re.compile(r"__(buf|clkbuf|clkdlybuf\w*|dlygate\w*|dlymetal\w*)_\d+$")
 INVERTER    = re.compile(r"__(clk)?inv_\d+$")
+PORT_GATE   = re.compile(r"__and2_\d+$")
 FIRST_STAGE = re.compile(r"\.stage1(\\?\[\d+\\?\])?_reg$")
 
 results = []
@@ -117,9 +118,36 @@ def scan_loads(net):
                 pins.append(inst)
             elif LOCKUP.search(master(inst)) and pin == "D":
                 pins.append(inst)
-            elif BUFFER.search(master(inst)):
+            elif BUFFER.search(master(inst)) or (PORT_GATE.search(master(inst)) and pin == "A"):
                 pending.append(inst.findITerm("X").getNet())
     return pins, ports
+
+
+def held_by_scan_mode(inst):
+    """An AND gate whose B input is the scan_mode port."""
+    net = inst.findITerm("B").getNet()
+    return net is not None and any(bterm.getName() == "scan_mode" for bterm in net.getBTerms())
+
+
+def port_gate(block, index):
+    """The gate behind scan_out[INDEX], through port buffers, or a fault."""
+    port = block.findBTerm(f"scan_out[{index}]")
+    if port is None or port.getNet() is None:
+        return f"scan_out[{index}] has no net"
+    net = port.getNet()
+    for _ in range(16):
+        driver = next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None)
+        if driver is None:
+            return f"scan_out[{index}] has no driver"
+        inst = driver.getInst()
+        if PORT_GATE.search(master(inst)):
+            if held_by_scan_mode(inst):
+                return None
+            return f"scan_out[{index}] gate {inst.getName()} is not held by scan_mode"
+        if not BUFFER.search(master(inst)):
+            return f"scan_out[{index}] is driven by {master(inst)} ({inst.getName()})"
+        net = inst.findITerm("A").getNet()
+    return f"scan_out[{index}] passes more than 16 buffers"
 
 
 def trace_chain(block, index, limit):
@@ -210,7 +238,7 @@ def check(block):
     missing = [inst.getName() for inst in flops if inst.getId() not in counted]
     twice = [inst.getName() for inst in flops if counted.get(inst.getId(), 0) > 1]
     if faults:
-        for item in ("coverage", "balance", "lockups", "falling_head", "tails"):
+        for item in ("coverage", "balance", "lockups", "falling_head", "tails", "port_gates"):
             report(False, item, "not judged, since the chains do not trace")
         return
 
@@ -269,6 +297,10 @@ def check(block):
     report(not synchronizers and len(tails) == CHAINS, "tails",
            "no chain ends on a synchronizer's first stage"
            if not synchronizers else "ends on " + ", ".join(synchronizers))
+
+    ungated = [fault for fault in (port_gate(block, index) for index in range(CHAINS)) if fault]
+    report(not ungated, "port_gates",
+           f"{CHAINS} scan outputs held low outside scan mode" if not ungated else "; ".join(ungated))
 
     for index, elements in enumerate(chains):
         domains = []

@@ -97,3 +97,11 @@ top_supply_layer = "met5"
 [[goal]]
 figure = "bench_compare_bytes_per_cycle"
 min = 32.0
+
+# Outline at RTL freeze: 638,022 um2 of scan-inserted cells and 1,519,579 um2
+# of macros at 46% starting utilization give a 4,690,437 um2 core; at 1.6:1
+# with the pin margin the die is 2,766.90 x 1,729.92 um (4,786,516 um2)
+[[goal]]
+figure = "die_area_um2"
+min = 4770000
+max = 4800000
