@@ -128,3 +128,45 @@ RC-6  A clk_core reset erases the        medium   A clk_core reset discards all 
                                                   every page whose records were not all
                                                   delivered is reissued.
 ===== ================================== ======== ======================================== ========================== =======
+
+2. Surviving mutants
+====================
+
+The function sign-off (``signoff mutants``) inverts or sticks one bit at a
+time, 30 times over the whole RTL and 20 times in control logic, and runs
+every testbench run against each change. Run func4, on the RTL with the
+third clk_core reset stage and the testbench of the same commit, caught 28
+of 30 and 19 of 20. The four changes that survived the earlier runs are
+given in the table below with their outcome in that run.
+
+============================== =========== ===================================================
+Change                         Outcome     Reason or test
+============================== =========== ===================================================
+clear_q inverted in fce_regs,  caught by   The clear edge is stated in the Interface
+so the counters clear two      +test=axi   Specification, section 4.6. The axi run places a
+clk_core cycles late                       rejected command at each of -4 to +3 cycles from
+                                           the clear's response and a codeword flag at each
+                                           of -3 to +3, and reads the counters after each.
+slot_seed_q of fce_table_sched survives    From the all-ones start of the mutant runs the
+never loads                                register stays 1, which only adds a seed-table
+                                           read for each command without PAGE_START. A lane
+                                           loads a seed only at a page start, so that data
+                                           reaches no port. From a zero start the same change
+                                           reads no seed at all and the workload and axi runs
+                                           fail (a run outside sign-off). The enable saves one
+                                           macro read per continuing command and is kept.
+CLK of lane 2's context gate   survives    The context register then loads at the falling
+inverted                                   edge of the cycle that writes it, from sources that
+                                           hold for the whole cycle. It is never read in that
+                                           cycle, because a context enters only an empty
+                                           buffer and leaves only a full one, so no port
+                                           changes. The testbench does not look inside the
+                                           design.
+core_up_q of fce_regs held at  survives    With three clk_core reset stages the clk_cfg
+1 in reset                                 synchronizer of rst_core_n clears STATUS.CORE_READY
+                                           no later than core_up_q would, and holds it until
+                                           core_up_q has risen, for every reset of at least 8
+                                           clk_core cycles. core_up_q matters only when a
+                                           synchronizer resolves the pin an edge late, which
+                                           a zero-delay simulation does not produce.
+============================== =========== ===================================================

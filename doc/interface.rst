@@ -304,8 +304,33 @@ more when the commands keep the minimum lead.
 For each channel and die, the block counts pages completed (all 8 codewords
 recorded), codewords completed, codewords over threshold, and failing bits.
 Abort records are not counted. The counters are 32 bits wide and wrap. They
-are cleared by CTRL.CLEAR and by a reset of clk_core. A counter update that
-falls within two clk_core cycles before a clear, or in its cycle, is lost.
+are cleared by a reset of clk_core and by writing 1 to CTRL.CLEAR.
+
+A write of CTRL.CLEAR clears the summary counters, DROPPED_BEATS,
+DROPPED_RECORDS and REJECTED_COMMANDS together at one clk_core edge, the
+clear edge. It is the second clk_core edge after edge B, the clk_core edge at
+which axi_bvalid of that write rises. A counter read that is accepted after
+the write's response returns only the events counted after the clear edge,
+and 0 when there were none. Whether an event near the clear edge is counted
+after it is given in the table below. An event that is not counted after the
+clear is lost.
+
+================================= ==============================================
+Event                             Counted after the clear when
+================================= ==============================================
+rejected command                  its handshake is at the clk_core edge before
+(REJECTED_COMMANDS)               edge B, or later
+completed codeword                its flag rises on sq_flag_valid after edge B
+(summary counters)                (a codeword below threshold is counted with
+                                  the timing that its flag would have)
+record dropped for a full buffer  the flag of its codeword rises at edge B or
+(DROPPED_RECORDS)                 later, or would rise then
+dropped beat (DROPPED_BEATS)      it is at the fe\_ pins after the clear edge
+================================= ==============================================
+
+A dropped beat at the pins in the 16 clk_core cycles before the clear edge may
+be counted or lost, because its latency through the crossing buffer depends on
+the phase of clk_fe.
 
 5. Errors, flushes and resets
 =============================
@@ -475,8 +500,8 @@ STATUS.RUNNING is 1 while the clk_core side accepts commands. It follows
 CTRL.ENABLE within 8 clk_cfg cycles, and stays 0 while clk_core or clk_fe is
 in reset or a flush is in progress.
 
-Writing CTRL.CLEAR clears all summary, drop and rejected-command counters in
-one clk_core cycle. Writing 0 to CTRL.ENABLE stops the engine and flushes
-every lane. A write that changes THRESHOLD or MASK while the engine is
-running is refused, so a codeword is always counted with one threshold and
-one mask.
+Writing 1 to CTRL.CLEAR clears all summary, drop and rejected-command
+counters at one clk_core edge (section 4.6). Writing 0 to CTRL.ENABLE stops
+the engine and flushes every lane. A write that changes THRESHOLD or MASK
+while the engine is running is refused, so a codeword is always counted with
+one threshold and one mask.

@@ -421,6 +421,22 @@ module fce_tb;
     end
   endfunction
 
+  // clk_core edge at which axi_bvalid last rose
+  realtime bvalid_rise_at;
+
+  initial begin
+    bit high;
+    high           = 1'b0;
+    bvalid_rise_at = -1.0;
+    #(0.001);
+    forever begin
+      @(negedge clk_core);
+      if (axi_bvalid === 1'b1 && !high)
+        bvalid_rise_at = core_rise;
+      high = (axi_bvalid === 1'b1);
+    end
+  end
+
   // Sample point of a clk_cfg cycle: the second falling edge of clk_core after
   // its rising edge, after every edge of the cycle
   task automatic cfg_sample_point();
@@ -1169,13 +1185,16 @@ module fce_tb;
   // Flags
   // ---------------------------------------------------------------------------
 
-  int  flags_seen [CHANNELS];
-  real worst_flag_latency;
+  int      flags_seen   [CHANNELS];
+  realtime flag_rise_at [CHANNELS];
+  real     worst_flag_latency;
 
   initial begin
     worst_flag_latency = 0.0;
-    foreach (flags_seen[channel])
-      flags_seen[channel] = 0;
+    foreach (flags_seen[channel]) begin
+      flags_seen[channel]   = 0;
+      flag_rise_at[channel] = -1.0;
+    end
   end
 
   function automatic void flag_sample();
@@ -1210,6 +1229,7 @@ module fce_tb;
             worst_flag_latency = latency;
         end
         flags_seen[channel]++;
+        flag_rise_at[channel] = flag_edge;
       end
       else if (sq_flag_valid[channel] !== 1'b0 && rst_core_n && core_edges - core_rise_core > 3) begin
         fail($sformatf("sq_flag_valid[%0d] is %b", channel, sq_flag_valid[channel]));
@@ -1616,10 +1636,12 @@ module fce_tb;
     model.mask[channel] = value;
   endtask
 
+  // The engine may start before the write's response is taken, so the bench
+  // counts it as enabled from the start of the write
   task automatic enable_body();
-    reg_write(REG_CTRL, 32'h1);
     engine_enabled     = 1'b1;
     enable_changed_cfg = cfg_edges;
+    reg_write(REG_CTRL, 32'h1);
     model.start();
     wait_running_body(1'b1);
   endtask
@@ -2536,6 +2558,186 @@ module fce_tb;
     fail("no moment without counter events found");
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Counter clear edge
+  // ---------------------------------------------------------------------------
+
+  // Waits for the clk_core edge at the given time, or returns at once when it
+  // has passed
+  task automatic after_core_edge(realtime at);
+    while (core_rise < at - 0.001) begin
+      @(posedge clk_core);
+      #(1.0);
+    end
+  endtask
+
+  // Posts a write of CTRL.ENABLE and CTRL.CLEAR so that its response rises at
+  // the clk_cfg edge `at`, given the latency from the clk_cfg edge before the
+  // post to the response
+  task automatic post_clear(realtime at, realtime write_latency);
+    @(posedge clk_cfg);
+    #(1.0);
+    while (cfg_rise < at - write_latency - 0.001) begin
+      @(posedge clk_cfg);
+      #(1.0);
+    end
+    start_write(REG_CTRL, 32'h3);
+  endtask
+
+  function automatic bit same_edge(realtime first, realtime second);
+    return first > second - 0.01 && first < second + 0.01;
+  endfunction
+
+  // Rejected commands at -4 to +3 clk_core cycles from the clear's response
+  task automatic clear_against_commands(realtime write_latency);
+    burst_job    job;
+    realtime     response_at;
+    realtime     handshake_at;
+    bit          counted;
+    logic [31:0] data;
+    for (int offset = -4; offset <= 3; offset++) begin
+      job = make_burst(0, command_word(0, 0, 1'b0, 0, 0, 4));
+      @(posedge clk_cfg);
+      #(1.0);
+      response_at  = cfg_rise + write_latency + 8.0 * period;
+      handshake_at = response_at + offset * period;
+      post_clear(response_at, write_latency);
+      after_core_edge(handshake_at - period);
+      offer        = job;
+      offer_active = 1'b1;
+      for (int waited = 0; waited < 32 && !job.accepted; waited++)
+        core_cycles(1);
+      offer_active = 1'b0;
+      wait_background();
+      core_cycles(8);
+      if (!job.accepted || !job.rejected || !same_edge(job.accepted_at, handshake_at) ||
+          !same_edge(bvalid_rise_at, response_at)) begin
+        fail($sformatf("clear against a command at %0d cycles: accepted %0d rejected %0d at %0.3f ns, response at %0.3f ns, meant %0.3f and %0.3f ns",
+                       offset, job.accepted, job.rejected, job.accepted_at, bvalid_rise_at, handshake_at,
+                       response_at));
+        continue;
+      end
+      counted = job.accepted_at > bvalid_rise_at - 1.5 * period;
+      reg_read(REG_REJECTED, data);
+      note($sformatf("rejected command at %0d cycles from the clear's response: REJECTED_COMMANDS %0d", offset,
+                     data));
+      if (data !== 32'(counted))
+        fail($sformatf("REJECTED_COMMANDS reads %0d after a clear, handshake at %0d cycles from the response, expected %0d",
+                       data, offset, counted));
+      model.clear_counters();
+      model.rejected = 32'(counted);
+    end
+  endtask
+
+  // One page on channel 0 die 0, a burst and one failing bit per codeword.
+  // The first codeword measures the latency from its last beat to its flag,
+  // and each later one places its flag at one offset from a clear's response.
+  task automatic clear_against_codewords(realtime write_latency);
+    int          offsets [CODEWORDS_PER_PAGE - 1];
+    burst_job    job;
+    realtime     flag_latency;
+    realtime     start_at;
+    realtime     flag_at;
+    realtime     response_at;
+    longint      cfg_steps;
+    int          flags_before;
+    int          offset;
+    bit          counted;
+    bit          commands_on;
+    logic [31:0] expected [4];
+    offsets      = '{3, 2, 1, 0, -1, -2, -3};
+    flag_latency = 0.0;
+    commands_on  = cmd_enable;
+    for (int codeword = 0; codeword < CODEWORDS_PER_PAGE; codeword++) begin
+      job = make_burst(0, command_word(0, 0, codeword == 0, 9, 42, SEGMENTS_PER_CODEWORD));
+      job.flips[37 * codeword + 5] = 64'h1 << (7 * codeword);
+      fe_hold[0] = 1'b1;
+      jobs[0].push_back(job);
+      cmd_enable = 1'b1;
+      for (int waited = 0; waited < 64 && !job.accepted; waited++)
+        core_cycles(1);
+      cmd_enable = 1'b0;
+      if (!job.accepted) begin
+        fail($sformatf("clear against codeword %0d: command not accepted", codeword));
+        fe_hold[0] = 1'b0;
+        break;
+      end
+      flags_before = flags_seen[0];
+
+      // First beat on the clk_fe grid, past the minimum lead
+      start_at = fe_rise + period * $ceil((job.accepted_at + (MIN_LEAD + 1) * period - fe_rise) / period);
+      offset   = 0;
+      flag_at  = 0.0;
+      if (codeword > 0) begin
+        offset      = offsets[codeword - 1];
+        flag_at     = start_at + (BEATS_PER_CODEWORD - 1) * period + flag_latency;
+        response_at = flag_at - offset * period;
+        cfg_steps   = longint'($floor((response_at - cfg_rise) / period + 0.5));
+        if (cfg_steps % 2 != 0) begin
+          start_at    += period;
+          flag_at     += period;
+          response_at += period;
+        end
+      end
+      fe_not_before = start_at - 0.01;
+      fe_hold[0]    = 1'b0;
+      if (codeword > 0)
+        post_clear(response_at, write_latency);
+      wait_done(job);
+      for (int waited = 0; waited < 2 * FLAG_LATENCY && flags_seen[0] == flags_before; waited++)
+        core_cycles(1);
+      if (flags_seen[0] == flags_before) begin
+        fail($sformatf("clear against codeword %0d: no flag", codeword));
+        break;
+      end
+      if (codeword == 0) begin
+        flag_latency = flag_rise_at[0] - job.last_at_time;
+        continue;
+      end
+
+      wait_background();
+      core_cycles(8);
+      if (!same_edge(flag_rise_at[0], flag_at) || !same_edge(bvalid_rise_at, response_at)) begin
+        fail($sformatf("clear against codeword %0d: flag at %0.3f ns and response at %0.3f ns, meant %0.3f and %0.3f ns",
+                       codeword, flag_rise_at[0], bvalid_rise_at, flag_at, response_at));
+        continue;
+      end
+      counted  = flag_rise_at[0] > bvalid_rise_at + 0.5 * period;
+      note($sformatf("codeword %0d, flag at %0d cycles from the clear's response: %0s", codeword, offset,
+                     counted ? "counted" : "not counted"));
+      expected = '{32'(counted && codeword == CODEWORDS_PER_PAGE - 1), 32'(counted), 32'(counted), 32'(counted)};
+      for (int kind = 0; kind < 4; kind++)
+        expect_read(summary_address(0, 0, kind), expected[kind],
+                    $sformatf("SUMMARY[0][0]+%0d after a clear, flag at %0d cycles from the response",
+                              4 * kind, offset));
+      model.clear_counters();
+      for (int kind = 0; kind < 4; kind++)
+        model.summary[0][0][kind] = expected[kind];
+    end
+    cmd_enable = commands_on;
+  endtask
+
+  task automatic clear_edge();
+    realtime posted_at;
+    realtime write_latency;
+    disable_engine();
+    enable();
+
+    // Latency from the clk_cfg edge before a post to the response
+    @(posedge clk_cfg);
+    #(1.0);
+    posted_at = cfg_rise;
+    start_write(REG_CTRL, 32'h3);
+    wait_background();
+    model.clear_counters();
+    write_latency = bvalid_rise_at - posted_at;
+    note($sformatf("clear edges, response %0.1f clk_core cycles after the post", write_latency / period));
+    clear_against_commands(write_latency);
+    clear_against_codewords(write_latency);
+    check_counters("axi, clear edge");
+    note("clear edges done");
+  endtask
+
   task automatic test_axi();
     logic [31:0] data;
     logic [31:0] previous_value;
@@ -2681,6 +2883,9 @@ module fce_tb;
     wait_results("axi, counters cleared in mid-traffic");
     check_counters("axi, counters cleared in mid-traffic");
     traffic_on = '{default: 1'b0};
+
+    // Counter clear against events at each side of its edge
+    clear_edge();
 
     // The engine uses table entries written while stopped
     disable_engine();
