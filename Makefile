@@ -87,7 +87,7 @@ $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	@grep -E '^ +[0-9]+ .* cells$$' $(BUILD)/synth_stat.rpt | head -1 | sed 's/^ */synth: /'
 
 $(BUILD)/floorplan.stamp: FORCE $(BUILD)/synth.v $(MACRO_LIBS) $(MACRO_LEFS)
-	@$(STAMP) $@ flow/floorplan.tcl $(BUILD)/synth.v $(TECH_LEF) $(CELL_LEF) $(LIB_SLOW) \
+	@$(STAMP) $@ flow/floorplan.tcl flow/macro_blockages.tcl $(BUILD)/synth.v $(TECH_LEF) $(CELL_LEF) $(LIB_SLOW) \
 	  $(MACRO_LIBS) $(MACRO_LEFS) --set THREADS=$(THREADS)
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp

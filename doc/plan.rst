@@ -398,27 +398,29 @@ given in um from the core's south-west corner.
 Region           Place (um)         Contents
 ================ ================== ========================================================
 Lane band        y 1,141 to 1,708,  lanes 0 to 3 west to east, each fenced into a quarter of
-                 full width         the width under its fe\_ pins
-Table block      x 199 to 1,219,    seed and scramble tables side by side
-                 y 289 to 687
+                 full width         the width under its fe\_ pins, with its burst queue
+Table block      x 158 to 1,178,    seed and scramble tables side by side, tops level with
+                 y 102 to 500       the record block's lower row
 Record block     x 1,296 to 2,723,  record buffers in two rows of two, read ports facing a
                  y 84 to 1,039      122 um middle channel
-Drain            east end of the    fce_drain beside the dma\_ pins
-                 middle channel
-West margin      x 0 to 199,        AXI, table-write and command buses running north past
+Drain            middle channel     fce_drain and the read-data registers
+West margin      x 0 to 158,        AXI, table-write and command buses running north past
                  y 0 to 1,141       the tables
-Control region   x 0 to 1,296,      burst sequencer, table scheduler, summary counters and
-                 y 687 to 1,141     fce_regs, between the lanes and the south and west pins
+Control region   x 0 to 1,296,      sequencer front end, table scheduler, summary counters
+                 y 500 to 1,141     and fce_regs, between the lanes and the south and west
+                                    pins
+South strip      y 0 to 102         flag registers under their sq\_ pins
 ================ ================== ========================================================
 
-The coordinates are those of the placed design of commit 35571ad, whose core
-is 2,746.66 x 1,708.16 um. The record block is two buffers and a 60 um
-channel wide (2 x 683.10 + 60 = 1,426 um) and two buffers and the middle
-channel high. The table block is 2 x 479.78 + 60 = 1,020 um wide. The 78 um
-channel between the two blocks carries the clk_core spine north (section 8.3).
-The macros are set as far east as the record buffers' east faces allow: those
-faces carry six pins each, so a 24 um channel serves them, and the west margin
-takes the remaining 199 um.
+The coordinates are in um from the core's south-west corner, whose outline is
+2,746.66 x 1,708.16 um. The record block is two buffers and a 60 um channel
+wide (2 x 683.10 + 60 = 1,426 um) and two buffers and the middle channel
+high. The table block is 2 x 479.78 + 60 = 1,020 um wide. The 118 um spine
+channel between the two blocks carries the clk_core spine north (section
+8.3). The macros are set as far east as the record buffers' east faces allow:
+those faces carry six pins each, so a 24 um channel serves them, and the west
+margin takes the remaining 158 um. Every SRAM's top edge lies on the 6.9 um
+grid of global-route cells.
 
 The first placement kept the macros 40 um from the west edge and left the
 units free. The lanes then gathered in the west beside the burst sequencer, and
@@ -426,10 +428,20 @@ the buses from the south and west pins crossed the table block, whose macros
 block met1 to met3 and most of met4. Global routing stopped with 8,909
 overflows, 81% of them over the table block and its channels. The lanes are
 therefore fenced, and every cell that synthesis left without a unit's name
-joins the fence of the registers it connects to. The control units stay free
-and settle between the band and the table block. With the fences and the
-wider west margin, a trial global route of the same netlist ended with 79
-overflows.
+joins the fence of the registers it connects to.
+
+Each channel's burst queue (8 entries, 2 lane entries and the send stage,
+about 37,000 um2) joins its lane's fence. Left free, the queues of lanes 2 and
+3 settled on the line from the command pins to their lanes, in the middle
+channel, and their nets crossed record buffer 2 where the macro leaves no
+routing track. The global placer counts the area of every placement blockage,
+at its density, against each fence as well, so the blockages are kept to
+about 200,000 um2 of such area and the middle channel takes none. With the
+tables 190 um higher, the spine channel was the only way north between them
+and record buffer 2, and global routing overflowed there by up to 21 tracks a
+cell. Lowering the tables to the level of the lower record row opened the
+control region onto the spine channel from the middle channel's mouth upward,
+and the overflow fell from 628 to 57 (runs 014 and 016).
 
 The orientation of each macro is given below.
 
@@ -573,24 +585,35 @@ higher, each spine stage is about 0.1 ns slower and the total rises to about
 field and the lanes are moved west before any other change.
 
 The implemented tree keeps one spine stage, a clkbuf_16 at the foot of the
-channel between the table block and the record block, from which the tree
-builder takes clk_core over the die. A second stage at the top of the
-channel added 0.34 ns, and the builder then padded the other branches to
-match (run 011). Each of the 192 clock gates has two buffer levels below it,
-so the gated branches are about 0.8 ns deeper than the free ones, and the
-builder pads the free branches with delay buffers to balance them. With the
-lanes fenced under their pins the farthest registers are about 2.9 mm of
-route from the spine, and the tree misses the 3.5 ns target at the slow
-corner (run 012). The gates' own subtrees are the next place to take delay
-out: one level below each gate, and gates placed beside their registers.
+spine channel, from which the tree builder takes clk_core over the die. A
+second stage at the top of the channel added 0.34 ns, and the builder then
+padded the other branches to match (run 011). Every clock gate is split into
+clones that each serve a cluster of at most 32 registers, and each clone
+drives one clkbuf_16 at its cluster's centre. A gated register is then the
+same number of stages from the root as a free one, with the gate where the
+free branch has its last tree buffer. The free leaves take a delay stage,
+chosen leaf by leaf, that brings them to the median gated arrival. Each SRAM
+clock pin gets a leaf buffer beside the macro, on the branch of the register
+that launches into its chip select.
+
+The clock-tree stage estimates clock wires at 0.6 ohm/um and 0.18 fF/um,
+between the routed trunk and leaf figures of run 012, and at that estimate
+the tree misses the 3.5 ns target by about 1 ns (runs 013 to 016). The
+builder's levels over a die of this size, with the slow corner's clkbuf_16
+driving 0.3 to 0.7 pF a stage, take 0.5 to 1.0 ns each, against the 0.45 ns
+that the derivation above assumed. The skew, which decides the paths between
+registers, is within about 0.7 ns at the same estimate.
 
 clk_fe is short by comparison. A clock mux, one trunk buffer over 1.3 mm and
-two leaf levels take about 1.6 ns, or 2.0 ns with a clock gate. The clk_cfg
-registers sit at the corner, so the clk_cfg tree is short and arrives on the
-early side of clk_core. It is not delayed to match clk_core, and it never
-exceeds 3.5 ns. The two trees start at separate pins and share no common path,
-so paths between them get no pessimism removal and carry the full 5% derate of
-both trees.
+two leaf levels take about 1.6 ns, or 2.0 ns with a clock gate. Its reset
+synchronizers stand beside its pin, so the tree is rooted at the north edge.
+The clk_cfg registers of fce_regs spread from the corner toward the lanes
+whose configuration they hold, and the clk_cfg tree arrives on the early side
+of clk_core (2.50 to 3.19 ns against 3.85 to 4.56 ns in run 016). It is not
+delayed to match clk_core, and it never exceeds 3.5 ns. The clk_cfg and
+clk_core trees start at separate pins and share no common path, so paths
+between them get no pessimism removal and carry the full 5% derate of both
+trees.
 
 8.4 Hold
 --------

@@ -85,8 +85,9 @@ proc load_timing {} {
   }
   read_constraints $::env(SDC)
 
-  # Probe and low-power cells are not for general logic
-  set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+  # Probe and low-power cells are not for general logic, and and2_0 breaks
+  # npc.2 beside some neighbours
+  set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0}
 
   set_wire_rc -signal -layer met2
   set_wire_rc -clock  -layer met4

@@ -48,7 +48,7 @@ proc read_mode {mode sdc} {
   puts "check: $sdc read as mode $mode without warnings"
 }
 
-set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0}
 
 # ==============================================================================
 # Hold repair in scan shift
@@ -62,7 +62,7 @@ if {$phase eq "shift"} {
   define_scene ss_shift -mode shift -liberty $slow_libs
   define_scene ff_shift -mode shift -liberty $fast_libs
   set_wire_rc -signal -layer met2
-  set_wire_rc -clock  -layer met4
+  set_wire_rc -clock  -resistance 0.0006 -capacitance 0.00018
   estimate_parasitics -placement
 
   report_worst_slack -min
@@ -89,8 +89,13 @@ read_mode func $::env(SDC)
 define_scene ss_func -mode func -liberty $slow_libs
 define_scene ff_func -mode func -liberty $fast_libs
 
+# Clock wires routed in run 012 carried 0.19 to 0.22 fF/um, about half of it
+# coupling, and 0.45 to 2.15 ohm/um with the leaves mostly on met1 and met2.
+# The met4 model (0.076 fF/um, 0.157 ohm/um) built a tree that routed 1.7 ns
+# slower at the median. The trunks now take double width and spacing, so the
+# model sits between the trunk and the leaf figures.
 set_wire_rc -signal -layer met2
-set_wire_rc -clock  -layer met4
+set_wire_rc -clock  -resistance 0.0006 -capacitance 0.00018
 
 # ==============================================================================
 # Clock roots
@@ -125,13 +130,104 @@ move_beside_pin u_clk_core_mux.u_cell clk_core
 move_beside_pin u_clk_cfg_mux.u_cell  clk_cfg
 move_beside_pin u_clk_fe_mux.u_cell   clk_fe
 
-# Every gated branch costs a gate and a subtree more than a free one, so
-# the gates are sized up to drive their subtree's root quickly.
+# ==============================================================================
+# Clock gate clones
+# ==============================================================================
+
+# Each gate is split into clones that serve a cluster of at most 32
+# registers each. A clone drives one clkbuf_16 at its cluster's centre,
+# which drives the registers, so that a gated register is the same number of
+# stages from the root as a free one: the gate stands where the free branch
+# has its last tree buffer. The gate alone is too weak for a leaf (0.84 ns of
+# slew at ss with 23 registers).
+set clone_size 32
+
+# Sink pins split in two along the wider spread, until each part fits a clone
+proc split_sinks {sinks size} {
+  set count [llength $sinks]
+  if {$count <= $size} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis     [expr {$spread_x >= $spread_y ? 1 : 2}]
+  set parts    [expr {($count + $size - 1) / $size}]
+  set first    [expr {round(double($count) * ($parts / 2) / $parts)}]
+  set sorted   [lsort -real -index $axis $sinks]
+  return [concat [split_sinks [lrange $sorted 0 $first-1] $size] \
+                 [split_sinks [lrange $sorted $first end] $size]]
+}
+
+proc centre {sinks} {
+  set x 0.0
+  set y 0.0
+  foreach sink $sinks {
+    set x [expr {$x + [lindex $sink 1]}]
+    set y [expr {$y + [lindex $sink 2]}]
+  }
+  return [list [expr {round($x / [llength $sinks])}] [expr {round($y / [llength $sinks])}]]
+}
+
+set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+set leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set gates {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__sdlclkp_2"} {
-    replace_cell [get_cells [$inst getName]] sky130_fd_sc_hd__sdlclkp_4
+  if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+    lappend gates $inst
   }
 }
+
+set clones 0
+foreach gate $gates {
+  $gate swapMaster $gate_master
+  set output [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  if {[llength $sinks] == 0} {
+    error "clock gate [$gate getName] drives no register"
+  }
+
+  set index 0
+  foreach cluster [split_sinks $sinks $clone_size] {
+    if {$index == 0} {
+      set inst  $gate
+      set gated $output
+    } else {
+      set inst  [odb::dbInst_create $block $gate_master [$gate getName]_clone_$index]
+      set gated [odb::dbNet_create $block [$output getName]_clone_$index]
+      $gated setSigType CLOCK
+      foreach pin {CLK GATE SCE} {
+        [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      [$inst findITerm GCLK] connect $gated
+      incr clones
+    }
+    set leaf     [odb::dbInst_create $block $leaf_master [$gate getName]_leaf_$index]
+    set leaf_net [odb::dbNet_create $block [$output getName]_leaf_$index]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect $gated
+    [$leaf findITerm X] connect $leaf_net
+    foreach sink $cluster {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    lassign [centre $cluster] x y
+    $leaf setLocation $x $y
+    $leaf setPlacementStatus PLACED
+    $inst setLocation [expr {$x - [$gate_master getWidth]}] $y
+    $inst setPlacementStatus PLACED
+    incr index
+  }
+}
+puts "cts: [llength $gates] clock gates, $clones clones added, each with a leaf buffer for at most $clone_size registers"
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
@@ -175,6 +271,7 @@ set spines [dict create \
   fe_clk   [list [list $fe_x [expr {$core_y1 - 10.0}]]]]
 
 set spine_buffers {}
+set spine_nets    {}
 dict for {root points} $spines {
   set net   $root
   set index 0
@@ -186,6 +283,7 @@ dict for {root points} $spines {
     set net [[[[$block findInst [get_full_name $inst]] findITerm X] getNet] getName]
     incr index
   }
+  lappend spine_nets $net
 }
 
 detailed_placement
@@ -222,14 +320,15 @@ foreach inst [$block getInsts] {
 # Clock trees
 # ==============================================================================
 
-# clkbuf_16 drives the H-tree levels and clkbuf_4 and clkbuf_8 the leaves.
-# The trees take no non-default rule: with double spacing on 404 clock nets,
-# global routing dropped the rule net by net, ten rounds each, for over 40
-# minutes.
+# The tree builder sees the clock gates as macro sinks and builds them a tree
+# of their own. Non-default rules go on at routing, on the trunks only.
 # Leaves take up to 30 registers within 100 um: larger clusters shorten the
 # tree but left clk_fe's capture flops along the north edge 0.54 ns apart
-# from the lanes' buffer words. Buffers stand 800 um apart on the longest
-# branches, and clock gates are clustered eight to a buffer within 250 um.
+# from the lanes' buffer words. Clock gates are clustered twelve to a buffer
+# within 300 um; with sixteen the builder aborted on clk_cfg's 15 gates.
+# Buffers stand 800 um apart on the longest branches. At 400 um the tree
+# came out 0.15 to 0.3 ns later (run 015), although at 800 um one buffer of
+# the gates' tree drives 0.73 pF with 1.1 ns of slew at ss.
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 
 clock_tree_synthesis \
@@ -238,11 +337,12 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size          30 \
   -sink_clustering_max_diameter  100 \
-  -macro_clustering_size         8 \
-  -macro_clustering_max_diameter 250 \
+  -macro_clustering_size         12 \
+  -macro_clustering_max_diameter 300 \
   -distance_between_buffers      800 \
   -dont_use_dummy_load \
   -apply_ndr                     none \
+  -clk_nets                      $spine_nets \
   -repair_clock_nets
 
 foreach name $spine_buffers {
@@ -266,30 +366,250 @@ proc ungated {net} {
     if {[string match u_clk_*_mux.u_cell [$inst getName]]} {
       return 1
     }
-    if {![regexp {__(clkbuf|buf)_} [[$inst getMaster] getName]]} {
+    if {![regexp {__(clkbuf|buf|clkdlybuf4s[0-9]+)_} [[$inst getMaster] getName]]} {
       return 0
     }
     set net [[$inst findITerm A] getNet]
   }
 }
 
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+
+# ==============================================================================
+# Free branches
+# ==============================================================================
+
+# A gated register is clocked through its gate and then a leaf buffer, a free
+# one through the leaf buffer alone, so free registers arrive about one gate
+# delay early (0.47 ns at ss). Each free leaf of clk_core and clk_cfg that is
+# more than 0.15 ns early gets a delay stage ahead of it. Every stage is
+# tried with each cell below, and each leaf keeps the cell that brings its
+# registers' mean arrival closest to the median gated register of its clock.
+set pad_cells {
+  sky130_fd_sc_hd__clkbuf_2
+  sky130_fd_sc_hd__clkbuf_4
+  sky130_fd_sc_hd__clkdlybuf4s15_2
+  sky130_fd_sc_hd__clkdlybuf4s18_2
+  sky130_fd_sc_hd__clkdlybuf4s25_2
+  sky130_fd_sc_hd__clkdlybuf4s50_2
+}
+
+proc is_register {master} {
+  return [regexp {__s?df} $master]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Leaf buffers, those that drive registers and no other clock cell: kind
+# (gated or free), clock and register clock pins
+proc leaves {} {
+  set found [dict create]
+  foreach inst [$::block getInsts] {
+    if {![regexp {__clkbuf_} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pins {}
+    set mixed 0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[is_register $master]} {
+        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      } elseif {[regexp {__clkbuf_|__clkdlybuf|__sdlclkp_} $master]} {
+        set mixed 1
+      }
+    }
+    if {[llength $pins] == 0 || $mixed} {
+      continue
+    }
+    set clocks [get_property [lindex $pins 0] clocks]
+    if {[llength $clocks] == 0} {
+      continue
+    }
+    set upstream [driver_of [[$inst findITerm A] getNet]]
+    set kind [expr {$upstream ne "" && [string match *__sdlclkp_* [[$upstream getMaster] getName]] ? "gated" : "free"}]
+    dict set found [$inst getName] [list $kind [get_full_name [lindex $clocks 0]] $pins]
+  }
+  return $found
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# A tree buffer that drives registers beside other clock cells hands its
+# registers to a leaf buffer of their own, so that they take a leaf stage
+# like every other register.
+set split 0
+foreach inst [$block getInsts] {
+  if {![regexp {__clkbuf_} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set registers {}
+  set others 0
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set register [$iterm getInst]
+    if {[is_register [[$register getMaster] getName]]} {
+      lappend registers [get_pins [$register getName]/[[$iterm getMTerm] getName]]
+      set box [$register getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    } else {
+      incr others
+    }
+  }
+  if {[llength $registers] == 0 || $others == 0} {
+    continue
+  }
+  set count [llength $registers]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $registers \
+    -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]] -buffer_name clock_split
+  incr split
+}
+puts "cts: $split tree buffers handed their registers to a leaf buffer of their own"
+
+estimate_parasitics -placement
+set leaf_set [leaves]
+set gated_arrivals [dict create]
+dict for {name leaf} $leaf_set {
+  lassign $leaf kind clock pins
+  if {$kind eq "gated"} {
+    dict lappend gated_arrivals $clock [mean_arrival $pins]
+  }
+}
+set targets [dict create]
+dict for {clock values} $gated_arrivals {
+  set values [lsort -real $values]
+  dict set targets $clock [lindex $values [expr {[llength $values] / 2}]]
+}
+
+set pads [dict create]
+dict for {name leaf} $leaf_set {
+  lassign $leaf kind clock pins
+  if {$kind ne "free" || ![regexp {^(clk_core|clk_cfg)$} $clock] || ![dict exists $targets $clock]} {
+    continue
+  }
+  if {[dict get $targets $clock] - [mean_arrival $pins] <= 0.15} {
+    continue
+  }
+  set box [[$block findInst $name] getBBox]
+  set pad [insert_buffer -buffer_cell [lindex $pad_cells 0] -load_pins [get_pins $name/A] \
+    -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+    -buffer_name clock_pad]
+  dict set pads $name [list [get_full_name $pad] $clock $pins]
+}
+
+# Arrival of each padded leaf with each cell
+set trial [dict create]
+foreach cell $pad_cells {
+  dict for {name pad} $pads {
+    replace_cell [get_cells [lindex $pad 0]] $cell
+  }
+  estimate_parasitics -placement
+  dict for {name pad} $pads {
+    dict set trial $name $cell [mean_arrival [lindex $pad 2]]
+  }
+}
+
+set worst 0.0
+dict for {name pad} $pads {
+  lassign $pad instance clock pins
+  set target [dict get $targets $clock]
+  set best ""
+  dict for {cell arrival} [dict get $trial $name] {
+    if {$best eq "" || abs($arrival - $target) < abs($best_arrival - $target)} {
+      set best $cell
+      set best_arrival $arrival
+    }
+  }
+  replace_cell [get_cells $instance] $best
+  set worst [expr {max($worst, abs($best_arrival - $target))}]
+}
+estimate_parasitics -placement
+puts [format "cts: %d free leaves padded toward the gated median, largest offset left %.3f ns" \
+  [dict size $pads] $worst]
+
+# ==============================================================================
+# SRAM clock leaves
+# ==============================================================================
+
+# Each SRAM clock pin gets a leaf buffer of its own beside the macro, driven
+# from the net that drives the leaf buffer of the register launching into its
+# chip select, so the pin sees that register's arrival without a long leaf
+# net.
+proc beside_face {pin_box macro_box gap} {
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set faces [dict create \
+    N [expr {[$macro_box yMax] - $y}] S [expr {$y - [$macro_box yMin]}] \
+    E [expr {[$macro_box xMax] - $x}] W [expr {$x - [$macro_box xMin]}]]
+  switch [lindex [lsort -integer -stride 2 -index 1 $faces] 0] {
+    N {return [list $x [expr {[$macro_box yMax] + $gap}]]}
+    S {return [list $x [expr {[$macro_box yMin] - 2 * $gap}]]}
+    E {return [list [expr {[$macro_box xMax] + $gap}] $y]}
+    W {return [list [expr {[$macro_box xMin] - 4 * $gap}] $y]}
+  }
+}
+
+set sram_leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
 dict for {macro ports} $macro_clocks {
   dict for {port launch} $ports {
     set leaf [[[$block findInst $launch] findITerm CLK] getNet]
     if {![ungated $leaf]} {
       error "$launch is clocked behind a clock gate"
     }
-    [[$block findInst $macro] findITerm clk$port] connect $leaf
-    puts "cts: $macro/clk$port on [$leaf getName] with $launch"
+    set parent [[[driver_of $leaf] findITerm A] getNet]
+    set macro_inst [$block findInst $macro]
+
+    # Behind a delay stage, the pin gets a stage of the same cell
+    set pad [driver_of $parent]
+    if {$pad ne "" && [string match clock_pad* [$pad getName]]} {
+      set copy [odb::dbInst_create $block [$pad getMaster] ${macro}_clk${port}_pad]
+      set copy_net [odb::dbNet_create $block ${macro}_clk${port}_pad]
+      $copy_net setSigType CLOCK
+      [$copy findITerm A] connect [[$pad findITerm A] getNet]
+      [$copy findITerm X] connect $copy_net
+      lassign [$pad getLocation] x y
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      set parent $copy_net
+    }
+    set pin    [$macro_inst findITerm clk$port]
+    set buffer [odb::dbInst_create $block $sram_leaf_master ${macro}_clk${port}_leaf]
+    set net    [odb::dbNet_create $block ${macro}_clk${port}_leaf]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm X] connect $net
+    $pin connect $net
+    lassign [beside_face [$pin getBBox] [$macro_inst getBBox] [expr {3 * $dbu}]] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "cts: $macro/clk$port on a leaf of its own beside the macro, from [$parent getName] with $launch"
   }
 }
 
 # ==============================================================================
 # Early edge of clk_cfg
 # ==============================================================================
-
-set ::clock_tree_built 1
-set_propagated_clock [all_clocks]
 
 # Register and macro clock pins below a net, through buffers and gates
 proc clock_sinks {net} {
@@ -300,7 +620,7 @@ proc clock_sinks {net} {
     }
     set inst   [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {__(clkbuf|buf)_} $master]} {
+    if {[regexp {__(clkbuf|buf|clkdlybuf4s[0-9]+)_} $master]} {
       lappend sinks {*}[clock_sinks [[$inst findITerm X] getNet]]
     } elseif {[string match *__sdlclkp_* $master]} {
       lappend sinks {*}[clock_sinks [[$inst findITerm GCLK] getNet]]

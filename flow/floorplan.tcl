@@ -107,11 +107,13 @@ proc find_macros {master_name pattern} {
   return $found
 }
 
-# SRAM top edges sit 0.8 um above a multiple of 6.9 um, an offset at which
-# these macros have routed; offsets of 2.5 and 3.6 um overflowed.
+# SRAM top edges sit on the 6.9 um grid of global-route cells. At 0.8 um
+# above it (run 012) the row of cells across each top edge kept 0 to 2
+# vertical tracks, and 156 of the 160 overflows on the tables' north faces
+# lay in that row.
 proc place_sram {inst x y orient} {
   set height [um [[$inst getMaster] getHeight]]
-  set top    [expr {round(($y + $height - 0.8) / 6.9) * 6.9 + 0.8}]
+  set top    [expr {round(($y + $height) / 6.9) * 6.9}]
   set x      [expr {round($x / 0.46) * 0.46}]
   set y      [expr {$top - $height}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
@@ -148,18 +150,28 @@ set record_height [um [[$db findMaster $record_master] getHeight]]
 # The macros are set as far east as the record block's east faces allow,
 # which carry six pins each and so need 20 um. The west margin takes the
 # rest of the width: it carries the AXI and table-write buses and the
-# sequencer's pins north past the tables to the control region.
+# sequencer's pins north past the tables to the control region. The spine
+# channel between the tables and the record block carries the clock spine,
+# the record writes of lanes 0 and 1 and the flags: at 78 um its south end
+# held 173 vertical crossings against about 180 tracks (run 012).
 set table_width    [um [[$db findMaster $table_master] getWidth]]
 set table_gap      60.44
 set record_gap     60.0
 set middle_channel 120.0
-set spine_channel  [expr {74.0 * $scale_x}]
+set spine_channel  118.0
 set east_channel   24.0
 set record_x       [expr {$margin_x + $core_width - $east_channel - 2 * $record_width - $record_gap}]
 set table_x        [expr {$record_x - $spine_channel - 2 * $table_width - $table_gap}]
 
-# Table block: seed west of scramble, read ports (dout1) north
-set table_y      [expr {$margin_y + 280.0 * $scale_y}]
+# Table block: seed west of scramble, read ports (dout1) north. Its top is
+# level with the record block's lower row, so the control region opens onto
+# the spine channel from the mouth of the middle channel upward. With the
+# tables 190 um higher, the spine channel was the only way north between
+# them and record buffer 2, and global routing overflowed by up to 21 tracks
+# a cell there (run 014).
+set table_height [um [[$db findMaster $table_master] getHeight]]
+set lower_y      [expr {$margin_y + 80.0 * $scale_y}]
+set table_y      [expr {$lower_y + $record_height - $table_height}]
 set seed_box     [place_sram $seed_table     $table_x $table_y R0]
 set scramble_box [place_sram $scramble_table [expr {[lindex $seed_box 2] + $table_gap}] $table_y R0]
 
@@ -167,7 +179,6 @@ set scramble_box [place_sram $scramble_table [expr {[lindex $seed_box 2] + $tabl
 # the lanes), lanes 0 and 1 below (R0, write ports on the south channel).
 # Both rows turn their read ports into the middle channel, where the drain
 # sits at the east end.
-set lower_y        [expr {$margin_y + 80.0 * $scale_y}]
 set upper_y        [expr {$lower_y + $record_height + $middle_channel}]
 
 set record_boxes {}
@@ -181,6 +192,12 @@ foreach lane {0 1 2 3} {
   }
   dict set record_boxes $lane $box
 }
+
+# ==============================================================================
+# Routing blockages over the macros
+# ==============================================================================
+
+source [file join [file dirname [info script]] macro_blockages.tcl]
 
 # ==============================================================================
 # Channel blockages
@@ -207,24 +224,29 @@ set upper_east [dict get $record_boxes 3]
 # Between the tables
 soft_blockage [lindex $seed_box 2] [lindex $seed_box 1] [lindex $scramble_box 0] [lindex $scramble_box 3]
 
-# Between the table block and the record block
-soft_blockage [lindex $scramble_box 2] [lindex $lower_west 1] [lindex $lower_west 0] [lindex $upper_west 3]
+# Between the table block and the record block, leaving 20 um beside each
+# face to cells. The global placer counts the area of every blockage, at its
+# density, against each lane fence as well, and the lane fences held no more
+# than about 290,000 um2 of it.
+soft_blockage [expr {[lindex $scramble_box 2] + 20.0}] [lindex $lower_west 1] \
+  [expr {[lindex $lower_west 0] - 20.0}] [lindex $upper_west 3]
 
 # Between the record columns, both rows and the middle channel
 soft_blockage [lindex $lower_west 2] [lindex $lower_west 1] [lindex $lower_east 0] [lindex $upper_east 3]
 
 # The strip between the record block's top and the lane band is where the
-# contexts, masks and thresholds bound for lanes 2 and 3 pass the top of the
-# spine channel, and global routing overflowed there. Cells are kept sparse.
+# buses bound for lanes 2 and 3 pass the top of the spine channel, and global
+# routing overflowed there and under the band for 500 um west of the channel
+# (run 016). Cells are kept sparse.
 set band_y [expr {$margin_y + 1093.0 * $scale_y}]
-set mouth  [soft_blockage [expr {[lindex $scramble_box 2] - 150.0}] [lindex $upper_west 3] \
+set mouth  [soft_blockage [expr {[lindex $scramble_box 2] - 490.0}] [lindex $upper_west 3] \
   [expr {[lindex $upper_west 0] + 250.0}] $band_y]
 $mouth setMaxDensity 30
 
 # The middle channel holds the read-data registers, which must stay within
-# 50 um of the dout1 pins, so it only gets a density limit.
-set middle [soft_blockage [lindex $lower_west 0] [lindex $lower_west 3] [lindex $lower_east 2] [lindex $upper_west 1]]
-$middle setMaxDensity 40
+# 50 um of the dout1 pins, and the drain. It takes no blockage: the global
+# placer counts every blockage's area against each lane fence as well, and
+# a 40% limit here differed little from the placer's own 50%.
 
 # ==============================================================================
 # Pins

@@ -102,6 +102,50 @@ dict for {register pins} $pins_of {
 puts "global_place: [llength $moved] registers set beside their SRAM pins"
 
 # ==============================================================================
+# Port registers
+# ==============================================================================
+
+# The flag registers drive their sq_ pins directly, so they are set on the
+# south edge under their pins and their buses cross the block ahead of them.
+proc register_behind {net} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {__sdf} $master]} {
+      return $inst
+    }
+    if {![regexp {__buf_} $master]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+set flags 0
+set core [[ord::get_db_block] getCoreArea]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {![string match sq_flag_* [$bterm getName]]} {
+    continue
+  }
+  set register [register_behind [$bterm getNet]]
+  if {$register eq ""} {
+    error "no register drives [$bterm getName]"
+  }
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set x [expr {([$box xMin] + [$box xMax]) / 2 - [[$register getMaster] getWidth] / 2}]
+  $register setLocation $x [expr {[$core yMin] + [[$register getMaster] getHeight]}]
+  $register setPlacementStatus LOCKED
+  lappend moved $register
+  incr flags
+}
+puts "global_place: $flags flag registers set under their sq_ pins"
+
+# ==============================================================================
 # Regions
 # ==============================================================================
 
@@ -144,8 +188,12 @@ foreach inst [$block getInsts] {
     continue
   }
   set unit [lindex [split [$inst getName] .] 0]
-  # Each lane's copy of the clk_core reset joins its lane
-  if {[regexp {^u_rst_core_sync\.g_copy\\?\[([0-3])\\?\]\.} [$inst getName] -> lane]} {
+  # Each lane's copy of the clk_core reset and each channel's burst queue
+  # join their lane. Left free, the queues of lanes 2 and 3 settled on the
+  # line from the command pins to their lanes, in the middle channel of the
+  # record block, and their nets crossed record buffer 2.
+  if {[regexp {^u_rst_core_sync\.g_copy\\?\[([0-3])\\?\]\.} [$inst getName] -> lane]
+      || [regexp {^u_burst_seq\.g_channel\\?\[([0-3])\\?\]\.} [$inst getName] -> lane]} {
     set unit u_lane$lane
   }
   if {[dict exists $units $unit]} {
@@ -210,6 +258,23 @@ for {set step 0} {$step < 8} {incr step} {
     }
   }
   puts "global_place: step $step, $count cells joined a region"
+}
+
+# The clk_fe reset synchronizers stand beside the clk_fe pin in lane 1's
+# fence, so that clk_fe's tree is rooted at the north edge.
+set fe_box [lindex [[lindex [[$block findBTerm clk_fe] getBPins] 0] getBoxes] 0]
+set fe_x   [expr {([$fe_box xMin] + [$fe_box xMax]) / 2}]
+set offset 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_rst_(fe_sync|core_on_fe)\.} [$inst getName]] || ![regexp {__sdf} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set offset [expr {$offset + 15 * $dbu}]
+  [$block findGroup u_lane1] addInst $inst
+  dict incr members u_lane1
+  $inst setLocation [expr {$fe_x - $offset}] [expr {[$core yMax] - 3 * [[$inst getMaster] getHeight]}]
+  $inst setPlacementStatus LOCKED
+  lappend moved $inst
 }
 
 dict for {name count} $members {

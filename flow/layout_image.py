@@ -76,8 +76,11 @@ def main(argv):
         print(f"layout_image.py: no placed components in {def_path}", file=sys.stderr)
         return 1
 
-    for match in re.finditer(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", section(text, "BLOCKAGES")):
-        top.shapes(layers[BLOCKAGE]).insert(db.Box(*[int(v) for v in match.groups()]))
+    # Placement blockages only: the routing blockages over the macros would
+    # hide them
+    for entry in re.finditer(r"-\s+PLACEMENT[^;]*;", section(text, "BLOCKAGES")):
+        for match in re.finditer(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry.group(0)):
+            top.shapes(layers[BLOCKAGE]).insert(db.Box(*[int(v) for v in match.groups()]))
 
     # Pins are drawn larger than life so that they show at this scale
     mark = round(4 * units)

@@ -30,6 +30,37 @@ set_global_routing_layer_adjustment met4 0.10
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# ==============================================================================
+# Clock trunks
+# ==============================================================================
+
+# Clock nets that drive other clock cells and span more than 150 um take
+# double width and spacing, which halves their coupling. Leaf nets keep the
+# default rule: with the rule on all 404 clock nets of run 012, global
+# routing dropped it net by net for over 40 minutes.
+create_ndr -name clock_trunk -spacing {met3 0.6 met4 0.6} -width {met3 0.6 met4 0.6}
+set trunk_span [expr {[info exists ::env(ROUTE_TRUNK_SPAN)] ? $::env(ROUTE_TRUNK_SPAN) : 150}]
+set trunks 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {__s?df|__dlxtn|sky130_sram} [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 1
+      break
+    }
+  }
+  set box [$net getTermBBox]
+  if {$leaf || [$box dx] + [$box dy] < $trunk_span * [$block getDbUnitsPerMicron]} {
+    continue
+  }
+  assign_ndr -ndr clock_trunk -net [$net getName]
+  incr trunks
+}
+puts "route: $trunks clock trunk nets take double width and spacing"
+
 # Overflow above ROUTE_MAX_OVERFLOW (0 unless a run sets it) stops the stage
 # here: the congestion report and the database are written, and detailed
 # routing is not started. The router is asked to finish with whatever
@@ -69,6 +100,75 @@ report_worst_slack -min
 report_tns
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
   -format full_clock_expanded > $report_dir/global_route_setup.rpt
+
+# ==============================================================================
+# Repair at global route
+# ==============================================================================
+
+# Wire loads from the global route replace the placement estimate. Repaired
+# and new cells are legalized with the rest locked, and the design is routed
+# globally again. Incremental global routing during the repair held
+# repair_design in its first pass for over 20 minutes (run 014).
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+set test_ports [get_ports {scan_mode scan_en}]
+unset_case_analysis $test_ports
+repair_design -slew_margin 5 -cap_margin 5
+set_case_analysis 0 $test_ports
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 6 -skip_pin_swap
+
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+file delete -force $congestion_report
+utl::teeStringBegin
+global_route \
+  -guide_file               $::env(STAGE_DIR)/route.guide \
+  -congestion_iterations    10 \
+  -congestion_report_file   $congestion_report \
+  -critical_nets_percentage 10 \
+  -allow_congestion \
+  -verbose
+set log [utl::teeStringEnd]
+if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s+\d+ /\s+(\d+)} $log -> overflow]} {
+  error "no overflow total in the global route report after repair"
+}
+if {$overflow > $::env(ROUTE_MAX_OVERFLOW)} {
+  puts "route: global route after repair left $overflow overflow, detailed route not started"
+  write_db $::env(STAGE_DIR)/global_route_failed.odb
+  exit 1
+}
+puts "route: global route after repair left $overflow overflow"
+estimate_parasitics -global_routing
+
+puts "route: timing after repair at global route, slow corner"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+  -format full_clock_expanded > $report_dir/global_route_repair_setup.rpt
+
+# A trial stops here with the globally routed database
+if {[info exists ::env(ROUTE_GLOBAL_ONLY)] && $::env(ROUTE_GLOBAL_ONLY)} {
+  write_db $::env(STAGE_DIR)/global_route.odb
+  exit 0
+}
 
 # Detailed routing starts only from a setup slack within reach of repair
 # after extraction.

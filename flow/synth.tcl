@@ -8,10 +8,11 @@ yosys -import
 set out_dir   $::env(STAGE_DIR)
 set cell_lib  $::env(LIB_SLOW)
 
-# Clock and delay cells are kept for the trees and hold repair
+# Clock and delay cells are kept for the trees and hold repair. and2_0 has
+# an NPC tab 0.16 um from its edge, which broke npc.2 at 50 places in run 012.
 set dont_use  {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
                sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*
-               sky130_fd_sc_hd__clkbuf_* sky130_fd_sc_hd__clkinv_*}
+               sky130_fd_sc_hd__clkbuf_* sky130_fd_sc_hd__clkinv_* sky130_fd_sc_hd__and2_0}
 set dont_use_args {}
 foreach pattern $dont_use {
   lappend dont_use_args -dont_use $pattern

@@ -229,11 +229,15 @@ def check_macros(block, core):
            f"every read-data pin's register within {farthest:.1f} um (at most {READ_REGISTER_DISTANCE:.0f})"
            if not far else f"{len(far)} beyond {READ_REGISTER_DISTANCE:.0f} um, first: " + ", ".join(far[:4]))
 
-    # The channels between SRAMs carry soft or partial placement blockages.
+    # The channels between SRAMs carry soft or partial placement blockages,
+    # except the read channel between the record rows, which holds the
+    # read-data registers and the drain.
     blockages = [box_um(block, b.getBBox()) for b in block.getBlockages()]
     uncovered = []
     for name, box in boxes.items():
         for face in ("E", "N"):
+            if face == "N" and re.search(r"record_buf[01]\b", name):
+                continue
             others = [b for other, b in boxes.items() if other != name]
             gap = channel(box, face, others, core)
             edge = core[2] if face == "E" else core[3]
