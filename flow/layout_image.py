@@ -4,7 +4,10 @@
 # Picture of a placed DEF for run records
 # ------------------------------------------------------------------------------
 
-"""usage: layout_image.py DEF PNG LEF ...  (run with the klayout Python)"""
+"""usage: layout_image.py DEF PNG LEF ... [--clock]  (run with the klayout Python)
+
+With --clock the routed met3 and met4 wires of every clock net, which carry
+the trees' trunks, are drawn over the cells."""
 
 import re
 import sys
@@ -12,13 +15,14 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-# Layers of the picture: die frame, cells, macros, blockages, pins
-DIE, CELL, MACRO, BLOCKAGE, PIN = range(5)
+# Layers of the picture: die frame, cells, macros, blockages, clock wires, pins
+DIE, CELL, MACRO, BLOCKAGE, CLOCK, PIN = range(6)
 STYLES = {
     DIE:      (0x000000, 1),
     CELL:     (0x4a78c8, 0),
     MACRO:    (0x505050, 0),
     BLOCKAGE: (0xf0a000, 5),
+    CLOCK:    (0xe03c00, 0),
     PIN:      (0xd02020, 0),
 }
 
@@ -43,7 +47,30 @@ def section(text, name):
     return match.group(1) if match else ""
 
 
+def clock_wires(text):
+    """Segments of the routed met3 and met4 wires of the clock nets."""
+    segments = []
+    for entry in re.split(r"\n\s*- ", section(text, "NETS")):
+        if "+ USE CLOCK" not in entry:
+            continue
+        for statement in re.split(r"\b(?:ROUTED|NEW)\b", entry)[1:]:
+            if not re.match(r"\s*met[34]\b", statement):
+                continue
+            last = None
+            for x, y in re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", statement):
+                if last is None:
+                    point = (int(x), int(y))
+                else:
+                    point = (last[0] if x == "*" else int(x), last[1] if y == "*" else int(y))
+                if last is not None and point != last:
+                    segments.append((last, point))
+                last = point
+    return segments
+
+
 def main(argv):
+    clock = "--clock" in argv
+    argv = [arg for arg in argv if arg != "--clock"]
     if len(argv) < 4:
         print(__doc__, file=sys.stderr)
         return 2
@@ -60,11 +87,11 @@ def main(argv):
     layers = {key: layout.layer(100 + key, 0) for key in STYLES}
     top.shapes(layers[DIE]).insert(db.Box(*die))
 
-    # Tap cells are left out, as they would cover the picture
+    # Tap, fill and decap cells are left out, as they would cover the picture
     placed = 0
     for match in re.finditer(r"- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\w+)", section(text, "COMPONENTS")):
         master, x, y, orient = match.group(2), int(match.group(3)), int(match.group(4)), match.group(5)
-        if master not in sizes or "tapvpwrvgnd" in master:
+        if master not in sizes or re.search(r"tapvpwrvgnd|__fill_|__decap_", master):
             continue
         width, height = (round(v * units) for v in sizes[master])
         if orient in ("E", "W", "FE", "FW"):
@@ -81,6 +108,17 @@ def main(argv):
     for entry in re.finditer(r"-\s+PLACEMENT[^;]*;", section(text, "BLOCKAGES")):
         for match in re.finditer(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry.group(0)):
             top.shapes(layers[BLOCKAGE]).insert(db.Box(*[int(v) for v in match.groups()]))
+
+    # Clock wires are drawn 2 um wide so that they show at this scale
+    if clock:
+        segments = clock_wires(text)
+        if not segments:
+            print(f"layout_image.py: no routed clock wires in {def_path}", file=sys.stderr)
+            return 1
+        half = round(1.0 * units)
+        for (x1, y1), (x2, y2) in segments:
+            box = db.Box(min(x1, x2) - half, min(y1, y2) - half, max(x1, x2) + half, max(y1, y2) + half)
+            top.shapes(layers[CLOCK]).insert(box)
 
     # Pins are drawn larger than life so that they show at this scale
     mark = round(4 * units)

@@ -34,12 +34,14 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # Clock trunks
 # ==============================================================================
 
-# Clock nets that drive other clock cells and span more than 150 um take
+# Clock nets that drive other clock cells and span more than 400 um take
 # double width and spacing, which halves their coupling. Leaf nets keep the
 # default rule: with the rule on all 404 clock nets of run 012, global
-# routing dropped it net by net for over 40 minutes.
+# routing dropped it net by net for over 40 minutes, and with 90 trunks over
+# 150 um it still dropped one every few minutes (run 014). With the 65 over
+# 400 um it dropped three and ended with 6 overflows (run 016).
 create_ndr -name clock_trunk -spacing {met3 0.6 met4 0.6} -width {met3 0.6 met4 0.6}
-set trunk_span [expr {[info exists ::env(ROUTE_TRUNK_SPAN)] ? $::env(ROUTE_TRUNK_SPAN) : 150}]
+set trunk_span [expr {[info exists ::env(ROUTE_TRUNK_SPAN)] ? $::env(ROUTE_TRUNK_SPAN) : 400}]
 set trunks 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -71,7 +73,7 @@ file delete -force $congestion_report
 utl::teeStringBegin
 global_route \
   -guide_file               $::env(STAGE_DIR)/route.guide \
-  -congestion_iterations    10 \
+  -congestion_iterations    30 \
   -congestion_report_file   $congestion_report \
   -critical_nets_percentage 10 \
   -allow_congestion \
@@ -139,7 +141,7 @@ file delete -force $congestion_report
 utl::teeStringBegin
 global_route \
   -guide_file               $::env(STAGE_DIR)/route.guide \
-  -congestion_iterations    10 \
+  -congestion_iterations    30 \
   -congestion_report_file   $congestion_report \
   -critical_nets_percentage 10 \
   -allow_congestion \

@@ -108,7 +108,7 @@ OWN_SCRIPTS := clock_report hold_report check_floorplan check_scan scan_flush re
 # after every other script, take the verdict and the pending rows into the
 # integration notes.
 signoff: $(BUILD)/final.gds views
-	signoff run signoff/fce.toml --out $(SIGNOFF_OUT) -j $(THREADS) 2>&1 | tee $(BUILD)/signoff_run.log || true
+	signoff run signoff/fce.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(THREADS) 2>&1 | tee $(BUILD)/signoff_run.log || true
 	rm -rf $(OWN_OUT) && mkdir -p $(OWN_OUT)
 	$(call own_script,clock_report,$(MAKE) --no-print-directory clock-report)
 	$(call own_script,hold_report,$(HOLD_DOC))

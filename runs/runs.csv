@@ -18,3 +18,7 @@ ci-21d92b3,21d92b3,make ci on a clean clone (function sign-off; global placement
 012-first-full-pass,328bbc3,GDS and full sign-off (capped route),-4.88,-286.4,-2.15,859,2147,812425,,placed +0.06 ns at ideal clocks; global route 859 overflow; no antenna repair; four detailed-route rounds; clk_core 7.784 ns and 3.345 ns at ss routed; hold cells 2.08%; IR 0.09%; gatesim 22 of 22; scan shift 8 of 8 chains
 ci-328bbc3,328bbc3,make ci on a clean clone (function sign-off with coverage and mutants; reset simulation; global placement and stitching with floorplan and scan checks and self-tests; early sign-off),,,,,,,,6 passed 0 failed in about 12 min
 ci-54a14b5,54a14b5,make ci on a clean clone (function sign-off with coverage and mutants; reset simulation; global placement and stitching with floorplan and scan checks and self-tests; early sign-off),,,,,,,,6 passed 0 failed in about 13 min
+013-clock-tree,8a71a8f,clock tree (placement estimate; trials of the clock-tree stage),,,,,,,40136,reset retimed per region; placed +0.12 ns; clock gates cloned with a leaf buffer each; clk_core 2.42-3.69 ns with the met4 wire model and 3.06-6.23 ns with the calibrated model before mixed leaves were split
+014-queues-fenced,cbcbffc,global route (trial),-0.55,-1.77,0.26,628,,,,flags under their pins; tables 40 um west; SRAM tops on the route grid; burst queues fenced with their lanes (1198 overflow with the queues free); clk_core 3.92-4.66 ns at the calibrated estimate; flow of the working tree that became cbcbffc
+015-buffer-distance,cbcbffc,clock tree (trial on the placement of 014),,,,,,,,buffers 400 um apart: clk_core 0.15 to 0.3 ns later than at 800 um; not kept; flow of the working tree that became cbcbffc
+016-tables-lowered,cbcbffc,global route (trial),-0.57,-2.32,0.33,57,,,,table tops level with the lower record row; overflow near the band bottom west of the mouth; clk_core 3.85-4.56 ns at the calibrated estimate; with trunk rules on 65 nets over 400 um and the wider mouth blockage the global route ended with 6 overflows; flow of the working tree that became cbcbffc

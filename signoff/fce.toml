@@ -9,10 +9,14 @@ design  = "design.json"
 # clk_cfg is divided from clk_core's source with rising edges aligned
 related_clocks = [["clk_core", "clk_cfg"]]
 
+# The build folder of the run being judged (make sets it from BUILD)
+[vars]
+build = "build/fce"
+
 [files]
-synth = "build/fce/synth.v"
-odb   = "build/fce/final.odb"
-gds   = "build/fce/final.gds"
+synth = "$build/synth.v"
+odb   = "$build/final.odb"
+gds   = "$build/final.gds"
 
 # ---------------------------------------------------------------- modes
 [[mode]]
@@ -28,12 +32,12 @@ sdc  = ["constraints/fce_shift.sdc"]
 # input a gate area, so that antenna repair protects the nets into them.
 [[macro]]
 name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef   = "build/fce/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef   = "$build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[macro]]
 name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef   = "build/fce/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef   = "$build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 # ---------------------------------------------------------------- crossings
