@@ -19,18 +19,19 @@ below. A test is a run of the top-level testbench (+test=NAME), and a run is a
 stage or check of the flow.
 
 The status column gives the state of the latest runs. For the testbench it is
-the sign-off command's bench check on the RTL of commit d09c09f (bench5), in
-which all eleven runs pass, with mutants and coverage from commit 38c9701
-(func3). For the floorplan it is the target check on the placed design of
-commit 35571ad, which passed 15 of 15 items. The clock trees are judged by
-``scripts/clock_report.py`` on the clock-tree database of run 012: clk_core
-misses its 3.5 ns insertion and 0.7 ns skew at ss (RF-6 open), and clk_cfg
-stays within 3.5 ns. Global routing of run 012 left overflow over the record
-block and at the mouth of the spine channel (RF-7 and RF-8 partial). The hold
-report of run 012 found clk_cfg to clk_core at -0.086 ns at ss and -0.081 ns
-at ff, on a routed block whose clk_core skew was 3.3 ns (RF-9 partial). A row
-reads pass when every test that covers it passes, partial when some do, open
-when none has run or passed, and done when the recorded run settles it.
+the sign-off command's bench, coverage and mutants checks on commit cbcbffc
+(func5), in which all eleven runs pass. For the layout it is run 017 (commit
+e5058f2): the floorplan target check passed 15 of 15 items, global routing
+ended with no overflow, detailed routing with no violation, and the kit's
+DRC and LVS decks were clean (RF-7 and RF-8 pass). The clock trees are judged
+by ``scripts/clock_report.py`` on the routed and extracted block of run 017:
+clk_core reaches 5.225 ns of insertion and 1.665 ns of skew at ss and meets
+both limits only at ff (RF-6 open), and clk_cfg reaches 4.163 ns at ss. The
+hold report of run 017 found clk_cfg to clk_core at +0.186 ns at ss and
++0.001 ns at tt, and the only hold misses inside clk_cfg (-0.104 ns at ss,
+-0.155 ns at tt), within fce_regs (RF-9 partial). A row reads pass when every
+test that covers it passes, partial when some do, open when none has run or
+passed, and done when the recorded run settles it.
 
 ===== ================================== ======== ======================================== ========================== =======
 ID    Failing case                       Severity Fix or reason for none                   Covered by                 Status
@@ -69,13 +70,13 @@ RF-6  A clk_core tree rooted at the die  high     Spine of clkbuf_16 with long s
       of route from the clock pins, in            the lane band, derived stage by stage    at every corner
       3.5 to 4.1 ns at ss, above the 3.5          (Implementation Plan, section 8.3).
       ns target.                                  Lanes move west if it fails.
-RF-7  Four record buffers with 60 um     medium   Region map derived from the LEF          floorplan stage and target partial
+RF-7  Four record buffers with 60 um     medium   Region map derived from the LEF          floorplan stage and target pass
       channels need 1,426 x 893 um                outlines, with read ports facing a 120   check, global route
       against a quadrant of 1,310 x 818           um middle channel and the drain at its
       um, so they cover the die centre,           east end (Implementation Plan, section
       and flipping them turns read ports          7.2).
       against the south edge.
-RF-8  Every macro face carries pins, so  medium   No macro abuts the core edge or another  floorplan target check,    partial
+RF-8  Every macro face carries pins, so  medium   No macro abuts the core edge or another  floorplan target check,    pass
       abutting any face strands them,             macro. 60 um on a face with a bus, 20 um global route
       and a 20 um strip under a table's           only on a face with at most 9 pins. Each
       74 south-face pins overflows.               orientation stated.

@@ -555,7 +555,8 @@ puts [format "cts: %d free leaves padded toward the gated median, largest offset
 # Each SRAM clock pin gets a leaf buffer of its own beside the macro, driven
 # from the net that drives the leaf buffer of the register launching into its
 # chip select, so the pin sees that register's arrival without a long leaf
-# net.
+# net. Nets take a suffix: a net named like its driver broke the SPEF and
+# the netlist views (run 017).
 proc beside_face {pin_box macro_box gap} {
   set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
@@ -584,7 +585,7 @@ dict for {macro ports} $macro_clocks {
     set pad [driver_of $parent]
     if {$pad ne "" && [string match clock_pad* [$pad getName]]} {
       set copy [odb::dbInst_create $block [$pad getMaster] ${macro}_clk${port}_pad]
-      set copy_net [odb::dbNet_create $block ${macro}_clk${port}_pad]
+      set copy_net [odb::dbNet_create $block ${macro}_clk${port}_pad_net]
       $copy_net setSigType CLOCK
       [$copy findITerm A] connect [[$pad findITerm A] getNet]
       [$copy findITerm X] connect $copy_net
@@ -595,7 +596,7 @@ dict for {macro ports} $macro_clocks {
     }
     set pin    [$macro_inst findITerm clk$port]
     set buffer [odb::dbInst_create $block $sram_leaf_master ${macro}_clk${port}_leaf]
-    set net    [odb::dbNet_create $block ${macro}_clk${port}_leaf]
+    set net    [odb::dbNet_create $block ${macro}_clk${port}_leaf_net]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $parent
     [$buffer findITerm X] connect $net

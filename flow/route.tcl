@@ -69,26 +69,31 @@ puts "route: $trunks clock trunk nets take double width and spacing"
 # overflow is left, since its extra rounds on the last few overflows took
 # minutes each.
 set congestion_report $report_dir/congestion.rpt
-file delete -force $congestion_report
-utl::teeStringBegin
-global_route \
-  -guide_file               $::env(STAGE_DIR)/route.guide \
-  -congestion_iterations    30 \
-  -congestion_report_file   $congestion_report \
-  -critical_nets_percentage 10 \
-  -allow_congestion \
-  -verbose
-set log [utl::teeStringEnd]
 
-if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s+\d+ /\s+(\d+)} $log -> overflow]} {
-  error "no overflow total in the global route report"
+proc route_globally {label} {
+  file delete -force $::congestion_report
+  utl::teeStringBegin
+  global_route \
+    -guide_file               $::env(STAGE_DIR)/route.guide \
+    -congestion_iterations    30 \
+    -congestion_report_file   $::congestion_report \
+    -critical_nets_percentage 10 \
+    -allow_congestion \
+    -verbose
+  set log [utl::teeStringEnd]
+
+  if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s+\d+ /\s+(\d+)} $log -> overflow]} {
+    error "no overflow total in the global route report $label"
+  }
+  if {$overflow > $::env(ROUTE_MAX_OVERFLOW)} {
+    puts "route: global route $label left $overflow overflow, detailed route not started"
+    write_db $::env(STAGE_DIR)/global_route_failed.odb
+    exit 1
+  }
+  puts "route: global route $label left $overflow overflow (at most $::env(ROUTE_MAX_OVERFLOW) allowed)"
 }
-if {$overflow > $::env(ROUTE_MAX_OVERFLOW)} {
-  puts "route: global route left $overflow overflow, detailed route not started"
-  write_db $::env(STAGE_DIR)/global_route_failed.odb
-  exit 1
-}
-puts "route: global route left $overflow overflow (at most $::env(ROUTE_MAX_OVERFLOW) allowed)"
+
+route_globally "before repair"
 
 # ==============================================================================
 # Timing at global route
@@ -137,25 +142,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-file delete -force $congestion_report
-utl::teeStringBegin
-global_route \
-  -guide_file               $::env(STAGE_DIR)/route.guide \
-  -congestion_iterations    30 \
-  -congestion_report_file   $congestion_report \
-  -critical_nets_percentage 10 \
-  -allow_congestion \
-  -verbose
-set log [utl::teeStringEnd]
-if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s+\d+ /\s+(\d+)} $log -> overflow]} {
-  error "no overflow total in the global route report after repair"
-}
-if {$overflow > $::env(ROUTE_MAX_OVERFLOW)} {
-  puts "route: global route after repair left $overflow overflow, detailed route not started"
-  write_db $::env(STAGE_DIR)/global_route_failed.odb
-  exit 1
-}
-puts "route: global route after repair left $overflow overflow"
+route_globally "after repair"
 estimate_parasitics -global_routing
 
 puts "route: timing after repair at global route, slow corner"

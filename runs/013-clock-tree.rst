@@ -62,22 +62,21 @@ Results
 =======
 
 Arrivals at the register clock pins, slow corner, placement estimate, are
-given below.
+given below. Run 015 is given as its change against run 014.
 
-===== ========================================= ============ ============ ============
-Run   Change                                    clk_core     clk_cfg      clk_fe
-                                                (ns)         (ns)         (ns)
-===== ========================================= ============ ============ ============
-013   clones with leaf buffers, met4 model       2.42 - 3.69  1.76 - 2.58  2.03 - 2.25
-013   same, with 0.9 ohm/um and 0.2 fF/um,       3.69 - 8.68  3.07 - 4.04  2.43 - 2.61
-      stepped padding stacked on tree
-      buffers
-013   padding chosen per leaf                    3.06 - 6.23  3.19 - 3.76  2.33 - 2.48
-014   mixed tree buffers split, SRAM leaves,     3.92 - 4.66  2.50 - 3.36  2.22 - 2.58
+===== ========================================= ============ =========== ===========
+Run   Change                                    clk_core     clk_cfg     clk_fe
+                                                (ns)         (ns)        (ns)
+===== ========================================= ============ =========== ===========
+013   clones with leaf buffers, met4 model      2.42 - 3.69  1.76 - 2.58 2.03 - 2.25
+013   same, 0.9 ohm/um and 0.2 fF/um, stepped   3.69 - 8.68  3.07 - 4.04 2.43 - 2.61
+      padding stacked on tree buffers
+013   padding chosen per leaf                   3.06 - 6.23  3.19 - 3.76 2.33 - 2.48
+014   mixed tree buffers split, SRAM leaves,    3.92 - 4.66  2.50 - 3.36 2.22 - 2.58
       queues in the lane fences
-015   buffers 400 um apart (the 014 placement)   0.15 to 0.3 ns later than 014
-016   table block lowered (placement of 016)     3.85 - 4.56  2.50 - 3.19  2.24 - 2.56
-===== ========================================= ============ ============ ============
+015   buffers 400 um apart (014 placement)      +0.15 to 0.3
+016   table block lowered                       3.85 - 4.56  2.50 - 3.19 2.24 - 2.56
+===== ========================================= ============ =========== ===========
 
 In run 016 the gated clk_core registers spread from 3.85 to 4.56 ns (median
 4.33) and the free ones from 4.07 to 4.50 ns (median 4.28), so the offset

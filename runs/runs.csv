@@ -22,3 +22,4 @@ ci-54a14b5,54a14b5,make ci on a clean clone (function sign-off with coverage and
 014-queues-fenced,cbcbffc,global route (trial),-0.55,-1.77,0.26,628,,,,flags under their pins; tables 40 um west; SRAM tops on the route grid; burst queues fenced with their lanes (1198 overflow with the queues free); clk_core 3.92-4.66 ns at the calibrated estimate; flow of the working tree that became cbcbffc
 015-buffer-distance,cbcbffc,clock tree (trial on the placement of 014),,,,,,,,buffers 400 um apart: clk_core 0.15 to 0.3 ns later than at 800 um; not kept; flow of the working tree that became cbcbffc
 016-tables-lowered,cbcbffc,global route (trial),-0.57,-2.32,0.33,57,,,,table tops level with the lower record row; overflow near the band bottom west of the mouth; clk_core 3.85-4.56 ns at the calibrated estimate; with trunk rules on 65 nets over 400 um and the wider mouth blockage the global route ended with 6 overflows; flow of the working tree that became cbcbffc
+017-clean-route,e5058f2,GDS and full sign-off,-2.38,-90.48,-0.16,0,0,823291,50544,first clean route: global route 0 overflow with 65 clock trunk rules; detailed route 0 violations in 50 min; 904 antenna diodes; 113 antenna nets after detailed route; LVS and DRC clean; SIGNOFF FAIL with 22 passing (antenna slack clocks electrical open); clk_core 5.225 ns and 1.665 ns at ss routed; hold cells 1.22%; power 123.3 mW; no post-route ECO; 24 nets renamed by hand before finish

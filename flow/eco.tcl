@@ -1,0 +1,481 @@
+# ------------------------------------------------------------------------------
+# eco.tcl
+# Post-route hold, slew and antenna repair
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] checks.tcl]
+
+set_thread_count $::env(THREADS)
+read_db $::env(STAGE_DIR)/route.odb
+
+set block      [ord::get_db_block]
+set dbu        [$block getDbUnitsPerMicron]
+set stage_dir  $::env(STAGE_DIR)
+set report_dir $stage_dir/reports
+file mkdir $report_dir
+
+set step_start [clock seconds]
+proc step_done {name} {
+  set now [clock seconds]
+  puts [format "eco: %-28s %5d s" $name [expr {$now - $::step_start}]]
+  set ::step_start $now
+}
+
+# Slow corner with the maximum RC rules, typical with nominal, fast with
+# minimum, as sign-off pairs them.
+set corners {
+  ss_100C_1v60 max
+  tt_025C_1v80 nom
+  ff_n40C_1v95 min
+}
+
+proc extract_corners {prefix} {
+  dict for {corner rules} $::corners {
+    extract_parasitics -ext_model_file [format $::env(RCX_RULES) $rules]
+    write_spef $prefix.$corner.spef
+  }
+}
+
+# ==============================================================================
+# Extraction of the routed database
+# ==============================================================================
+
+# Extraction rewrites every wire it reads and drops the detailed router's
+# patches, and the incremental route would then inherit the damage. The
+# routed database is therefore extracted in a session of its own
+# (ECO_PHASE=extract), and the editing session only reads the SPEF back.
+set phase [expr {[info exists ::env(ECO_PHASE)] ? $::env(ECO_PHASE) : "edit"}]
+if {$phase eq "extract"} {
+  extract_corners $stage_dir/route
+  step_done "extraction"
+  exit
+}
+
+# ==============================================================================
+# Timing views
+# ==============================================================================
+
+set libraries [dict create \
+  ss_100C_1v60 $::env(LIB_SLOW) \
+  tt_025C_1v80 $::env(LIB_TYPICAL) \
+  ff_n40C_1v95 $::env(LIB_FAST)]
+dict for {corner lib} $libraries {
+  read_liberty $lib
+}
+foreach lib $::env(MACRO_LIBS) {
+  read_liberty $lib
+}
+set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+
+proc read_mode {mode sdc} {
+  utl::teeStringBegin
+  read_sdc -mode $mode $sdc
+  set log [utl::teeStringEnd]
+  if {[regexp -all -line {^\[(WARNING|ERROR) STA-[0-9]+\]} $log] > 0} {
+    error "STA warnings while reading $sdc"
+  }
+  puts "check: $sdc read as mode $mode without warnings"
+}
+
+# Both modes are timed at once. With two modes in one session, OpenSTA
+# drops the reference pin of a port delay, so the budgets that the SDC
+# counts from the mean clock arrival would be timed from the ideal edge.
+# Those ports are taken out of this session, and their paths are left to
+# the single-mode sessions of finish and sign-off. The fe_ inputs count
+# from the clk_fe pin and stay in.
+set port_budgets [dict create \
+  func  {sq_* dma_* axi_*} \
+  shift {scan_in*}]
+
+set ::clock_tree_built 1
+foreach {mode sdc} [list func $::env(SDC) shift $::env(SDC_SHIFT)] {
+  read_mode $mode $sdc
+  set patterns [dict get $port_budgets $mode]
+  set exclusions $stage_dir/eco_ports_$mode.sdc
+  set file [open $exclusions w]
+  puts $file "set_false_path -from \[get_ports -filter {direction == input} {$patterns}\]"
+  if {[llength [get_ports -quiet -filter {direction == output} $patterns]] > 0} {
+    puts $file "set_false_path -to \[get_ports -filter {direction == output} {$patterns}\]"
+  }
+  close $file
+  read_mode $mode $exclusions
+}
+
+# Parasitics and scenes follow both modes' constraints. In other orders one
+# mode lost its constraints or both were timed with ideal clocks.
+dict for {corner lib} $libraries {
+  read_spef -name $corner $stage_dir/route.$corner.spef
+}
+foreach mode {func shift} {
+  dict for {corner lib} $libraries {
+    define_scene ${corner}_$mode -mode $mode -liberty [concat $lib $::env(MACRO_LIBS)] -spef $corner
+  }
+}
+
+# Estimates for the nets that the repair creates or changes
+set_wire_rc -signal -layer met2
+set_wire_rc -clock  -layer met4
+step_done "timing views"
+
+# ==============================================================================
+# Figures
+# ==============================================================================
+
+# Hold cells are the buffers named hold* and every delay cell. Standard-cell
+# area leaves out fill, decap and taps.
+proc hold_area {} {
+  set cell_area 0.0
+  set hold_area 0.0
+  set hold_cells 0
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+      continue
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $::dbu / $::dbu}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[regexp {^hold[0-9]+$} [$inst getName]] || [regexp {__(dlygate|dlymetal)} [$master getName]]} {
+      set hold_area [expr {$hold_area + $area}]
+      incr hold_cells
+    }
+  }
+  return [list $hold_cells $hold_area $cell_area]
+}
+
+# Pins over a limit, at any scene. OpenSTA's own fanout count crashes with
+# two modes, so the report is read instead, and a line of any other form
+# stops the stage.
+proc violators {check} {
+  utl::redirectStringBegin
+  report_check_types $check -violators
+  set log [utl::redirectStringEnd]
+  set count 0
+  foreach line [split $log "\n"] {
+    if {[regexp {^\S+\s+-?[\d.]+\s+-?[\d.]+\s+-?[\d.]+ \(VIOLATED\)$} $line]} {
+      incr count
+    } elseif {![regexp {^(\s*|max (slew|capacitance|fanout)|Pin\s+Limit\s+\S+\s+Slack|-+)$} $line]} {
+      error "unread line in the $check report: $line"
+    }
+  }
+  return $count
+}
+
+# A scene without a constrained path has lost its constraints, so it stops
+# the stage.
+proc report_figures {label} {
+  puts "eco: $label"
+  puts [format "  %-20s %9s %10s %9s %10s" scene "setup ns" "TNS ns" "hold ns" "TNS ns"]
+  foreach scene [sta::scenes] {
+    set setup [sta::worst_slack -scene $scene -max]
+    set hold  [sta::worst_slack -scene $scene -min]
+    if {abs($setup) > 1e6 || abs($hold) > 1e6} {
+      error "scene $scene has no constrained setup or hold path"
+    }
+    puts [format "  %-20s %9.3f %10.3f %9.3f %10.3f" $scene \
+      $setup [sta::total_negative_slack -scene $scene -max] \
+      $hold  [sta::total_negative_slack -scene $scene -min]]
+  }
+  puts [format "  violators: slew %d, capacitance %d, fanout %d" \
+    [violators -max_slew] [violators -max_capacitance] [violators -max_fanout]]
+  lassign [hold_area] cells area total
+  puts [format "  hold cells %d, %.0f um2 of %.0f um2 standard-cell area, %.2f%%" \
+    $cells $area $total [expr {100.0 * $area / $total}]]
+}
+
+report_figures "routed database, extracted"
+step_done "figures before"
+
+# ==============================================================================
+# Incremental global route
+# ==============================================================================
+
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.10
+
+remove_fillers
+
+# Placement and connections before the edits, to find the nets to reroute
+set placed_before [dict create]
+foreach inst [$block getInsts] {
+  dict set placed_before [$inst getName] \
+    [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+global_route -start_incremental
+step_done "global route start"
+
+# ==============================================================================
+# Hold buffers no longer needed
+# ==============================================================================
+
+# A hold buffer goes if the worst hold slack through it, over every scene,
+# stays above the margin without its delay. The delay is taken from the
+# latest arrivals, the slow corner's, which bounds it at every corner. A
+# chain of hold buffers shares its paths, so its members share one budget.
+set hold_margin 0.05
+
+proc hold_buffer {inst} {
+  expr {[regexp {^hold[0-9]+$} [$inst getName]] && [[$inst getMaster] getType] eq "CORE"}
+}
+
+proc pin_arrival {pin} {
+  set pin [get_pins $pin]
+  list [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]
+}
+
+set chains [dict create]
+foreach inst [$block getInsts] {
+  if {![hold_buffer $inst]} {
+    continue
+  }
+  set name [$inst getName]
+  set slack [get_property [get_pins $name/X] slack_min]
+  lassign [pin_arrival $name/A] rise_in  fall_in
+  lassign [pin_arrival $name/X] rise_out fall_out
+  set delay [expr {max($rise_out - $rise_in, $fall_out - $fall_in)}]
+
+  # Chain root: the first driver that is not a hold buffer
+  set root $inst
+  while {[hold_buffer $root]} {
+    set driver ""
+    foreach iterm [[[$root findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set root $driver
+  }
+  dict lappend chains [$root getName] [list $name $slack $delay]
+}
+
+set removable {}
+dict for {root members} $chains {
+  set budget 1e9
+  foreach member $members {
+    set budget [expr {min($budget, [lindex $member 1] - $hold_margin)}]
+  }
+  foreach member [lsort -real -index 2 $members] {
+    lassign $member name slack delay
+    if {$delay <= $budget} {
+      lappend removable $name
+      set budget [expr {$budget - $delay}]
+    }
+  }
+}
+puts "eco: [llength $removable] of [llength [concat {*}[dict values $chains]]] hold buffers\
+  in [dict size $chains] chains can go"
+
+# remove_buffers without a list removes every buffer, clock tree included,
+# so it is called only with names that all exist.
+if {[llength $removable] > 0} {
+  set cells [get_cells $removable]
+  if {[llength $cells] != [llength $removable]} {
+    error "[llength $removable] hold buffers listed, [llength $cells] found"
+  }
+  remove_buffers $cells
+}
+set removed 0
+foreach name $removable {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+puts "eco: $removed hold buffers removed"
+report_figures "hold buffers removed"
+step_done "hold buffer removal"
+
+# ==============================================================================
+# Repair
+# ==============================================================================
+
+repair_design -slew_margin 5 -cap_margin 5
+step_done "repair design"
+
+# Pin swaps and clones would reroute more nets than the repair gains, and
+# buffer removal would take back hold buffers.
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 6 \
+  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+step_done "repair setup"
+
+# The hold cells may take 8% of the standard-cell area. The buffers left
+# to the repair are counted in delay cells, as a share of all instances.
+lassign [hold_area] cells area total
+set delay_master [[ord::get_db] findMaster sky130_fd_sc_hd__dlygate4sd3_1]
+set delay_area   [expr {double([$delay_master getWidth]) * [$delay_master getHeight] / $dbu / $dbu}]
+set hold_room    [expr {max(0.0, 0.08 * $total - $area) / $delay_area}]
+set hold_percent [expr {100.0 * $hold_room / [llength [$block getInsts]]}]
+puts [format "eco: room for %.0f delay cells, %.2f%% of the instances" $hold_room $hold_percent]
+
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_percent
+step_done "repair hold"
+
+# ==============================================================================
+# Legalization
+# ==============================================================================
+
+# Only the named cells move. The rest are locked around the placer.
+proc legalize {movable} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+set movable [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $placed_before $name] ||
+      [lindex [dict get $placed_before $name] 0] ne [[$inst getMaster] getName]} {
+    dict set movable $name 1
+  }
+}
+legalize $movable
+
+global_connect
+check_supplies
+step_done "legalization"
+
+# ==============================================================================
+# Incremental detailed route
+# ==============================================================================
+
+# A net is rerouted when its pins changed or one of its cells moved or
+# changed master.
+set changed_insts [dict create]
+foreach inst [$block getInsts] {
+  set name  [$inst getName]
+  set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {![dict exists $placed_before $name] || [dict get $placed_before $name] ne $state} {
+    dict set changed_insts $name 1
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name  [$net getName]
+  set dirty [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    if {$dirty} {
+      break
+    }
+    set dirty [dict exists $changed_insts [[$iterm getInst] getName]]
+  }
+  if {$dirty && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "eco: [dict size $changed_insts] cells new, moved or resized, $rerouted routed nets cleared"
+
+# As in the route stage, the router keeps whatever overflow is left after ten
+# rounds. It took the wires in the database as obstacles when it started,
+# those of the nets cleared above included, so a large ECO meets congestion
+# that is not there: 14,594 cleared nets on run 012's database took 37
+# minutes here.
+global_route -end_incremental \
+  -congestion_iterations  10 \
+  -allow_congestion \
+  -congestion_report_file $report_dir/eco_congestion.rpt
+step_done "global route end"
+
+proc detailed_route_pass {} {
+  detailed_route \
+    -output_drc      $::report_dir/eco_drc.rpt \
+    -droute_end_iter $::env(ROUTE_DR_ROUNDS) \
+    -verbose         1
+}
+
+proc antenna_nets {} {
+  utl::teeStringBegin
+  check_antennas
+  set log [utl::teeStringEnd]
+  if {![regexp {Found (\d+) net violations} $log -> nets]} {
+    error "no net count in the antenna check"
+  }
+  return $nets
+}
+
+detailed_route_pass
+step_done "detailed route"
+
+# Rerouted long nets can break the antenna rules again
+set round 0
+while {[set violations [antenna_nets]] > 0 && $round < $::env(ROUTE_ANTENNA_ROUNDS)} {
+  incr round
+  puts "eco: antenna round $round, $violations nets"
+  set cells_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] 1
+  }
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
+
+  # The repair places its diodes without the tie cells' padding
+  set diodes [dict create]
+  foreach inst [$block getInsts] {
+    if {![dict exists $cells_before [$inst getName]]} {
+      dict set diodes [$inst getName] 1
+    }
+  }
+  legalize $diodes
+  detailed_route_pass
+  step_done "antenna round $round"
+}
+puts "eco: $violations nets with antenna violations after $round rounds"
+
+global_connect
+check_supplies
+
+# ==============================================================================
+# Result
+# ==============================================================================
+
+# Written ahead of extraction, which drops the router's patches
+write_db $stage_dir/eco.odb
+step_done "write"
+
+extract_corners $stage_dir/eco
+dict for {corner lib} $libraries {
+  read_spef -name $corner $stage_dir/eco.$corner.spef
+}
+step_done "extraction"
+
+report_figures "after the ECO, extracted"
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+  -format full_clock_expanded > $report_dir/eco_setup.rpt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+  -format full_clock_expanded > $report_dir/eco_hold.rpt
+report_design_area
+step_done "figures after"

@@ -15,63 +15,85 @@ sky130_sram_2kbyte_1rw1r_32x512_8 record buffers), four clocks (clk_core
 75 MHz, clk_cfg 37.5 MHz, clk_fe 75 MHz, scan_clk 25 MHz) and two modes
 (func, shift).
 
-![Placed layout, run 012](runs/012-place.png)
+![Routed layout with the clock trunks, run 017](runs/017-routed.png)
 
-The picture shows the placed design of run 012: the two tables at the
-south-west with the wide west margin beside them, the four record buffers at
-the south-east with the drain in their middle channel, the control units
-between the tables and the lane band, and the four lanes along the north edge,
-each in its own quarter under its fe_ pins.
+The picture shows the routed block of run 017 with the met3 and met4 wires
+of the clock trees in red: the four lanes along the north edge, each in its
+own quarter under its fe_ pins with its burst queue, the two tables at the
+south-west, the four record buffers at the south-east with the drain and the
+read-data registers in their middle channel, and the control units between
+the tables and the lane band.
 
 ## Status
 
-The design is **not signed off**. The RTL, the reference model and the
-testbench pass every run, with coverage and mutants, and the flow runs from
-synthesis through scan stitching, clock trees, routing, fill and GDS. The
-first full sign-off run of the routed block is recorded in runs/ with its
-verdict, and every check that it fails stands in `signoff/pending`. clk_core
-misses its insertion and skew limits at the slow corner, global routing
-leaves overflow for detailed routing to clear, and timing after extraction is
-not yet met at every corner.
+The design is **not signed off**. Only a SIGNOFF PASS verdict of the
+`signoff` command is signed off, and the last full run (run 017) ended
+SIGNOFF FAIL with 22 checks passing. The RTL, the reference model and the
+testbench pass every run, with coverage and mutants. The flow now routes the block with no
+global-route overflow and no detailed-route violation, the clock trees are
+built from clock gates cloned to their registers, and hold misses by at most
+0.16 ns at any corner. Still open, each in `signoff/pending` with its figure:
+setup at clock-gate enables (-2.38 ns at ss, 115 endpoints), slew after
+routing, the clock-pin slew at tt, 113 nets over the antenna ratio and the
+port buffers. A post-route ECO stage that repairs slew, capacitance and
+hold at every corner and mode on the routed database (flow/eco.tcl) is
+written and was tried on the routed database of run 012, where its
+incremental reroute of 14,594 nets took 34 minutes ahead of detailed
+routing. It is not yet a stage of make and was not part of run 017.
+
+## Size
+
+With DIES at 2, the lowest that the specification allows, the block has
+40,136 cells after synthesis (530,660 um2, run 017) and 47,686 placed with
+scan flops and repair buffers (taps left out), against the estimate
+of about 37,000 cells. The Implementation Plan gives the reasons in section
+9.6: the burst queues hold each burst's seed and first two scramble words,
+and sequential cells are two thirds of the area. Placement then adds the
+repair buffers, and the clock-tree stage the gate clones and tree buffers
+(50,544 cells after it, run 017).
 
 ## RTL freeze
 
-The RTL is frozen at commit d09c09f. Its synthesis has 39,907 cells (Yosys's count) and
-530,062 um2 of standard cells, and 638,022 um2 once every flop is swapped
-for its scan twin (17,257 flops, +107,960 um2). With the 1,519,579 um2 of the
-six macros, 46% starting utilization at 1.6:1 gives a core of 2,746.66 x
-1,708.16 um and a die of 2,766.90 x 1,729.92 um (aspect 1.5994). Later RTL
-changes need a reason from a report, a review or a failing test.
+The RTL was frozen at commit d09c09f and changed once after it, at commit
+8a71a8f, for a report: the setup path of run 012 (-4.88 ns) ran from the one
+clk_core reset synchronizer at the corner to a clock-gate enable 2.7 mm away,
+so the reset now takes a third register per region, with the added cycle of
+latency stated in the interface specification. The outline stays that of the
+freeze, set as fixed figures in the floorplan: core 2,746.66 x 1,708.16 um,
+die 2,766.90 x 1,729.92 um (aspect 1.5994), 46.0% starting utilization.
 
 ## Targets and measured results
 
 Each figure names the commit and the run that produced it. Runs are recorded
-in `runs/` (table `runs/runs.csv`, one `.rst` record per run).
+in `runs/` (table `runs/runs.csv`, one `.rst` record per run). Run 017 is
+the flow of commit e5058f2 on the RTL of commit 8a71a8f, with its nets
+renamed once before the finish stage (runs/017-clean-route.rst).
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Compare throughput | 32 bytes per clk_core cycle | 32.002 | d09c09f, signoff bench (bench5) | met |
-| Testbench runs | every run ends BENCH PASS | 11 of 11 runs pass | d09c09f, signoff bench (bench5) | met |
-| Coverage | 90% of lines and branches | 100% of lines, 99.5% of branches, two exclusions with reasons | 38c9701, signoff coverage (func3) | met |
-| Mutants | 85% of 30 and 70% of 20 caught | 28 of 30, 18 of 20 | 38c9701, signoff mutants (func3) | met |
-| Four-state reset simulation | no control output unknown after reset | every group known for 64 cycles after release | 087a28f, `make ci` on a clean clone | met |
-| Cells (synthesis) | about 37,000; DIES from 2 to 8 | 38,973 at DIES 2 (44,249 at DIES 4) | 8e7112b, runs/dies-trial.rst | DIES set to 2 |
-| Setup at ss, placed, ideal clocks | worst slack no worse than -0.67 ns | +0.06 ns, TNS 0 | 328bbc3, run 012 | met |
-| Starting utilization and outline | 46% at 1.6:1, long side east-west | 46.0%, 2,746.66 x 1,708.16 um core, 1.5994:1 die | 087a28f, `make ci` on a clean clone | met |
-| Floorplan targets | channels, orientations, pin sides, layers | 15 of 15 items of `make check-floorplan` | 087a28f, `make ci` on a clean clone | met |
-| Scan chains | 8 balanced chains, lockup latches, falling-edge heads, no synchronizer tail | 8 chains of 2,157 to 2,158 flops, 12 lockup latches, 6 of 6 items of `make check-scan` | 087a28f, `make ci` on a clean clone | met |
-| Scan shift simulation | every chain shifts a pattern | 8 of 8 chains shift with no mismatch on the routed netlist | 328bbc3, run 012 | met |
-| clk_core insertion and skew | 3.5 ns, 0.7 ns | 7.784 ns, 3.345 ns at ss, routed and extracted (4.285 ns, 1.282 ns at the placement estimate) | 328bbc3, run 012 | open |
-| clk_cfg insertion and skew | 3.5 ns, 0.7 ns | 5.791 ns, 2.172 ns at ss, routed | 328bbc3, run 012 | open |
-| clk_fe insertion and skew | 3.0 ns, 0.5 ns | 3.187 ns, 0.621 ns at ss, routed | 328bbc3, run 012 | open |
-| Hold buffers and delay cells | at most 8% of cell area | 2.08% (1,705 cells, 16,904 um2) | 328bbc3, run 012 | met |
-| Setup and hold, every corner and mode | slack not negative | setup -4.88 ns (func, ss), hold -2.15 ns at ss and -0.78 ns at ff, after a capped route | 328bbc3, run 012 | open |
-| Static IR drop | 3% per rail, 10 mW per SRAM | 0.09% on vccd1 and on vssd1 (1.62 mV and 1.60 mV), fed over every met5 strap; SRAM power from the 10 mW figures (estimate) | 328bbc3, run 012, signoff ir | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; structure, routing, antenna, drc, lvs, slack, clocks and electrical fail | 328bbc3, run 012 | open |
+| Compare throughput | 32 bytes per clk_core cycle | 32.002 | e77c6fe, signoff bench (func4); e5058f2, run 017 | met |
+| Testbench runs | every run ends BENCH PASS | 11 of 11 runs pass (17 of 17 items) | e5058f2, run 017 | met |
+| Coverage | 90% of lines and branches | 99.43% of lines, 98.97% of branches, two exclusions with reasons | cbcbffc, signoff func5 | met |
+| Mutants | 85% of 30 and 70% of 20 caught | 28 of 30, 19 of 20 | cbcbffc, signoff func5 | met |
+| Four-state reset simulation | no control output unknown after reset | every group known for 64 cycles after release, scan_out included, on the routed netlist | e5058f2, run 017 | met |
+| Cells (synthesis) | about 37,000; DIES from 2 to 8 | 40,136 at DIES 2 (Yosys's count; sign-off counts 40,130) | e5058f2, run 017 | DIES set to 2 |
+| Setup at ss, placed, ideal clocks | worst slack no worse than -0.67 ns | +0.17 ns, TNS 0 | e5058f2, run 017 | met |
+| Starting utilization and outline | 46% at 1.6:1, long side east-west | 46.0%, 2,746.66 x 1,708.16 um core, 1.5994:1 die | e5058f2, `make ci` on a clean clone | met |
+| Floorplan targets | channels, orientations, pin sides, layers | 15 of 15 items of `make check-floorplan` | e5058f2, `make ci` on a clean clone | met |
+| Scan chains | 8 balanced chains, lockup latches, falling-edge heads, no synchronizer tail, scan_out held low outside scan mode | 8 chains of 2,158 to 2,159 flops, 8 lockup latches, 7 of 7 items of `make check-scan` | e5058f2, `make ci` on a clean clone | met |
+| Scan shift simulation | every chain shifts a pattern | 8 of 8 chains shift with no mismatch on the routed netlist | e5058f2, run 017 | met |
+| Global route | no overflow | 0 overflows on met1 to met4 before and after repair | e5058f2, run 017 | met |
+| Detailed route | no violation | 0 violations, in 50 min on eight threads; LVS and the kit's DRC deck clean | e5058f2, run 017 | met |
+| clk_core insertion and skew | 3.5 ns, 0.7 ns | 5.225 ns, 1.665 ns at ss; 2.885 ns, 0.895 ns at tt; 1.873 ns, 0.556 ns at ff; routed and extracted (7.784 ns, 3.345 ns at ss in run 012) | e5058f2, run 017 | open |
+| clk_cfg insertion and skew | 3.5 ns, 0.7 ns | 4.163 ns, 1.733 ns at ss; 2.379 ns, 1.039 ns at tt; 1.579 ns, 0.687 ns at ff | e5058f2, run 017 | open |
+| clk_fe insertion and skew | 3.0 ns, 0.5 ns | 3.148 ns, 0.600 ns at ss; 1.741 ns, 0.354 ns at tt; 1.141 ns, 0.249 ns at ff | e5058f2, run 017 | open at ss |
+| Hold buffers and delay cells | at most 8% of cell area | 1.22% (1,031 cells, 10,060 um2 of 823,291 um2) | e5058f2, run 017 | met |
+| Setup and hold, every corner and mode | slack not negative | setup -2.38 ns (func, ss, 115 endpoints at clock-gate enables) and -0.57 ns (shift, ss, rst_core_n); hold -0.10 ns at ss, -0.16 ns at tt, -0.11 ns at ff (1 to 32 endpoints) | e5058f2, run 017, signoff slack | open |
+| Static IR drop | 3% per rail, 10 mW per SRAM | 0.089% on vccd1, 0.090% on vssd1 (1.60 mV and 1.62 mV), fed over every met5 strap; SRAM power from the 10 mW figures (estimate); 123.3 mW at tt on the workload run | e5058f2, run 017, signoff ir | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; routing, drc and lvs fail only on their stale pending rows (the route, DRC and LVS are clean); record failed on figures that moved and was renewed; antenna, slack, clocks and electrical stay open | e5058f2, run 017 | open |
 
-Figures of run 012 rest on typical-only SRAM views, which serve every
-corner with a 10% derate of their own, so the SRAM arcs in them are
-estimates.
+Figures of run 017 rest on typical-only SRAM views, which serve every corner
+with a 10% derate of their own, so the SRAM arcs in them are estimates.
 
 ## Layout of the repository
 
@@ -106,8 +128,9 @@ KLayout with its Python module, GNU make, Python 3.11, and the sky130A PDK at
 | `make ci` | the test command: sign-off of the function (lock, design, bench, coverage, mutants), the four-state reset simulation, the flow through global placement and scan stitching with the floorplan and scan checks and their self-tests, and the early sign-off of the stitched database |
 | `make synth`, `floorplan`, `pdn`, `scan`, `global_place`, `stitch`, `place` | one stage each; a stage runs again only when the content of its inputs changes |
 | `make cts`, `route`, `finish`, `gds` | clock trees, routing, fill with extraction, and the GDS |
-| `make views` | the hand-off views: abstract LEF, netlists, a Liberty model and SPEF per corner, the SDC of each mode, the GDS |
-| `make signoff` | the block from a clean checkout to GDS, the sign-off command, the project's own scripts and one summary (`build/fce/signoff_summary.txt`); it takes hours and runs outside CI |
+| `make views` | the hand-off views: abstract LEF, netlists with and without power pins, a Liberty model and SPEF per corner, the SDC of each mode resolved at each corner, the GDS |
+| `make signoff RUN=NNN` | the block from a clean checkout to GDS and views, the sign-off command on that build folder, and the project's own scripts, with one summary (`signoff_summary.txt` and `own_scripts/` in the build folder); RUN names the run in every generated figure; it takes hours and runs outside CI |
+| `make hold-doc RUN=NNN`, `make pin-order RUN=NNN`, `make integration-doc RUN=NNN` | rewrite the generated tables of the hold report and the integration notes from the routed database |
 | `make check-floorplan`, `make check-scan` | hold the placed design to the floorplan and scan targets |
 | `make reset-sim` | four-state simulation of the synthesized netlist through reset |
 | `make clock-report`, `make hold-report` | clock insertion and skew, and hold-cell area and worst hold per corner, mode and clock pair, on the routed block |
