@@ -287,20 +287,24 @@ dict for {root members} $chains {
 puts "eco: [llength $removable] of [llength [concat {*}[dict values $chains]]] hold buffers\
   in [dict size $chains] chains can go"
 
-# remove_buffers without a list removes every buffer, clock tree included,
-# so it is called only with names that all exist.
+# remove_buffers with an empty or unmatched argument removes every buffer,
+# clock tree included. It takes the names as separate arguments, all of which
+# must exist, and no other cell may disappear.
+set cells_before [llength [$block getInsts]]
 if {[llength $removable] > 0} {
-  set cells [get_cells $removable]
-  if {[llength $cells] != [llength $removable]} {
-    error "[llength $removable] hold buffers listed, [llength $cells] found"
+  if {[llength [get_cells $removable]] != [llength $removable]} {
+    error "[llength $removable] hold buffers listed, [llength [get_cells $removable]] found"
   }
-  remove_buffers $cells
+  remove_buffers {*}$removable
 }
 set removed 0
 foreach name $removable {
   if {[$block findInst $name] eq "NULL"} {
     incr removed
   }
+}
+if {$cells_before - [llength [$block getInsts]] != $removed} {
+  error "[expr {$cells_before - [llength [$block getInsts]]}] cells removed, $removed of them listed"
 }
 puts "eco: $removed hold buffers removed"
 report_figures "hold buffers removed"
@@ -403,8 +407,8 @@ puts "eco: [dict size $changed_insts] cells new, moved or resized, $rerouted rou
 # As in the route stage, the router keeps whatever overflow is left after ten
 # rounds. It took the wires in the database as obstacles when it started,
 # those of the nets cleared above included, so a large ECO meets congestion
-# that is not there: 14,594 cleared nets on run 012's database took 37
-# minutes here.
+# that is not there: 14,594 cleared nets on run 012's database took 32 to
+# 37 minutes here.
 global_route -end_incremental \
   -congestion_iterations  10 \
   -allow_congestion \
@@ -431,7 +435,9 @@ proc antenna_nets {} {
 detailed_route_pass
 step_done "detailed route"
 
-# Rerouted long nets can break the antenna rules again
+# Rerouted long nets can break the antenna rules again. The repair reroutes
+# the repaired nets globally, and without -allow_congestion the router then
+# refuses the guides (DRT-0352) wherever overflow is left.
 set round 0
 while {[set violations [antenna_nets]] > 0 && $round < $::env(ROUTE_ANTENNA_ROUNDS)} {
   incr round
@@ -440,7 +446,7 @@ while {[set violations [antenna_nets]] > 0 && $round < $::env(ROUTE_ANTENNA_ROUN
   foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] 1
   }
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30 -allow_congestion
 
   # The repair places its diodes without the tie cells' padding
   set diodes [dict create]
@@ -453,7 +459,7 @@ while {[set violations [antenna_nets]] > 0 && $round < $::env(ROUTE_ANTENNA_ROUN
   detailed_route_pass
   step_done "antenna round $round"
 }
-puts "eco: $violations nets with antenna violations after $round rounds"
+puts "eco: $violations nets with antenna violations, $round repair rounds"
 
 global_connect
 check_supplies
