@@ -89,8 +89,28 @@ proc load_timing {} {
   # npc.2 beside some neighbours
   set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0}
 
+  set_layer_parasitics
   set_wire_rc -signal -layer met2
   set_wire_rc -clock  -layer met4
+}
+
+# Wire resistance and capacitance per layer, fitted by least squares to the
+# signal nets of run 017 as extracted with the maximum RC rules (21,121 nets
+# over 30 um: total capacitance and resistance of each net against its routed
+# length per layer). The technology LEF's figures, which the estimates used
+# before, leave out coupling and gave about half of the extracted
+# capacitance (0.087 against 0.186 fF/um on met1), so repair before routing
+# met the slew limit on wires that routing then took past it. The fitted
+# resistance includes the vias of each route. Units: kohm/um and pF/um.
+proc set_layer_parasitics {} {
+  foreach {layer resistance capacitance} {
+    met1 2.137e-3 1.859e-4
+    met2 2.105e-3 1.679e-4
+    met3 4.156e-4 2.203e-4
+    met4 3.644e-4 1.922e-4
+  } {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+  }
 }
 
 # Unconstrained endpoints, unclocked registers and loops fail the stage.

@@ -61,6 +61,7 @@ if {$phase eq "shift"} {
   read_mode shift $::env(SDC_SHIFT)
   define_scene ss_shift -mode shift -liberty $slow_libs
   define_scene ff_shift -mode shift -liberty $fast_libs
+  set_layer_parasitics
   set_wire_rc -signal -layer met2
   set_wire_rc -clock  -resistance 0.0006 -capacitance 0.00018
   estimate_parasitics -placement
@@ -94,6 +95,7 @@ define_scene ff_func -mode func -liberty $fast_libs
 # The met4 model (0.076 fF/um, 0.157 ohm/um) built a tree that routed 1.7 ns
 # slower at the median. The trunks now take double width and spacing, so the
 # model sits between the trunk and the leaf figures.
+set_layer_parasitics
 set_wire_rc -signal -layer met2
 set_wire_rc -clock  -resistance 0.0006 -capacitance 0.00018
 
@@ -134,30 +136,35 @@ move_beside_pin u_clk_fe_mux.u_cell   clk_fe
 # Clock gate clones
 # ==============================================================================
 
-# Each gate is split into clones that serve a cluster of at most 32
-# registers each. A clone drives one clkbuf_16 at its cluster's centre,
-# which drives the registers, so that a gated register is the same number of
-# stages from the root as a free one: the gate stands where the free branch
-# has its last tree buffer. The gate alone is too weak for a leaf (0.84 ns of
-# slew at ss with 23 registers).
-set clone_size 32
+# Each gate is split into clones that serve a cluster of at most 16
+# registers within 150 um (half perimeter) each. A clone drives one
+# clkbuf_16 at its cluster's centre, which drives the registers, so that a
+# gated register is the same number of stages from the root as a free one:
+# the gate stands where the free branch has its last tree buffer. The gate
+# alone is too weak for a leaf (0.84 ns of slew at ss with 23 registers).
+# With clusters of 32 and no bound on their spread (run 017), a gate's
+# registers lay wherever their data took them: the median gated leaf net
+# carried 523 um of wire, mostly on met1 and met2, which the router gives
+# leaf nets, and 7,785 clock pins saw more than 150 ps of slew at tt.
+set clone_size 16
+set clone_span 150.0
 
 # Sink pins split in two along the wider spread, until each part fits a clone
-proc split_sinks {sinks size} {
+proc split_sinks {sinks size span} {
   set count [llength $sinks]
-  if {$count <= $size} {
-    return [list $sinks]
-  }
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
   set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$count <= $size && ($count == 1 || $spread_x + $spread_y <= $span * $::dbu)} {
+    return [list $sinks]
+  }
   set axis     [expr {$spread_x >= $spread_y ? 1 : 2}]
-  set parts    [expr {($count + $size - 1) / $size}]
+  set parts    [expr {max(2, ($count + $size - 1) / $size)}]
   set first    [expr {round(double($count) * ($parts / 2) / $parts)}]
   set sorted   [lsort -real -index $axis $sinks]
-  return [concat [split_sinks [lrange $sorted 0 $first-1] $size] \
-                 [split_sinks [lrange $sorted $first end] $size]]
+  return [concat [split_sinks [lrange $sorted 0 $first-1] $size $span] \
+                 [split_sinks [lrange $sorted $first end] $size $span]]
 }
 
 proc centre {sinks} {
@@ -195,7 +202,7 @@ foreach gate $gates {
   }
 
   set index 0
-  foreach cluster [split_sinks $sinks $clone_size] {
+  foreach cluster [split_sinks $sinks $clone_size $clone_span] {
     if {$index == 0} {
       set inst  $gate
       set gated $output
@@ -227,7 +234,7 @@ foreach gate $gates {
     incr index
   }
 }
-puts "cts: [llength $gates] clock gates, $clones clones added, each with a leaf buffer for at most $clone_size registers"
+puts "cts: [llength $gates] clock gates, $clones clones added, each with a leaf buffer for at most $clone_size registers within $clone_span um"
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement

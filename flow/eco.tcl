@@ -113,8 +113,9 @@ foreach mode {func shift} {
 }
 
 # Estimates for the nets that the repair creates or changes
+set_layer_parasitics
 set_wire_rc -signal -layer met2
-set_wire_rc -clock  -layer met4
+set_wire_rc -clock  -resistance 0.0006 -capacitance 0.00018
 step_done "timing views"
 
 # ==============================================================================

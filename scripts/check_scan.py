@@ -124,9 +124,18 @@ def scan_loads(net):
 
 
 def held_by_scan_mode(inst):
-    """An AND gate whose B input is the scan_mode port."""
+    """An AND gate whose B input is the scan_mode port, through port buffers."""
     net = inst.findITerm("B").getNet()
-    return net is not None and any(bterm.getName() == "scan_mode" for bterm in net.getBTerms())
+    for _ in range(16):
+        if net is None:
+            return False
+        if any(bterm.getName() == "scan_mode" for bterm in net.getBTerms()):
+            return True
+        driver = next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None)
+        if driver is None or not BUFFER.search(master(driver.getInst())):
+            return False
+        net = driver.getInst().findITerm("A").getNet()
+    return False
 
 
 def port_gate(block, index):
