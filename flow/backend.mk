@@ -14,10 +14,11 @@ RCX_FILES   := $(foreach corner,min nom max,$(PDK_ROOT)/sky130A/libs.tech/openla
 
 export LIB_FAST LIB_TYPICAL SDC_SHIFT RCX_RULES
 
-.PHONY: cts route finish gds clock-report hold-report
+.PHONY: cts route eco finish gds clock-report hold-report
 
 cts:    $(BUILD)/cts.odb
 route:  $(BUILD)/route.odb
+eco:    $(BUILD)/eco.odb
 finish: $(BUILD)/final.odb
 gds:    $(BUILD)/final.gds
 
@@ -43,8 +44,21 @@ $(BUILD)/route.stamp: FORCE $(BUILD)/cts.odb
 $(BUILD)/route.odb: $(BUILD)/route.stamp
 	STAGE_DIR=$(BUILD) SDC=$(SDC) $(TIMED) $(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/route.log
 
-$(BUILD)/finish.stamp: FORCE $(BUILD)/route.odb
-	@$(STAMP) $@ flow/finish.tcl flow/checks.tcl $(BUILD)/route.odb $(SDC) $(LIB_SLOW) $(LIB_TYPICAL) $(LIB_FAST) \
+# The ECO repairs slew, capacitance and hold on the extracted route at ss,
+# tt and ff in both modes, keeping setup, and routes its changes. The routed
+# database is extracted in a session of its own, since extraction drops the
+# detailed router's patches.
+$(BUILD)/eco.stamp: FORCE $(BUILD)/route.odb
+	@$(STAMP) $@ flow/eco.tcl flow/checks.tcl $(BUILD)/route.odb $(SDC) $(SDC_SHIFT) $(LIB_SLOW) $(LIB_TYPICAL) \
+	  $(LIB_FAST) $(MACRO_LIBS) $(RCX_FILES) --set SIGNAL_LAYERS=$(SIGNAL_LAYERS) --set CLOCK_LAYERS=$(CLOCK_LAYERS) \
+	  --set THREADS=$(THREADS) --set ROUTE_ANTENNA_ROUNDS=$(ROUTE_ANTENNA_ROUNDS) --set ROUTE_DR_ROUNDS=$(ROUTE_DR_ROUNDS)
+
+$(BUILD)/eco.odb: $(BUILD)/eco.stamp
+	STAGE_DIR=$(BUILD) SDC=$(SDC) ECO_PHASE=extract $(TIMED) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/eco.log
+	STAGE_DIR=$(BUILD) SDC=$(SDC) $(TIMED) $(OPENROAD) flow/eco.tcl 2>&1 | tee -a $(BUILD)/eco.log
+
+$(BUILD)/finish.stamp: FORCE $(BUILD)/eco.odb
+	@$(STAMP) $@ flow/finish.tcl flow/checks.tcl $(BUILD)/eco.odb $(SDC) $(LIB_SLOW) $(LIB_TYPICAL) $(LIB_FAST) \
 	  $(MACRO_LIBS) $(RCX_FILES) --set THREADS=$(THREADS)
 
 $(BUILD)/final.odb: $(BUILD)/finish.stamp

@@ -136,8 +136,8 @@ move_beside_pin u_clk_fe_mux.u_cell   clk_fe
 # Clock gate clones
 # ==============================================================================
 
-# Each gate is split into clones that serve a cluster of at most 16
-# registers within 150 um (half perimeter) each. A clone drives one
+# Each gate is split into clones that serve a cluster of at most 20
+# registers within 250 um (half perimeter) each. A clone drives one
 # clkbuf_16 at its cluster's centre, which drives the registers, so that a
 # gated register is the same number of stages from the root as a free one:
 # the gate stands where the free branch has its last tree buffer. The gate
@@ -146,8 +146,20 @@ move_beside_pin u_clk_fe_mux.u_cell   clk_fe
 # registers lay wherever their data took them: the median gated leaf net
 # carried 523 um of wire, mostly on met1 and met2, which the router gives
 # leaf nets, and 7,785 clock pins saw more than 150 ps of slew at tt.
-set clone_size 16
-set clone_span 150.0
+# Tried on one placement (run 018, after repair at ss): 32 registers with no
+# bound gave 282 clones and -0.05 ns, 32 within 300 um 644 clones and
+# -0.03 ns, 20 within 250 um 950 clones and +0.05 ns, 16 within 150 um 1,731
+# clones, -0.17 ns and two more points of utilization; each clone's enable
+# is one more load on a net that repair must then buffer.
+set clone_size 20
+set clone_span 250.0
+# Trial runs may set both from the environment; make never does.
+if {[info exists ::env(CTS_CLONE_SIZE)]} {
+  set clone_size $::env(CTS_CLONE_SIZE)
+}
+if {[info exists ::env(CTS_CLONE_SPAN)]} {
+  set clone_span $::env(CTS_CLONE_SPAN)
+}
 
 # Sink pins split in two along the wider spread, until each part fits a clone
 proc split_sinks {sinks size span} {

@@ -221,8 +221,6 @@ foreach net [$block getNets] {
   }
 }
 
-global_route -start_incremental
-step_done "global route start"
 
 # ==============================================================================
 # Hold buffers no longer needed
@@ -296,6 +294,25 @@ if {[llength $removable] > 0} {
   if {[llength [get_cells $removable]] != [llength $removable]} {
     error "[llength $removable] hold buffers listed, [llength [get_cells $removable]] found"
   }
+  # With the incremental route open, remove_buffers stopped on the merged
+  # nets (GRT-0703, run 017, with their wires destroyed too). The buffers
+  # therefore go before the incremental route opens: the nets on both sides
+  # lose their wires, and each merged net is touched once the route is open,
+  # so that the router takes it as changed.
+  set merged_loads {}
+  foreach name $removable {
+    foreach pin {A X} {
+      set net [[[$block findInst $name] findITerm $pin] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    foreach iterm [[[[$block findInst $name] findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend merged_loads [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+      }
+    }
+  }
   remove_buffers {*}$removable
 }
 set removed 0
@@ -310,6 +327,25 @@ if {$cells_before - [llength [$block getInsts]] != $removed} {
 puts "eco: $removed hold buffers removed"
 report_figures "hold buffers removed"
 step_done "hold buffer removal"
+
+global_route -start_incremental
+set touched [dict create]
+foreach load [expr {[info exists merged_loads] ? $merged_loads : {}}] {
+  lassign $load inst_name pin_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set net   [$iterm getNet]
+  if {[dict exists $touched [$net getName]]} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  $iterm disconnect
+  $iterm connect $net
+  dict set touched [$net getName] 1
+}
+puts "eco: [dict size $touched] merged nets routed again"
+step_done "global route start"
 
 # ==============================================================================
 # Repair
