@@ -262,8 +262,8 @@ foreach name $root_muxes {
 # east from its mux along the south strip to the foot of the channel between
 # the table block and the record block, where the tree builder takes it. A
 # second stage at the top of the channel added 0.34 ns and the builder padded
-# every other branch to match. clk_fe starts at
-# its pin in the middle of the north edge. The stages go in as buf_16
+# every other branch to match. clk_fe splits into two trunks at its pin in
+# the middle of the north edge (below). The stages go in as buf_16
 # because the tree builder skips a net that a clock buffer already drives;
 # they become clkbuf_16 once the trees are built.
 proc macro_box {pattern} {
@@ -286,8 +286,7 @@ set fe_x      [expr {([$fe_pin xMin] + [$fe_pin xMax]) / 2.0 / $dbu}]
 
 set spines [dict create \
   core_clk [list [list $channel_x [expr {$core_y0 + 140.0}]]] \
-  cfg_clk  [list {30.0 18.0}] \
-  fe_clk   [list [list $fe_x [expr {$core_y1 - 10.0}]]]]
+  cfg_clk  [list {30.0 18.0}]]
 
 set spine_buffers {}
 set spine_nets    {}
@@ -303,6 +302,37 @@ dict for {root points} $spines {
     incr index
   }
   lappend spine_nets $net
+}
+
+# clk_fe takes two trunks from its pin in the middle of the north edge: one
+# for the sinks west of the pin and one for those east of it, each at the
+# mean x of its half. From one stage at the pin (runs 012 to 018), the
+# builder's tree spread the lanes' buffer words from 3.09 to 3.31 ns at the
+# estimate (10th to 90th percentile), 2.95 to 3.02 ns with the trunks, on
+# run 018's placement.
+set halves [dict create west {} east {}]
+set sum_x  [dict create west 0.0 east 0.0]
+foreach iterm [[$block findNet fe_clk] getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set box  [[$iterm getInst] getBBox]
+  set x    [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set side [expr {$x < $fe_x ? "west" : "east"}]
+  dict lappend halves $side [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  dict set sum_x $side [expr {[dict get $sum_x $side] + $x}]
+}
+dict for {side pins} $halves {
+  if {[llength $pins] == 0} {
+    error "clk_fe has no sink $side of its pin"
+  }
+  set x [expr {[dict get $sum_x $side] / [llength $pins]}]
+  set inst [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -load_pins $pins \
+    -location [list $x [expr {$core_y1 - 10.0}]] \
+    -buffer_name fe_clk_trunk_$side -net_name fe_clk_trunk_${side}_net]
+  lappend spine_buffers [get_full_name $inst]
+  lappend spine_nets [[[[$block findInst [get_full_name $inst]] findITerm X] getNet] getName]
+  puts [format "cts: clk_fe trunk %s with %d sinks at x %.1f" $side [llength $pins] $x]
 }
 
 detailed_placement
