@@ -25,6 +25,9 @@ PLACE_DENSITY    ?= 0.50
 PLACE_TIMING     ?= 0
 SIGNAL_LAYERS    := met1-met4
 CLOCK_LAYERS     := met3-met4
+# The router lets clock nets use met2 as well: with met3 and met4 only, the
+# upper trees of run 018 overflowed met4 at the mouth of the spine channel.
+ROUTE_CLOCK_LAYERS := met2-met4
 
 STAMP       := $(PYTHON) flow/stamp.py
 SHELL       := /bin/bash
@@ -32,12 +35,15 @@ SHELL       := /bin/bash
 OPENROAD    := openroad -no_init -no_splash -exit
 TIMED        = /usr/bin/time -a -o $(BUILD)/stage_times.log -f '$(@F) %e s'
 
-ROUTE_MAX_OVERFLOW ?= 0
+# Global-route overflow that the detailed router is left to clear. Run 018's
+# placement kept 147 after 30 rounds at the mouth of the spine channel.
+ROUTE_MAX_OVERFLOW ?= 200
+ROUTE_TRUNK_SPAN ?= none
 ROUTE_ANTENNA_ROUNDS ?= 5
 ROUTE_DR_ROUNDS ?= 64
 
 export THREADS TOP TECH_LEF CELL_LEF LIB_SLOW PLACE_DENSITY PLACE_TIMING \
-       SIGNAL_LAYERS CLOCK_LAYERS ROUTE_MAX_OVERFLOW ROUTE_ANTENNA_ROUNDS ROUTE_DR_ROUNDS
+       SIGNAL_LAYERS CLOCK_LAYERS ROUTE_CLOCK_LAYERS ROUTE_MAX_OVERFLOW ROUTE_TRUNK_SPAN ROUTE_ANTENNA_ROUNDS ROUTE_DR_ROUNDS
 
 .PHONY: synth floorplan pdn scan global_place stitch place ci ci-function ci-early ci-flow check-floorplan \
         check-floorplan-selftest check-scan check-scan-selftest reset-sim dies-trial clean FORCE

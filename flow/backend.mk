@@ -37,8 +37,8 @@ $(BUILD)/cts.odb: $(BUILD)/cts.stamp
 
 $(BUILD)/route.stamp: FORCE $(BUILD)/cts.odb
 	@$(STAMP) $@ flow/route.tcl flow/checks.tcl $(BUILD)/cts.odb $(SDC) $(LIB_SLOW) $(MACRO_LIBS) \
-	  --set SIGNAL_LAYERS=$(SIGNAL_LAYERS) --set CLOCK_LAYERS=$(CLOCK_LAYERS) --set THREADS=$(THREADS) \
-	  --set ROUTE_MAX_OVERFLOW=$(ROUTE_MAX_OVERFLOW) --set ROUTE_ANTENNA_ROUNDS=$(ROUTE_ANTENNA_ROUNDS) \
+	  --set SIGNAL_LAYERS=$(SIGNAL_LAYERS) --set ROUTE_CLOCK_LAYERS=$(ROUTE_CLOCK_LAYERS) --set THREADS=$(THREADS) \
+	  --set ROUTE_MAX_OVERFLOW=$(ROUTE_MAX_OVERFLOW) --set ROUTE_TRUNK_SPAN=$(ROUTE_TRUNK_SPAN) --set ROUTE_ANTENNA_ROUNDS=$(ROUTE_ANTENNA_ROUNDS) \
 	  --set ROUTE_DR_ROUNDS=$(ROUTE_DR_ROUNDS)
 
 $(BUILD)/route.odb: $(BUILD)/route.stamp
@@ -50,7 +50,7 @@ $(BUILD)/route.odb: $(BUILD)/route.stamp
 # detailed router's patches.
 $(BUILD)/eco.stamp: FORCE $(BUILD)/route.odb
 	@$(STAMP) $@ flow/eco.tcl flow/checks.tcl $(BUILD)/route.odb $(SDC) $(SDC_SHIFT) $(LIB_SLOW) $(LIB_TYPICAL) \
-	  $(LIB_FAST) $(MACRO_LIBS) $(RCX_FILES) --set SIGNAL_LAYERS=$(SIGNAL_LAYERS) --set CLOCK_LAYERS=$(CLOCK_LAYERS) \
+	  $(LIB_FAST) $(MACRO_LIBS) $(RCX_FILES) --set SIGNAL_LAYERS=$(SIGNAL_LAYERS) --set ROUTE_CLOCK_LAYERS=$(ROUTE_CLOCK_LAYERS) \
 	  --set THREADS=$(THREADS) --set ROUTE_ANTENNA_ROUNDS=$(ROUTE_ANTENNA_ROUNDS) --set ROUTE_DR_ROUNDS=$(ROUTE_DR_ROUNDS)
 
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp

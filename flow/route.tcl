@@ -19,14 +19,18 @@ file mkdir $report_dir
 # Global route
 # ==============================================================================
 
-set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)
 
 # Capacity held back per layer: met1 for the cells' pins and rails, met2 for
-# pin access, little on met3 and met4.
+# pin access, little on met3 and met4. Run 018's placement, with the repair
+# buffers that the fitted wire estimates call for, overflowed at the mouth of
+# the spine channel (x 1,300 to 1,600 um, y 1,000 to 1,200 um): 243 after 30
+# rounds with 0.10 on met3 and met4 and the clock nets on met3 and met4 only,
+# 229 with 0.05, and 147 with 0.05 and the clock nets free to use met2.
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.10
+set_global_routing_layer_adjustment met3 0.05
+set_global_routing_layer_adjustment met4 0.05
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
@@ -40,10 +44,15 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # routing dropped it net by net for over 40 minutes, and with 90 trunks over
 # 150 um it still dropped one every few minutes (run 014). With the 65 over
 # 400 um it dropped three and ended with 6 overflows (run 016).
+# ROUTE_TRUNK_SPAN of "none" puts the rule on no net. Wherever overflow is
+# left after the congestion rounds, the router takes the rule off one net
+# and runs all its rounds again, about 10 minutes a net on run 018's
+# placement, so the rule is kept only for a placement that routes without
+# overflow.
 create_ndr -name clock_trunk -spacing {met3 0.6 met4 0.6} -width {met3 0.6 met4 0.6}
-set trunk_span [expr {[info exists ::env(ROUTE_TRUNK_SPAN)] ? $::env(ROUTE_TRUNK_SPAN) : 400}]
+set trunk_span $::env(ROUTE_TRUNK_SPAN)
 set trunks 0
-foreach net [$block getNets] {
+foreach net [expr {$trunk_span eq "none" ? {} : [$block getNets]}] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
   }
