@@ -348,6 +348,95 @@ puts "eco: [dict size $touched] merged nets routed again"
 step_done "global route start"
 
 # ==============================================================================
+# Clock leaves over the typical slew limit
+# ==============================================================================
+
+# Sign-off holds clock-pin slew at tt to 150 ps. A leaf net whose registers
+# see more than 130 ps at tt is split by place: its registers are sorted
+# along the wider spread of the net and dealt into parts, as many as the
+# worst slew is multiples of 130 ps, and each part after the first gets a
+# copy of the leaf buffer beside it, driven from the leaf buffer's own input,
+# so every register keeps the same number of stages from the root. Hold is
+# repaired after this.
+set leaf_slew_limit 0.130
+set leaf_scene      tt_025C_1v80_func
+
+proc typical_slew {pin} {
+  utl::redirectStringBegin
+  report_slews -scenes $::leaf_scene $pin
+  set log [utl::redirectStringEnd]
+  if {![regexp {\^ [-\d.]+:([-\d.]+) v [-\d.]+:([-\d.]+)} $log -> rise fall]} {
+    error "unread slew report for $pin: $log"
+  }
+  return [expr {max($rise, $fall)}]
+}
+
+set split_nets  0
+set leaf_copies 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set sinks  {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal] && [regexp {__s?df|__dlxtn} [$master getName]]} {
+      set box [[$iterm getInst] getBBox]
+      lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  if {$driver eq "" || [llength $sinks] < 2 ||
+      ![regexp {__clkbuf_[0-9]+$} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set worst 0.0
+  foreach sink $sinks {
+    set iterm [lindex $sink 0]
+    set worst [expr {max($worst, [typical_slew [[$iterm getInst] getName]/[[$iterm getMTerm] getName]])}]
+  }
+  if {$worst <= $leaf_slew_limit} {
+    continue
+  }
+  set parts [expr {min([llength $sinks], int(ceil($worst / $leaf_slew_limit)))}]
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -real -index $axis $sinks]
+  set leaf   [$driver getInst]
+  set input  [[$leaf findITerm A] getNet]
+  for {set part 1} {$part < $parts} {incr part} {
+    set first [expr {$part * [llength $sorted] / $parts}]
+    set last  [expr {($part + 1) * [llength $sorted] / $parts - 1}]
+    set name  [$leaf getName]_split_$part
+    set copy  [odb::dbInst_create $block [$leaf getMaster] $name]
+    set copy_net [odb::dbNet_create $block ${name}_net]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $input
+    [$copy findITerm X] connect $copy_net
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink [lrange $sorted $first $last] {
+      lassign $sink iterm x y
+      $iterm disconnect
+      $iterm connect $copy_net
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [expr {$last - $first + 1}]
+    $copy setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+    $copy setPlacementStatus PLACED
+    incr leaf_copies
+  }
+  incr split_nets
+}
+puts "eco: $split_nets clock leaf nets over [expr {round($leaf_slew_limit * 1000)}] ps at tt split, $leaf_copies leaf buffers added"
+step_done "clock leaf split"
+
+# ==============================================================================
 # Repair
 # ==============================================================================
 
