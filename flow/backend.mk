@@ -36,7 +36,7 @@ $(BUILD)/cts.odb: $(BUILD)/cts.stamp
 	STAGE_DIR=$(BUILD) SDC=$(SDC) CTS_PHASE=shift $(TIMED) $(OPENROAD) flow/cts.tcl 2>&1 | tee -a $(BUILD)/cts.log
 
 $(BUILD)/route.stamp: FORCE $(BUILD)/cts.odb
-	@$(STAMP) $@ flow/route.tcl flow/checks.tcl $(BUILD)/cts.odb $(SDC) $(LIB_SLOW) $(MACRO_LIBS) \
+	@$(STAMP) $@ flow/route.tcl flow/checks.tcl $(BUILD)/cts.odb $(SDC) $(LIB_SLOW) $(LIB_TYPICAL) $(LIB_FAST) $(MACRO_LIBS) \
 	  --set SIGNAL_LAYERS=$(SIGNAL_LAYERS) --set ROUTE_CLOCK_LAYERS=$(ROUTE_CLOCK_LAYERS) --set THREADS=$(THREADS) \
 	  --set ROUTE_MAX_OVERFLOW=$(ROUTE_MAX_OVERFLOW) --set ROUTE_TRUNK_SPAN=$(ROUTE_TRUNK_SPAN) --set ROUTE_ANTENNA_ROUNDS=$(ROUTE_ANTENNA_ROUNDS) \
 	  --set ROUTE_DR_ROUNDS=$(ROUTE_DR_ROUNDS)

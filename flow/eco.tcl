@@ -536,7 +536,7 @@ puts "eco: [dict size $changed_insts] cells new, moved or resized, $rerouted rou
 # that is not there: 14,594 cleared nets on run 012's database took 32 to
 # 37 minutes here.
 global_route -end_incremental \
-  -congestion_iterations  10 \
+  -congestion_iterations  3 \
   -allow_congestion \
   -congestion_report_file $report_dir/eco_congestion.rpt
 step_done "global route end"

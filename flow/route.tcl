@@ -8,8 +8,33 @@ source [file join [file dirname [info script]] checks.tcl]
 set_thread_count $::env(THREADS)
 read_db $::env(STAGE_DIR)/cts.odb
 
+# Timing at ss, tt and ff in the functional mode, one scene a corner, so
+# that repair at global route meets hold at every corner before detailed
+# routing. Hold repair after routing reroutes every net that it touches, and
+# on run 017's route an ECO of 8,979 cells took 58 minutes of incremental
+# global routing and left the detailed router 120,884 violations after its
+# first round. The SRAMs have a typical view only, which serves every
+# corner; the SDC carries their extra derate.
 set ::clock_tree_built 1
-load_timing
+foreach lib [list $::env(LIB_SLOW) $::env(LIB_TYPICAL) $::env(LIB_FAST) {*}$::env(MACRO_LIBS)] {
+  read_liberty $lib
+}
+proc read_func_mode {} {
+  utl::teeStringBegin
+  read_sdc -mode func $::env(SDC)
+  set log [utl::teeStringEnd]
+  if {[regexp -all -line {^\[(WARNING|ERROR) STA-[0-9]+\]} $log] > 0} {
+    error "STA warnings while reading $::env(SDC)"
+  }
+}
+read_func_mode
+foreach {scene lib} [list ss_func $::env(LIB_SLOW) tt_func $::env(LIB_TYPICAL) ff_func $::env(LIB_FAST)] {
+  define_scene $scene -mode func -liberty [concat $lib $::env(MACRO_LIBS)]
+}
+set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0}
+set_layer_parasitics
+set_wire_rc -signal -layer met2
+set_wire_rc -clock  -resistance 0.0006 -capacitance 0.00018
 
 set block      [ord::get_db_block]
 set report_dir $::env(STAGE_DIR)/reports
@@ -109,6 +134,12 @@ route_globally "before repair"
 # ==============================================================================
 
 estimate_parasitics -global_routing
+# The port budgets count from the mean clock arrival at the time the SDC is
+# read, so it is read again on the routed estimate, as in the clock-tree
+# stage. Read before the estimate, run 018's ports showed -2.96 ns of hold
+# and -1.75 ns of setup that the placement estimate did not have.
+read_func_mode
+estimate_parasitics -global_routing
 
 puts "route: timing with global-route parasitics, slow corner"
 report_worst_slack -max
@@ -135,6 +166,9 @@ unset_case_analysis $test_ports
 repair_design -slew_margin 5 -cap_margin 5
 set_case_analysis 0 $test_ports
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 6 -skip_pin_swap
+set instances_before [llength [$block getInsts]]
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+puts "route: [expr {[llength [$block getInsts]] - $instances_before}] hold buffers inserted at global route"
 
 set locked {}
 foreach inst [$block getInsts] {
@@ -152,6 +186,12 @@ foreach inst $locked {
 check_placement -verbose
 
 route_globally "after repair"
+estimate_parasitics -global_routing
+# The port budgets count from the mean clock arrival at the time the SDC is
+# read, so it is read again on the routed estimate, as in the clock-tree
+# stage. Read before the estimate, run 018's ports showed -2.96 ns of hold
+# and -1.75 ns of setup that the placement estimate did not have.
+read_func_mode
 estimate_parasitics -global_routing
 
 puts "route: timing after repair at global route, slow corner"
