@@ -127,39 +127,31 @@ proc route_globally {label} {
   puts "route: global route $label left $overflow overflow (at most $::env(ROUTE_MAX_OVERFLOW) allowed)"
 }
 
-route_globally "before repair"
-
 # ==============================================================================
-# Timing at global route
+# Repair before global routing
 # ==============================================================================
 
-estimate_parasitics -global_routing
-# The port budgets count from the mean clock arrival at the time the SDC is
-# read, so it is read again on the routed estimate, as in the clock-tree
-# stage. Read before the estimate, run 018's ports showed -2.96 ns of hold
-# and -1.75 ns of setup that the placement estimate did not have.
-read_func_mode
-estimate_parasitics -global_routing
-
-puts "route: timing with global-route parasitics, slow corner"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
-  -format full_clock_expanded > $report_dir/global_route_setup.rpt
-
-# ==============================================================================
-# Repair at global route
-# ==============================================================================
-
-# Wire loads from the global route replace the placement estimate. Repaired
-# and new cells are legalized with the rest locked, and the design is routed
-# globally again. Incremental global routing during the repair held
-# repair_design in its first pass for over 20 minutes (run 014).
+# Repaired and new cells are legalized with the rest locked, and the design
+# is then routed globally once. Up to run 018 the stage routed globally,
+# repaired on that estimate and routed again; with overflow left, the repair
+# did not end (below), and each global route of run 018 took 16 minutes.
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+
+# The repair works on the placement estimate. On the global-route estimate,
+# with overflow left, every repeater that repair_design inserts reroutes its
+# nets and recounts the overflow of the whole grid (FastRoute's
+# getOverflow2Dmaze under ensureWireParasitic), and run 018's first pass had
+# not ended after 27 minutes. One resistance serves every layer here, so it
+# is the mean that run 017's routed nets of over 500 um carried (1.2 to
+# 1.3 ohm/um), not the met2 figure, which includes the vias of short nets
+# and built chains of clkbuf_1 at placement.
+set_wire_rc -signal -resistance 0.0013 -capacitance 0.000192
+estimate_parasitics -placement
+read_func_mode
+estimate_parasitics -placement
 
 set test_ports [get_ports {scan_mode scan_en}]
 unset_case_analysis $test_ports
@@ -194,7 +186,7 @@ estimate_parasitics -global_routing
 read_func_mode
 estimate_parasitics -global_routing
 
-puts "route: timing after repair at global route, slow corner"
+puts "route: timing after repair at global route, ss, tt and ff"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -208,9 +200,9 @@ if {[info exists ::env(ROUTE_GLOBAL_ONLY)] && $::env(ROUTE_GLOBAL_ONLY)} {
   exit 0
 }
 
-# Detailed routing starts only from a setup slack within reach of repair
-# after extraction.
-set setup_floor -0.30
+# Detailed routing starts only from a setup slack within reach of the repair
+# after extraction, in the ECO stage.
+set setup_floor -1.00
 set setup_slack [sta::worst_slack_cmd max]
 if {$setup_slack < $setup_floor * 1e-9} {
   puts [format "route: setup slack %.3f ns is below %.2f ns, detailed route not started" \
