@@ -39,11 +39,13 @@ TIMED        = /usr/bin/time -a -o $(BUILD)/stage_times.log -f '$(@F) %e s'
 # placement kept 147 after 30 rounds at the mouth of the spine channel.
 ROUTE_MAX_OVERFLOW ?= 200
 ROUTE_TRUNK_SPAN ?= none
+# 0 leaves the post-route ECO's edits out (flow/eco.tcl)
+ECO_EDITS ?= 1
 ROUTE_ANTENNA_ROUNDS ?= 5
 ROUTE_DR_ROUNDS ?= 64
 
 export THREADS TOP TECH_LEF CELL_LEF LIB_SLOW PLACE_DENSITY PLACE_TIMING \
-       SIGNAL_LAYERS CLOCK_LAYERS ROUTE_CLOCK_LAYERS ROUTE_MAX_OVERFLOW ROUTE_TRUNK_SPAN ROUTE_ANTENNA_ROUNDS ROUTE_DR_ROUNDS
+       SIGNAL_LAYERS CLOCK_LAYERS ROUTE_CLOCK_LAYERS ROUTE_MAX_OVERFLOW ROUTE_TRUNK_SPAN ECO_EDITS ROUTE_ANTENNA_ROUNDS ROUTE_DR_ROUNDS
 
 .PHONY: synth floorplan pdn scan global_place stitch place ci ci-function ci-early ci-flow check-floorplan \
         check-floorplan-selftest check-scan check-scan-selftest reset-sim dies-trial clean FORCE

@@ -51,7 +51,7 @@ $(BUILD)/route.odb: $(BUILD)/route.stamp
 $(BUILD)/eco.stamp: FORCE $(BUILD)/route.odb
 	@$(STAMP) $@ flow/eco.tcl flow/checks.tcl $(BUILD)/route.odb $(SDC) $(SDC_SHIFT) $(LIB_SLOW) $(LIB_TYPICAL) \
 	  $(LIB_FAST) $(MACRO_LIBS) $(RCX_FILES) --set SIGNAL_LAYERS=$(SIGNAL_LAYERS) --set ROUTE_CLOCK_LAYERS=$(ROUTE_CLOCK_LAYERS) \
-	  --set THREADS=$(THREADS) --set ROUTE_ANTENNA_ROUNDS=$(ROUTE_ANTENNA_ROUNDS) --set ROUTE_DR_ROUNDS=$(ROUTE_DR_ROUNDS)
+	  --set THREADS=$(THREADS) --set ECO_EDITS=$(ECO_EDITS) --set ROUTE_ANTENNA_ROUNDS=$(ROUTE_ANTENNA_ROUNDS) --set ROUTE_DR_ROUNDS=$(ROUTE_DR_ROUNDS)
 
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	STAGE_DIR=$(BUILD) SDC=$(SDC) ECO_PHASE=extract $(TIMED) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/eco.log

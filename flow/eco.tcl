@@ -186,6 +186,14 @@ proc report_figures {label} {
 report_figures "routed database, extracted"
 step_done "figures before"
 
+# ECO_EDITS = 0 writes the routed database unchanged, with the figures above
+# as its record, for a run whose reroute would not end in time.
+if {!$::env(ECO_EDITS)} {
+  puts "eco: edits left out (ECO_EDITS = 0), routed database written unchanged"
+  write_db $stage_dir/eco.odb
+  exit
+}
+
 # ==============================================================================
 # Incremental global route
 # ==============================================================================
