@@ -190,6 +190,20 @@ repair took about 3 minutes: 802 slew violations, 711 cells resized and 96
 buffers, 38 setup endpoints, 4 hold buffers. The ECO's incremental global
 route takes 3 congestion rounds.
 
+Antenna repair at global route
+------------------------------
+
+With 136 overflows left after the repair, the route stage's antenna repair
+(repair_antennas, 5 rounds, 30% ratio margin) found 2,260 violations, put
+722 jumpers on 662 nets and 7,004 diodes in its first round, and then
+rerouted 7,130 nets. The reroute runs FastRoute's maze routing over the
+congested grid for each update (gdb: repairAntennas, then
+GlobalRouter::updateDirtyRoutes, then FastRouteCore::mazeRouteMSMD) and had
+not ended after 25 minutes, so the stage was stopped. Run 017, with no
+overflow, repaired 2,660 nets down to 1 in the same stage. The route of run
+018 was then started again with ROUTE_ANTENNA_ROUNDS = 0 (section 7), which
+leaves the antenna repair to the ECO stage after detailed routing.
+
 6. Finding left open: the placement estimate
 ============================================
 

@@ -29,17 +29,41 @@ the tables and the lane band.
 The design is **not signed off**. Only a SIGNOFF PASS verdict of the
 `signoff` command is signed off, and the last full run (run 017) ended
 SIGNOFF FAIL with 22 checks passing. The RTL, the reference model and the
-testbench pass every run, with coverage and mutants. The flow now routes the block with no
-global-route overflow and no detailed-route violation, the clock trees are
-built from clock gates cloned to their registers, and hold misses by at most
-0.16 ns at any corner. Still open, each in `signoff/pending` with its figure:
-setup at clock-gate enables (-2.38 ns at ss, 115 endpoints), slew after
-routing, the clock-pin slew at tt, 113 nets over the antenna ratio and the
-port buffers. A post-route ECO stage that repairs slew, capacitance and
-hold at every corner and mode on the routed database (flow/eco.tcl) is
-written and was tried on the routed database of run 012, where its
-incremental reroute of 14,594 nets took 34 minutes ahead of detailed
-routing. It is not yet a stage of make and was not part of run 017.
+testbench pass every run, with coverage and mutants.
+
+Run 017 routed with no global-route overflow and no detailed-route
+violation, and its route, DRC and LVS are clean. Open in it, each in
+`signoff/pending` with its figure: setup at clock-gate enables (-2.38 ns at
+ss), slew after routing (27,779 pins at ss), the clock-pin slew at tt, 113
+nets over the antenna ratio, 420 ports without a buffer, and hold within
+0.16 ns.
+
+The causes read from run 017's routed database, and what the flow does about
+them since (runs/018-parasitics-and-leaves.rst):
+
+- Every estimate before extraction used the technology LEF's wire figures,
+  about half of the extracted capacitance. The estimates now use per-layer
+  figures fitted to run 017's extraction.
+- Gate clones served 32 registers with no bound on their spread (median leaf
+  net 523 um, mostly met1 and met2). Clones now serve at most 20 registers
+  within 250 um.
+- clk_fe now takes two trunks, east and west of its pin.
+- The placement stage puts a buffer at every port.
+- The route stage repairs hold at ss, tt and ff before detailed routing.
+- The post-route ECO (flow/eco.tcl) is now a stage of make between route and
+  finish. It repairs slew, capacitance, setup and hold at ss, tt and ff in
+  both modes on the extracted route. It also splits clock leaf nets over
+  130 ps at tt and repairs antennas after detailed routing.
+
+Run 018 took these changes to global routing. The repair buffers that the
+fitted estimates call for left 136 overflows at the mouth of the spine
+channel, where run 017 had none. With that overflow, the route stage's
+antenna repair (7,004 diodes in its first round) did not end in 25 minutes
+and was stopped. Run 018's detailed route was started again with the
+antenna repair left to the ECO stage; its figures are in the run record.
+The ECO stage has not yet completed on a routed database: on run 017's
+route, its reroute of 15,803 nets took 58 minutes of incremental global
+routing and left 120,884 detailed-route violations after the first round.
 
 ## Size
 
@@ -50,7 +74,9 @@ of about 37,000 cells. The Implementation Plan gives the reasons in section
 9.6: the burst queues hold each burst's seed and first two scramble words,
 and sequential cells are two thirds of the area. Placement then adds the
 repair buffers, and the clock-tree stage the gate clones and tree buffers
-(50,544 cells after it, run 017).
+(50,544 cells after it, run 017). With the fitted wire estimates, the port
+buffers and gate clones of at most 20 registers, run 018 placed 55,117 cells
+and had 59,937 after the clock-tree stage (taps left out).
 
 ## RTL freeze
 
@@ -77,12 +103,12 @@ renamed once before the finish stage (runs/017-clean-route.rst).
 | Mutants | 85% of 30 and 70% of 20 caught | 28 of 30, 19 of 20 | cbcbffc, signoff func5 | met |
 | Four-state reset simulation | no control output unknown after reset | every group known for 64 cycles after release, scan_out included, on the routed netlist | e5058f2, run 017 | met |
 | Cells (synthesis) | about 37,000; DIES from 2 to 8 | 40,136 at DIES 2 (Yosys's count; sign-off counts 40,130) | e5058f2, run 017 | DIES set to 2 |
-| Setup at ss, placed, ideal clocks | worst slack no worse than -0.67 ns | +0.17 ns, TNS 0 | e5058f2, run 017 | met |
+| Setup at ss, placed, ideal clocks | worst slack no worse than -0.67 ns | +0.17 ns, TNS 0 (LEF wire figures); -0.12 ns, TNS -0.93 ns with the fitted wire figures | e5058f2, run 017; 4cd3342, run 018 | met |
 | Starting utilization and outline | 46% at 1.6:1, long side east-west | 46.0%, 2,746.66 x 1,708.16 um core, 1.5994:1 die | e5058f2, `make ci` on a clean clone | met |
 | Floorplan targets | channels, orientations, pin sides, layers | 15 of 15 items of `make check-floorplan` | e5058f2, `make ci` on a clean clone | met |
 | Scan chains | 8 balanced chains, lockup latches, falling-edge heads, no synchronizer tail, scan_out held low outside scan mode | 8 chains of 2,158 to 2,159 flops, 8 lockup latches, 7 of 7 items of `make check-scan` | e5058f2, `make ci` on a clean clone | met |
 | Scan shift simulation | every chain shifts a pattern | 8 of 8 chains shift with no mismatch on the routed netlist | e5058f2, run 017 | met |
-| Global route | no overflow | 0 overflows on met1 to met4 before and after repair | e5058f2, run 017 | met |
+| Global route | no overflow | 0 overflows on met1 to met4 before and after repair (run 017); 136 after repair, at the mouth of the spine channel, with the repair buffers of the fitted estimates (run 018) | e5058f2, run 017; e9625a9, run 018 | met in run 017, open in run 018 |
 | Detailed route | no violation | 0 violations, in 50 min on eight threads; LVS and the kit's DRC deck clean | e5058f2, run 017 | met |
 | clk_core insertion and skew | 3.5 ns, 0.7 ns | 5.225 ns, 1.665 ns at ss; 2.885 ns, 0.895 ns at tt; 1.873 ns, 0.556 ns at ff; routed and extracted (7.784 ns, 3.345 ns at ss in run 012) | e5058f2, run 017 | open |
 | clk_cfg insertion and skew | 3.5 ns, 0.7 ns | 4.163 ns, 1.733 ns at ss; 2.379 ns, 1.039 ns at tt; 1.579 ns, 0.687 ns at ff | e5058f2, run 017 | open |
@@ -127,7 +153,7 @@ KLayout with its Python module, GNU make, Python 3.11, and the sky130A PDK at
 |---|---|
 | `make ci` | the test command: sign-off of the function (lock, design, bench, coverage, mutants), the four-state reset simulation, the flow through global placement and scan stitching with the floorplan and scan checks and their self-tests, and the early sign-off of the stitched database |
 | `make synth`, `floorplan`, `pdn`, `scan`, `global_place`, `stitch`, `place` | one stage each; a stage runs again only when the content of its inputs changes |
-| `make cts`, `route`, `finish`, `gds` | clock trees, routing, fill with extraction, and the GDS |
+| `make cts`, `route`, `eco`, `finish`, `gds` | clock trees, routing, the post-route ECO on the extracted route, fill with extraction, and the GDS |
 | `make views` | the hand-off views: abstract LEF, netlists with and without power pins, a Liberty model and SPEF per corner, the SDC of each mode resolved at each corner, the GDS |
 | `make signoff RUN=NNN` | the block from a clean checkout to GDS and views, the sign-off command on that build folder, and the project's own scripts, with one summary (`signoff_summary.txt` and `own_scripts/` in the build folder); RUN names the run in every generated figure; it takes hours and runs outside CI |
 | `make hold-doc RUN=NNN`, `make pin-order RUN=NNN`, `make integration-doc RUN=NNN` | rewrite the generated tables of the hold report and the integration notes from the routed database |
@@ -136,7 +162,12 @@ KLayout with its Python module, GNU make, Python 3.11, and the sky130A PDK at
 | `make clock-report`, `make hold-report` | clock insertion and skew, and hold-cell area and worst hold per corner, mode and clock pair, on the routed block |
 | `make dies-trial DIES=N` | synthesizes a copy of the RTL with another DIES |
 
-The test command is `make ci`, which CI calls through `.ci/run`. Global
-routing stops the route stage when it leaves overflow; `make route
-ROUTE_MAX_OVERFLOW=N` lets detailed routing start with up to N overflows
-left, as run 012 did.
+The test command is `make ci`, which CI calls through `.ci/run`. The route
+stage stops when global routing leaves more than ROUTE_MAX_OVERFLOW overflows
+(200 by default; run 017 left none, run 018 136). ROUTE_ANTENNA_ROUNDS sets
+the rounds of antenna repair at global route (5; 0 leaves it to the ECO
+stage), ROUTE_TRUNK_SPAN puts double width and spacing on clock nets longer
+than the span in um (none by default, since the router drops the rule one
+net at a time while overflow is left), and ECO_EDITS=0 passes the routed
+database through the ECO stage unchanged. Each of these is part of its
+stage's stamp.
