@@ -29,7 +29,10 @@ clk_core reaches 5.225 ns of insertion and 1.665 ns of skew at ss and meets
 both limits only at ff (RF-6 open), and clk_cfg reaches 4.163 ns at ss. The
 hold report of run 017 found clk_cfg to clk_core at +0.186 ns at ss and
 +0.001 ns at tt, and the only hold misses inside clk_cfg (-0.104 ns at ss,
--0.155 ns at tt), within fce_regs (RF-9 partial). A row reads pass when every
+-0.155 ns at tt), within fce_regs (RF-9 partial). Run 018 (commit e9625a9)
+estimated wires with figures fitted to run 017's extraction, which added
+repair buffers: its global route left 136 overflows at the mouth of the
+spine channel, and it has not been through sign-off. A row reads pass when every
 test that covers it passes, partial when some do, open when none has run or
 passed, and done when the recorded run settles it.
 
