@@ -45,6 +45,7 @@
     "plusargs": [
       "+test=workload",
       "+test=reset_core",
+      "+test=reset_core_axi",
       "+test=reset_cfg",
       "+test=reset_fe",
       "+test=errors",

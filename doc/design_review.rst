@@ -174,3 +174,45 @@ core_up_q of fce_regs held at  survives    With three clk_core reset stages the 
                                            synchronizer resolves the pin an edge late, which
                                            a zero-delay simulation does not produce.
 ============================== =========== ===================================================
+
+3. Coverage of the core-reset paths
+===================================
+
+With the third clk_core reset stage, the reset_core run no longer reached
+the branch of fce_regs that refuses an access while the core is in reset.
+The reset_core_axi run offers SUMMARY and SEED reads and SCRAMBLE writes at
+five timings around a fall of rst_core_n (in the clk_cfg cycle of the fall
+at three offsets, one cycle before it, and while the pin is held low). An
+access accepted between the fall and the release must end with SLVERR and
+leave a written word unchanged, and one accepted after the release must
+wait at least three clk_core cycles and complete normally. The run fails on
+a copy of fce_regs that answers OKAY in that branch (9 errors), and every
+other run passes on that copy.
+
+The function sign-off on the testbench of this change (build/signoff/cov18)
+gave 12 of 12 runs BENCH PASS, 100% of lines (1,058) and 99.23% of branches
+(385 of 388). The three branches left are listed below. Mutants were run on
+a copy of the configuration with the same run list: 28 of 30 and 19 of 20,
+with the same survivors as in section 2.
+
+============================== =====================================================
+Branch                         Reason
+============================== =====================================================
+fce_regs.sv:272, else of       ST_CORE_START with the core ready and the previous
+!core_ack                      acknowledge still high. The acknowledge falls one
+                               clk_core edge after the request, and the next access
+                               takes at least three clk_cfg cycles to return. This
+                               was reasoned, not proven.
+fce_lane.sv:330, else          Missed before this change as well
+fce_reset_sync.sv:47           The scan-mode bypass, which no functional run selects
+============================== =====================================================
+
+The run found three points that the Interface Specification leaves open:
+the read data returned with SLVERR (the RTL returns 0), the clock in which
+a port "can still complete a transfer in the first three cycles after a
+reset pin falls" (the AXI handshake lands on the second clk_cfg edge after
+the fall, up to 53.1 ns later), and whether a write accepted shortly
+before the fall and answered SLVERR may still change its word. In a copy of
+the testbench outside sign-off, SCRAMBLE writes accepted 40 to 67 ns before
+the fall were answered SLVERR and still written. The run checks an
+unchanged word only for writes accepted after the fall.

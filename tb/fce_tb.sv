@@ -3257,6 +3257,229 @@ module fce_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Test: reset_core_axi
+  // ---------------------------------------------------------------------------
+
+  realtime core_reset_fell_at;
+  realtime core_reset_rose_at;
+
+  task automatic core_reset_fall();
+    set_rst_core(1'b0);
+    core_reset_fell_at = $realtime;
+    model.reset_core();
+    dma_restart();
+  endtask
+
+  // One access to a clk_core address, driven on the pins cycle by cycle. The
+  // loop counts clk_cfg cycles from 0: the access is offered in offer_cycle,
+  // rst_core_n falls fall_at ns after the edge of fall_cycle and rises in
+  // release_cycle. accepted_at is the clk_cfg edge of the handshake.
+  task automatic access_across_core_reset(input bit write, input logic [15:0] addr, input logic [31:0] value,
+                                          input int offer_cycle, input int fall_cycle, input realtime fall_at,
+                                          input int release_cycle, output realtime accepted_at,
+                                          output logic [1:0] resp, output logic [31:0] rdata);
+    realtime edge_at;
+    bit      offered;
+    bit      accepted;
+    bit      answered;
+    int      waited;
+    accepted_at = -1.0;
+    resp        = 'x;
+    rdata       = 'x;
+    offered     = 1'b0;
+    accepted    = 1'b0;
+    answered    = 1'b0;
+    waited      = 0;
+    for (int cycle = 0; cycle <= release_cycle || !answered; cycle++) begin
+      @(posedge clk_cfg);
+      edge_at = $realtime;
+
+      // Reset pin ahead of the inputs
+      if (cycle == fall_cycle && fall_at < CFG_DRIVE) begin
+        #(fall_at);
+        core_reset_fall();
+      end
+      #(edge_at + CFG_DRIVE - $realtime);
+
+      // Inputs
+      if (cycle == release_cycle) begin
+        set_rst_core(1'b1);
+        core_reset_rose_at = $realtime;
+      end
+      if (accepted) begin
+        axi_awvalid = 1'b0;
+        axi_wvalid  = 1'b0;
+        axi_arvalid = 1'b0;
+        axi_awaddr  = 16'($urandom);
+        axi_araddr  = 16'($urandom);
+        axi_wdata   = $urandom;
+      end
+      else if (cycle == offer_cycle) begin
+        offered = 1'b1;
+        if (write) begin
+          axi_awaddr  = addr;
+          axi_wdata   = value;
+          axi_wstrb   = 4'hF;
+          axi_awvalid = 1'b1;
+          axi_wvalid  = 1'b1;
+        end
+        else begin
+          axi_araddr  = addr;
+          axi_arvalid = 1'b1;
+        end
+      end
+
+      // Reset pin behind the inputs
+      if (cycle == fall_cycle && fall_at >= CFG_DRIVE) begin
+        #(edge_at + fall_at - $realtime);
+        core_reset_fall();
+      end
+
+      // Outputs, at the falling edge of clk_core late in the clk_cfg cycle
+      #(edge_at + 1.5 * period - $realtime);
+      if (offered && !accepted) begin
+        if (write ? (axi_awready === 1'b1 && axi_wready === 1'b1) : (axi_arready === 1'b1)) begin
+          accepted    = 1'b1;
+          accepted_at = edge_at + 2.0 * period;
+          waited      = 0;
+        end
+      end
+      else if (accepted && write && axi_bvalid === 1'b1 && axi_bready) begin
+        resp     = axi_bresp;
+        answered = 1'b1;
+      end
+      else if (accepted && !write && axi_rvalid === 1'b1 && axi_rready) begin
+        resp     = axi_rresp;
+        rdata    = axi_rdata;
+        answered = 1'b1;
+      end
+      if (offered)
+        waited++;
+      if (offered && !accepted && waited > 64) begin
+        fail($sformatf("access to %04h not accepted in 64 clk_cfg cycles", addr));
+        break;
+      end
+      if (accepted && !answered && waited > AXI_TIMEOUT) begin
+        fail($sformatf("access to %04h without response in %0d clk_cfg cycles", addr, AXI_TIMEOUT));
+        break;
+      end
+    end
+    @(posedge clk_cfg);
+    #(CFG_DRIVE);
+    axi_awvalid = 1'b0;
+    axi_wvalid  = 1'b0;
+    axi_arvalid = 1'b0;
+    if (!rst_core_n) begin
+      set_rst_core(1'b1);
+      core_reset_rose_at = $realtime;
+    end
+  endtask
+
+  // Accesses to clk_core registers around a reset of clk_core, with the
+  // engine stopped so that the tables are open to the port. An access taken
+  // between the fall of rst_core_n and its release must end with SLVERR and
+  // change nothing. One offered while the reset is held waits until clk_core
+  // is out of reset and is then served.
+  task automatic test_reset_core_axi();
+    logic [15:0] addr;
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [31:0] rdata;
+    logic [1:0]  resp;
+    realtime     accepted_at;
+    realtime     fall_at;
+    string       what;
+    bit          write;
+    int          index;
+    int          offer_cycle;
+    int          fall_cycle;
+    int          landed;
+    int          served;
+
+    start_up(16);
+    clear_errors();
+    landed = 0;
+    served = 0;
+
+    // Timing 0 to 2: offered in the cycle in which rst_core_n falls, at three
+    // phases; 3: offered one cycle before the fall; 4: offered while held
+    for (int timing = 0; timing < 5; timing++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        index = 3 * timing + kind;
+        write = (kind == 2);
+        case (kind)
+          0:       addr = summary_address(index % CHANNELS, index % 2, 1);
+          1:       addr = 16'(REG_SEED + 4 * (index % 16));
+          default: addr = 16'(REG_SCRAMBLE + 4 * (100 + index));
+        endcase
+        value = 32'h5EED_0000 + 32'(index);
+        case (timing)
+          0:       fall_at = 0.2;
+          1:       fall_at = CFG_DRIVE + 1.0;
+          2:       fall_at = period + 0.2;
+          default: fall_at = 0.2;
+        endcase
+        offer_cycle = (timing == 4) ? 5 : 1;
+        fall_cycle  = (timing == 3) ? 2 : 1;
+        if (write)
+          what = $sformatf("write to %04h at timing %0d", addr, timing);
+        else
+          what = $sformatf("read of %04h at timing %0d", addr, timing);
+
+        access_across_core_reset(write, addr, value, offer_cycle, fall_cycle, fall_at, fall_cycle + 12,
+                                 accepted_at, resp, rdata);
+        wait_core_ready();
+        if (accepted_at < 0.0)
+          continue;
+
+        // Taken while clk_core was in reset or entering it
+        if (accepted_at > core_reset_fell_at && accepted_at < core_reset_rose_at) begin
+          landed++;
+          if (resp !== RESP_SLVERR)
+            fail($sformatf("%s, accepted %0.1f ns after rst_core_n fell, answered %b, expected SLVERR", what,
+                           accepted_at - core_reset_fell_at, resp));
+        end
+
+        // Taken after the release
+        else if (accepted_at > core_reset_rose_at) begin
+          served++;
+          if (accepted_at < core_reset_rose_at + 3.0 * period)
+            fail($sformatf("%s accepted %0.1f ns after rst_core_n rose, before clk_core left reset", what,
+                           accepted_at - core_reset_rose_at));
+          if (resp !== RESP_OKAY)
+            fail($sformatf("%s, accepted after the release, answered %b", what, resp));
+          if (write && resp === RESP_OKAY)
+            model.scrambles[100 + index] = value;
+          if (!write && resp === RESP_OKAY) begin
+            expected = (kind == 0) ? model.summary[index % CHANNELS][index % 2][1] : model.seeds[index % 16];
+            if (rdata !== expected)
+              fail($sformatf("%s, accepted after the release, returned %08h, expected %08h", what, rdata,
+                             expected));
+          end
+        end
+        else begin
+          fail($sformatf("%s accepted before rst_core_n fell", what));
+        end
+
+        if (timing < 4 && !(accepted_at > core_reset_fell_at && accepted_at < core_reset_rose_at))
+          fail($sformatf("%s was not accepted while rst_core_n was low, so the case was not reached", what));
+        if (timing == 4 && accepted_at < core_reset_rose_at)
+          fail($sformatf("%s, offered while rst_core_n was held low, was accepted before the release", what));
+
+        // A refused write leaves the word as it was
+        if (write)
+          expect_read(addr, model.scrambles[100 + index], $sformatf("SCRAMBLE[%0d] after the %s", 100 + index,
+                                                                     what));
+      end
+    end
+    note($sformatf("%0d accesses taken during a reset of clk_core, %0d served after the release", landed, served));
+
+    check_tables("reset_core_axi", 1);
+    check_error_register("reset_core_axi");
+    expect_read(REG_STATUS, 32'h1, "STATUS after the resets of clk_core");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Test: reset_cfg
   // ---------------------------------------------------------------------------
 
@@ -3660,7 +3883,7 @@ module fce_tb;
     check_expected_data();
     note($sformatf("test %s, clk_core period %0.3f ns", test_name, period));
     if (!(test_name inside {"workload", "wrap_gaps", "errors", "thresholds", "record_full", "axi", "reset_fe",
-                            "reset_core", "reset_cfg", "phase", "slip"})) begin
+                            "reset_core", "reset_core_axi", "reset_cfg", "phase", "slip"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_test();
     end
@@ -3742,6 +3965,14 @@ module fce_tb;
     @(test_start);
     if (test_name == "reset_core") begin
       test_reset_core();
+      finish_test();
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "reset_core_axi") begin
+      test_reset_core_axi();
       finish_test();
     end
   end
