@@ -98,9 +98,9 @@ renamed once before the finish stage (runs/017-clean-route.rst).
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
 | Compare throughput | 32 bytes per clk_core cycle | 32.002 | e77c6fe, signoff bench (func4); e5058f2, run 017 | met |
-| Testbench runs | every run ends BENCH PASS | 11 of 11 runs pass (17 of 17 items) | e5058f2, run 017 | met |
-| Coverage | 90% of lines and branches | 99.43% of lines, 98.97% of branches, two exclusions with reasons | cbcbffc, signoff func5 | met |
-| Mutants | 85% of 30 and 70% of 20 caught | 28 of 30, 19 of 20 | cbcbffc, signoff func5 | met |
+| Testbench runs | every run ends BENCH PASS | 12 of 12 runs pass (18 of 18 items) | 305be75, signoff bench (cov18) | met |
+| Coverage | 90% of lines and branches | 100% of lines (1,058), 99.23% of branches (385 of 388), two exclusions with reasons | 305be75, signoff coverage (cov18) | met |
+| Mutants | 85% of 30 and 70% of 20 caught | 28 of 30, 19 of 20 (the 12-run list, on a copy of the configuration) | 305be75, signoff mutants | met |
 | Four-state reset simulation | no control output unknown after reset | every group known for 64 cycles after release, scan_out included, on the routed netlist | e5058f2, run 017 | met |
 | Cells (synthesis) | about 37,000; DIES from 2 to 8 | 40,136 at DIES 2 (Yosys's count; sign-off counts 40,130) | e5058f2, run 017 | DIES set to 2 |
 | Setup at ss, placed, ideal clocks | worst slack no worse than -0.67 ns | +0.17 ns, TNS 0 (LEF wire figures); -0.12 ns, TNS -0.93 ns with the fitted wire figures | e5058f2, run 017; 4cd3342, run 018 | met |
