@@ -1,0 +1,83 @@
+.. ----------------------------------------------------------------------------
+.. 018-routed.rst
+.. Run 018 routed and extracted, before any post-route repair
+.. ----------------------------------------------------------------------------
+
+==================================================
+Run 018: Detailed route and extracted timing
+==================================================
+
+Run 018 carries the changes of runs/018-parasitics-and-leaves.rst. Its route
+stage was run with the antenna repair left out, after the repair at global
+route had been stopped (section 5 of that record), and the routed database
+then went through the ECO stage with its edits left out, which extracts it
+and reports it in the same sessions that the ECO uses::
+
+    make route BUILD=build/r18 THREADS=8 ROUTE_ANTENNA_ROUNDS=0
+    make eco   BUILD=build/r18 THREADS=8 ROUTE_ANTENNA_ROUNDS=0 ECO_EDITS=0
+
+The flow is that of commit e9625a9. The run has not been through finish,
+the views or sign-off.
+
+1. Route
+========
+
+Global routing left 136 overflows after the repair, and detailed routing
+ended with no violation after 13 rounds in about 48 minutes on eight
+threads (37,729 violations after the first round, 669 after the fifth). The
+stage took 67 minutes in all. With no antenna repair, 1,282 nets (1,426
+pins) were over the antenna ratio after detailed routing.
+
+2. Extracted figures
+====================
+
+The ECO's sessions time ss, tt and ff in both modes at once on the SPEF of
+each corner (maximum, nominal and minimum RC rules). On run 017's route the
+same sessions gave exactly sign-off's figures. The table compares the two
+routes, neither with any post-route repair.
+
+============================= ================= =================
+Figure                        Run 017           Run 018
+============================= ================= =================
+Setup, func, ss               -2.383 ns         -1.627 ns
+Setup TNS, func, ss           -89.5 ns          -88.1 ns
+Setup, shift, ss              -0.568 ns         -2.522 ns
+Hold, ss / tt / ff            -0.104 / -0.155 / -2.881 / -1.819 /
+                              -0.111 ns         -1.094 ns
+Slew violators, all scenes    27,699            2,046
+Capacitance violators         4                 36
+Hold cells, share of area     1.22%             1.03%
+Antenna nets after the route  113               1,282 (no repair)
+============================= ================= =================
+
+The fitted wire figures cut the slew violators by a factor of 13, and the
+worst setup path of run 017 is gone. Hold and shift setup are worse, and the
+cause is in the clock tree.
+
+3. Cause of the hold misses
+===========================
+
+The worst hold path runs from flag_valid_q[3] to the scan input of
+u_record_buf0.addr0_q[0], both on clk_core. The launching register is
+clocked at 4.75 ns and the capturing one at 8.69 ns::
+
+    clkbuf_0_core_clk/X             clkbuf_16   0.73 ns
+    clkbuf_2_2_0_core_clk/X         clkbuf_16   2.59 ns
+    clkbuf_3_4__f_core_clk/X        clkbuf_16   0.96 ns
+    clkbuf_leaf_91_core_clk/X       clkbuf_16   2.30 ns
+    u_record_buf0.u_bank0_gate ...  sdlclkp_4   0.35 ns
+
+The net that clkbuf_0_core_clk drives spans 1,096 x 267 um between its four
+loads and was routed with 5,149 um of wire, 2,015 um of it on met2. Run 018
+lets clock nets use met2 and puts no trunk rule on them, to cut the
+overflow at the mouth of the spine channel (runs/018-parasitics-and-leaves.rst,
+section 5), and the router detoured the gates' upper tree through and
+around that congestion. Repairing this with hold buffers would pad data paths
+for a clock fault. The trunks need their own layers and a rule again, which
+asks for a placement that routes without overflow.
+
+4. Post-route ECO
+=================
+
+The ECO stage with its edits was started on a copy of this route
+(build/r18eco). Its outcome was not known when this record was written.

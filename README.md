@@ -55,15 +55,20 @@ them since (runs/018-parasitics-and-leaves.rst):
   both modes on the extracted route. It also splits clock leaf nets over
   130 ps at tt and repairs antennas after detailed routing.
 
-Run 018 took these changes to global routing. The repair buffers that the
-fitted estimates call for left 136 overflows at the mouth of the spine
-channel, where run 017 had none. With that overflow, the route stage's
-antenna repair (7,004 diodes in its first round) did not end in 25 minutes
-and was stopped. Run 018's detailed route was started again with the
-antenna repair left to the ECO stage; its figures are in the run record.
-The ECO stage has not yet completed on a routed database: on run 017's
-route, its reroute of 15,803 nets took 58 minutes of incremental global
-routing and left 120,884 detailed-route violations after the first round.
+Run 018 took these changes through detailed routing (runs/018-routed.rst).
+The repair buffers that the fitted estimates call for left 136 overflows at
+the mouth of the spine channel, where run 017 had none. With that overflow,
+the route stage's antenna repair (7,004 diodes in its first round) did not
+end in 25 minutes and was stopped. The route was run again without it and
+ended with no violation. Extracted, before any post-route repair, it has
+2,046 slew violators against run 017's 27,699, and setup at ss of -1.63 ns
+against -2.38 ns. Hold is worse (-2.88 ns at ss), since the gates' upper
+clk_core tree, now allowed onto met2 and given no trunk rule to ease the
+overflow, detoured through the congestion. The ECO stage has not yet
+completed on a routed database: on run 017's route, its reroute of 15,803
+nets took 58 minutes of incremental global routing and left 120,884
+detailed-route violations after the first round. Run 018 has not been
+through sign-off.
 
 ## Size
 
