@@ -214,10 +214,28 @@ first global route ran through 43 of them from u_regs' read multiplexer to
 rdata_q[2]. The mean resistance over all routed nets of run 017 falls with
 length: 2.21 ohm/um for nets of 30 to 200 um, 1.58 for 200 to 500 um, 1.26 for
 500 to 1,000 um and 1.16 above 1,000 um (capacitance 0.19 fF/um in each
-band). A placement figure of about 1.2 ohm/um and 0.19 fF/um would serve the
-long nets better. It was found after run 018's clock stage: the placement
-and clock stages of run 018 still use the met2 figure, and the route stage's
-repair uses 1.3 ohm/um.
+band). A placement figure of about 1.2 ohm/um and 0.19 fF/um was expected to serve
+the long nets better. It was found after run 018's clock stage, so the
+placement and clock stages of run 018 use the met2 figure, and the route
+stage's repair uses 1.3 ohm/um.
+
+A trial (run 019, build/r19, from the flow of commit 73c7fb4 with 1.2 ohm/um
+and 0.192 fF/um in every placement estimate) took the block to global route
+and stopped there (ROUTE_GLOBAL_ONLY=1). It was worse on every figure, so
+the change was not kept:
+
+===================================== ================ ================
+Figure                                Run 018          Trial 019
+===================================== ================ ================
+Setup after placement, ss             -0.12 ns         -0.08 ns
+Utilization after the clock stage     53%              54%
+Overflow after global route           136              447
+Setup at global route, estimate       -2.21 ns         -4.13 ns
+===================================== ================ ================
+
+The larger capacitance outweighs the lower resistance: placement repaired
+8,164 slew violations against 7,518, and the added cells went to the same
+channel mouth.
 
 Not checked here
 ================
