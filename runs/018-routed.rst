@@ -48,10 +48,18 @@ Slew violators, all scenes    27,699            2,046
 Capacitance violators         4                 36
 Hold cells, share of area     1.22%             1.03%
 Antenna nets after the route  113               1,282 (no repair)
+Clock pins over 150 ps at tt  7,887 of 17,476   476 of 18,144
+Worst clock-pin slew at tt    0.837 ns          1.894 ns
 ============================= ================= =================
 
+The clock-pin rows count every pin named CLK that a clock reaches, in one
+session at tt on the tt SPEF of each run (run 017's final database, run
+018's routed one). Sign-off counted 7,785 of 17,274 on run 017.
+
 The fitted wire figures cut the slew violators by a factor of 13, and the
-worst setup path of run 017 is gone. Hold and shift setup are worse, and the
+worst setup path of run 017 is gone. The gate clusters of at most 20
+registers within 250 um cut the clock pins over 150 ps at tt from 7,887 to
+476. Hold, shift setup and the worst clock-pin slew are worse, and the
 cause is in the clock tree.
 
 3. Cause of the hold misses
@@ -80,4 +88,8 @@ asks for a placement that routes without overflow.
 =================
 
 The ECO stage with its edits was started on a copy of this route
-(build/r18eco). Its outcome was not known when this record was written.
+(build/r18eco). It split 36 clock leaf nets over 130 ps at tt (388 on run
+017's route), repaired slew, setup and hold in about 4 minutes, and changed
+3,009 cells, which cleared 5,035 routed nets (15,803 on run 017's). Its
+incremental global and detailed route had not ended when this record was
+written.
