@@ -62,13 +62,13 @@ the route stage's antenna repair (7,004 diodes in its first round) did not
 end in 25 minutes and was stopped. The route was run again without it and
 ended with no violation. Extracted, before any post-route repair, it has
 2,046 slew violators against run 017's 27,699, setup at ss of -1.63 ns
-against -2.38 ns, and 476 clock pins over 150 ps at tt against 7,887. Hold is worse (-2.88 ns at ss), since the gates' upper
-clk_core tree, now allowed onto met2 and given no trunk rule to ease the
-overflow, detoured through the congestion. The ECO stage has not yet
-completed on a routed database: on run 017's route, its reroute of 15,803
-nets took 58 minutes of incremental global routing and left 120,884
-detailed-route violations after the first round. Run 018 has not been
-through sign-off.
+against -2.38 ns, and 476 clock pins over 150 ps at tt against 7,887. Hold
+is worse (-2.88 ns at ss), since the gates' upper clk_core tree, now allowed
+onto met2 and given no trunk rule to ease the overflow, detoured through the
+congestion. The ECO stage has not yet completed on a routed database: on run
+017's route, its reroute of 15,803 nets took 58 minutes of incremental
+global routing and left 120,884 detailed-route violations after the first
+round. Run 018 has not been through sign-off.
 
 ## Size
 
