@@ -91,5 +91,9 @@ The ECO stage with its edits was started on a copy of this route
 (build/r18eco). It split 36 clock leaf nets over 130 ps at tt (388 on run
 017's route), repaired slew, setup and hold in about 4 minutes, and changed
 3,009 cells, which cleared 5,035 routed nets (15,803 on run 017's). Its
-incremental global and detailed route had not ended when this record was
-written.
+incremental global route took 693 s with three congestion rounds. The
+detailed router then had 25,838 violations after its first round, 8,639,
+8,278, 4,700, 3,961 and 3,584 after the next five, and 3,250 after the
+seventh, about 30 minutes in. It had not ended, and the antenna rounds,
+extraction and figures after the ECO had not run, when this record was
+written, so run 018 has no figures after the ECO.

@@ -27,3 +27,4 @@ ci-54a14b5,54a14b5,make ci on a clean clone (function sign-off with coverage and
 018-parasitics,e9625a9,global route; antenna repair stopped,-2.21,-140.55,-4.76,136,,928494,59937,fitted wire figures in every estimate; port buffers; gate clones of 20 within 250 um; clk_fe two trunks; 55117 cells placed and 59937 after the clock stage (taps left out); global route 187 overflow before and 136 after repair with clocks on met2-met4 and no trunk rule; figures are global-route estimates at ss/tt/ff; antenna repair at global route stopped after 25 min in its first round's reroute (7004 diodes and 7130 nets)
 018-routed,e9625a9,detailed route and extraction (no antenna repair; ECO edits left out),-1.627,-88.084,-2.881,136,0,931854,,detailed route 0 violations in about 48 min; 1282 antenna nets with no repair; extracted in the ECO sessions: func ss setup -1.627 ns; shift ss setup -2.522 ns; hold -2.881/-1.819/-1.094 ns at ss/tt/ff; 2046 slew and 36 capacitance violators (run 017: 27699 and 4); the gates' upper clk_core tree detoured (5149 um of wire for a 1096 x 267 um net; 2015 um on met2); not through finish or sign-off
 019-placement-wire-trial,73c7fb4,global route (trial; 1.2 ohm/um and 0.192 fF/um in every placement estimate; not kept),-4.13,-534.21,-2.62,447,,,,placement -0.08 ns; 54% after the clock stage (run 018: 53%); global route 447 overflow against 136; setup and hold are global-route estimates at ss/tt/ff; the change was not committed
+018-eco-trial,73c7fb4,post-route ECO with edits on a copy of run 018's route (not ended),,,,,,,,36 clock leaves split (run 017's route: 388); repair about 4 min; 3009 cells changed and 5035 nets cleared; incremental global route 693 s; detailed route 25838 violations after the first round and 3250 after the seventh (about 30 min); no antenna rounds or figures after the ECO
