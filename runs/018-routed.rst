@@ -62,6 +62,12 @@ registers within 250 um cut the clock pins over 150 ps at tt from 7,887 to
 476. Hold, shift setup and the worst clock-pin slew are worse, and the
 cause is in the clock tree.
 
+The routed picture, runs/018-routed.png, is drawn by flow/layout_image.py
+from the routed database (written to DEF) with the met3 and met4 clock wires
+in red. The clock wiring crowds the lane band and the control region above
+the tables, and the upper trees run along the band's lower edge through the
+mouth of the spine channel.
+
 3. Cause of the hold misses
 ===========================
 
