@@ -118,6 +118,8 @@ renamed once before the finish stage (runs/017-clean-route.rst).
 | clk_core insertion and skew | 3.5 ns, 0.7 ns | 5.225 ns, 1.665 ns at ss; 2.885 ns, 0.895 ns at tt; 1.873 ns, 0.556 ns at ff; routed and extracted (7.784 ns, 3.345 ns at ss in run 012) | e5058f2, run 017 | open |
 | clk_cfg insertion and skew | 3.5 ns, 0.7 ns | 4.163 ns, 1.733 ns at ss; 2.379 ns, 1.039 ns at tt; 1.579 ns, 0.687 ns at ff | e5058f2, run 017 | open |
 | clk_fe insertion and skew | 3.0 ns, 0.5 ns | 3.148 ns, 0.600 ns at ss; 1.741 ns, 0.354 ns at tt; 1.141 ns, 0.249 ns at ff | e5058f2, run 017 | open at ss |
+| Clock-pin slew at tt | at most 150 ps | 822.5 ps, 7,785 of 17,274 pins over (run 017, sign-off); 476 of 18,144 pins over, worst 1.894 ns on the detoured trunk (run 018, routed, before post-route repair, own STA count) | e5058f2, run 017; e9625a9, run 018 | open |
+| Slew and capacitance, every corner | 0.5 ns and Liberty's limits | 27,779 slew pins at ss, 4 over capacitance (run 017, sign-off); 2,046 slew and 36 capacitance violators over all scenes (run 018, routed, before post-route repair, ECO session) | e5058f2, run 017; e9625a9, run 018 | open |
 | Hold buffers and delay cells | at most 8% of cell area | 1.22% (1,031 cells, 10,060 um2 of 823,291 um2) | e5058f2, run 017 | met |
 | Setup and hold, every corner and mode | slack not negative | setup -2.38 ns (func, ss, 115 endpoints at clock-gate enables) and -0.57 ns (shift, ss, rst_core_n); hold -0.10 ns at ss, -0.16 ns at tt, -0.11 ns at ff (1 to 32 endpoints) | e5058f2, run 017, signoff slack | open |
 | Static IR drop | 3% per rail, 10 mW per SRAM | 0.089% on vccd1, 0.090% on vssd1 (1.60 mV and 1.62 mV), fed over every met5 strap; SRAM power from the 10 mW figures (estimate); 123.3 mW at tt on the workload run | e5058f2, run 017, signoff ir | met |
