@@ -21,13 +21,19 @@ SRAMS       := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512
 RTL         ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC         ?= constraints/fce_func.sdc
 
-PLACE_DENSITY    ?= 0.50
+# The control region packs at the placer's target density against the mouth
+# of the spine channel. On the floorplan of trial 020, 0.45 routed globally
+# with 3 overflows after the congestion rounds; at 0.50 overflow was left
+# after all 30 rounds and the router began taking the trunk rule off.
+PLACE_DENSITY    ?= 0.45
 PLACE_TIMING     ?= 0
+PLACE_ROUTABILITY ?= 0
 SIGNAL_LAYERS    := met1-met4
 CLOCK_LAYERS     := met3-met4
-# The router lets clock nets use met2 as well: with met3 and met4 only, the
-# upper trees of run 018 overflowed met4 at the mouth of the spine channel.
-ROUTE_CLOCK_LAYERS := met2-met4
+# Clock nets route on met3 and met4, as they are estimated. Run 018 let
+# them onto met2 and gave no trunk rule, to ease its overflow, and its upper
+# clk_core tree detoured through the congestion (2.59 ns for one stage).
+ROUTE_CLOCK_LAYERS := met3-met4
 
 STAMP       := $(PYTHON) flow/stamp.py
 SHELL       := /bin/bash
@@ -35,16 +41,18 @@ SHELL       := /bin/bash
 OPENROAD    := openroad -no_init -no_splash -exit
 TIMED        = /usr/bin/time -a -o $(BUILD)/stage_times.log -f '$(@F) %e s'
 
-# Global-route overflow that the detailed router is left to clear. Run 018's
-# placement kept 147 after 30 rounds at the mouth of the spine channel.
-ROUTE_MAX_OVERFLOW ?= 200
-ROUTE_TRUNK_SPAN ?= none
+# Global-route overflow that the detailed router is left to clear. The
+# target is none; trial 020 kept 3 after its congestion rounds, where run
+# 018's placement kept 136 to 186.
+ROUTE_MAX_OVERFLOW ?= 10
+# Clock nets over this span (um) that drive clock cells take the trunk rule
+ROUTE_TRUNK_SPAN ?= 400
 # 0 leaves the post-route ECO's edits out (flow/eco.tcl)
 ECO_EDITS ?= 1
 ROUTE_ANTENNA_ROUNDS ?= 5
 ROUTE_DR_ROUNDS ?= 64
 
-export THREADS TOP TECH_LEF CELL_LEF LIB_SLOW PLACE_DENSITY PLACE_TIMING \
+export THREADS TOP TECH_LEF CELL_LEF LIB_SLOW PLACE_DENSITY PLACE_TIMING PLACE_ROUTABILITY \
        SIGNAL_LAYERS CLOCK_LAYERS ROUTE_CLOCK_LAYERS ROUTE_MAX_OVERFLOW ROUTE_TRUNK_SPAN ECO_EDITS ROUTE_ANTENNA_ROUNDS ROUTE_DR_ROUNDS
 
 .PHONY: synth floorplan pdn scan global_place stitch place ci ci-function ci-early ci-flow check-floorplan \
@@ -116,7 +124,7 @@ $(BUILD)/scan.odb: $(BUILD)/scan.stamp
 $(BUILD)/global_place.stamp: FORCE $(BUILD)/scan.odb
 	@$(STAMP) $@ flow/global_place.tcl flow/checks.tcl $(BUILD)/scan.odb $(SDC) $(LIB_SLOW) $(MACRO_LIBS) \
 	  --set SIGNAL_LAYERS=$(SIGNAL_LAYERS) --set CLOCK_LAYERS=$(CLOCK_LAYERS) --set PLACE_DENSITY=$(PLACE_DENSITY) \
-	  --set PLACE_TIMING=$(PLACE_TIMING) --set THREADS=$(THREADS)
+	  --set PLACE_TIMING=$(PLACE_TIMING) --set PLACE_ROUTABILITY=$(PLACE_ROUTABILITY) --set THREADS=$(THREADS)
 
 $(BUILD)/global_place.odb: $(BUILD)/global_place.stamp
 	STAGE_DIR=$(BUILD) SDC=$(SDC) $(TIMED) $(OPENROAD) flow/global_place.tcl 2>&1 | tee $(BUILD)/global_place.log

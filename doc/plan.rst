@@ -399,10 +399,10 @@ Region           Place (um)         Contents
 ================ ================== ========================================================
 Lane band        y 1,141 to 1,708,  lanes 0 to 3 west to east, each fenced into a quarter of
                  full width         the width under its fe\_ pins, with its burst queue
-Table block      x 158 to 1,178,    seed and scramble tables side by side, tops level with
+Table block      x 158 to 1,178,    seed and scramble tables side by side, tops 21 um above
                  y 102 to 500       the record block's lower row
-Record block     x 1,296 to 2,723,  record buffers in two rows of two, read ports facing a
-                 y 84 to 1,039      122 um middle channel
+Record block     x 1,296 to 2,723,  record buffers in two rows of two, read ports facing an
+                 y 62 to 976        80 um middle channel
 Drain            middle channel     fce_drain and the read-data registers
 West margin      x 0 to 158,        AXI, table-write and command buses running north past
                  y 0 to 1,141       the tables
@@ -443,6 +443,17 @@ cell. Lowering the tables to the level of the lower record row opened the
 control region onto the spine channel from the middle channel's mouth upward,
 and the overflow fell from 628 to 57 (runs 014 and 016).
 
+The buses from the control region to lanes 2 and 3 (thresholds, masks,
+record addresses, the sequencer's and the table scheduler's outputs) pass
+east through the strip between the upper record row and the lane band and
+turn north at the band's lower edge. With the record block at y 84 to 1,039
+that strip was 103 um tall, and every global route of run 018 overflowed in
+it (x 1,260 to 1,770 um). The record block's south and middle channels were
+then cut to 62 and 80 um, the least that their bus faces allow, which makes
+the strip 165 um tall; the placement density went from 0.50 to 0.45, which
+spreads the control region west. The global route of trial 020 kept 3
+overflows, where run 018's kept 136 to 186.
+
 The orientation of each macro is given below.
 
 ========================= =========== ================================== =================================
@@ -450,7 +461,7 @@ Macros                    Orientation Port 0 face                        Port 1 
 ========================= =========== ================================== =================================
 seed and scramble tables  R0          south, toward the south-west strip north, toward the table scheduler
 record buffers, upper row MX          north, toward the lanes            south, into the middle channel
-record buffers, lower row R0          south, on an 80 um channel         north, into the middle channel
+record buffers, lower row R0          south, on a 62 um channel          north, into the middle channel
 ========================= =========== ================================== =================================
 
 7.3 Pins

@@ -157,21 +157,21 @@ set record_height [um [[$db findMaster $record_master] getHeight]]
 set table_width    [um [[$db findMaster $table_master] getWidth]]
 set table_gap      60.44
 set record_gap     60.0
-set middle_channel 120.0
+set middle_channel 80.0
 set spine_channel  118.0
 set east_channel   24.0
 set record_x       [expr {$margin_x + $core_width - $east_channel - 2 * $record_width - $record_gap}]
 set table_x        [expr {$record_x - $spine_channel - 2 * $table_width - $table_gap}]
 
-# Table block: seed west of scramble, read ports (dout1) north. Its top is
-# level with the record block's lower row, so the control region opens onto
-# the spine channel from the mouth of the middle channel upward. With the
+# Table block: seed west of scramble, read ports (dout1) north, its south
+# channel 80 um (scaled) for the sq_ buses. Its top is about 20 um above the
+# record block's lower row, so the control region opens onto the spine
+# channel from the mouth of the middle channel upward. With the
 # tables 190 um higher, the spine channel was the only way north between
 # them and record buffer 2, and global routing overflowed by up to 21 tracks
 # a cell there (run 014).
 set table_height [um [[$db findMaster $table_master] getHeight]]
-set lower_y      [expr {$margin_y + 80.0 * $scale_y}]
-set table_y      [expr {$lower_y + $record_height - $table_height}]
+set table_y      [expr {$margin_y + 80.0 * $scale_y + $record_height - $table_height}]
 set seed_box     [place_sram $seed_table     $table_x $table_y R0]
 set scramble_box [place_sram $scramble_table [expr {[lindex $seed_box 2] + $table_gap}] $table_y R0]
 
@@ -179,6 +179,20 @@ set scramble_box [place_sram $scramble_table [expr {[lindex $seed_box 2] + $tabl
 # the lanes), lanes 0 and 1 below (R0, write ports on the south channel).
 # Both rows turn their read ports into the middle channel, where the drain
 # sits at the east end.
+#
+# The south and middle channels are the narrowest that their bus faces
+# allow, 64 and 80 um (60 um at least; place_sram may move an edge by up to
+# 3.45 um), so that the strip between the upper row and the lane band is as
+# tall as the record block leaves it. Global routing of run 018 overflowed
+# only in that strip, x 1,260 to 1,770 um, y 1,040 to 1,175 um: 40
+# horizontal overflows between the upper row's top and the band, on the
+# buses from the control region to lanes 2 and 3 (threshold, mask, record
+# addresses, sequencer and table scheduler), and 36 vertical ones along the
+# band's lower edge where they turn north. With the south channel at 83.5 um
+# and the middle channel at 120 um the strip was 107 um tall; it is now about
+# 167 um. The tables keep their height above the core edge, since the 188
+# sq_ ports under them route along their south channel.
+set lower_y        [expr {$margin_y + 64.0}]
 set upper_y        [expr {$lower_y + $record_height + $middle_channel}]
 
 set record_boxes {}
@@ -237,9 +251,13 @@ soft_blockage [lindex $lower_west 2] [lindex $lower_west 1] [lindex $lower_east 
 # The strip between the record block's top and the lane band is where the
 # buses bound for lanes 2 and 3 pass the top of the spine channel, and global
 # routing overflowed there and under the band for 500 um west of the channel
-# (run 016). Cells are kept sparse.
-set band_y [expr {$margin_y + 1093.0 * $scale_y}]
-set mouth  [soft_blockage [expr {[lindex $scramble_box 2] - 490.0}] [lindex $upper_west 3] \
+# (run 016). Cells are kept sparse in its upper 107 um, the strip's height
+# up to run 019. The global placer charges each lane fence with the area of
+# every blockage at its density: over the whole 167 um strip, the lanes'
+# target density rose from 0.69 to 0.85 (trial 020).
+set band_y  [expr {$margin_y + 1093.0 * $scale_y}]
+set mouth_y [expr {max([lindex $upper_west 3], $band_y - 107.0)}]
+set mouth   [soft_blockage [expr {[lindex $scramble_box 2] - 490.0}] $mouth_y \
   [expr {[lindex $upper_west 0] + 250.0}] $band_y]
 $mouth setMaxDensity 30
 

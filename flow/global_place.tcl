@@ -287,11 +287,16 @@ dict for {name count} $members {
 
 # Timing-driven mode takes two to three times as long; PLACE_TIMING=0 leaves
 # it out where only the checks and the floorplan targets are wanted.
+# PLACE_ROUTABILITY = 1 adds the placer's routability mode, which inflates
+# cells where its congestion estimate overflows.
+set place_modes {}
 if {$::env(PLACE_TIMING)} {
-  global_placement -timing_driven -density $::env(PLACE_DENSITY)
-} else {
-  global_placement -density $::env(PLACE_DENSITY)
+  lappend place_modes -timing_driven
 }
+if {$::env(PLACE_ROUTABILITY)} {
+  lappend place_modes -routability_driven
+}
+global_placement {*}$place_modes -density $::env(PLACE_DENSITY)
 
 foreach register $moved {
   $register setPlacementStatus PLACED
