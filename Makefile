@@ -41,10 +41,10 @@ SHELL       := /bin/bash
 OPENROAD    := openroad -no_init -no_splash -exit
 TIMED        = /usr/bin/time -a -o $(BUILD)/stage_times.log -f '$(@F) %e s'
 
-# Global-route overflow that the detailed router is left to clear. The
-# target is none; trial 020 kept 3 after its congestion rounds, where run
-# 018's placement kept 136 to 186.
-ROUTE_MAX_OVERFLOW ?= 10
+# Global-route overflow that lets the stage go on. The detailed router
+# refuses guides with any overflow (DRT-0352: run 020 stopped there with 3),
+# so only a trial that stops after global routing sets more than 0.
+ROUTE_MAX_OVERFLOW ?= 0
 # Clock nets over this span (um) that drive clock cells take the trunk rule
 ROUTE_TRUNK_SPAN ?= 400
 # 0 leaves the post-route ECO's edits out (flow/eco.tcl)

@@ -52,7 +52,13 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK_LAYER
 # the spine channel (x 1,300 to 1,600 um, y 1,000 to 1,200 um): 243 after 30
 # rounds with 0.10 on met3 and met4 and the clock nets on met3 and met4 only,
 # 229 with 0.05, and 147 with 0.05 and the clock nets free to use met2.
-set_global_routing_layer_adjustment met1 0.45
+# On run 020's placement, with 0.45 on met1, 3 overflows were left after the
+# rounds (1 on met1 and 2 on met3, in two horizontal gcells at the west end
+# of the strip under the lane band), and the detailed router refuses guides
+# with any overflow (DRT-0352). With 0.40 the rounds took the trunk rule off
+# two clock nets and went on overflowing; with 0.35 the global route ended
+# with none in 15 rounds (3 min), with the rule kept on all 62 trunk nets.
+set_global_routing_layer_adjustment met1 0.35
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.05
 set_global_routing_layer_adjustment met4 0.05
@@ -99,7 +105,9 @@ puts "route: $trunks clock trunk nets take double width and spacing"
 
 # Overflow above ROUTE_MAX_OVERFLOW (0 unless a run sets it) stops the stage
 # here: the congestion report and the database are written, and detailed
-# routing is not started. The router is asked to finish with whatever
+# routing is not started. The detailed router itself refuses guides with any
+# overflow left (DRT-0352, run 020), so a higher figure serves only a trial
+# that stops after global routing. The router is asked to finish with whatever
 # overflow is left, since its extra rounds on the last few overflows took
 # minutes each.
 set congestion_report $report_dir/congestion.rpt
