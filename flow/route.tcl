@@ -57,8 +57,13 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK_LAYER
 # of the strip under the lane band), and the detailed router refuses guides
 # with any overflow (DRT-0352). With 0.40 the rounds took the trunk rule off
 # two clock nets and went on overflowing; with 0.35 the global route ended
-# with none in 15 rounds (3 min), with the rule kept on all 62 trunk nets.
-set_global_routing_layer_adjustment met1 0.35
+# with none in 15 rounds (3 min), but the reroute of the antenna repair's
+# first round (7,377 diodes, 6,604 nets) stopped on a trunk net
+# (GRT-0183, heap underflow during 3D maze routing on
+# clknet_4_10_0_core_clk_regs). With 0.30 the global route ends with none,
+# the rule kept on all 62 trunk nets, and the antenna repair ends with no
+# violation in five rounds.
+set_global_routing_layer_adjustment met1 0.30
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.05
 set_global_routing_layer_adjustment met4 0.05
