@@ -451,10 +451,28 @@ step_done "clock leaf split"
 repair_design -slew_margin 5 -cap_margin 5
 step_done "repair design"
 
-# Pin swaps and clones would reroute more nets than the repair gains, and
-# buffer removal would take back hold buffers.
+# Pin swaps and clones would reroute more nets than the repair gains.
+# Buffer removal stays in: placement's repair builds chains of small
+# repeaters about 22 um apart on long nets from weak drivers (run 020: 37
+# clkbuf_1 between two cells of the clk_cfg read multiplexer 800 um apart,
+# 0.18 to 0.27 ns each), and only removal shortens them. The hold cells are
+# kept out of its reach for the setup repair. On run 020's global-route
+# estimate this repair left -0.73 ns and TNS -1.08 ns, where the same repair
+# without buffer removal left -0.96 ns and -6.41 ns.
+set kept_hold_cells {}
+foreach inst [$block getInsts] {
+  if {([regexp {^hold[0-9]+$} [$inst getName]] || [regexp {__(dlygate|dlymetal)} [[$inst getMaster] getName]])
+      && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend kept_hold_cells $inst
+  }
+}
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 6 \
-  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  -skip_pin_swap -skip_gate_cloning
+foreach inst $kept_hold_cells {
+  $inst setDoNotTouch 0
+}
+puts "eco: [llength $kept_hold_cells] hold cells kept out of the setup repair"
 step_done "repair setup"
 
 # The hold cells may take 8% of the standard-cell area. The buffers left
