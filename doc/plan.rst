@@ -452,7 +452,9 @@ it (x 1,260 to 1,770 um). The record block's south and middle channels were
 then cut to 62 and 80 um, the least that their bus faces allow, which makes
 the strip 165 um tall; the placement density went from 0.50 to 0.45, which
 spreads the control region west. The global route of trial 020 kept 3
-overflows, where run 018's kept 136 to 186.
+overflows, where run 018's kept 136 to 186, and run 020 routed globally
+with none once the router held 0.30 of met1's tracks back instead of 0.45
+(runs/020-strip-trials.rst, section 4).
 
 The orientation of each macro is given below.
 

@@ -171,10 +171,11 @@ KLayout with its Python module, GNU make, Python 3.11, and the sky130A PDK at
 
 The test command is `make ci`, which CI calls through `.ci/run`. The route
 stage stops when global routing leaves more than ROUTE_MAX_OVERFLOW overflows
-(200 by default; run 017 left none, run 018 136). ROUTE_ANTENNA_ROUNDS sets
-the rounds of antenna repair at global route (5; 0 leaves it to the ECO
-stage), ROUTE_TRUNK_SPAN puts double width and spacing on clock nets longer
-than the span in um (none by default, since the router drops the rule one
-net at a time while overflow is left), and ECO_EDITS=0 passes the routed
-database through the ECO stage unchanged. Each of these is part of its
-stage's stamp.
+(0 by default, since the detailed router refuses guides with any overflow;
+a trial that stops after global routing may set more). ROUTE_ANTENNA_ROUNDS
+sets the rounds of antenna repair at global route and after the ECO's
+detailed route (5), ROUTE_TRUNK_SPAN puts double width and spacing on clock
+nets that drive clock cells and span more than that many um (400; "none"
+puts the rule on no net), PLACE_DENSITY is the global placer's target
+density (0.45), and ECO_EDITS=0 passes the routed database through the ECO
+stage unchanged. Each of these is part of its stage's stamp.
