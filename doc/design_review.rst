@@ -32,7 +32,11 @@ hold report of run 017 found clk_cfg to clk_core at +0.186 ns at ss and
 -0.155 ns at tt), within fce_regs (RF-9 partial). Run 018 (commit e9625a9)
 estimated wires with figures fitted to run 017's extraction, which added
 repair buffers: its global route left 136 overflows at the mouth of the
-spine channel, and it has not been through sign-off. A row reads pass when every
+spine channel, and it has not been through sign-off. Run 020 (commit 8c4ce39),
+on a floorplan with a 165 um strip under the lane band, routed globally with
+no overflow and the trunk rule on all 62 clock trunk nets, and detailed
+routing ended with no violation; it reached the post-route ECO and has not
+been through DRC, LVS or sign-off (runs/020-full-run.rst). A row reads pass when every
 test that covers it passes, partial when some do, open when none has run or
 passed, and done when the recorded run settles it.
 

@@ -15,60 +15,53 @@ sky130_sram_2kbyte_1rw1r_32x512_8 record buffers), four clocks (clk_core
 75 MHz, clk_cfg 37.5 MHz, clk_fe 75 MHz, scan_clk 25 MHz) and two modes
 (func, shift).
 
-![Routed layout with the clock trunks, run 017](runs/017-routed.png)
+![Routed layout with the clock trunks, run 020](runs/020-routed.png)
 
-The picture shows the routed block of run 017 with the met3 and met4 wires
-of the clock trees in red: the four lanes along the north edge, each in its
-own quarter under its fe_ pins with its burst queue, the two tables at the
-south-west, the four record buffers at the south-east with the drain and the
-read-data registers in their middle channel, and the control units between
-the tables and the lane band.
+The picture shows the routed block of run 020 (before its post-route ECO)
+with the met3 and met4 wires of the clock trees in red: the four lanes along
+the north edge, each in its own quarter under its fe_ pins with its burst
+queue, the two tables at the south-west, the four record buffers at the
+south-east with the drain and the read-data registers in their middle
+channel, and the control units between the tables and the lane band.
 
 ## Status
 
 The design is **not signed off**. Only a SIGNOFF PASS verdict of the
-`signoff` command is signed off, and the last full run (run 017) ended
-SIGNOFF FAIL with 22 checks passing. The RTL, the reference model and the
-testbench pass every run, with coverage and mutants.
+`signoff` command is signed off, and the last run through it (run 017)
+ended SIGNOFF FAIL with 22 checks passing. The RTL, the reference model and
+the testbench pass every run, with coverage and mutants.
 
-Run 017 routed with no global-route overflow and no detailed-route
-violation, and its route, DRC and LVS are clean. Open in it, each in
-`signoff/pending` with its figure: setup at clock-gate enables (-2.38 ns at
-ss), slew after routing (27,779 pins at ss), the clock-pin slew at tt, 113
-nets over the antenna ratio, 420 ports without a buffer, and hold within
-0.16 ns.
+Run 020 (runs/020-full-run.rst) is `make signoff RUN=020` from a clean
+build folder on the floorplan of commit c5a346b, which gives the strip
+under the lane band 165 um where run 018 overflowed in 103 um
+(runs/020-strip-trials.rst). It reached the post-route ECO and has not been
+through finish, the views or the sign-off command:
 
-The causes read from run 017's routed database, and what the flow does about
-them since (runs/018-parasitics-and-leaves.rst):
+- Global route: no overflow, with the double-width rule on all 62 clock
+  trunk nets, once the router held 0.30 of met1 back (0.45 left 3
+  overflows, which the detailed router refuses).
+- Antenna repair at global route: 2,297 violations to none in five rounds
+  (7,743 diodes). Detailed route: no violation after 15 rounds in 46.5 min;
+  96 nets over the antenna ratio after it.
+- Extracted, before the ECO: setup -0.848 ns at ss in func and -2.458 ns in
+  shift; hold -0.943 ns at ss, -0.625 ns at tt, -0.406 ns at ff; hold cells
+  0.89% of standard-cell area.
+- ECO: setup repaired to -0.354 ns (with buffer removal, the hold cells kept
+  out of its reach), 726 hold buffers, 3,744 nets routed again with no
+  violation in 26 min. Its first antenna round rerouted six clk_core trunk
+  nets without their rule, and the detailed route after it stood near 240
+  violations, so the stage had not ended.
 
-- Every estimate before extraction used the technology LEF's wire figures,
-  about half of the extracted capacitance. The estimates now use per-layer
-  figures fitted to run 017's extraction.
-- Gate clones served 32 registers with no bound on their spread (median leaf
-  net 523 um, mostly met1 and met2). Clones now serve at most 20 registers
-  within 250 um.
-- clk_fe now takes two trunks, east and west of its pin.
-- The placement stage puts a buffer at every port.
-- The route stage repairs hold at ss, tt and ff before detailed routing.
-- The post-route ECO (flow/eco.tcl) is now a stage of make between route and
-  finish. It repairs slew, capacitance, setup and hold at ss, tt and ff in
-  both modes on the extracted route. It also splits clock leaf nets over
-  130 ps at tt and repairs antennas after detailed routing.
+The worst setup paths of run 020 run through chains of small repeaters that
+placement's repair builds on long nets from weak drivers, about 22 um apart
+(37 clkbuf_1 on one 800 um net of the clk_cfg read multiplexer; 24 buf_2
+from the rst_core_n pin to lane 0). The settings tried did not change them,
+and their cause inside the repair is open.
 
-Run 018 took these changes through detailed routing (runs/018-routed.rst).
-The repair buffers that the fitted estimates call for left 136 overflows at
-the mouth of the spine channel, where run 017 had none. With that overflow,
-the route stage's antenna repair (7,004 diodes in its first round) did not
-end in 25 minutes and was stopped. The route was run again without it and
-ended with no violation. Extracted, before any post-route repair, it has
-2,046 slew violators against run 017's 27,699, setup at ss of -1.63 ns
-against -2.38 ns, and 476 clock pins over 150 ps at tt against 7,887. Hold
-is worse (-2.88 ns at ss), since the gates' upper clk_core tree, now allowed
-onto met2 and given no trunk rule to ease the overflow, detoured through the
-congestion. The ECO stage has not yet completed on a routed database: on run
-017's route, its reroute of 15,803 nets took 58 minutes of incremental
-global routing and left 120,884 detailed-route violations after the first
-round. Run 018 has not been through sign-off.
+Open from run 017's sign-off, each in `signoff/pending` with its figure:
+setup, slew after routing, clock-pin slew at tt, antenna nets, and hold.
+The clock trees still exceed 3.5 ns of insertion at ss after three tree
+designs (clk_core 4.6 to 6.2 ns at run 020's placement estimate).
 
 ## Size
 
@@ -98,7 +91,9 @@ die 2,766.90 x 1,729.92 um (aspect 1.5994), 46.0% starting utilization.
 Each figure names the commit and the run that produced it. Runs are recorded
 in `runs/` (table `runs/runs.csv`, one `.rst` record per run). Run 017 is
 the flow of commit e5058f2 on the RTL of commit 8a71a8f, with its nets
-renamed once before the finish stage (runs/017-clean-route.rst).
+renamed once before the finish stage (runs/017-clean-route.rst). Run 020 is
+the flow of commit 8c4ce39 on the same RTL, whose stages up to the clock
+tree ran on commit c5a346b with the same content (runs/020-full-run.rst).
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
@@ -108,20 +103,20 @@ renamed once before the finish stage (runs/017-clean-route.rst).
 | Mutants | 85% of 30 and 70% of 20 caught | 28 of 30, 19 of 20 (the 12-run list, on a copy of the configuration) | 305be75, signoff mutants | met |
 | Four-state reset simulation | no control output unknown after reset | every group known for 64 cycles after release, scan_out included, on the routed netlist | e5058f2, run 017 | met |
 | Cells (synthesis) | about 37,000; DIES from 2 to 8 | 40,136 at DIES 2 (Yosys's count; sign-off counts 40,130) | e5058f2, run 017 | DIES set to 2 |
-| Setup at ss, placed, ideal clocks | worst slack no worse than -0.67 ns | +0.17 ns, TNS 0 (LEF wire figures); -0.12 ns, TNS -0.93 ns with the fitted wire figures | e5058f2, run 017; 4cd3342, run 018 | met |
+| Setup at ss, placed, ideal clocks | worst slack no worse than -0.67 ns | +0.17 ns, TNS 0 (LEF wire figures); -0.12 ns, TNS -0.93 ns with the fitted wire figures (run 018); -0.05 ns (run 020) | e5058f2, run 017; 4cd3342, run 018; 8c4ce39, run 020 | met |
 | Starting utilization and outline | 46% at 1.6:1, long side east-west | 46.0%, 2,746.66 x 1,708.16 um core, 1.5994:1 die | e5058f2, `make ci` on a clean clone | met |
 | Floorplan targets | channels, orientations, pin sides, layers | 15 of 15 items of `make check-floorplan` | e5058f2, `make ci` on a clean clone | met |
 | Scan chains | 8 balanced chains, lockup latches, falling-edge heads, no synchronizer tail, scan_out held low outside scan mode | 8 chains of 2,158 to 2,159 flops, 8 lockup latches, 7 of 7 items of `make check-scan` | e5058f2, `make ci` on a clean clone | met |
 | Scan shift simulation | every chain shifts a pattern | 8 of 8 chains shift with no mismatch on the routed netlist | e5058f2, run 017 | met |
-| Global route | no overflow | 0 overflows on met1 to met4 before and after repair (run 017); 136 after repair, at the mouth of the spine channel, with the repair buffers of the fitted estimates (run 018) | e5058f2, run 017; e9625a9, run 018 | met in run 017, open in run 018 |
-| Detailed route | no violation | 0 violations, in 50 min on eight threads; LVS and the kit's DRC deck clean | e5058f2, run 017 | met |
+| Global route | no overflow | 0 overflows on met1 to met4 before and after repair (run 017); 136 after repair, at the mouth of the spine channel, with the repair buffers of the fitted estimates (run 018); 0 after repair with the trunk rule on all 62 clock trunk nets, on the taller strip (run 020) | e5058f2, run 017; e9625a9, run 018; 8c4ce39, run 020 | met in runs 017 and 020 |
+| Detailed route | no violation | 0 violations, in 50 min on eight threads; LVS and the kit's DRC deck clean (run 017); 0 violations after 15 rounds in 46.5 min, and 0 after the ECO's reroute of 3,744 nets (run 020, not through DRC and LVS) | e5058f2, run 017; 8c4ce39, run 020 | met |
 | clk_core insertion and skew | 3.5 ns, 0.7 ns | 5.225 ns, 1.665 ns at ss; 2.885 ns, 0.895 ns at tt; 1.873 ns, 0.556 ns at ff; routed and extracted (7.784 ns, 3.345 ns at ss in run 012) | e5058f2, run 017 | open |
 | clk_cfg insertion and skew | 3.5 ns, 0.7 ns | 4.163 ns, 1.733 ns at ss; 2.379 ns, 1.039 ns at tt; 1.579 ns, 0.687 ns at ff | e5058f2, run 017 | open |
 | clk_fe insertion and skew | 3.0 ns, 0.5 ns | 3.148 ns, 0.600 ns at ss; 1.741 ns, 0.354 ns at tt; 1.141 ns, 0.249 ns at ff | e5058f2, run 017 | open at ss |
 | Clock-pin slew at tt | at most 150 ps | 822.5 ps, 7,785 of 17,274 pins over (run 017, sign-off); 476 of 18,144 pins over, worst 1.894 ns on the detoured trunk (run 018, routed, before post-route repair, own STA count) | e5058f2, run 017; e9625a9, run 018 | open |
 | Slew and capacitance, every corner | 0.5 ns and Liberty's limits | 27,779 slew pins at ss, 4 over capacitance (run 017, sign-off); 2,046 slew and 36 capacitance violators over all scenes (run 018, routed, before post-route repair, ECO session) | e5058f2, run 017; e9625a9, run 018 | open |
-| Hold buffers and delay cells | at most 8% of cell area | 1.22% (1,031 cells, 10,060 um2 of 823,291 um2) | e5058f2, run 017 | met |
-| Setup and hold, every corner and mode | slack not negative | setup -2.38 ns (func, ss, 115 endpoints at clock-gate enables) and -0.57 ns (shift, ss, rst_core_n); hold -0.10 ns at ss, -0.16 ns at tt, -0.11 ns at ff (1 to 32 endpoints) | e5058f2, run 017, signoff slack | open |
+| Hold buffers and delay cells | at most 8% of cell area | 1.22% (1,031 cells, 10,060 um2 of 823,291 um2) (run 017); 0.89% (882 cells, 8,458 um2 of 949,716 um2) on the routed database before the ECO, which then added 726 hold buffers (run 020) | e5058f2, run 017; 8c4ce39, run 020 | met |
+| Setup and hold, every corner and mode | slack not negative | setup -2.38 ns (func, ss, 115 endpoints at clock-gate enables) and -0.57 ns (shift, ss, rst_core_n); hold -0.10 ns at ss, -0.16 ns at tt, -0.11 ns at ff (1 to 32 endpoints) (run 017, sign-off); setup -0.848 ns (func, ss, clk_cfg read data) and -2.458 ns (shift, ss, rst_core_n to lane 0), hold -0.943, -0.625 and -0.406 ns at ss, tt and ff, on the extracted route before the ECO (run 020, the ECO's sessions) | e5058f2, run 017, signoff slack; 8c4ce39, run 020 | open |
 | Static IR drop | 3% per rail, 10 mW per SRAM | 0.089% on vccd1, 0.090% on vssd1 (1.60 mV and 1.62 mV), fed over every met5 strap; SRAM power from the 10 mW figures (estimate); 123.3 mW at tt on the workload run | e5058f2, run 017, signoff ir | met |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; routing, drc and lvs fail only on their stale pending rows (the route, DRC and LVS are clean); record failed on figures that moved and was renewed; antenna, slack, clocks and electrical stay open | e5058f2, run 017 | open |
 
