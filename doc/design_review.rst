@@ -35,7 +35,7 @@ repair buffers: its global route left 136 overflows at the mouth of the
 spine channel, and it has not been through sign-off. Run 020 (commit 8c4ce39),
 on a floorplan with a 165 um strip under the lane band, routed globally with
 no overflow and the trunk rule on all 62 clock trunk nets, and detailed
-routing ended with no violation; it reached the post-route ECO and has not
+routing ended with no violation; it was stopped in the post-route ECO and has not
 been through DRC, LVS or sign-off (runs/020-full-run.rst). A row reads pass when every
 test that covers it passes, partial when some do, open when none has run or
 passed, and done when the recorded run settles it.

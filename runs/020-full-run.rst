@@ -101,9 +101,19 @@ cannot shorten a chain. On the global-route estimate of the 0.35 trial,
 the ECO's setup repair without buffer removal left -0.96 ns (TNS -6.41 ns);
 with buffer removal and the hold cells kept out of its reach, -0.73 ns
 (TNS -1.08 ns), and every path but two read-data paths met. The ECO stage
-now repairs that way (commit 8c4ce39). Why repair_design spaces its
-repeaters so closely on these nets was not found; the cause lies inside
-the tool's repair and stays open.
+now repairs that way (commit 8c4ce39).
+
+Both chains of the read-data path start at an a222oi_1, whose output slew
+at ss is 0.42 to 0.56 ns with only 3 to 6 fF of load, at or over the
+0.475 ns that the repair aims at (0.5 ns less its 5% margin). On the
+placed database of run 020, 71 chains have 8 or more repeaters in a row;
+51 of them start at an a222oi_1, among them every chain over 20 long (48,
+41, 41, 37, 36, 33, 32, 31 and 30 repeaters), and the rest at nor3_4,
+nor4_4, nor2_4, mux2i_4 and other cells with a weak pull-up. The chains'
+spacing is about the length of wire that such a driver can take within
+the limit. This reads as the repair giving every segment of a net the
+length that the net's driver allows, but that was not proven inside the
+tool. A synthesis without a222oi_1 is the next trial (section 7).
 
 4. Detailed route
 =================
@@ -157,8 +167,11 @@ diodes, and its global reroute took the trunk rule off six clk_core trunk
 nets (GRT-0273 on clknet_3_1__leaf_core_clk, clknet_3_5__leaf_core_clk,
 clknet_4_6_0_core_clk_regs, clknet_4_7_0_core_clk_regs,
 clknet_2_1_0_core_clk_regs and clknet_4_10_0_core_clk_regs). The detailed
-route after it began at 10,927 violations and stood near 240 from its
-ninth round on.
+route after it began at 10,927 violations and then went 2,596, 2,241, 596,
+428, 361, 350, 330, 292, 265, 251, 249, 241, 241, 241, 241, 235, 372, 291,
+285, 233, 227, 227, 201, 199 and 480 over 26 rounds (about 45 min). It was
+not converging, and the run was stopped there, so the ECO wrote no
+database and run 020 has no figures after the ECO.
 
 6. Picture
 ==========
@@ -170,9 +183,8 @@ with the met3 and met4 clock wires in red.
 7. What is open
 ===============
 
-- The run has not been through finish, the views, the sign-off command or
-  the project's own scripts; its stages are stamped by content, so the same
-  command in the same build folder goes on from the ECO stage.
+- The run was stopped in the ECO stage and has not been through finish,
+  the views, the sign-off command or the project's own scripts.
 - Antenna repair after the ECO's detailed route: the global reroute of the
   repaired nets treats the routed wires as obstacles and took the trunk
   rule off six clock nets; the detailed route after it did not settle.

@@ -34,8 +34,8 @@ the testbench pass every run, with coverage and mutants.
 Run 020 (runs/020-full-run.rst) is `make signoff RUN=020` from a clean
 build folder on the floorplan of commit c5a346b, which gives the strip
 under the lane band 165 um where run 018 overflowed in 103 um
-(runs/020-strip-trials.rst). It reached the post-route ECO and has not been
-through finish, the views or the sign-off command:
+(runs/020-strip-trials.rst). It was stopped in the post-route ECO and has
+not been through finish, the views or the sign-off command:
 
 - Global route: no overflow, with the double-width rule on all 62 clock
   trunk nets, once the router held 0.30 of met1 back (0.45 left 3
@@ -49,8 +49,8 @@ through finish, the views or the sign-off command:
 - ECO: setup repaired to -0.354 ns (with buffer removal, the hold cells kept
   out of its reach), 726 hold buffers, 3,744 nets routed again with no
   violation in 26 min. Its first antenna round rerouted six clk_core trunk
-  nets without their rule, and the detailed route after it stood near 240
-  violations, so the stage had not ended.
+  nets without their rule, and the detailed route after it stayed between
+  199 and 480 violations for 20 rounds, so the run was stopped there.
 
 The worst setup paths of run 020 run through chains of small repeaters that
 placement's repair builds on long nets from weak drivers, about 22 um apart
