@@ -113,7 +113,7 @@ nor4_4, nor2_4, mux2i_4 and other cells with a weak pull-up. The chains'
 spacing is about the length of wire that such a driver can take within
 the limit. This reads as the repair giving every segment of a net the
 length that the net's driver allows, but that was not proven inside the
-tool. A synthesis without a222oi_1 is the next trial (section 7).
+tool. A synthesis without a222oi_1 was tried (section 6).
 
 4. Detailed route
 =================
@@ -173,14 +173,42 @@ route after it began at 10,927 violations and then went 2,596, 2,241, 596,
 not converging, and the run was stopped there, so the ECO wrote no
 database and run 020 has no figures after the ECO.
 
-6. Picture
+6. Trial: synthesis without a222oi_1
+====================================
+
+A scratch copy of the flow of commit 4c7cb07 with sky130_fd_sc_hd__a222oi_1
+added to synthesis's dont-use list was run from synthesis to the global
+route on six threads (trial 022a; not committed):
+
+=================================== ================ ==================
+Figure                              Run 020          Trial 022a
+=================================== ================ ==================
+Cells after synthesis               40,136           40,203
+Buffers of the first repair         13,524           12,781
+Chains of 8 or more repeaters       71, longest 48   19, longest 20
+Setup at placement (ideal clocks)   -0.05 ns         -0.06 ns
+Global-route overflow               0                6
+Setup at the global-route estimate  -1.88 ns         -0.97 ns
+Setup TNS there                     -33.3 ns         -31.6 ns
+Hold there                          -0.20 ns         -0.08 ns
+Worst clk_cfg read-data path        -1.90 ns         +2.65 ns
+=================================== ================ ==================
+
+The read-data class is gone; the worst paths are now u_burst_seq's
+occupancy and die positions in clk_core (-0.97 ns), which were -0.70 ns in
+the 0.35 trial. The 6 overflows are in four gcells at x 1,387 to 1,414 um,
+y 980 to 987 um, against the north-west corner of the upper record row
+(capacity 0 to 2), so the change waits for a fix there before it can be
+taken into the flow.
+
+7. Picture
 ==========
 
 runs/020-routed.png is drawn by flow/layout_image.py from the routed
 database of the route stage (route.odb written to DEF), before the ECO,
 with the met3 and met4 clock wires in red.
 
-7. What is open
+8. What is open
 ===============
 
 - The run was stopped in the ECO stage and has not been through finish,
@@ -188,7 +216,9 @@ with the met3 and met4 clock wires in red.
 - Antenna repair after the ECO's detailed route: the global reroute of the
   repaired nets treats the routed wires as obstacles and took the trunk
   rule off six clock nets; the detailed route after it did not settle.
-- The repeater chains of section 3, the worst setup paths in both modes.
+- The repeater chains of section 3, the worst setup paths in both modes;
+  synthesis without a222oi_1 removes most of them but left 6 global-route
+  overflows at the upper record row's north-west corner (section 6).
 - The antenna repair at global route placed 7,743 diodes for 2,297
   violations; the long single-layer runs behind them were not read.
 - Clock insertion at ss over 3.5 ns (three tree designs missed it; run
