@@ -198,8 +198,11 @@ The read-data class is gone; the worst paths are now u_burst_seq's
 occupancy and die positions in clk_core (-0.97 ns), which were -0.70 ns in
 the 0.35 trial. The 6 overflows are in four gcells at x 1,387 to 1,414 um,
 y 980 to 987 um, against the north-west corner of the upper record row
-(capacity 0 to 2), so the change waits for a fix there before it can be
-taken into the flow.
+(capacity 0 to 2). The same trial's route stage run again with 0.25 of
+met1 held back instead of 0.30 routed globally with no overflow (setup
+-1.00 ns, TNS -32.6 ns, hold -0.07 ns at the global-route estimate). The
+detailed route and antenna repair of that setting were not run, so neither
+change is in the flow yet.
 
 7. Picture
 ==========
@@ -217,8 +220,9 @@ with the met3 and met4 clock wires in red.
   repaired nets treats the routed wires as obstacles and took the trunk
   rule off six clock nets; the detailed route after it did not settle.
 - The repeater chains of section 3, the worst setup paths in both modes;
-  synthesis without a222oi_1 removes most of them but left 6 global-route
-  overflows at the upper record row's north-west corner (section 6).
+  synthesis without a222oi_1 removes most of them; with it, global routing
+  needs 0.25 of met1 held back for no overflow, and the rest of the route
+  stage was not run on that setting (section 6).
 - The antenna repair at global route placed 7,743 diodes for 2,297
   violations; the long single-layer runs behind them were not read.
 - Clock insertion at ss over 3.5 ns (three tree designs missed it; run

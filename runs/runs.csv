@@ -32,3 +32,4 @@ ci-54a14b5,54a14b5,make ci on a clean clone (function sign-off with coverage and
 020-route-trials,2d35fda,global route and antenna repair (trials from run 020's clock-tree database),-1.88,-33.29,-0.20,0,,,,met1 adjustment 0.45: 3 overflows and DRT-0352; 0.40: trunk rule taken off two nets (stopped); 0.35: 0 overflow but GRT-0183 in the antenna reroute; 0.35 with trunk rule over 600 um: 0 overflow and antenna repair clean (39 trunks; one lost the rule); 0.30: 0 overflow and antenna repair clean with 62 trunks (kept); figures of the 0.30 trial at the global-route estimate
 020-full-run,8c4ce39,post-route ECO (stopped in its first antenna round),-2.458,-43.504,-0.943,0,0,949716,67615,make signoff RUN=020 from a clean build folder; route stage run three times on one clock-tree database (c5a346b DRT-0352; c2e6d2a GRT-0183; 2d35fda went on); detailed route 0 violations after 15 rounds in 46.5 min; 96 antenna nets after it; 7743 diodes; setup and hold are the extracted route before the ECO at ss/tt/ff in both modes (func ss -0.848 ns; shift ss -2.458 ns from rst_core_n through repeater chains); ECO setup repair with buffer removal to -0.354 ns; 726 hold buffers; ECO detailed route 0 violations in 26 min; first antenna round's reroute took the trunk rule off six clk_core nets and its detailed route stayed at 199 to 480 violations for 20 rounds (stopped; no figures after the ECO); cells include the diodes and leave out 41772 taps; area is standard cells
 022a-no-a222oi,4c7cb07,global route (trial on a scratch copy; not committed),-0.97,-31.58,-0.08,6,,,,synthesis with sky130_fd_sc_hd__a222oi_1 not used: 40203 cells; 19 repeater chains of 8 or more (run 020: 71) and the longest 20 (48); placement -0.06 ns; global route 6 overflows against the upper record row's north-west corner (x 1387-1414 um; y 980-987 um); clk_cfg read data +2.65 ns (run 020 trial: -1.90 ns); worst u_burst_seq occupancy -0.97 ns; six threads
+022b-no-a222oi-met1,4c7cb07,global route (trial 022a's route stage again with 0.25 of met1 held back; not committed),-1.00,-32.56,-0.07,0,,,,0 overflow where 0.30 left 6; setup hold and TNS at the global-route estimate; detailed route and antenna repair not run; six threads

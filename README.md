@@ -59,9 +59,10 @@ from the rst_core_n pin to lane 0). The repair settings tried did not
 change them. 51 of the 71 chains of 8 or more start at an a222oi_1, whose
 output is at the slew limit with a few fF of load at ss; a synthesis
 without that cell (trial 022a) left 19 such chains and took the clk_cfg
-read data from -1.90 to +2.65 ns at the global-route estimate, but its
-global route kept 6 overflows at the upper record row's north-west corner,
-so it is not yet part of the flow.
+read data from -1.90 to +2.65 ns at the global-route estimate. Its global
+route kept 6 overflows at the upper record row's north-west corner with
+0.30 of met1 held back and none with 0.25; the detailed route of that
+setting was not run, so neither change is yet part of the flow.
 
 Open from run 017's sign-off, each in `signoff/pending` with its figure:
 setup, slew after routing, clock-pin slew at tt, antenna nets, and hold.
