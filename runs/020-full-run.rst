@@ -113,7 +113,7 @@ nor4_4, nor2_4, mux2i_4 and other cells with a weak pull-up. The chains'
 spacing is about the length of wire that such a driver can take within
 the limit. This reads as the repair giving every segment of a net the
 length that the net's driver allows, but that was not proven inside the
-tool. A synthesis without a222oi_1 was tried (section 6).
+tool. A synthesis without a222oi_1 was tried (section 7).
 
 4. Detailed route
 =================
@@ -155,8 +155,9 @@ rst_core_n pin through the synchronizers' bypass to u_lane0.discard_q[1],
 which the shift constraints bound to 13.333 ns; it took 15.490 ns
 (-2.458 ns), about 12 ns of it in two repeater chains (7 buf_6 to buf_12
 and 24 buf_2 to buf_6, 0.3 to 0.5 ns a stage) from the south-west corner
-to lane 0. The worst in func at ss was the clk_cfg read data of section 3.
-These are the same repeater chains. The ECO's setup repair, with buffer
+to lane 0. The worst in func at ss was u_burst_seq's die positions in
+clk_core (-0.848 ns), and the clk_cfg read data of section 3 came next
+(-0.463 ns); section 6 gives the worst setup and hold paths in func. The ECO's setup repair, with buffer
 removal, took the worst to -0.354 ns by sizing 195 cells; it removed no
 buffer.
 
@@ -173,7 +174,58 @@ route after it began at 10,927 violations and then went 2,596, 2,241, 596,
 not converging, and the run was stopped there, so the ECO wrote no
 database and run 020 has no figures after the ECO.
 
-6. Trial: synthesis without a222oi_1
+6. Worst paths on the extracted route
+=====================================
+
+Read in one session at ss in func mode on route.odb with the ss SPEF of
+the ECO's extraction, before any ECO edit (setup -0.848 ns and hold
+-0.943 ns, the ECO's own figures for that scene). Excerpts, clocks
+expanded.
+
+Worst setup, u_burst_seq.g_channel[3].token_q[2] to
+u_burst_seq.die_position_q[3][11] (clk_core)::
+
+    0.521    2.573 ^ clkbuf_0_core_clk_regs/X (sky130_fd_sc_hd__clkbuf_16)
+    1.151    3.724 ^ clkbuf_2_3_0_core_clk_regs/X (sky130_fd_sc_hd__clkbuf_16)
+    0.592    4.316 ^ clkbuf_4_14_0_core_clk_regs/X (sky130_fd_sc_hd__clkbuf_16)
+    1.089    5.405 ^ clock_pad15016/X (sky130_fd_sc_hd__clkdlybuf4s50_2)
+    0.365    5.770 ^ clkbuf_leaf_117_core_clk_regs/X (sky130_fd_sc_hd__clkbuf_16)
+    0.815    6.590 v u_burst_seq.g_channel[3].token_q[2]_reg/Q (sky130_fd_sc_hd__sdfxtp_1)
+    ... 9 buf_6, 5 buf_12 and 13 buf_6 and buf_4 repeaters, 0.2 to 0.6 ns each
+    0.000   18.328 v u_burst_seq.die_position_q[3][11]_reg/D (sky130_fd_sc_hd__sdfxtp_1)
+    (capture)
+    0.619   17.772 ^ clock_pad14925/X (sky130_fd_sc_hd__clkdlybuf4s25_2)
+    0.302   18.074 ^ clkbuf_leaf_22_core_clk_regs/X (sky130_fd_sc_hd__clkbuf_16)
+   -0.441   17.480   library setup time
+            -0.848   slack (VIOLATED)
+
+The launching register's clock arrives at 5.77 ns and the capturing one's
+at 4.74 ns (18.075 less the period): the delay cell that balances the
+launching leaf (1.089 ns) and a 1.151 ns upper stage cost 1.03 ns against
+the path, whose 12.5 ns of data delay are mostly repeaters across the
+control region.
+
+Worst hold, flag_valid_q[3] to the scan input of u_record_buf0.addr0_q[0]
+(clk_core), the same pair as run 018's::
+
+    0.002    4.650 ^ flag_valid_q[3]_reg/CLK (sky130_fd_sc_hd__sdfxtp_1)
+    0.624    5.274 v flag_valid_q[3]_reg/Q (sky130_fd_sc_hd__sdfxtp_1)
+    0.001    5.274 v u_record_buf0.addr0_q[0]_reg/SCD (sky130_fd_sc_hd__sdfxtp_1)
+    (capture)
+    0.846    4.180 ^ clkbuf_3_4__f_core_clk/X (sky130_fd_sc_hd__clkbuf_16)
+    1.878    6.059 ^ clkbuf_leaf_89_core_clk/X (sky130_fd_sc_hd__clkbuf_16)
+    0.354    6.413 ^ u_record_buf0.u_bank0_gate.u_cell/GCLK (sky130_fd_sc_hd__sdlclkp_4)
+    0.250    6.663 ^ u_record_buf0.u_bank0_gate.u_cell_leaf_0/X (sky130_fd_sc_hd__clkbuf_16)
+   -0.331    6.217   library hold time
+            -0.943   slack (VIOLATED)
+
+A scan hop with no logic between two registers whose clocks differ by
+2.0 ns; the leaf buffer over record buffer 0's gate takes 1.878 ns, the
+slowest stage of the clk_core tree on this path. The ECO put 726 hold
+buffers in for this and the other 436 hold endpoints; with the run
+stopped, the result after them was not extracted.
+
+7. Trial: synthesis without a222oi_1
 ====================================
 
 A scratch copy of the flow of commit 4c7cb07 with sky130_fd_sc_hd__a222oi_1
@@ -204,14 +256,14 @@ met1 held back instead of 0.30 routed globally with no overflow (setup
 detailed route and antenna repair of that setting were not run, so neither
 change is in the flow yet.
 
-7. Picture
+8. Picture
 ==========
 
 runs/020-routed.png is drawn by flow/layout_image.py from the routed
 database of the route stage (route.odb written to DEF), before the ECO,
 with the met3 and met4 clock wires in red.
 
-8. What is open
+9. What is open
 ===============
 
 - The run was stopped in the ECO stage and has not been through finish,
@@ -222,7 +274,7 @@ with the met3 and met4 clock wires in red.
 - The repeater chains of section 3, the worst setup paths in both modes;
   synthesis without a222oi_1 removes most of them; with it, global routing
   needs 0.25 of met1 held back for no overflow, and the rest of the route
-  stage was not run on that setting (section 6).
+  stage was not run on that setting (section 7).
 - The antenna repair at global route placed 7,743 diodes for 2,297
   violations; the long single-layer runs behind them were not read.
 - Clock insertion at ss over 3.5 ns (three tree designs missed it; run

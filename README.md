@@ -52,8 +52,11 @@ not been through finish, the views or the sign-off command:
   nets without their rule, and the detailed route after it stayed between
   199 and 480 violations for 20 rounds, so the run was stopped there.
 
-The worst setup paths of run 020 run through chains of small repeaters that
-placement's repair builds on long nets from weak drivers, about 22 um apart
+The worst setup path in func at ss (-0.848 ns, u_burst_seq) loses 1.03 ns
+to clock skew, where a delay cell balances the launching leaf. The next
+classes, the clk_cfg read data (-0.463 ns) and, in shift, rst_core_n to
+lane 0 (-2.458 ns), run through chains of small repeaters that placement's
+repair builds on long nets from weak drivers, about 22 um apart
 (37 clkbuf_1 on one 800 um net of the clk_cfg read multiplexer; 24 buf_2
 from the rst_core_n pin to lane 0). The repair settings tried did not
 change them. 51 of the 71 chains of 8 or more start at an a222oi_1, whose
@@ -122,7 +125,7 @@ tree ran on commit c5a346b with the same content (runs/020-full-run.rst).
 | Clock-pin slew at tt | at most 150 ps | 822.5 ps, 7,785 of 17,274 pins over (run 017, sign-off); 476 of 18,144 pins over, worst 1.894 ns on the detoured trunk (run 018, routed, before post-route repair, own STA count) | e5058f2, run 017; e9625a9, run 018 | open |
 | Slew and capacitance, every corner | 0.5 ns and Liberty's limits | 27,779 slew pins at ss, 4 over capacitance (run 017, sign-off); 2,046 slew and 36 capacitance violators over all scenes (run 018, routed, before post-route repair, ECO session) | e5058f2, run 017; e9625a9, run 018 | open |
 | Hold buffers and delay cells | at most 8% of cell area | 1.22% (1,031 cells, 10,060 um2 of 823,291 um2) (run 017); 0.89% (882 cells, 8,458 um2 of 949,716 um2) on the routed database before the ECO, which then added 726 hold buffers (run 020) | e5058f2, run 017; 8c4ce39, run 020 | met |
-| Setup and hold, every corner and mode | slack not negative | setup -2.38 ns (func, ss, 115 endpoints at clock-gate enables) and -0.57 ns (shift, ss, rst_core_n); hold -0.10 ns at ss, -0.16 ns at tt, -0.11 ns at ff (1 to 32 endpoints) (run 017, sign-off); setup -0.848 ns (func, ss, clk_cfg read data) and -2.458 ns (shift, ss, rst_core_n to lane 0), hold -0.943, -0.625 and -0.406 ns at ss, tt and ff, on the extracted route before the ECO (run 020, the ECO's sessions) | e5058f2, run 017, signoff slack; 8c4ce39, run 020 | open |
+| Setup and hold, every corner and mode | slack not negative | setup -2.38 ns (func, ss, 115 endpoints at clock-gate enables) and -0.57 ns (shift, ss, rst_core_n); hold -0.10 ns at ss, -0.16 ns at tt, -0.11 ns at ff (1 to 32 endpoints) (run 017, sign-off); setup -0.848 ns (func, ss, u_burst_seq die positions in clk_core; clk_cfg read data -0.463 ns) and -2.458 ns (shift, ss, rst_core_n to lane 0), hold -0.943, -0.625 and -0.406 ns at ss, tt and ff, on the extracted route before the ECO (run 020, the ECO's sessions) | e5058f2, run 017, signoff slack; 8c4ce39, run 020 | open |
 | Static IR drop | 3% per rail, 10 mW per SRAM | 0.089% on vccd1, 0.090% on vssd1 (1.60 mV and 1.62 mV), fed over every met5 strap; SRAM power from the 10 mW figures (estimate); 123.3 mW at tt on the workload run | e5058f2, run 017, signoff ir | met |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; routing, drc and lvs fail only on their stale pending rows (the route, DRC and LVS are clean); record failed on figures that moved and was renewed; antenna, slack, clocks and electrical stay open | e5058f2, run 017 | open |
 
