@@ -62,8 +62,10 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK_LAYER
 # (GRT-0183, heap underflow during 3D maze routing on
 # clknet_4_10_0_core_clk_regs). With 0.30 the global route ends with none,
 # the rule kept on all 62 trunk nets, and the antenna repair ends with no
-# violation in five rounds.
-set_global_routing_layer_adjustment met1 0.30
+# violation in five rounds. With synthesis without a222oi_1 (trial 022a),
+# 0.30 left 6 overflows at the north-west corner of the upper record row
+# (x 1,387 to 1,414 um, y 980 to 987 um), and 0.25 none (trial 022b).
+set_global_routing_layer_adjustment met1 0.25
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.05
 set_global_routing_layer_adjustment met4 0.05
