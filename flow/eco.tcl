@@ -488,6 +488,85 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_percent
 step_done "repair hold"
 
 # ==============================================================================
+# Antenna diodes
+# ==============================================================================
+
+# The pins over an antenna ratio, from the checker's verbose report on the
+# wires in the database: a list of {net instance pin}. Every line of the
+# report is read, and a line of any other form stops the stage.
+proc antenna_pins {} {
+  utl::redirectStringBegin
+  check_antennas -verbose
+  set log [utl::redirectStringEnd]
+  set pins {}
+  set net ""
+  set pin ""
+  set violated_pins [dict create]
+  set nets ""
+  foreach line [split $log "\n"] {
+    if {[regexp {^Net: (\S+)$} $line -> net]} {
+      set pin ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)/(\S+) \(\S+\)$} $line -> inst term]} {
+      set pin [list $net $inst $term]
+    } elseif {[regexp {VIOLATED} $line]} {
+      if {$pin eq ""} {
+        error "antenna violation outside a pin in the check: $line"
+      }
+      dict set violated_pins $pin 1
+    } elseif {[regexp {^\[INFO ANT-0002\] Found (\d+) net violations\.$} $line -> nets]} {
+    } elseif {![regexp {^(\s*|\s+Layer: \S+|\s+(Partial|Cumulative) area ratio:\s+[\d.]+|\s+Required ratio:\s+[\d.]+ \((Gate|Side|Cumulative|Cumulative side) area\)\s*|\[INFO ANT-0001\] Found \d+ pin violations\.)$} $line]} {
+      error "unread line in the antenna check: $line"
+    }
+  }
+  if {$nets eq ""} {
+    error "no net count in the antenna check"
+  }
+  set violated [dict keys $violated_pins]
+  if {[llength [lsort -unique [lmap pin $violated {lindex $pin 0}]]] != $nets} {
+    error "antenna check counts $nets nets, its pins name [llength [lsort -unique [lmap pin $violated {lindex $pin 0}]]]"
+  }
+  return $violated
+}
+
+# One diode beside each pin that the check names, joined to the pin's net;
+# the legalization then gives it a free site. repair_antennas is not used
+# after detailed routing: its reroute rips up nets that cross its congestion,
+# whose routed wires stay in the database, and takes the rule off clock
+# trunks (run 020: six clk_core trunks lost it, and the detailed route then
+# stayed at 199 to 480 violations for 20 rounds). Returns the new diodes'
+# names as a dictionary and the nets as a list. A pin that the edits moved
+# to another net (a hold buffer in front of it) is left out: the check read
+# its old net's wire, which the reroute replaces.
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set diode_count  0
+proc insert_diodes {pins} {
+  set diodes [dict create]
+  set nets [dict create]
+  set moved 0
+  foreach pin $pins {
+    lassign $pin net_name inst_name term
+    set inst [$::block findInst $inst_name]
+    set net  [$::block findNet $net_name]
+    if {$inst eq "NULL" || $net eq "NULL" || [$inst findITerm $term] eq "NULL"} {
+      error "antenna check names $inst_name/$term on $net_name, which the database does not have"
+    }
+    if {[[$inst findITerm $term] getNet] ne $net} {
+      incr moved
+      continue
+    }
+    set name ANTENNA_ECO_[incr ::diode_count]
+    set diode [odb::dbInst_create $::block $::diode_master $name]
+    [$diode findITerm DIODE] connect $net
+    $diode setLocation {*}[$inst getLocation]
+    $diode setPlacementStatus PLACED
+    dict set diodes $name 1
+    dict set nets $net_name 1
+  }
+  puts "eco: [llength $pins] pins over an antenna ratio, $moved of them now on another net"
+  return [list $diodes [dict keys $nets]]
+}
+
+# ==============================================================================
 # Legalization
 # ==============================================================================
 
@@ -507,6 +586,13 @@ proc legalize {movable} {
   }
   check_placement -verbose
 }
+
+# The routed wires that the edits leave break the antenna rules where the
+# route stage's detailed route did (run 020: 100 pins on 96 nets, 47 of them
+# on long met1 runs). They get their diodes now, and their nets are routed
+# again with the ECO's.
+lassign [insert_diodes [antenna_pins]] diodes diode_nets
+puts "eco: [dict size $diodes] antenna diodes on [llength $diode_nets] routed nets before the reroute"
 
 set movable [dict create]
 foreach inst [$block getInsts] {
@@ -574,43 +660,35 @@ proc detailed_route_pass {} {
     -verbose         1
 }
 
-proc antenna_nets {} {
-  utl::teeStringBegin
-  check_antennas
-  set log [utl::teeStringEnd]
-  if {![regexp {Found (\d+) net violations} $log -> nets]} {
-    error "no net count in the antenna check"
-  }
-  return $nets
-}
-
 detailed_route_pass
 step_done "detailed route"
 
-# Rerouted long nets can break the antenna rules again. The repair reroutes
-# the repaired nets globally, and without -allow_congestion the router then
-# refuses the guides (DRT-0352) wherever overflow is left.
+# Rerouted long nets can break the antenna rules again. Each round puts a
+# diode beside every pin over the ratio, clears those nets' wires and routes
+# them again, incrementally, with the rest of the wiring kept. The rounds
+# are capped by ROUTE_ANTENNA_ROUNDS; what is left goes to the checks.
 set round 0
-while {[set violations [antenna_nets]] > 0 && $round < $::env(ROUTE_ANTENNA_ROUNDS)} {
+while {[llength [set pins [antenna_pins]]] > 0 && $round < $::env(ROUTE_ANTENNA_ROUNDS)} {
   incr round
-  puts "eco: antenna round $round, $violations nets"
-  set cells_before [dict create]
-  foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] 1
-  }
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30 -allow_congestion
-
-  # The repair places its diodes without the tie cells' padding
-  set diodes [dict create]
-  foreach inst [$block getInsts] {
-    if {![dict exists $cells_before [$inst getName]]} {
-      dict set diodes [$inst getName] 1
+  global_route -start_incremental
+  lassign [insert_diodes $pins] diodes diode_nets
+  puts "eco: antenna round $round, [dict size $diodes] diodes on [llength $diode_nets] nets"
+  legalize $diodes
+  global_connect
+  foreach name $diode_nets {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
-  legalize $diodes
+  global_route -end_incremental \
+    -congestion_iterations  3 \
+    -allow_congestion \
+    -congestion_report_file $report_dir/eco_congestion_antenna.rpt
   detailed_route_pass
   step_done "antenna round $round"
 }
+set violations [llength [lsort -unique [lmap pin [antenna_pins] {lindex $pin 0}]]]
 puts "eco: $violations nets with antenna violations, $round repair rounds"
 
 global_connect
