@@ -198,11 +198,8 @@ if {!$::env(ECO_EDITS)} {
 # Incremental global route
 # ==============================================================================
 
-# The route stage's capacities. With 0.45 on met1 here, against the route
-# stage's 0.25, run 023's incremental route met congestion that its global
-# route had not had.
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)
-set_global_routing_layer_adjustment met1 0.25
+set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.05
 set_global_routing_layer_adjustment met4 0.05
@@ -307,14 +304,20 @@ if {[llength $removable] > 0} {
   }
   # With the incremental route open, remove_buffers stopped on the merged
   # nets (GRT-0703, run 017, with their wires destroyed too). The buffers
-  # therefore go before the incremental route opens, as every edit does
-  # (below): the nets on both sides lose their wires, and the merged net,
-  # whose pins have changed, is routed again with the rest.
+  # therefore go before the incremental route opens: the nets on both sides
+  # lose their wires, and each merged net is touched once the route is open,
+  # so that the router takes it as changed.
+  set merged_loads {}
   foreach name $removable {
     foreach pin {A X} {
       set net [[[$block findInst $name] findITerm $pin] getNet]
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
+      }
+    }
+    foreach iterm [[[[$block findInst $name] findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend merged_loads [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
       }
     }
   }
@@ -333,6 +336,24 @@ puts "eco: $removed hold buffers removed"
 report_figures "hold buffers removed"
 step_done "hold buffer removal"
 
+global_route -start_incremental
+set touched [dict create]
+foreach load [expr {[info exists merged_loads] ? $merged_loads : {}}] {
+  lassign $load inst_name pin_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set net   [$iterm getNet]
+  if {[dict exists $touched [$net getName]]} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  $iterm disconnect
+  $iterm connect $net
+  dict set touched [$net getName] 1
+}
+puts "eco: [dict size $touched] merged nets routed again"
+step_done "global route start"
 
 # ==============================================================================
 # Clock leaves over the typical slew limit
@@ -465,44 +486,6 @@ puts [format "eco: room for %.0f delay cells, %.2f%% of the instances" $hold_roo
 
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_percent
 step_done "repair hold"
-
-# ==============================================================================
-# Routing changed nets again
-# ==============================================================================
-
-# The incremental global route takes the wires in the database as
-# obstacles when it opens. Opened before the edits, as up to run 023, it
-# counted the old wires of every net that the edits then cleared, met
-# congestion that was not there and sent short nets round it: in run 023
-# three cells within 15 um were joined by 1.9 mm of wire, a path read
-# -9.21 ns at ss after extraction, and 110 nets ran more than twice their
-# half-perimeter plus 200 um (74 in the route stage's database). The nets'
-# wires are therefore cleared first and the route opened after, and each
-# net is then touched (one pin taken off and put back) so that the router
-# takes it as changed. No congestion report file is named: in run 023 the
-# named files were never written, and congestion reports appeared in the
-# working folder instead, one named by a line of the antenna check's report
-# and one by unreadable bytes.
-proc route_again {nets} {
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -start_incremental
-  foreach net $nets {
-    set iterms [$net getITerms]
-    if {[llength $iterms] == 0} {
-      error "net [$net getName] has no instance pin by which to route it again"
-    }
-    set iterm [lindex $iterms 0]
-    $iterm disconnect
-    $iterm connect $net
-  }
-  global_route -end_incremental \
-    -congestion_iterations  3 \
-    -allow_congestion
-}
 
 # ==============================================================================
 # Antenna diodes
@@ -639,7 +622,6 @@ foreach inst [$block getInsts] {
     dict set changed_insts $name 1
   }
 }
-set dirty_nets {}
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -653,18 +635,35 @@ foreach net [$block getNets] {
     }
     set dirty [dict exists $changed_insts [[$iterm getInst] getName]]
   }
-  if {$dirty} {
-    lappend dirty_nets $net
-    if {[$net getWire] ne "NULL"} {
-      incr rerouted
-    }
+  if {$dirty && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
   }
 }
-puts "eco: [dict size $changed_insts] cells new, moved or resized, [llength $dirty_nets] nets to route,\
-  $rerouted of them routed before"
+puts "eco: [dict size $changed_insts] cells new, moved or resized, $rerouted routed nets cleared"
 
-# As in the route stage, the router keeps whatever overflow is left.
-route_again $dirty_nets
+# As in the route stage, the router keeps whatever overflow is left after ten
+# rounds. It took the wires in the database as obstacles when it started,
+# those of the nets cleared above included, so a large ECO meets congestion
+# that is not there: 14,594 cleared nets on run 012's database took 32 to
+# 37 minutes here.
+# No congestion report file is named: in run 023 the named files were never
+# written, and congestion reports appeared in the working folder instead,
+# one named by a line of the antenna check's report and one by unreadable
+# bytes.
+#
+# Run 023 showed what this order costs: the route ended with congestion,
+# sent short nets up to 2 mm round it (-9.21 ns at ss after extraction on a
+# path whose gates stand within 15 um; 110 nets over twice their
+# half-perimeter plus 200 um, against 74 in the route stage's database) and
+# rerouted clock nets that sign-off then found open (40) and under the
+# minimum area on met3 and met4 (179). Clearing the nets before the route
+# opens, and touching each one once it is open, routed every cleared net
+# but none of the 715 nets that the edits had created before it opened, so
+# that order is not taken (runs/023-full-run.rst, section 7).
+global_route -end_incremental \
+  -congestion_iterations  3 \
+  -allow_congestion
 step_done "global route end"
 
 proc detailed_route_pass {} {
@@ -684,11 +683,20 @@ step_done "detailed route"
 set round 0
 while {[llength [set pins [antenna_pins]]] > 0 && $round < $::env(ROUTE_ANTENNA_ROUNDS)} {
   incr round
+  global_route -start_incremental
   lassign [insert_diodes $pins] diodes diode_nets
   puts "eco: antenna round $round, [dict size $diodes] diodes on [llength $diode_nets] nets"
   legalize $diodes
   global_connect
-  route_again [lmap name $diode_nets {$block findNet $name}]
+  foreach name $diode_nets {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental \
+    -congestion_iterations  3 \
+    -allow_congestion
   detailed_route_pass
   step_done "antenna round $round"
 }
