@@ -454,7 +454,10 @@ the strip 165 um tall; the placement density went from 0.50 to 0.45, which
 spreads the control region west. The global route of trial 020 kept 3
 overflows, where run 018's kept 136 to 186, and run 020 routed globally
 with none once the router held 0.30 of met1's tracks back instead of 0.45
-(runs/020-strip-trials.rst, section 4).
+(runs/020-strip-trials.rst, section 4). With synthesis without a222oi_1,
+0.30 left 6 overflows at the upper record row's north-west corner and 0.25
+none (trials 022a and 022b); run 023 routed globally with 0.25 and no
+overflow (runs/023-full-run.rst).
 
 The orientation of each macro is given below.
 

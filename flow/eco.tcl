@@ -660,7 +660,7 @@ puts "eco: [dict size $changed_insts] cells new, moved or resized, $rerouted rou
 # minimum area on met3 and met4 (179). Clearing the nets before the route
 # opens, and touching each one once it is open, routed every cleared net
 # but none of the 715 nets that the edits had created before it opened, so
-# that order is not taken (runs/023-full-run.rst, section 7).
+# that order is not taken (runs/023-full-run.rst, section 6).
 global_route -end_incremental \
   -congestion_iterations  3 \
   -allow_congestion

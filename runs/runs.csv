@@ -33,3 +33,6 @@ ci-54a14b5,54a14b5,make ci on a clean clone (function sign-off with coverage and
 020-full-run,8c4ce39,post-route ECO (stopped in its first antenna round),-2.458,-43.504,-0.943,0,0,949716,67615,make signoff RUN=020 from a clean build folder; route stage run three times on one clock-tree database (c5a346b DRT-0352; c2e6d2a GRT-0183; 2d35fda went on); detailed route 0 violations after 15 rounds in 46.5 min; 96 antenna nets after it; 7743 diodes; setup and hold are the extracted route before the ECO at ss/tt/ff in both modes (func ss -0.848 ns; shift ss -2.458 ns from rst_core_n through repeater chains); ECO setup repair with buffer removal to -0.354 ns; 726 hold buffers; ECO detailed route 0 violations in 26 min; first antenna round's reroute took the trunk rule off six clk_core nets and its detailed route stayed at 199 to 480 violations for 20 rounds (stopped; no figures after the ECO); cells include the diodes and leave out 41772 taps; area is standard cells
 022a-no-a222oi,4c7cb07,global route (trial on a scratch copy; not committed),-0.97,-31.58,-0.08,6,,,,synthesis with sky130_fd_sc_hd__a222oi_1 not used: 40203 cells; 19 repeater chains of 8 or more (run 020: 71) and the longest 20 (48); placement -0.06 ns; global route 6 overflows against the upper record row's north-west corner (x 1387-1414 um; y 980-987 um); clk_cfg read data +2.65 ns (run 020 trial: -1.90 ns); worst u_burst_seq occupancy -0.97 ns; six threads
 022b-no-a222oi-met1,4c7cb07,global route (trial 022a's route stage again with 0.25 of met1 held back; not committed),-1.00,-32.56,-0.07,0,,,,0 overflow where 0.30 left 6; setup hold and TNS at the global-route estimate; detailed route and antenna repair not run; six threads
+023-full-run,0233fe5,sign-off (SIGNOFF FAIL; 21 checks passed),-9.211,-79.897,-0.399,0,179,959882,67035,make signoff RUN=023 on the build folder of run 020 (synthesis changed so every stage ran); synthesis without a222oi_1 (40203 cells); global route 0 overflow with met1 0.25 and 59 trunk nets; antenna at global route 2223 to 0 with 6865 diodes; detailed route 0 violations after 15 rounds in 54.8 min; route stage database passes sign-off routing alone; extracted before the ECO setup -0.550 ns (func ss) and -1.397 ns (shift ss); ECO diodes before the reroute (164) and two rounds after it leave 0 antenna nets; the ECO's incremental route sent short nets up to 2 mm round (-9.211 ns) and left 40 open clock nets and 179 met3/met4 minimum-area pieces; hold cells 1.66%; clk_core 4.635 ns insertion at ss; own scripts 6 of 8 pass (clock_report and hold_report fail)
+023-eco-order,9b4c6b4,ECO finish and partial sign-off (scratch copy of run 023's routed database; reverted in c6289f2),-0.680,-7.948,-0.207,,,,,nets cleared before the incremental route opens and touched after: every cleared net routed but none of the 715 nets that the edits created; sign-off parasitics 752 of 60605 nets without full parasitics so the slack is optimistic; antenna 0 after three rounds; 510 slew pins at ss; six threads
+024-burst-control,0233fe5,global route (trial on a scratch copy; not committed),-0.75,-31.41,-0.07,0,,,,token_q credit_q and occupancy_q of each burst queue left outside the lane fences; placement -0.35 ns; clock tree func setup -0.00 ns after repair; global route 0 overflow; die-position class gone from the worst paths; worst now lane 1 c4_tag_q to u_compress.flag_valid_q (-0.75 ns through eight clkbuf_2) and token_q to the queue entries' clock gates (-0.69 ns); six threads
