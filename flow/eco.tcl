@@ -198,8 +198,15 @@ if {!$::env(ECO_EDITS)} {
 # Incremental global route
 # ==============================================================================
 
+# The route stage's capacities. Run 023's ECO held 0.45 of met1 back
+# against the route stage's 0.25, and its incremental route sent a net of
+# three cells within 15 um round a guide box of 959 um half-perimeter (34.5
+# um in the route stage); 70 nets' guide boxes grew by more than 200 um. The
+# same ECO with 0.25, taken to its incremental global route on run 023's
+# routed database, gave that net 62.1 um and 58 nets grown by more than
+# 200 um, and still ended with congestion (runs/023-full-run.rst, section 6).
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)
-set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met1 0.25
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.05
 set_global_routing_layer_adjustment met4 0.05
