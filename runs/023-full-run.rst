@@ -231,9 +231,31 @@ nets that the edits create only when it is open before they are made. The
 slack it read is optimistic, since the unrouted nets carry no wire.
 
 Commit c6289f2 goes back to run 023's order and writes its cost beside it.
-What is left to try is the other half: open the route before the edits, as
-run 023 did, and find why it then counts the old wires of the cleared nets
-as used capacity.
+
+Three more trials of run 023's order then ran on the same database, in
+scratch folders on four threads. Each stopped after the incremental global
+route and wrote its guides. The route stage's guide file is the baseline.
+The figures are the half-perimeters of each net's guide box.
+
+- **met1 at 0.45**, as in run 023:
+  - the route ended with congestion (GRT-0115) and took the trunk rule off
+    clknet_0_cfg_clk_regs;
+  - _17581_, the net of the -9.21 ns path, had a guide box of 959 um
+    (34.5 um in the route stage);
+  - 70 nets' boxes grew by more than 200 um.
+- **met1 at 0.45, then opened a second time**, with every dirty net touched
+  and routed again: the second pass took 7 s and wrote guides equal to the
+  first, byte for byte, so it changed nothing.
+- **met1 at 0.25**, the route stage's figure:
+  - still congestion, and the same clk_cfg net lost its rule;
+  - _17581_ had 62.1 um;
+  - 58 nets grew by more than 200 um.
+
+Holding back 0.45 of met1 where the route stage held 0.25 explains the
+worst detour. It does not explain all of the congestion. Commit 886402a
+takes the route stage's figure into the ECO. The rest is open: which
+routes the incremental route counts when it opens, and why new nets made
+before it opens are not routed.
 
 7. Trial 024: the burst queues' control registers left free
 =============================================================

@@ -36,3 +36,4 @@ ci-54a14b5,54a14b5,make ci on a clean clone (function sign-off with coverage and
 023-full-run,0233fe5,sign-off (SIGNOFF FAIL; 21 checks passed),-9.211,-79.897,-0.399,0,179,959882,67035,make signoff RUN=023 on the build folder of run 020 (synthesis changed so every stage ran); synthesis without a222oi_1 (40203 cells); global route 0 overflow with met1 0.25 and 59 trunk nets; antenna at global route 2223 to 0 with 6865 diodes; detailed route 0 violations after 15 rounds in 54.8 min; route stage database passes sign-off routing alone; extracted before the ECO setup -0.550 ns (func ss) and -1.397 ns (shift ss); ECO diodes before the reroute (164) and two rounds after it leave 0 antenna nets; the ECO's incremental route sent short nets up to 2 mm round (-9.211 ns) and left 40 open clock nets and 179 met3/met4 minimum-area pieces; hold cells 1.66%; clk_core 4.635 ns insertion at ss; own scripts 6 of 8 pass (clock_report and hold_report fail)
 023-eco-order,9b4c6b4,ECO finish and partial sign-off (scratch copy of run 023's routed database; reverted in c6289f2),-0.680,-7.948,-0.207,,,,,nets cleared before the incremental route opens and touched after: every cleared net routed but none of the 715 nets that the edits created; sign-off parasitics 752 of 60605 nets without full parasitics so the slack is optimistic; antenna 0 after three rounds; 510 slew pins at ss; six threads
 024-burst-control,0233fe5,global route (trial on a scratch copy; not committed),-0.75,-31.41,-0.07,0,,,,token_q credit_q and occupancy_q of each burst queue left outside the lane fences; placement -0.35 ns; clock tree func setup -0.00 ns after repair; global route 0 overflow; die-position class gone from the worst paths; worst now lane 1 c4_tag_q to u_compress.flag_valid_q (-0.75 ns through eight clkbuf_2) and token_q to the queue entries' clock gates (-0.69 ns); six threads
+023-eco-gr-trials,c6289f2,ECO to its incremental global route (scratch copies of run 023's routed database),,,,,,,,guide boxes against the route stage's: met1 0.45 (run 023's ECO) 70 nets grown by over 200 um and _17581_ 959 um (34.5 in the route stage); a second incremental pass with every dirty net touched wrote identical guides; met1 0.25 58 nets and _17581_ 62.1 um; GRT-0115 congestion and the rule taken off clknet_0_cfg_clk_regs in all; four threads
