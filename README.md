@@ -59,7 +59,11 @@ Sign-off then found:
 
 Opening the route after the edits instead (commit 9b4c6b4, tried on run
 023's database in a scratch folder) left every net that the edits create
-unrouted, so commit c6289f2 took that order back.
+unrouted, so commit c6289f2 took that order back. Commit 886402a gives the
+ECO's route the route stage's met1 capacity (0.25 held back, not 0.45). At
+its global route on run 023's database, that cut the worst net's guide
+from 959 to 62 um; congestion remained, and it has not been through
+detailed routing.
 
 Open, each in `signoff/pending` with its figure and cause: routing, drc,
 lvs and parasitics (the ECO's reroute), setup and hold, slew at ss,
