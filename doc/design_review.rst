@@ -36,7 +36,16 @@ spine channel, and it has not been through sign-off. Run 020 (commit 8c4ce39),
 on a floorplan with a 165 um strip under the lane band, routed globally with
 no overflow and the trunk rule on all 62 clock trunk nets, and detailed
 routing ended with no violation; it was stopped in the post-route ECO and has not
-been through DRC, LVS or sign-off (runs/020-full-run.rst). A row reads pass when every
+been through DRC, LVS or sign-off (runs/020-full-run.rst). Run 023 (commit
+0233fe5, runs/023-full-run.rst) went through sign-off. Its floorplan target
+check passed 15 of 15 items. clk_core reached 4.635 ns of insertion and
+1.173 ns of skew at ss (RF-6 open). Its hold report found clk_cfg to
+clk_core at +0.500 ns at ss, +0.132 ns at tt and +0.059 ns at ff. The hold
+misses inside clk_cfg reached -0.399 ns at ss, from u_regs mask registers
+to u_regs.error_q scan inputs (RF-9 partial). Its DRC and LVS failures,
+at the places that the checks name, are on clock nets that the post-route
+ECO rerouted, not at the macros, so
+RF-7 and RF-8 keep run 017's result. A row reads pass when every
 test that covers it passes, partial when some do, open when none has run or
 passed, and done when the recorded run settles it.
 

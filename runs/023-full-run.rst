@@ -182,6 +182,27 @@ passed       lock, design, size, structure, bench, coverage, crossings, equiv,
              (129.5 mW), ir (0.090%), gatesim (24 of 24), mutants, rtl, goals
 ============ ===================================================================
 
+The worst hold path, at ss in func (excerpt from sign-off's
+timing/func/ss_100C_1v60/hold.rpt; fanout, load in fF, slew, delay,
+time)::
+
+    launch  12  130.1970 0.2185 0.3609 1.6195 ^ clkbuf_leaf_3_cfg_clk/X (clkbuf_16)
+             4   43.5393 0.0984 0.2471 2.2090 ^ u_regs.g_lane_config[2].u_mask_lo_gate.u_cell_leaf_7/X
+             4   30.9164 0.1646 0.7629 2.9747 ^ u_regs.g_lane_config[2].mask_lo_q[20]_reg/Q
+                         0.1646 0.0016 2.9763 ^ u_regs.error_q[1]_reg/SCD
+    capture 24  422.4057 0.6431 0.6345 1.6144 ^ clkbuf_0_cfg_clk_regs/X (clkbuf_16)
+             2   41.4709 0.3575 1.5040 3.1183 ^ clock_pad14174/X (clkdlybuf4s50_2)
+             5  133.6811 0.2258 0.4993 3.6176 ^ clkbuf_3_6__f_cfg_clk_regs_split_1/X
+                         0.2270 0.0135 3.6311 ^ u_regs.error_q[1]_reg/CLK
+                                       -0.3991   slack (VIOLATED)
+
+The capture clock arrives 1.42 ns after the launch clock. The path has no
+logic, so the launch flop's output goes straight to the scan input. On the
+capture side, clkbuf_0_cfg_clk_regs drives 422 fF. That net is the one whose
+trunk rule the ECO's global route took off. The route stage gave it 2,030
+um of wire; after the ECO it had 2,328 um. A padding delay cell of 1.50 ns
+follows it.
+
 The route stage's own database (route.odb of this run) was taken through
 the routing check alone, with the same command and configuration: 6 of 6
 items passed, no open and no Min_Area. So the opens and the minimum areas
