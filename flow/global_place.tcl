@@ -192,8 +192,15 @@ foreach inst [$block getInsts] {
   # join their lane. Left free, the queues of lanes 2 and 3 settled on the
   # line from the command pins to their lanes, in the middle channel of the
   # record block, and their nets crossed record buffer 2.
+  # The queue's control registers (token_q, credit_q, occupancy_q) stay
+  # free: inside the lane fence, run 023's worst paths at global route ran
+  # between them and the sequencer's logic in the control region, crossing
+  # the die up to three times. Left free (trial 024, to global route),
+  # setup at global route went from -1.00 ns to -0.75 ns and the worst slew
+  # pin from 7.37 ns to 2.25 ns.
   if {[regexp {^u_rst_core_sync\.g_copy\\?\[([0-3])\\?\]\.} [$inst getName] -> lane]
-      || [regexp {^u_burst_seq\.g_channel\\?\[([0-3])\\?\]\.} [$inst getName] -> lane]} {
+      || ([regexp {^u_burst_seq\.g_channel\\?\[([0-3])\\?\]\.} [$inst getName] -> lane]
+          && ![regexp {\.(token_q|credit_q|occupancy_q)} [$inst getName]])} {
     set unit u_lane$lane
   }
   if {[dict exists $units $unit]} {
