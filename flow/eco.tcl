@@ -198,18 +198,19 @@ if {!$::env(ECO_EDITS)} {
 # Incremental global route
 # ==============================================================================
 
-# The route stage's capacities. Run 023's ECO held 0.45 of met1 back
-# against the route stage's 0.25, and its incremental route sent a net of
-# three cells within 15 um round a guide box of 959 um half-perimeter (34.5
-# um in the route stage); 70 nets' guide boxes grew by more than 200 um. The
-# same ECO with 0.25, taken to its incremental global route on run 023's
-# routed database, gave that net 62.1 um and 58 nets grown by more than
-# 200 um, and still ended with congestion (runs/023-full-run.rst, section 6).
+# No capacity is held back. A global route opened in a session of its own
+# takes no account of the wires in the database (on run 023's routed
+# database, an incremental route with nothing changed counted no demand at
+# all), so it routes the changed nets over an empty grid, and what the route
+# stage held back for pin access only pushes them round. On run 023's routed
+# database, this ECO's incremental route left 45 nets whose guide box exceeds
+# twice their pins' box plus 200 um with the route stage's figures (met1
+# 0.25, met2 0.35, met3 and met4 0.05), 32 with 0.10, 0.15, 0 and 0, and 19
+# with none held back (35 in the route stage's own guides).
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)
-set_global_routing_layer_adjustment met1 0.25
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.05
-set_global_routing_layer_adjustment met4 0.05
+foreach layer {met1 met2 met3 met4} {
+  set_global_routing_layer_adjustment $layer 0
+}
 
 remove_fillers
 
