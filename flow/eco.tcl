@@ -52,6 +52,30 @@ if {$phase eq "extract"} {
 }
 
 # ==============================================================================
+# Clock trunks
+# ==============================================================================
+
+# The clock trunks' non-default rule is taken off for the edits and the
+# reroute, and put back before the database is written. In an incremental
+# run the detailed router reroutes every net that has the rule: on run 023's
+# routed database, with five signal nets cleared, its first round met 1,551
+# violations with the rule kept and 236 without it, and run 023's ECO left
+# 40 of the 59 trunk nets open. With the rule taken off, all 59 kept their
+# wires as routed (the same trial). The wire of a net keeps the width of
+# each segment, so with the rule back the trunks' wide segments stay wide,
+# and what the router adds to them is default width, written as taper.
+# Extraction reads the same widths with or without the rule (run 023's
+# routed database: 77.19 fF on clknet_leaf_10_core_clk either way).
+set trunk_rules [dict create]
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    dict set trunk_rules [$net getName] [$net getNonDefaultRule]
+    $net setNonDefaultRule NULL
+  }
+}
+puts "eco: the trunk rule taken off [dict size $trunk_rules] clock nets"
+
+# ==============================================================================
 # Timing views
 # ==============================================================================
 
@@ -717,6 +741,11 @@ check_supplies
 # ==============================================================================
 # Result
 # ==============================================================================
+
+dict for {name rule} $trunk_rules {
+  [$block findNet $name] setNonDefaultRule $rule
+}
+puts "eco: the trunk rule put back on [dict size $trunk_rules] clock nets"
 
 # Written ahead of extraction, which drops the router's patches
 write_db $stage_dir/eco.odb
