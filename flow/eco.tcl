@@ -60,8 +60,9 @@ if {$phase eq "extract"} {
 # run the detailed router reroutes every net that has the rule: on run 023's
 # routed database, with five signal nets cleared, its first round met 1,551
 # violations with the rule kept and 236 without it, and run 023's ECO left
-# 40 of the 59 trunk nets open. With the rule taken off, all 59 kept their
-# wires as routed (the same trial). The wire of a net keeps the width of
+# 40 of the 59 trunk nets open. With the rule taken off, 49 of the 59 kept
+# their wires as routed and the router rewrote parts of 10 (the same trial,
+# 845 s, 0 violations at the end). The wire of a net keeps the width of
 # each segment, so with the rule back the trunks' wide segments stay wide,
 # and what the router adds to them is default width, written as taper.
 # Extraction reads the same widths with or without the rule (run 023's
@@ -645,7 +646,12 @@ step_done "legalization"
 # ==============================================================================
 
 # A net is rerouted when its pins changed or one of its cells moved or
-# changed master.
+# changed master. A clock trunk keeps its wire, and the detailed router only
+# joins the new pin to it (a diode, or the input of a split leaf's copy). On
+# run 023's routed database, this ECO with the trunks' wires cleared and
+# routed again left clknet_2_2_0_core_clk, cleared for one diode, at 1.52 ns
+# for its stage against 0.89 ns for its sibling, and hold at -0.52 ns at ss
+# after extraction, where the repair had reached +0.05 ns.
 set changed_insts [dict create]
 foreach inst [$block getInsts] {
   set name  [$inst getName]
@@ -655,6 +661,7 @@ foreach inst [$block getInsts] {
   }
 }
 set rerouted 0
+set trunks_kept 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
@@ -667,12 +674,15 @@ foreach net [$block getNets] {
     }
     set dirty [dict exists $changed_insts [[$iterm getInst] getName]]
   }
-  if {$dirty && [$net getWire] ne "NULL"} {
+  if {$dirty && [dict exists $trunk_rules $name]} {
+    incr trunks_kept
+  } elseif {$dirty && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr rerouted
   }
 }
-puts "eco: [dict size $changed_insts] cells new, moved or resized, $rerouted routed nets cleared"
+puts "eco: [dict size $changed_insts] cells new, moved or resized, $rerouted routed nets cleared,\
+  $trunks_kept changed clock trunks keep their wires"
 
 # As in the route stage, the router keeps whatever overflow is left after ten
 # rounds. It took the wires in the database as obstacles when it started,
@@ -722,7 +732,7 @@ while {[llength [set pins [antenna_pins]]] > 0 && $round < $::env(ROUTE_ANTENNA_
   global_connect
   foreach name $diode_nets {
     set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
+    if {[$net getWire] ne "NULL" && ![dict exists $trunk_rules $name]} {
       odb::dbWire_destroy [$net getWire]
     }
   }
