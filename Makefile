@@ -45,8 +45,15 @@ TIMED        = /usr/bin/time -a -o $(BUILD)/stage_times.log -f '$(@F) %e s'
 # refuses guides with any overflow (DRT-0352: run 020 stopped there with 3),
 # so only a trial that stops after global routing sets more than 0.
 ROUTE_MAX_OVERFLOW ?= 0
-# Clock nets over this span (um) that drive clock cells take the trunk rule
-ROUTE_TRUNK_SPAN ?= 400
+# Clock nets over this span (um) that drive clock cells take the trunk rule;
+# "none" puts it on no net. No net takes it: the post-route ECO's
+# incremental detailed router does not keep the rule's wires. Run 025 (the
+# rule on 62 trunks, taken off for the ECO's reroute) ended with 8 trunk
+# nets in pieces, and run 023 (the rule kept) with 40. Trial 026, run 025's
+# flow at eight threads with no rule, ended its ECO with no net in pieces
+# (the extraction's resistor network counted net by net) and the same setup
+# at ss (-0.388 ns in func, against -0.386 ns).
+ROUTE_TRUNK_SPAN ?= none
 # 0 leaves the post-route ECO's edits out (flow/eco.tcl)
 ECO_EDITS ?= 1
 ROUTE_ANTENNA_ROUNDS ?= 5

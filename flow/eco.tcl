@@ -396,9 +396,13 @@ step_done "global route start"
 # see more than 130 ps at tt is split by place: its registers are sorted
 # along the wider spread of the net and dealt into parts, as many as the
 # worst slew is multiples of 130 ps, and each part after the first gets a
-# copy of the leaf buffer beside it, driven from the leaf buffer's own input,
-# so every register keeps the same number of stages from the root. Hold is
-# repaired after this.
+# copy of the leaf buffer, driven from the leaf buffer's own input, so every
+# register keeps the same number of stages from the root. Hold is repaired
+# after this. The copy stands beside the leaf buffer, so that the net that
+# drives both stays as it was. In run 025 the copy stood at the centre of
+# its registers, and a padding delay cell that drove a leaf then drove the
+# copy through a long wire: 2.63 ns for that stage at ss after extraction,
+# and hold at -1.22 ns on the registers behind it.
 set leaf_slew_limit 0.130
 set leaf_scene      tt_025C_1v80_func
 
@@ -458,17 +462,12 @@ foreach net [$block getNets] {
     $copy_net setSigType CLOCK
     [$copy findITerm A] connect $input
     [$copy findITerm X] connect $copy_net
-    set sum_x 0.0
-    set sum_y 0.0
     foreach sink [lrange $sorted $first $last] {
       lassign $sink iterm x y
       $iterm disconnect
       $iterm connect $copy_net
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
     }
-    set count [expr {$last - $first + 1}]
-    $copy setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+    $copy setLocation {*}[$leaf getLocation]
     $copy setPlacementStatus PLACED
     incr leaf_copies
   }
@@ -481,6 +480,12 @@ step_done "clock leaf split"
 # Repair
 # ==============================================================================
 
+# The repair's buffers are no smaller than size 2. In run 025 it put a
+# clkbuf_1 at the head of a 564 um net (wire15873 to wire7764): 7.0 ns of
+# slew at ss after extraction, the worst pin of the block; in run 023 it
+# built a chain of four clkbuf_1, 0.41 ns each, on the worst setup path of
+# the scratch probe. The hold repair after it may still use any size.
+set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1}
 repair_design -slew_margin 5 -cap_margin 5
 step_done "repair design"
 
@@ -517,6 +522,7 @@ set hold_room    [expr {max(0.0, 0.08 * $total - $area) / $delay_area}]
 set hold_percent [expr {100.0 * $hold_room / [llength [$block getInsts]]}]
 puts [format "eco: room for %.0f delay cells, %.2f%% of the instances" $hold_room $hold_percent]
 
+unset_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_percent
 step_done "repair hold"
 
@@ -684,25 +690,27 @@ foreach net [$block getNets] {
 puts "eco: [dict size $changed_insts] cells new, moved or resized, $rerouted routed nets cleared,\
   $trunks_kept changed clock trunks keep their wires"
 
-# As in the route stage, the router keeps whatever overflow is left after ten
-# rounds. It took the wires in the database as obstacles when it started,
-# those of the nets cleared above included, so a large ECO meets congestion
-# that is not there: 14,594 cleared nets on run 012's database took 32 to
-# 37 minutes here.
+# As in the route stage, the router keeps whatever overflow is left after its
+# rounds. Opened in this session, it counts no wire of the database (on run
+# 023's routed database, an incremental route with nothing to reroute
+# counted no demand at all), so the overflow it reports lies among the nets
+# that it reroutes. It does not reroute every cleared net: on run 023's
+# database it rerouted 2,410 nets, the 715 that the edits created among
+# them, of 3,488 cleared, and the same 2,410 when every cleared net was
+# touched once the route was open; the others keep the route stage's guides
+# for the detailed router.
 # No congestion report file is named: in run 023 the named files were never
 # written, and congestion reports appeared in the working folder instead,
 # one named by a line of the antenna check's report and one by unreadable
 # bytes.
 #
-# Run 023 showed what this order costs: the route ended with congestion,
-# sent short nets up to 2 mm round it (-9.21 ns at ss after extraction on a
-# path whose gates stand within 15 um; 110 nets over twice their
-# half-perimeter plus 200 um, against 74 in the route stage's database) and
-# rerouted clock nets that sign-off then found open (40) and under the
-# minimum area on met3 and met4 (179). Clearing the nets before the route
-# opens, and touching each one once it is open, routed every cleared net
-# but none of the 715 nets that the edits had created before it opened, so
-# that order is not taken (runs/023-full-run.rst, section 6).
+# Run 023 opened the route before the edits too, with 0.45 of met1 held
+# back; it sent short nets up to 2 mm round (-9.21 ns at ss after
+# extraction on a path whose gates stand within 15 um). Clearing the nets
+# before the route opens, and touching each one once it is open, routed
+# every cleared net but none of the 715 nets that the edits had created
+# before it opened, so that order is not taken (runs/023-full-run.rst,
+# section 6).
 global_route -end_incremental \
   -congestion_iterations  3 \
   -allow_congestion
@@ -722,8 +730,18 @@ step_done "detailed route"
 # diode beside every pin over the ratio, clears those nets' wires and routes
 # them again, incrementally, with the rest of the wiring kept. The rounds
 # are capped by ROUTE_ANTENNA_ROUNDS; what is left goes to the checks.
+# A round that meets the same pins as the round before stops the rounds: in
+# run 025 the same pin came back after rounds 3, 4 and 5, at 9 minutes each
+# (lane 3's capture register behind the fe_ input buffer input570, over the
+# met1 side-area ratio, 486 against 400, with six diodes beside it).
 set round 0
+set previous_pins {}
 while {[llength [set pins [antenna_pins]]] > 0 && $round < $::env(ROUTE_ANTENNA_ROUNDS)} {
+  if {[lsort $pins] eq $previous_pins} {
+    puts "eco: the same [llength $pins] pins as in round $round, rounds stopped"
+    break
+  }
+  set previous_pins [lsort $pins]
   incr round
   global_route -start_incremental
   lassign [insert_diodes $pins] diodes diode_nets
