@@ -45,7 +45,14 @@ misses inside clk_cfg reached -0.399 ns at ss, from u_regs mask registers
 to u_regs.error_q scan inputs (RF-9 partial). Its DRC and LVS failures,
 at the places that the checks name, are on clock nets that the post-route
 ECO rerouted, not at the macros, so
-RF-7 and RF-8 keep run 017's result. A row reads pass when every
+RF-7 and RF-8 keep run 017's result. Run 025 (commit 7e93175,
+runs/025-full-run.rst) passed 15 of 15 floorplan items; its clock report
+read clk_core at 6.474 ns at ss behind a trunk net that its ECO left in
+pieces, and clk_fe within both limits at every corner (RF-6 open). Its
+hold misses inside clk_cfg reached -1.219 ns at ss, behind a clock leaf
+that the ECO split, and clk_cfg to clk_core held at every corner (RF-9
+partial). Its DRC and LVS failures are again on clock nets that the ECO
+rerouted. A row reads pass when every
 test that covers it passes, partial when some do, open when none has run or
 passed, and done when the recorded run settles it.
 

@@ -37,3 +37,9 @@ ci-54a14b5,54a14b5,make ci on a clean clone (function sign-off with coverage and
 023-eco-order,9b4c6b4,ECO finish and partial sign-off (scratch copy of run 023's routed database; reverted in c6289f2),-0.680,-7.948,-0.207,,,,,nets cleared before the incremental route opens and touched after: every cleared net routed but none of the 715 nets that the edits created; sign-off parasitics 752 of 60605 nets without full parasitics so the slack is optimistic; antenna 0 after three rounds; 510 slew pins at ss; six threads
 024-burst-control,0233fe5,global route (trial on a scratch copy; not committed),-0.75,-31.41,-0.07,0,,,,token_q credit_q and occupancy_q of each burst queue left outside the lane fences; placement -0.35 ns; clock tree func setup -0.00 ns after repair; global route 0 overflow; die-position class gone from the worst paths; worst now lane 1 c4_tag_q to u_compress.flag_valid_q (-0.75 ns through eight clkbuf_2) and token_q to the queue entries' clock gates (-0.69 ns); six threads
 023-eco-gr-trials,c6289f2,ECO to its incremental global route (scratch copies of run 023's routed database),,,,,,,,guide boxes against the route stage's: met1 0.45 (run 023's ECO) 70 nets grown by over 200 um and _17581_ 959 um (34.5 in the route stage); a second incremental pass with every dirty net touched wrote identical guides; met1 0.25 58 nets and _17581_ 62.1 um; GRT-0115 congestion and the rule taken off clknet_0_cfg_clk_regs in all; four threads
+023-eco-gr-fresh,87f4178,ECO probes on scratch copies of run 023's routed database,,,,,,,,an incremental global route opened in a fresh session with one net touched and its wire kept rerouted 0 nets and counted 0 demand on every layer; a full global route in the ECO session routed only the 44 nets without wires and dropped the extracted parasitics (the repair then found no setup violation); four to eight threads
+023-eco-gr-adjust,87f4178,ECO to its incremental global route (scratch copies of run 023's routed database),,,,,,,,nets whose guide box exceeds twice their pins' box plus 200 um: route stage 35; ECO with met1 0.25 met2 0.35 met3 and met4 0.05: 45 and 161 overflows; 0.10 0.15 0 0: 32 and 78; nothing held back: 19 and 67; touching every cleared net changed nothing (2410 nets rerouted either way); four to six threads
+023-eco-dr-trunks,87f4178,ECO detailed-route probes (scratch copies of run 023's routed database),,,,,0,,,five signal nets cleared and rerouted; trunk rule kept: 1737 violations in the first round and all 59 trunk nets rerouted (1156 s); kept with the trunk wires set FIXED or the nets do-not-touch: the same counts and 52 of 59 trunk nets in pieces in the extraction; rule taken off: 236 in the first round and 49 of 59 trunk wires unchanged (845 s); run 023's ECO had rerouted all 59 and left 40 open; three to five threads
+023-eco-trunk-rule-off,87f4178,"ECO, finish and partial sign-off (scratch copy of run 023's routed database)",-1.701,-21.189,-0.520,,,,,"trunk rule off for the reroute and put back; changed trunks cleared; sign-off routing: 8 trunk nets open (was 40) and 5 met3 and 3 met4 pieces under the minimum area, all on them; antenna pass; 901 slew pins at ss; a trunk cleared for one diode took 1.52 ns for its stage against 0.89 ns for its sibling; six threads"
+025-full-run,7e93175,sign-off (make signoff from an empty build folder),-0.386,-7.035,-1.219,0,3,957079,40203,"SIGNOFF FAIL 21 passed; burst queue control registers out of the lane fences; route stage 55 min (detailed route 39.5 min, 12 rounds); extracted before the ECO setup -0.633 ns func and -1.556 ns shift, hold +0.130 ns at ss; ECO with no global-route capacity held back and the trunk rule off for its reroute: setup -0.386 ns func and -0.308 ns shift at ss, hold -1.219 ns at ss behind the split copy of a leaf 308 um from its padding delay cell; 8 trunk nets in pieces (routing lvs parasitics) and 3 minimum-area pieces on them; antenna 1 net (met1 side-area ratio); 792 slew pins at ss; own scripts 6 of 8; eight threads"
+026-no-trunk-rule,7e93175,ECO (trial on a clone with ROUTE_TRUNK_SPAN=none; not through finish or sign-off),-0.388,-2.017,-1.756,0,0,,,"no net with the trunk rule; extracted before the ECO setup -0.408 ns func and -1.823 ns shift, hold +0.045 ns at ss; after the ECO no net in pieces in the ss extraction (own count of the resistor network; run 025 had 8), antenna 0 after two rounds, shift setup -0.721 ns, hold -1.756 ns at ss behind the same split leaf; eight threads"

@@ -15,9 +15,9 @@ sky130_sram_2kbyte_1rw1r_32x512_8 record buffers), four clocks (clk_core
 75 MHz, clk_cfg 37.5 MHz, clk_fe 75 MHz, scan_clk 25 MHz) and two modes
 (func, shift).
 
-![Final layout with the clock trunks, run 023](runs/023-final.png)
+![Final layout with the clock trunks, run 025](runs/025-final.png)
 
-The picture shows the final block of run 023
+The picture shows the final block of run 025
 with the met3 and met4 wires of the clock trees in red: the four lanes along
 the north edge, each in its own quarter under its fe_ pins with its burst
 queue, the two tables at the south-west, the four record buffers at the
@@ -27,53 +27,68 @@ channel, and the control units between the tables and the lane band.
 ## Status
 
 The design is **not signed off**. Only a SIGNOFF PASS verdict of the
-`signoff` command is signed off. The last run through it, run 023
-(runs/023-full-run.rst), ended SIGNOFF FAIL with 21 checks passing. The
-RTL, the reference model and the testbench pass every run, with coverage
-and mutants.
+`signoff` command is signed off. The last run through it, run 025
+(runs/025-full-run.rst), ended SIGNOFF FAIL with 21 checks passing
+(run 023: 21). The RTL, the reference model and the testbench pass every
+run, with coverage and mutants.
 
-Run 023 is `make signoff RUN=023` on commit 0233fe5.
+Run 025 is `make signoff RUN=025` on commit 7e93175, from an empty build
+folder.
 
-Synthesis and route stage:
-- Synthesis leaves out a222oi_1. That cell's weak output made placement's
-  repair hang chains of small repeaters on long nets.
-- Global route: no overflow, with 0.25 of met1 held back.
-- Detailed route: no violation after 15 rounds.
-- Sign-off's routing check passed on the route stage's own database.
+Placement and route stage:
+- The burst queues' control registers (token_q, credit_q, occupancy_q)
+  stay out of the lane fences (commit 8e64672). Setup at the global-route
+  estimate went from -1.00 to -0.75 ns.
+- Global route: no overflow. Detailed route: no violation after 12 rounds
+  in 39.5 min (run 023: 54.8 min).
+- Extracted route before the ECO: setup -0.633 ns at ss in func and
+  -1.556 ns in shift; hold +0.130, +0.020 and -0.008 ns at ss, tt and ff
+  (run 023: -0.550 and -1.397 ns; hold -0.456 ns at ss).
 
-Extracted route before the post-route ECO: setup -0.550 ns at ss in func
-and -1.397 ns in shift. Run 020 read -0.848 and -2.458 ns.
+The post-route ECO repairs slew, setup and hold, puts diodes at the pins
+over an antenna ratio, and routes its changes incrementally. Three changes
+since run 023, each judged on scratch copies of run 023's routed database
+(runs/025-full-run.rst, section 4):
+- its global route holds no capacity back: opened in the ECO's session it
+  counts no wire of the database, and with the route stage's figures it
+  sent 45 nets round (19 with none held back);
+- the clock trunks' double-width rule is taken off for the reroute and put
+  back before the database is written: with the rule on, the detailed
+  router reroutes every trunk net and left 40 of them open in run 023;
+- a trunk whose pins change keeps its wire, and the router only joins the
+  new pin.
 
-The ECO repairs slew, setup and hold, and puts a diode beside every pin
-that the antenna check names. It does so before its reroute, and in
-rounds after it. Sign-off's antenna check then found no violation; runs
-017 and 020 left 113 and 133 nets.
+Sign-off of run 025:
+- setup -0.386 ns at ss in func (u_lane1.c4_tag_q to a fail counter), the
+  best that a routed database of this block has read (run 023: -9.211 ns);
+- hold -1.219, -0.675 and -0.414 ns at ss, tt and ff, in u_regs: the ECO's
+  clock-leaf split placed the copy of a leaf buffer at the centre of its
+  registers and drove it from a padding delay cell through a long wire
+  (2.63 ns for that stage);
+- 8 clock trunk nets open (routing, lvs, parasitics): with the rule off,
+  the detailed router rewrote jogged wide runs of a few trunks and left
+  them in pieces;
+- antenna: 1 net over the met1 side-area ratio, which six diodes did not
+  change;
+- clk_core port skew 0.859 ns at ss (u_drain.out_q[0]) and clock-pin slew
+  at tt 229.6 ps on 25 pins; 792 slew pins at ss, the worst (7.0 ns)
+  behind a clkbuf_1 that the ECO's repair put at the head of a 564 um net;
+- the recorded figures moved (not recorded again).
 
-The ECO's incremental global route was opened before the edits. It met
-congestion that the route stage had not had, and sent nets round it.
-Sign-off then found:
-- three gates within 15 um joined by 1.9 and 2.0 mm of wire, giving setup
-  -9.211 ns at ss;
-- 40 open clock nets (routing, lvs, parasitics);
-- 179 met3 and met4 pieces under the minimum area (drc).
+Own scripts: 6 of 8 pass (floorplan, scan, scan flush, reset simulation,
+pin order, hand-off figures); the clock report and the hold report fail.
 
-Opening the route after the edits instead (commit 9b4c6b4, tried on run
-023's database in a scratch folder) left every net that the edits create
-unrouted, so commit c6289f2 took that order back. Commit 886402a gives the
-ECO's route the route stage's met1 capacity (0.25 held back, not 0.45). At
-its global route on run 023's database, that cut the worst net's guide
-from 959 to 62 um; congestion remained, and it has not been through
-detailed routing.
+Trial 026 (runs/025-full-run.rst, section 6) ran run 025's flow on a copy
+with no trunk rule at all. Its ECO ended with no net in pieces and the
+same setup at ss (-0.388 ns). The default is now no trunk rule, and the
+ECO's leaf split puts the copy beside the leaf buffer, its repair uses no
+buffer of size 1, and its antenna rounds stop when a round meets the same
+pins as the one before. None of these has been through a full run.
 
-Open, each in `signoff/pending` with its figure and cause: routing, drc,
-lvs and parasitics (the ECO's reroute), setup and hold, slew at ss,
-clock-pin slew at tt and clk_cfg port skew, and the recorded figures. The
-clock trees still exceed 3.5 ns of insertion at ss after three tree
-designs (clk_core 4.635 ns, clk_cfg 3.592 ns, run 023).
-
-A trial on a scratch copy (trial 024, runs/023-full-run.rst section 7) left
-the burst queues' control registers outside the lane fences. At global
-route it took setup from -1.00 to -0.75 ns; it is not part of the flow.
+Open, each in `signoff/pending` with its figure and cause. The clock trees
+still exceed 3.5 ns of insertion at ss after three tree designs (best
+clk_core 4.635 ns, run 023; run 025's 6.474 ns stands behind an open
+trunk).
 
 ## Size
 
@@ -107,7 +122,8 @@ renamed once before the finish stage (runs/017-clean-route.rst). Run 020 is
 the flow of commit 8c4ce39 on the same RTL, whose stages up to the clock
 tree ran on commit c5a346b with the same content (runs/020-full-run.rst).
 Run 023 is the flow of commit 0233fe5 on the same RTL, through sign-off
-(runs/023-full-run.rst).
+(runs/023-full-run.rst). Run 025 is the flow of commit 7e93175 on the same RTL,
+from an empty build folder through sign-off (runs/025-full-run.rst).
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
@@ -123,17 +139,17 @@ Run 023 is the flow of commit 0233fe5 on the same RTL, through sign-off
 | Scan chains | 8 balanced chains, lockup latches, falling-edge heads, no synchronizer tail, scan_out held low outside scan mode | 8 chains of 2,158 to 2,159 flops, 8 lockup latches, 7 of 7 items of `make check-scan` (also on run 023's final database) | e5058f2, `make ci` on a clean clone; 0233fe5, run 023 | met |
 | Scan shift simulation | every chain shifts a pattern | 8 of 8 chains shift with no mismatch on the routed netlist (runs 017 and 023) | e5058f2, run 017; 0233fe5, run 023 | met |
 | Global route | no overflow | 0 overflows on met1 to met4 before and after repair (run 017); 136 after repair, at the mouth of the spine channel, with the repair buffers of the fitted estimates (run 018); 0 after repair with the trunk rule on all 62 clock trunk nets, on the taller strip (run 020); 0 with 59 trunk nets, synthesis without a222oi_1 and 0.25 of met1 held back (run 023) | e5058f2, run 017; e9625a9, run 018; 8c4ce39, run 020; 0233fe5, run 023 | met in runs 017, 020 and 023 |
-| Detailed route | no violation | 0 violations, in 50 min on eight threads; LVS and the kit's DRC deck clean (run 017); 0 violations after 15 rounds in 46.5 min, and 0 after the ECO's reroute of 3,744 nets (run 020, not through DRC and LVS); 0 violations after 15 rounds in 54.8 min, the route stage's database passing sign-off's routing check (run 023); after run 023's ECO, 40 open clock nets and 179 met3 and met4 pieces under the minimum area (sign-off routing, drc and lvs) | e5058f2, run 017; 8c4ce39, run 020; 0233fe5, run 023 | open (run 023's ECO) |
-| clk_core insertion and skew | 3.5 ns, 0.7 ns | 5.225 ns, 1.665 ns at ss; 2.885 ns, 0.895 ns at tt; 1.873 ns, 0.556 ns at ff; routed and extracted (7.784 ns, 3.345 ns at ss in run 012); 4.635 ns, 1.173 ns at ss and 1.646 ns, 0.380 ns at ff (run 023) | e5058f2, run 017; 0233fe5, run 023 | open |
-| clk_cfg insertion and skew | 3.5 ns, 0.7 ns | 4.163 ns, 1.733 ns at ss; 2.379 ns, 1.039 ns at tt; 1.579 ns, 0.687 ns at ff (run 017); 3.592 ns, 1.521 ns at ss, 0.874 ns skew at tt, 1.328 ns, 0.581 ns at ff (run 023) | e5058f2, run 017; 0233fe5, run 023 | open |
-| clk_fe insertion and skew | 3.0 ns, 0.5 ns | 3.148 ns, 0.600 ns at ss; 1.741 ns, 0.354 ns at tt; 1.141 ns, 0.249 ns at ff | e5058f2, run 017 | open at ss |
-| Clock-pin slew at tt | at most 150 ps | 822.5 ps, 7,785 of 17,274 pins over (run 017, sign-off); 476 of 18,144 pins over, worst 1.894 ns on the detoured trunk (run 018, routed, before post-route repair, own STA count); 266.9 ps, 34 of 17,273 pins over (run 023, sign-off) | e5058f2, run 017; e9625a9, run 018; 0233fe5, run 023 | open |
-| Slew and capacitance, every corner | 0.5 ns and Liberty's limits | 27,779 slew pins at ss, 4 over capacitance (run 017, sign-off); 2,046 slew and 36 capacitance violators over all scenes (run 018, routed, before post-route repair, ECO session); 1,019 slew pins at ss and 17 over capacitance, on the nets that the ECO's route sent round (run 023, sign-off) | e5058f2, run 017; e9625a9, run 018; 0233fe5, run 023 | open |
-| Hold buffers and delay cells | at most 8% of cell area | 1.22% (1,031 cells, 10,060 um2 of 823,291 um2) (run 017); 0.89% (882 cells, 8,458 um2 of 949,716 um2) on the routed database before the ECO, which then added 726 hold buffers (run 020); 1.66% (1,629 cells, 15,962 um2 of 959,882 um2) after the ECO (run 023) | e5058f2, run 017; 8c4ce39, run 020; 0233fe5, run 023 | met |
-| Setup and hold, every corner and mode | slack not negative | setup -2.38 ns (func, ss, 115 endpoints at clock-gate enables) and -0.57 ns (shift, ss, rst_core_n); hold -0.10 ns at ss, -0.16 ns at tt, -0.11 ns at ff (1 to 32 endpoints) (run 017, sign-off); setup -0.848 ns (func, ss, u_burst_seq die positions in clk_core; clk_cfg read data -0.463 ns) and -2.458 ns (shift, ss, rst_core_n to lane 0), hold -0.943, -0.625 and -0.406 ns at ss, tt and ff, on the extracted route before the ECO (run 020, the ECO's sessions); setup -9.211 ns (func, ss, a path whose short nets the ECO's route sent 2 mm round) and -1.675 ns (shift, ss), hold -0.399, -0.344 and -0.261 ns at ss, tt and ff (run 023, sign-off), where the extracted route before the ECO read -0.550 and -1.397 ns | e5058f2, run 017, signoff slack; 8c4ce39, run 020; 0233fe5, run 023, signoff slack | open |
-| Static IR drop | 3% per rail, 10 mW per SRAM | 0.089% on vccd1, 0.090% on vssd1 (1.60 mV and 1.62 mV), fed over every met5 strap; SRAM power from the 10 mW figures (estimate); 123.3 mW at tt on the workload run (run 017); 0.090% on each rail, 129.5 mW (run 023) | e5058f2, run 017, signoff ir; 0233fe5, run 023 | met |
-| Antenna | no violation on the routed wires | 113 nets (run 017); 0 (run 023: diodes at the named pins before the ECO's reroute and in two rounds after it) | e5058f2, run 017; 0233fe5, run 023, signoff antenna | met in run 023 |
-| Sign-off | SIGNOFF PASS | run 023: SIGNOFF FAIL, 21 checks pass; routing, drc, lvs and parasitics fail on the ECO's open clock nets and minimum areas, antenna only on its stale pending row (removed), record on figures that moved; slack, clocks and electrical open. Run 017: SIGNOFF FAIL: 22 checks pass; routing, drc and lvs fail only on their stale pending rows (the route, DRC and LVS are clean); record failed on figures that moved and was renewed; antenna, slack, clocks and electrical stay open | e5058f2, run 017; 0233fe5, run 023 | open |
+| Detailed route | no violation | 0 violations, in 50 min on eight threads; LVS and the kit's DRC deck clean (run 017); 0 violations after 15 rounds in 46.5 min, and 0 after the ECO's reroute of 3,744 nets (run 020, not through DRC and LVS); 0 violations after 15 rounds in 54.8 min, the route stage's database passing sign-off's routing check (run 023); after run 023's ECO, 40 open clock nets and 179 met3 and met4 pieces under the minimum area (sign-off routing, drc and lvs); 0 violations after 12 rounds in 39.5 min; after run 025's ECO, 8 clock trunk nets open and 3 met3 and met4 pieces under the minimum area on them (sign-off routing, drc and lvs); trial 026, with no trunk rule, no net in pieces after its ECO (own count of the extraction) | e5058f2, run 017; 8c4ce39, run 020; 0233fe5, run 023; 7e93175, run 025; trial 026 | open (the ECO on trunk nets) |
+| clk_core insertion and skew | 3.5 ns, 0.7 ns | 5.225 ns, 1.665 ns at ss; 2.885 ns, 0.895 ns at tt; 1.873 ns, 0.556 ns at ff; routed and extracted (7.784 ns, 3.345 ns at ss in run 012); 4.635 ns, 1.173 ns at ss and 1.646 ns, 0.380 ns at ff (run 023); 6.474 ns, 2.189 ns at ss behind an open trunk (run 025) | e5058f2, run 017; 0233fe5, run 023; 7e93175, run 025 | open |
+| clk_cfg insertion and skew | 3.5 ns, 0.7 ns | 4.163 ns, 1.733 ns at ss; 2.379 ns, 1.039 ns at tt; 1.579 ns, 0.687 ns at ff (run 017); 3.592 ns, 1.521 ns at ss, 0.874 ns skew at tt, 1.328 ns, 0.581 ns at ff (run 023); 5.511 ns, 2.356 ns at ss behind the ECO's split leaf (run 025) | e5058f2, run 017; 0233fe5, run 023; 7e93175, run 025 | open |
+| clk_fe insertion and skew | 3.0 ns, 0.5 ns | 3.148 ns, 0.600 ns at ss; 1.741 ns, 0.354 ns at tt; 1.141 ns, 0.249 ns at ff; 2.986 ns, 0.481 ns at ss; 1.676 ns, 0.283 ns at tt; 1.115 ns, 0.192 ns at ff (run 025) | e5058f2, run 017; 7e93175, run 025 | met in run 025 |
+| Clock-pin slew at tt | at most 150 ps | 822.5 ps, 7,785 of 17,274 pins over (run 017, sign-off); 476 of 18,144 pins over, worst 1.894 ns on the detoured trunk (run 018, routed, before post-route repair, own STA count); 266.9 ps, 34 of 17,273 pins over (run 023, sign-off); 229.6 ps, 25 of 17,273 pins over (run 025, sign-off) | e5058f2, run 017; e9625a9, run 018; 0233fe5, run 023; 7e93175, run 025 | open |
+| Slew and capacitance, every corner | 0.5 ns and Liberty's limits | 27,779 slew pins at ss, 4 over capacitance (run 017, sign-off); 2,046 slew and 36 capacitance violators over all scenes (run 018, routed, before post-route repair, ECO session); 1,019 slew pins at ss and 17 over capacitance, on the nets that the ECO's route sent round (run 023, sign-off); 792 slew pins at ss, 10 over capacitance; the worst behind a clkbuf_1 that the ECO's repair put on a 564 um net (run 025, sign-off) | e5058f2, run 017; e9625a9, run 018; 0233fe5, run 023; 7e93175, run 025 | open |
+| Hold buffers and delay cells | at most 8% of cell area | 1.22% (1,031 cells, 10,060 um2 of 823,291 um2) (run 017); 0.89% (882 cells, 8,458 um2 of 949,716 um2) on the routed database before the ECO, which then added 726 hold buffers (run 020); 1.66% (1,629 cells, 15,962 um2 of 959,882 um2) after the ECO (run 023); 1.09% (1,068 cells, 10,395 um2 of 957,079 um2) (run 025) | e5058f2, run 017; 8c4ce39, run 020; 0233fe5, run 023; 7e93175, run 025 | met |
+| Setup and hold, every corner and mode | slack not negative | setup -2.38 ns (func, ss, 115 endpoints at clock-gate enables) and -0.57 ns (shift, ss, rst_core_n); hold -0.10 ns at ss, -0.16 ns at tt, -0.11 ns at ff (1 to 32 endpoints) (run 017, sign-off); setup -0.848 ns (func, ss, u_burst_seq die positions in clk_core; clk_cfg read data -0.463 ns) and -2.458 ns (shift, ss, rst_core_n to lane 0), hold -0.943, -0.625 and -0.406 ns at ss, tt and ff, on the extracted route before the ECO (run 020, the ECO's sessions); setup -9.211 ns (func, ss, a path whose short nets the ECO's route sent 2 mm round) and -1.675 ns (shift, ss), hold -0.399, -0.344 and -0.261 ns at ss, tt and ff (run 023, sign-off), where the extracted route before the ECO read -0.550 and -1.397 ns; setup -0.386 ns (func, ss, lane 1 fail counters) and -0.308 ns (shift, ss), hold -1.219, -0.675 and -0.414 ns at ss, tt and ff behind the ECO's split leaf (run 025, sign-off) | e5058f2, run 017, signoff slack; 8c4ce39, run 020; 0233fe5, run 023, signoff slack; 7e93175, run 025, signoff slack | open |
+| Static IR drop | 3% per rail, 10 mW per SRAM | 0.089% on vccd1, 0.090% on vssd1 (1.60 mV and 1.62 mV), fed over every met5 strap; SRAM power from the 10 mW figures (estimate); 123.3 mW at tt on the workload run (run 017); 0.090% on each rail, 129.5 mW (run 023); 0.090% on vccd1 and 0.088% on vssd1, 130.7 mW (run 025) | e5058f2, run 017, signoff ir; 0233fe5, run 023; 7e93175, run 025, signoff ir | met |
+| Antenna | no violation on the routed wires | 113 nets (run 017); 0 (run 023: diodes at the named pins before the ECO's reroute and in two rounds after it); 1 net over the met1 side-area ratio (run 025) | e5058f2, run 017; 0233fe5, run 023, signoff antenna; 7e93175, run 025, signoff antenna | open (run 025) |
+| Sign-off | SIGNOFF PASS | run 023: SIGNOFF FAIL, 21 checks pass; routing, drc, lvs and parasitics fail on the ECO's open clock nets and minimum areas, antenna only on its stale pending row (removed), record on figures that moved; slack, clocks and electrical open. Run 017: SIGNOFF FAIL: 22 checks pass; routing, drc and lvs fail only on their stale pending rows (the route, DRC and LVS are clean); record failed on figures that moved and was renewed; antenna, slack, clocks and electrical stay open; run 025: SIGNOFF FAIL, 21 checks pass; antenna fails on one net; routing, drc, lvs and parasitics open on 8 trunk nets in pieces; slack, clocks, electrical and record open | e5058f2, run 017; 0233fe5, run 023; 7e93175, run 025 | open |
 
 Figures of run 017 rest on typical-only SRAM views, which serve every corner
 with a 10% derate of their own, so the SRAM arcs in them are estimates.
