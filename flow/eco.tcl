@@ -393,9 +393,9 @@ step_done "global route start"
 # ==============================================================================
 
 # Sign-off holds clock-pin slew at tt to 150 ps. A leaf net whose registers
-# see more than 130 ps at tt is split by place: its registers are sorted
+# see more than 120 ps at tt is split by place: its registers are sorted
 # along the wider spread of the net and dealt into parts, as many as the
-# worst slew is multiples of 130 ps, and each part after the first gets a
+# worst slew is multiples of 120 ps, and each part after the first gets a
 # copy of the leaf buffer, driven from the leaf buffer's own input, so every
 # register keeps the same number of stages from the root. Hold is repaired
 # after this. The copy stands beside the leaf buffer, so that the net that
@@ -403,7 +403,7 @@ step_done "global route start"
 # its registers, and a padding delay cell that drove a leaf then drove the
 # copy through a long wire: 2.63 ns for that stage at ss after extraction,
 # and hold at -1.22 ns on the registers behind it.
-set leaf_slew_limit 0.130
+set leaf_slew_limit 0.120
 set leaf_scene      tt_025C_1v80_func
 
 proc typical_slew {pin} {
@@ -596,7 +596,14 @@ proc insert_diodes {pins} {
     set name ANTENNA_ECO_[incr ::diode_count]
     set diode [odb::dbInst_create $::block $::diode_master $name]
     [$diode findITerm DIODE] connect $net
-    $diode setLocation {*}[$inst getLocation]
+    # At the pin, not at the instance origin: on a flipped flop the origin
+    # is at the far side from its SCD pin, and in run 027 the router joined
+    # four diodes put there to another met1 piece of the net (1486 to
+    # 1540.77 um) while the pin sat on a 116 um met1 piece of its own with
+    # no diffusion (net7521, side-area ratio 515.89 against 400).
+    set pin_box [[$inst findITerm $term] getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [$::diode_master getWidth] / 2}]
+    $diode setLocation $x [lindex [$inst getLocation] 1]
     $diode setPlacementStatus PLACED
     dict set diodes $name 1
     dict set nets $net_name 1
