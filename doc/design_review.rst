@@ -52,7 +52,12 @@ pieces, and clk_fe within both limits at every corner (RF-6 open). Its
 hold misses inside clk_cfg reached -1.219 ns at ss, behind a clock leaf
 that the ECO split, and clk_cfg to clk_core held at every corner (RF-9
 partial). Its DRC and LVS failures are again on clock nets that the ECO
-rerouted. A row reads pass when every
+rerouted. Run 027 (commit 61efb93, runs/027-full-run.rst) had clean
+routing, DRC and LVS after its ECO. Its clock report read clk_core at
+5.854 ns of insertion and 1.685 ns of skew at ss and clk_cfg at 3.964 ns and
+0.795 ns (RF-6 open), and its hold report met every corner, mode and clock
+pair, clk_cfg to clk_core and the SRAM inputs included (RF-9 partial: the
+clk_cfg tree is above 3.5 ns). A row reads pass when every
 test that covers it passes, partial when some do, open when none has run or
 passed, and done when the recorded run settles it.
 

@@ -43,3 +43,4 @@ ci-54a14b5,54a14b5,make ci on a clean clone (function sign-off with coverage and
 023-eco-trunk-rule-off,87f4178,"ECO, finish and partial sign-off (scratch copy of run 023's routed database)",-1.701,-21.189,-0.520,,,,,"trunk rule off for the reroute and put back; changed trunks cleared; sign-off routing: 8 trunk nets open (was 40) and 5 met3 and 3 met4 pieces under the minimum area, all on them; antenna pass; 901 slew pins at ss; a trunk cleared for one diode took 1.52 ns for its stage against 0.89 ns for its sibling; six threads"
 025-full-run,7e93175,sign-off (make signoff from an empty build folder),-0.386,-7.035,-1.219,0,3,957079,40203,"SIGNOFF FAIL 21 passed; burst queue control registers out of the lane fences; route stage 55 min (detailed route 39.5 min, 12 rounds); extracted before the ECO setup -0.633 ns func and -1.556 ns shift, hold +0.130 ns at ss; ECO with no global-route capacity held back and the trunk rule off for its reroute: setup -0.386 ns func and -0.308 ns shift at ss, hold -1.219 ns at ss behind the split copy of a leaf 308 um from its padding delay cell; 8 trunk nets in pieces (routing lvs parasitics) and 3 minimum-area pieces on them; antenna 1 net (met1 side-area ratio); 792 slew pins at ss; own scripts 6 of 8; eight threads"
 026-no-trunk-rule,7e93175,ECO (trial on a clone with ROUTE_TRUNK_SPAN=none; not through finish or sign-off),-0.388,-2.017,-1.756,0,0,,,"no net with the trunk rule; extracted before the ECO setup -0.408 ns func and -1.823 ns shift, hold +0.045 ns at ss; after the ECO no net in pieces in the ss extraction (own count of the resistor network; run 025 had 8), antenna 0 after two rounds, shift setup -0.721 ns, hold -1.756 ns at ss behind the same split leaf; eight threads"
+027-full-run,61efb93,sign-off (make signoff from an empty build folder),-0.225,-1.162,0.033,0,0,,,"SIGNOFF FAIL 21 passed; no trunk rule; routing, DRC, LVS and parasitics clean; ECO: setup -0.214 ns func and -0.489 ns shift at ss, hold +0.133/+0.048/+0.033 ns at ss/tt/ff, 1,049 hold cells (1.07%); antenna 1 net (diodes at a flipped flop's origin, not at its SCD pin); 886 slew pins at ss; clock-pin slew 151.11 ps at tt on 3 pins; own scripts 7 of 8 (clk_core 5.854 ns insertion, 1.685 ns skew at ss); hold figure is the ECO's extracted ff figure; database lost with the machine, no picture; eight threads"

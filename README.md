@@ -27,68 +27,37 @@ channel, and the control units between the tables and the lane band.
 ## Status
 
 The design is **not signed off**. Only a SIGNOFF PASS verdict of the
-`signoff` command is signed off. The last run through it, run 025
-(runs/025-full-run.rst), ended SIGNOFF FAIL with 21 checks passing
-(run 023: 21). The RTL, the reference model and the testbench pass every
-run, with coverage and mutants.
+`signoff` command is signed off. The last run through it, run 027
+(runs/027-full-run.rst), is `make signoff RUN=027` on commit 61efb93 from an
+empty build folder. It ended SIGNOFF FAIL with 21 checks passing; routing,
+DRC, LVS and parasitics were clean for the first time after a post-route ECO
+(no clock trunk rule since e791504). The RTL, the reference model and the
+testbench pass every run, with coverage and mutants.
 
-Run 025 is `make signoff RUN=025` on commit 7e93175, from an empty build
-folder.
-
-Placement and route stage:
-- The burst queues' control registers (token_q, credit_q, occupancy_q)
-  stay out of the lane fences (commit 8e64672). Setup at the global-route
-  estimate went from -1.00 to -0.75 ns.
-- Global route: no overflow. Detailed route: no violation after 12 rounds
-  in 39.5 min (run 023: 54.8 min).
-- Extracted route before the ECO: setup -0.633 ns at ss in func and
-  -1.556 ns in shift; hold +0.130, +0.020 and -0.008 ns at ss, tt and ff
-  (run 023: -0.550 and -1.397 ns; hold -0.456 ns at ss).
-
-The post-route ECO repairs slew, setup and hold, puts diodes at the pins
-over an antenna ratio, and routes its changes incrementally. Three changes
-since run 023, each judged on scratch copies of run 023's routed database
-(runs/025-full-run.rst, section 4):
-- its global route holds no capacity back: opened in the ECO's session it
-  counts no wire of the database, and with the route stage's figures it
-  sent 45 nets round (19 with none held back);
-- the clock trunks' double-width rule is taken off for the reroute and put
-  back before the database is written: with the rule on, the detailed
-  router reroutes every trunk net and left 40 of them open in run 023;
-- a trunk whose pins change keeps its wire, and the router only joins the
-  new pin.
-
-Sign-off of run 025:
-- setup -0.386 ns at ss in func (u_lane1.c4_tag_q to a fail counter), the
-  best that a routed database of this block has read (run 023: -9.211 ns);
-- hold -1.219, -0.675 and -0.414 ns at ss, tt and ff, in u_regs: the ECO's
-  clock-leaf split placed the copy of a leaf buffer at the centre of its
-  registers and drove it from a padding delay cell through a long wire
-  (2.63 ns for that stage);
-- 8 clock trunk nets open (routing, lvs, parasitics): with the rule off,
-  the detailed router rewrote jogged wide runs of a few trunks and left
-  them in pieces;
-- antenna: 1 net over the met1 side-area ratio, which six diodes did not
-  change;
-- clk_core port skew 0.859 ns at ss (u_drain.out_q[0]) and clock-pin slew
-  at tt 229.6 ps on 25 pins; 792 slew pins at ss, the worst (7.0 ns)
-  behind a clkbuf_1 that the ECO's repair put at the head of a 564 um net;
+Sign-off of run 027:
+- setup -0.225 ns at ss in func (input dma_rec_ready to the drain's read
+  pointer: the port budget's reference pin is 0.65 ns later than the
+  capture clock) and -0.489 ns in shift (rst_core_n to lane 3);
+- hold met at ss, tt and ff (+0.133, +0.048, +0.033 ns), hold cells 1.07%
+  of cell area;
+- antenna: 1 net; the ECO put the diodes at the flipped flop's origin, not
+  at its SCD pin, and the router joined them to another met1 piece;
+- clock-pin slew at tt 151.11 ps on 3 pins (limit 150 ps); port skew met;
+- 886 slew pins at ss on nets that the router sent round detours or 2 to
+  2.5 times their pin spread, which the ECO's repair does not see;
 - the recorded figures moved (not recorded again).
 
-Own scripts: 6 of 8 pass (floorplan, scan, scan flush, reset simulation,
-pin order, hand-off figures); the clock report and the hold report fail.
+Own scripts: 7 of 8 pass; the clock report fails (clk_core 5.854 ns
+insertion and 1.685 ns skew at ss, clk_cfg 3.964 ns and 0.795 ns; clk_fe
+meets its limits).
 
-Trial 026 (runs/025-full-run.rst, section 6) ran run 025's flow on a copy
-with no trunk rule at all. Its ECO ended with no net in pieces and the
-same setup at ss (-0.388 ns). The default is now no trunk rule, and the
-ECO's leaf split puts the copy beside the leaf buffer, its repair uses no
-buffer of size 1, and its antenna rounds stop when a round meets the same
-pins as the one before. None of these has been through a full run.
+Since run 027 (commit c54684d), the ECO puts each antenna diode beside the
+pin that the check names, and splits clock leaves above 120 ps at tt instead
+of 130 ps.
 
 Open, each in `signoff/pending` with its figure and cause. The clock trees
 still exceed 3.5 ns of insertion at ss after three tree designs (best
-clk_core 4.635 ns, run 023; run 025's 6.474 ns stands behind an open
-trunk).
+clk_core 4.635 ns, run 023).
 
 ## Size
 
@@ -123,7 +92,9 @@ the flow of commit 8c4ce39 on the same RTL, whose stages up to the clock
 tree ran on commit c5a346b with the same content (runs/020-full-run.rst).
 Run 023 is the flow of commit 0233fe5 on the same RTL, through sign-off
 (runs/023-full-run.rst). Run 025 is the flow of commit 7e93175 on the same RTL,
-from an empty build folder through sign-off (runs/025-full-run.rst).
+from an empty build folder through sign-off (runs/025-full-run.rst). Run 027
+is the flow of commit 61efb93 on the same RTL, from an empty build folder
+through sign-off (runs/027-full-run.rst).
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
