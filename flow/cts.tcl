@@ -66,6 +66,19 @@ if {$phase eq "shift"} {
   set_wire_rc -clock  -resistance 0.0006 -capacitance 0.00018
   estimate_parasitics -placement
 
+  # Setup in shift is repaired here as well: the functional repairs of the
+  # placement, tree and route stages never see the scan-mode paths from the
+  # reset pins, which pass the synchronizers' bypass into the lanes' control
+  # logic. Run 028's tree read -1.07 ns in shift at the estimate, on
+  # rst_core_n to u_lane3.scr_req_index_q[4] through a chain of six
+  # clkbuf_2 repeaters (0.31 ns each). Buffers stay, since the functional
+  # repair placed them and this session times scan shift alone. On that
+  # tree (trial 030) this repair took shift to +0.08 ns with 6 buffers and
+  # 17 cells sized up, and hold in shift stayed met.
+  report_worst_slack -max
+  repair_timing -setup -setup_margin 0.05 -max_passes 6 -repair_tns 100 \
+    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  report_worst_slack -max
   report_worst_slack -min
   set instances_before [llength [$block getInsts]]
   repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
@@ -630,7 +643,14 @@ dict for {macro ports} $macro_clocks {
     set parent [[[driver_of $leaf] findITerm A] getNet]
     set macro_inst [$block findInst $macro]
 
-    # Behind a delay stage, the pin gets a stage of the same cell
+    # Behind a delay stage, the pin gets a stage of the same cell. The copy
+    # stands beside the macro, so that the tree buffer ahead of it drives the
+    # long wire and the delay cell only the short net to the leaf. Beside the
+    # launching register's pad (up to run 028), a clkdlybuf4s25_2 drove
+    # 643 um to the leaf of u_record_buf1/clk1: 1.27 ns of slew on the
+    # global-route estimate, and the three latest clk_core pins at the
+    # placement estimate were SRAM clock pins (6.09 ns at ss against a
+    # 99th percentile of 5.47 ns).
     set pad [driver_of $parent]
     if {$pad ne "" && [string match clock_pad* [$pad getName]]} {
       set copy [odb::dbInst_create $block [$pad getMaster] ${macro}_clk${port}_pad]
@@ -638,7 +658,8 @@ dict for {macro ports} $macro_clocks {
       $copy_net setSigType CLOCK
       [$copy findITerm A] connect [[$pad findITerm A] getNet]
       [$copy findITerm X] connect $copy_net
-      lassign [$pad getLocation] x y
+      set pin [$macro_inst findITerm clk$port]
+      lassign [beside_face [$pin getBBox] [$macro_inst getBBox] [expr {3 * $dbu}]] x y
       $copy setLocation $x $y
       $copy setPlacementStatus PLACED
       set parent $copy_net

@@ -209,6 +209,62 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
   -format full_clock_expanded > $report_dir/global_route_repair_setup.rpt
 
+# ==============================================================================
+# Repair on the global-route estimate
+# ==============================================================================
+
+# The placement estimate runs each net straight between its pins, but no
+# signal crosses an SRAM (their obstructions cover met1 to met4), so the nets
+# between the control region, the tables, the record block and the lanes
+# route round them. On run 028's first global route, 2,527 pins broke the
+# slew limit on this estimate after the placement-estimate repair, and run
+# 027 signed off with 886 slew pins at ss on nets routed two to three times
+# their pin spread. A second design repair on this estimate, with the new
+# cells legalized and the design routed globally again, left 322 (trial
+# 029, on run 028's tree: 363 cells in 420 s, no overflow, setup -0.75 ns
+# and TNS -26.56 ns against -0.77 ns and -33.70 ns). The clock nets, which
+# the repair leaves alone, are most of those left. Size-1 buffers stay out,
+# as in the post-route ECO.
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set instances_before [llength [$block getInsts]]
+unset_case_analysis $test_ports
+set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1}
+repair_design -slew_margin 5 -cap_margin 5
+unset_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1}
+set_case_analysis 0 $test_ports
+puts "route: [expr {[llength [$block getInsts]] - $instances_before}] cells added by the repair on the global-route estimate"
+
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+route_globally "after the repair on its estimate"
+estimate_parasitics -global_routing
+read_func_mode
+estimate_parasitics -global_routing
+
+puts "route: timing after the repair on the global-route estimate, ss, tt and ff"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+  -format full_clock_expanded > $report_dir/global_route_repair_setup.rpt
+
 # A trial stops here with the globally routed database
 if {[info exists ::env(ROUTE_GLOBAL_ONLY)] && $::env(ROUTE_GLOBAL_ONLY)} {
   write_db $::env(STAGE_DIR)/global_route.odb
