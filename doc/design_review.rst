@@ -57,7 +57,12 @@ routing, DRC and LVS after its ECO. Its clock report read clk_core at
 5.854 ns of insertion and 1.685 ns of skew at ss and clk_cfg at 3.964 ns and
 0.795 ns (RF-6 open), and its hold report met every corner, mode and clock
 pair, clk_cfg to clk_core and the SRAM inputs included (RF-9 partial: the
-clk_cfg tree is above 3.5 ns). A row reads pass when every
+clk_cfg tree is above 3.5 ns). Run 031 (commit 3e3a256,
+runs/031-full-run.rst) had clean routing, DRC and LVS and no antenna
+violation. Its clock report read clk_core at 5.902 ns and 1.829 ns at ss,
+clk_cfg at 3.844 ns and 0.720 ns, and clk_fe at 3.071 ns, 71 ps over its
+limit (RF-6 open); its hold report met every corner, mode and clock pair
+(RF-9 partial, as in run 027). A row reads pass when every
 test that covers it passes, partial when some do, open when none has run or
 passed, and done when the recorded run settles it.
 

@@ -44,3 +44,7 @@ ci-54a14b5,54a14b5,make ci on a clean clone (function sign-off with coverage and
 025-full-run,7e93175,sign-off (make signoff from an empty build folder),-0.386,-7.035,-1.219,0,3,957079,40203,"SIGNOFF FAIL 21 passed; burst queue control registers out of the lane fences; route stage 55 min (detailed route 39.5 min, 12 rounds); extracted before the ECO setup -0.633 ns func and -1.556 ns shift, hold +0.130 ns at ss; ECO with no global-route capacity held back and the trunk rule off for its reroute: setup -0.386 ns func and -0.308 ns shift at ss, hold -1.219 ns at ss behind the split copy of a leaf 308 um from its padding delay cell; 8 trunk nets in pieces (routing lvs parasitics) and 3 minimum-area pieces on them; antenna 1 net (met1 side-area ratio); 792 slew pins at ss; own scripts 6 of 8; eight threads"
 026-no-trunk-rule,7e93175,ECO (trial on a clone with ROUTE_TRUNK_SPAN=none; not through finish or sign-off),-0.388,-2.017,-1.756,0,0,,,"no net with the trunk rule; extracted before the ECO setup -0.408 ns func and -1.823 ns shift, hold +0.045 ns at ss; after the ECO no net in pieces in the ss extraction (own count of the resistor network; run 025 had 8), antenna 0 after two rounds, shift setup -0.721 ns, hold -1.756 ns at ss behind the same split leaf; eight threads"
 027-full-run,61efb93,sign-off (make signoff from an empty build folder),-0.225,-1.162,0.033,0,0,,,"SIGNOFF FAIL 21 passed; no trunk rule; routing, DRC, LVS and parasitics clean; ECO: setup -0.214 ns func and -0.489 ns shift at ss, hold +0.133/+0.048/+0.033 ns at ss/tt/ff, 1,049 hold cells (1.07%); antenna 1 net (diodes at a flipped flop's origin, not at its SCD pin); 886 slew pins at ss; clock-pin slew 151.11 ps at tt on 3 pins; own scripts 7 of 8 (clk_core 5.854 ns insertion, 1.685 ns skew at ss); hold figure is the ECO's extracted ff figure; database lost with the machine, no picture; eight threads"
+029-gr-repair,beecbfd,global route (trial on a copy of run 028's tree; ROUTE_GLOBAL_ONLY),-0.75,-26.56,-0.24,0,,,,"second repair_design on the global-route estimate: 2,526 slew pins to 322 (half of them on clock nets), 363 buffers and 1,419 cells resized in 420 s, no overflow after the second global route; before it -0.77 ns, TNS -33.70 ns, hold -0.65 ns; eight threads"
+030-sram-pad,beecbfd,clock tree (trial on a copy of run 028's placement),-1.07,,0.05,,,,,"SRAM clock delay stage beside the macro: clk_core 4.616 to 5.744 ns at the estimate against 6.199 ns, 677 hold buffers against 757; setup repair in the shift pass run again on its tree: shift -1.07 to +0.08 ns with 6 buffers and 17 cells sized up; figures at the placement estimate; eight threads"
+028-full-run,c54684d,sign-off (make signoff from an empty build folder),-0.506,-4.585,0.031,0,0,958860,40203,"SIGNOFF FAIL 20 passed; routing, antenna, DRC, LVS and parasitics clean and failed only on run 025's pending rows; diodes at the named pins: antenna 0 after one round; leaves split above 120 ps: 74 splits and clock-pin slew 345.73 ps at tt on 15 pins behind a split clk_cfg leaf; setup -0.232 ns func and -0.506 ns shift at ss; hold met; 918 slew pins at ss; own scripts: clock report fails (clk_core 5.865 ns, 1.678 ns at ss; clk_fe 3.032 ns); cell area from the command's record figures; eight threads"
+031-full-run,3e3a256,sign-off (make signoff from an empty build folder),-0.899,-12.14,0.007,0,0,970750,40203,"SIGNOFF FAIL 24 passed; antenna failed only on its stale pending row (no violation); routing, DRC, LVS, parasitics clean; setup -0.627 ns func (dma_rec_ready) and -0.899 ns shift (rst_fe_n, size-2 repeater chain) at ss; hold +0.176/+0.022/+0.007 ns; 452 slew pins at ss, no capacitance violation; clock-pin slew 228.95 ps at tt on 12 pins; own scripts 7 of 8 (clk_core 5.902 ns, 1.829 ns at ss; clk_cfg 3.844 ns; clk_fe 3.071 ns); global-route estimate after the second repair: 383 pins, hold -1.28 ns; eight threads, beside run 028"
