@@ -14,7 +14,8 @@ names, and clock leaves are split above 120 ps of clock-pin slew at tt
 (130 ps before). Its pending list was still that of run 025, so the command
 failed routing, antenna, DRC, LVS and parasitics only on their rows
 ("nothing fails under the pending row ...: remove the row"); the rows were
-removed in beecbfd. Trials 029 and 030 (runs/029-030-trials.rst) ran on
+removed in beecbfd. The final layout is in runs/028-final.png (clock
+wires in red). Trials 029 and 030 (runs/029-030-trials.rst) ran on
 copies of its build folder.
 
 1. Stages (eight threads, run 031 beside it from its route stage on)

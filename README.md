@@ -122,13 +122,13 @@ clean clone through sign-off (runs/028-full-run.rst, runs/031-full-run.rst).
 | Testbench runs | every run ends BENCH PASS | 12 of 12 runs pass (18 of 18 items) | 305be75, signoff bench (cov18) | met |
 | Coverage | 90% of lines and branches | 100% of lines (1,058), 99.23% of branches (385 of 388), two exclusions with reasons | 305be75, signoff coverage (cov18) | met |
 | Mutants | 85% of 30 and 70% of 20 caught | 28 of 30, 19 of 20 (the 12-run list, on a copy of the configuration) | 305be75, signoff mutants | met |
-| Four-state reset simulation | no control output unknown after reset | every group known for 64 cycles after release, scan_out included, on the routed netlist (runs 017 and 023) | e5058f2, run 017; 0233fe5, run 023 | met |
+| Four-state reset simulation | no control output unknown after reset | every group known for 64 cycles after release, scan_out included, on the routed netlist (runs 017 and 023); passes on run 031's routed netlist | e5058f2, run 017; 0233fe5, run 023; 3e3a256, run 031 | met |
 | Cells (synthesis) | about 37,000; DIES from 2 to 8 | 40,136 at DIES 2 (Yosys's count; sign-off counts 40,130) (run 017); 40,203 without a222oi_1 (sign-off counts 40,197) (run 023) | e5058f2, run 017; 0233fe5, run 023 | DIES set to 2 |
 | Setup at ss, placed, ideal clocks | worst slack no worse than -0.67 ns | +0.17 ns, TNS 0 (LEF wire figures); -0.12 ns, TNS -0.93 ns with the fitted wire figures (run 018); -0.05 ns (run 020); -0.06 ns, TNS -0.44 ns (run 023) | e5058f2, run 017; 4cd3342, run 018; 8c4ce39, run 020; 0233fe5, run 023 | met |
 | Starting utilization and outline | 46% at 1.6:1, long side east-west | 46.0%, 2,746.66 x 1,708.16 um core, 1.5994:1 die | e5058f2, `make ci` on a clean clone | met |
-| Floorplan targets | channels, orientations, pin sides, layers | 15 of 15 items of `make check-floorplan` (also on run 023's final database) | e5058f2, `make ci` on a clean clone; 0233fe5, run 023 | met |
-| Scan chains | 8 balanced chains, lockup latches, falling-edge heads, no synchronizer tail, scan_out held low outside scan mode | 8 chains of 2,158 to 2,159 flops, 8 lockup latches, 7 of 7 items of `make check-scan` (also on run 023's final database) | e5058f2, `make ci` on a clean clone; 0233fe5, run 023 | met |
-| Scan shift simulation | every chain shifts a pattern | 8 of 8 chains shift with no mismatch on the routed netlist (runs 017 and 023) | e5058f2, run 017; 0233fe5, run 023 | met |
+| Floorplan targets | channels, orientations, pin sides, layers | 15 of 15 items of `make check-floorplan` (also on run 023's final database); 15 of 15 on run 031's final database | e5058f2, `make ci` on a clean clone; 0233fe5, run 023; 3e3a256, run 031 | met |
+| Scan chains | 8 balanced chains, lockup latches, falling-edge heads, no synchronizer tail, scan_out held low outside scan mode | 8 chains of 2,158 to 2,159 flops, 8 lockup latches, 7 of 7 items of `make check-scan` (also on run 023's final database); 7 of 7 items on run 031's final database | e5058f2, `make ci` on a clean clone; 0233fe5, run 023; 3e3a256, run 031 | met |
+| Scan shift simulation | every chain shifts a pattern | 8 of 8 chains shift with no mismatch on the routed netlist (runs 017 and 023); passes on run 031's routed netlist | e5058f2, run 017; 0233fe5, run 023; 3e3a256, run 031 | met |
 | Global route | no overflow | 0 overflows on met1 to met4 before and after repair (run 017); 136 after repair, at the mouth of the spine channel, with the repair buffers of the fitted estimates (run 018); 0 after repair with the trunk rule on all 62 clock trunk nets, on the taller strip (run 020); 0 with 59 trunk nets, synthesis without a222oi_1 and 0.25 of met1 held back (run 023) | e5058f2, run 017; e9625a9, run 018; 8c4ce39, run 020; 0233fe5, run 023 | met in runs 017, 020 and 023 |
 | Detailed route | no violation | 0 violations, in 50 min on eight threads; LVS and the kit's DRC deck clean (run 017); 0 violations after 15 rounds in 46.5 min, and 0 after the ECO's reroute of 3,744 nets (run 020, not through DRC and LVS); 0 violations after 15 rounds in 54.8 min, the route stage's database passing sign-off's routing check (run 023); after run 023's ECO, 40 open clock nets and 179 met3 and met4 pieces under the minimum area (sign-off routing, drc and lvs); 0 violations after 12 rounds in 39.5 min; after run 025's ECO, 8 clock trunk nets open and 3 met3 and met4 pieces under the minimum area on them (sign-off routing, drc and lvs); trial 026, with no trunk rule, no net in pieces after its ECO (own count of the extraction); 0 violations after the route stage and after the ECO's reroute, with routing, DRC, LVS and parasitics clean in sign-off (runs 027, 028 and 031) | e5058f2, run 017; 8c4ce39, run 020; 0233fe5, run 023; 7e93175, run 025; trial 026; 61efb93, run 027; c54684d, run 028; 3e3a256, run 031 | met (runs 027, 028, 031) |
 | clk_core insertion and skew | 3.5 ns, 0.7 ns | 5.225 ns, 1.665 ns at ss; 2.885 ns, 0.895 ns at tt; 1.873 ns, 0.556 ns at ff; routed and extracted (7.784 ns, 3.345 ns at ss in run 012); 4.635 ns, 1.173 ns at ss and 1.646 ns, 0.380 ns at ff (run 023); 6.474 ns, 2.189 ns at ss behind an open trunk (run 025); 5.854 ns, 1.685 ns at ss (run 027); 5.865 ns, 1.678 ns (run 028); 5.902 ns, 1.829 ns at ss, 3.303 ns, 1.024 ns at tt, 2.120 ns, 0.625 ns at ff (run 031) | e5058f2, run 017; 0233fe5, run 023; 7e93175, run 025; 61efb93, run 027; c54684d, run 028; 3e3a256, run 031 | open |
