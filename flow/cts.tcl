@@ -549,6 +549,115 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $split tree buffers handed their registers to a leaf buffer of their own"
 
+# ==============================================================================
+# Upper nets over the slew limit
+# ==============================================================================
+
+# The builder spaces buffers by distance, not by the 0.5 ns slew limit: on
+# run 031's tree the nets from the level-3 buffers to the leaf buffers
+# carried up to 0.86 ns of slew at ss at this estimate (140 clock pins over
+# 0.5 ns), and 1.1 to 1.3 ns routed and extracted, where they made most of
+# the slow corner's slew violations (95 leaf-buffer inputs and 118 diodes on
+# those nets) and 0.95 ns a stage. Each clock net that drives only clock
+# cells and shows more than 0.35 ns at a sink is split by place: its sinks
+# are sorted along the wider spread of the net and dealt into as many parts
+# as the slew is multiples of 0.35 ns, and each part gets a clkbuf_16 at the
+# centre of its sinks. The driver then drives a few buffer inputs instead
+# of the whole spread, and every sink of the net gains the same one stage.
+# repair_clock_nets at 300 um cleared the slew on that tree too, but with
+# 205 repeaters in chains it took clk_core from 5.64 to 8.44 ns. On run
+# 031's placement (trial 032b) the split took 44 nets and 93 buffers, left
+# 2 clock pins over 0.5 ns (0.52 ns) at this estimate, and moved the latest
+# arrival of clk_core from 5.74 to 6.34 ns and of clk_cfg from 3.94 to
+# 4.79 ns. clk_fe is left as built: its upper nets routed within the limit
+# in run 031 (only its two trunk inputs, driven by the root mux, did not),
+# it has the tighter 3.0 ns insertion target, and the split took its latest
+# arrival from 3.26 to 3.56 ns at this estimate.
+set upper_slew_limit 0.35
+
+proc clock_cell {master} {
+  return [regexp {__(clkbuf|clkdlybuf4s[0-9]+|sdlclkp)_} $master]
+}
+
+set upper_nets 0
+set upper_buffers 0
+for {set round 0} {$round < 2} {incr round} {
+  estimate_parasitics -placement
+  set candidates {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set sinks  {}
+    set clock_only 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        continue
+      }
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![clock_cell [[$inst getMaster] getName]]} {
+        set clock_only 0
+        break
+      }
+      set box [$inst getBBox]
+      lappend sinks [list [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
+        [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {!$clock_only || $driver eq "" || [llength $sinks] < 2 ||
+        ![regexp {__clkbuf_} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set clocks [lmap clock [get_property [lindex $sinks 0 0] clocks] {get_full_name $clock}]
+    if {[llength $clocks] == 0} {
+      error "upper clock net [$net getName] carries no clock"
+    }
+    if {"clk_fe" in $clocks} {
+      continue
+    }
+    set worst 0.0
+    foreach sink $sinks {
+      set worst [expr {max($worst, [get_property [lindex $sink 0] slew_max])}]
+    }
+    if {$worst > $upper_slew_limit} {
+      lappend candidates [list $sinks $worst]
+    }
+  }
+  if {[llength $candidates] == 0} {
+    break
+  }
+  foreach candidate $candidates {
+    lassign $candidate sinks worst
+    set parts [expr {min([llength $sinks], int(ceil($worst / $upper_slew_limit)))}]
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -real -index $axis $sinks]
+    for {set part 0} {$part < $parts} {incr part} {
+      set group [lrange $sorted [expr {$part * [llength $sorted] / $parts}] \
+        [expr {($part + 1) * [llength $sorted] / $parts - 1}]]
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach sink $group {
+        set sum_x [expr {$sum_x + [lindex $sink 1]}]
+        set sum_y [expr {$sum_y + [lindex $sink 2]}]
+      }
+      insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [lmap sink $group {lindex $sink 0}] \
+        -location [list [expr {$sum_x / [llength $group] / $dbu}] [expr {$sum_y / [llength $group] / $dbu}]] \
+        -buffer_name clock_upper
+      incr upper_buffers
+    }
+    incr upper_nets
+  }
+  puts [format "cts: round %d, %d upper clock nets over %.2f ns split" $round [llength $candidates] $upper_slew_limit]
+}
+puts "cts: $upper_nets upper clock nets split with $upper_buffers clkbuf_16"
+
 estimate_parasitics -placement
 set leaf_set [leaves]
 set gated_arrivals [dict create]

@@ -398,11 +398,16 @@ step_done "global route start"
 # worst slew is multiples of 120 ps, and each part after the first gets a
 # copy of the leaf buffer, driven from the leaf buffer's own input, so every
 # register keeps the same number of stages from the root. Hold is repaired
-# after this. The copy stands beside the leaf buffer, so that the net that
-# drives both stays as it was. In run 025 the copy stood at the centre of
-# its registers, and a padding delay cell that drove a leaf then drove the
-# copy through a long wire: 2.63 ns for that stage at ss after extraction,
-# and hold at -1.22 ns on the registers behind it.
+# after this. The copy stands at the centre of its registers. Where a
+# padding delay cell drives the leaf, the part gets a copy of that cell as
+# well, beside the leaf's copy and driven from the pad's own input, so that
+# a tree buffer, not the delay cell, drives the long wire. In run 025 the
+# copy stood at the centre of its registers and the pad drove it through a
+# long wire: 2.63 ns for that stage at ss after extraction, and hold at
+# -1.22 ns behind it. In runs 028 and 031 the copy stood beside the leaf,
+# and a part whose registers lay 200 to 300 um from the leaf kept the long
+# wire: 228.95 ps at tt on 12 pins behind clkbuf_3_7__f_cfg_clk_regs (142 fF
+# of wire on the copy's net).
 set leaf_slew_limit 0.120
 set leaf_scene      tt_025C_1v80_func
 
@@ -453,6 +458,12 @@ foreach net [$block getNets] {
   set sorted [lsort -real -index $axis $sinks]
   set leaf   [$driver getInst]
   set input  [[$leaf findITerm A] getNet]
+  set pad    ""
+  foreach iterm [$input getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {__clkdlybuf4s[0-9]+_} [[[$iterm getInst] getMaster] getName]]} {
+      set pad [$iterm getInst]
+    }
+  }
   for {set part 1} {$part < $parts} {incr part} {
     set first [expr {$part * [llength $sorted] / $parts}]
     set last  [expr {($part + 1) * [llength $sorted] / $parts - 1}]
@@ -460,32 +471,55 @@ foreach net [$block getNets] {
     set copy  [odb::dbInst_create $block [$leaf getMaster] $name]
     set copy_net [odb::dbNet_create $block ${name}_net]
     $copy_net setSigType CLOCK
-    [$copy findITerm A] connect $input
     [$copy findITerm X] connect $copy_net
-    foreach sink [lrange $sorted $first $last] {
+    set sum_x 0.0
+    set sum_y 0.0
+    set group [lrange $sorted $first $last]
+    foreach sink $group {
       lassign $sink iterm x y
       $iterm disconnect
       $iterm connect $copy_net
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
     }
-    $copy setLocation {*}[$leaf getLocation]
+    set x [expr {round($sum_x / [llength $group])}]
+    set y [expr {round($sum_y / [llength $group])}]
+    if {$pad ne ""} {
+      set pad_copy [odb::dbInst_create $block [$pad getMaster] ${name}_pad]
+      set pad_net  [odb::dbNet_create $block ${name}_pad_net]
+      $pad_net setSigType CLOCK
+      [$pad_copy findITerm A] connect [[$pad findITerm A] getNet]
+      [$pad_copy findITerm X] connect $pad_net
+      [$copy findITerm A] connect $pad_net
+      $pad_copy setLocation [expr {$x - [[$pad getMaster] getWidth]}] $y
+      $pad_copy setPlacementStatus PLACED
+      incr leaf_copies
+    } else {
+      [$copy findITerm A] connect $input
+    }
+    $copy setLocation $x $y
     $copy setPlacementStatus PLACED
     incr leaf_copies
   }
   incr split_nets
 }
-puts "eco: $split_nets clock leaf nets over [expr {round($leaf_slew_limit * 1000)}] ps at tt split, $leaf_copies leaf buffers added"
+puts "eco: $split_nets clock leaf nets over [expr {round($leaf_slew_limit * 1000)}] ps at tt split, $leaf_copies leaf buffers and pad copies added"
 step_done "clock leaf split"
 
 # ==============================================================================
 # Repair
 # ==============================================================================
 
-# The repair's buffers are no smaller than size 2. In run 025 it put a
+# The repair's buffers are no smaller than size 4. In run 025 it put a
 # clkbuf_1 at the head of a 564 um net (wire15873 to wire7764): 7.0 ns of
 # slew at ss after extraction, the worst pin of the block; in run 023 it
 # built a chain of four clkbuf_1, 0.41 ns each, on the worst setup path of
-# the scratch probe. The hold repair after it may still use any size.
-set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1}
+# the scratch probe. With size 2 allowed, run 031's repair put a clkbuf_2
+# (wire16152) on rst_fe_n's net that drove 170 fF after rerouting, 1.40 ns
+# of slew at ss, the worst setup path in scan shift (-0.498 ns before the
+# ECO, -0.899 ns after). The hold repair after it may still use any size.
+set weak_repeaters {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2}
+set_dont_use $weak_repeaters
 repair_design -slew_margin 5 -cap_margin 5
 step_done "repair design"
 
@@ -522,7 +556,7 @@ set hold_room    [expr {max(0.0, 0.08 * $total - $area) / $delay_area}]
 set hold_percent [expr {100.0 * $hold_room / [llength [$block getInsts]]}]
 puts [format "eco: room for %.0f delay cells, %.2f%% of the instances" $hold_room $hold_percent]
 
-unset_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1}
+unset_dont_use $weak_repeaters
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_percent
 step_done "repair hold"
 

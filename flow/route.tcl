@@ -223,17 +223,18 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
 # cells legalized and the design routed globally again, left 322 (trial
 # 029, on run 028's tree: 363 cells in 420 s, no overflow, setup -0.75 ns
 # and TNS -26.56 ns against -0.77 ns and -33.70 ns). The clock nets, which
-# the repair leaves alone, are most of those left. Size-1 buffers stay out,
-# as in the post-route ECO.
+# the repair leaves alone, are most of those left. Buffers of size 1 and 2
+# stay out, as in the post-route ECO.
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 set instances_before [llength [$block getInsts]]
 unset_case_analysis $test_ports
-set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1}
+set weak_repeaters {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2}
+set_dont_use $weak_repeaters
 repair_design -slew_margin 5 -cap_margin 5
-unset_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1}
+unset_dont_use $weak_repeaters
 set_case_analysis 0 $test_ports
 puts "route: [expr {[llength [$block getInsts]] - $instances_before}] cells added by the repair on the global-route estimate"
 
