@@ -48,3 +48,10 @@ ci-54a14b5,54a14b5,make ci on a clean clone (function sign-off with coverage and
 030-sram-pad,beecbfd,clock tree (trial on a copy of run 028's placement),-1.07,,0.05,,,,,"SRAM clock delay stage beside the macro: clk_core 4.616 to 5.744 ns at the estimate against 6.199 ns, 677 hold buffers against 757; setup repair in the shift pass run again on its tree: shift -1.07 to +0.08 ns with 6 buffers and 17 cells sized up; figures at the placement estimate; eight threads"
 028-full-run,c54684d,sign-off (make signoff from an empty build folder),-0.506,-4.585,0.031,0,0,958860,40203,"SIGNOFF FAIL 20 passed; routing, antenna, DRC, LVS and parasitics clean and failed only on run 025's pending rows; diodes at the named pins: antenna 0 after one round; leaves split above 120 ps: 74 splits and clock-pin slew 345.73 ps at tt on 15 pins behind a split clk_cfg leaf; setup -0.232 ns func and -0.506 ns shift at ss; hold met; 918 slew pins at ss; own scripts: clock report fails (clk_core 5.865 ns, 1.678 ns at ss; clk_fe 3.032 ns); cell area from the command's record figures; eight threads"
 031-full-run,3e3a256,sign-off (make signoff from an empty build folder),-0.899,-12.14,0.007,0,0,970750,40203,"SIGNOFF FAIL 24 passed; antenna failed only on its stale pending row (no violation); routing, DRC, LVS, parasitics clean; setup -0.627 ns func (dma_rec_ready) and -0.899 ns shift (rst_fe_n, size-2 repeater chain) at ss; hold +0.176/+0.022/+0.007 ns; 452 slew pins at ss, no capacitance violation; clock-pin slew 228.95 ps at tt on 12 pins; own scripts 7 of 8 (clk_core 5.902 ns, 1.829 ns at ss; clk_cfg 3.844 ns; clk_fe 3.071 ns); global-route estimate after the second repair: 383 pins, hold -1.28 ns; eight threads, beside run 028"
+032a-weak-repeaters,228dc32,clock tree (trial on a copy of run 031's build; with trial 032b's split),-0.21,-0.24,0.04,,,,,"buffers of size 1 and 2 kept out of both placement repairs: 12,689 buffers against 12,754, the chain on lane 3's buffer word enable 20 to 17, setup -0.15 ns at placement; after the tree -0.21 ns func, shift -1.85 to +0.07 ns, 894 and 89 hold buffers; not taken; eight threads"
+032b-upper-split,228dc32,clock tree (trial on a copy of run 031's placement),0.03,0.00,0.05,,,,,"upper clock nets over 0.35 ns at the estimate split under a clkbuf_16 per part (clk_fe included): clock pins over 0.5 ns 140 to 2, clk_core latest 5.644 to 6.338 ns, clk_cfg 3.949 to 4.790 ns, clk_fe 3.263 to 3.556 ns; 787 and 91 hold buffers; taken without clk_fe in 944fc9e; eight threads"
+032c-eco-split,228dc32,ECO up to the clock leaf split (trial on run 031's routed database),,,,,,,,"split leaf copies at the centre of their registers, with a copy of the padding cell where one drives the leaf: 78 nets split, 85 cells, 7 of them pad copies; taken in 944fc9e; eight threads"
+033-chain-trees,944fc9e,clock tree (trial on a copy of run 031's build),-0.50,-0.90,0.05,,,,,"395 nets with 6 or more repair buffers in a row rebuilt as trees (5,050 buffers removed, 4,653 inserted); the second repair added 2,111 buffers and left 98 such nets; setup -0.23 ns at placement, -0.50 ns func after the tree, shift -0.52 to +0.14 ns; 908 and 150 hold buffers; not taken; eight threads"
+034-wire-model,944fc9e,placement (trial on a copy of run 031's build),-0.39,-1.15,,,,,,"the route stage's single wire model (1.3 ohm/um, 0.192 fF/um) at placement: 14,158 buffers, 549 nets with 6 or more repair buffers in a row; not taken; stopped at placement; eight threads"
+035-gain-buffering,944fc9e,clock tree (trial on a copy of run 031's build),-0.16,-0.16,0.05,,,,,"first placement repair with -pre_placement (gain buffering, without placement parasitics): 4,166 and 7,451 buffers, 183 nets with 6 or more in a row; setup -0.59 ns at placement, -0.16 ns func after the tree, shift -1.23 to 0.00 ns; 740 and 261 hold buffers; not taken; eight threads"
+032-full-run,944fc9e,sign-off (make signoff from an empty build folder),-4.721,-27.67,-0.020,0,0,978023,40197,"SIGNOFF OPEN 25 passed; slack, clocks, electrical and record open under their pending rows; routing, antenna, DRC, LVS, parasitics clean; setup -4.721 ns func (ECO reroute detours on two nets of the drain-to-record-buffer path) and -0.528 ns shift at ss; hold +0.196/+0.026/-0.020 ns; 392 slew pins at ss, 6 over capacitance; clock-pin slew 174.32 ps at tt on 6 pins; own scripts 6 of 8 (clk_core 7.245 ns, 2.215 ns at ss; clk_cfg 5.523 ns; clk_fe 3.074 ns; hold report fails at ff); cells are the command's synth_cells; eight threads"
