@@ -62,7 +62,13 @@ runs/031-full-run.rst) had clean routing, DRC and LVS and no antenna
 violation. Its clock report read clk_core at 5.902 ns and 1.829 ns at ss,
 clk_cfg at 3.844 ns and 0.720 ns, and clk_fe at 3.071 ns, 71 ps over its
 limit (RF-6 open); its hold report met every corner, mode and clock pair
-(RF-9 partial, as in run 027). A row reads pass when every
+(RF-9 partial, as in run 027). Run 032 (commit 944fc9e,
+runs/032-full-run.rst) had clean routing, DRC and LVS and no antenna
+violation (RF-7 and RF-8 pass). Its clock report read clk_core at 7.245 ns
+and 2.215 ns at ss, clk_cfg at 5.523 ns and 1.821 ns, and clk_fe at 3.074 ns
+(RF-6 open); its hold report met ss and tt and missed ff by 0.020 ns on one
+clk_cfg to clk_cfg endpoint, while clk_cfg to clk_core held at every corner
+(+0.405, +0.127 and +0.082 ns; RF-9 partial). A row reads pass when every
 test that covers it passes, partial when some do, open when none has run or
 passed, and done when the recorded run settles it.
 

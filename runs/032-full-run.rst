@@ -111,6 +111,33 @@ flush, reset simulation, pin order, hand-off figures). The clock report::
 The hold report fails on the ff endpoint of the slack row, in both modes.
 IR drop 0.090% (1.62 mV), power 133.53 mW at tt.
 
+Worst setup path, func at ss (``timing/func/ss_100C_1v60/setup.rpt`` of the
+run, data part, columns fanout, cap fF, slew, delay, time)::
+
+     2   27.2455    0.1490    0.8754    6.5613 ^ u_drain.lane_rd_ptr_q[0]_reg/Q (sky130_fd_sc_hd__sdfxtp_4)
+     2   64.8511    1.1838    1.0512   10.2345 ^ _37890_/Y (sky130_fd_sc_hd__o21ai_2)
+     2   13.7477    0.2936    0.5217   10.7561 v _37891_/Y (sky130_fd_sc_hd__o21ai_2)
+     3   18.9571    0.2812    1.0367   13.0120 v _37895_/X (sky130_fd_sc_hd__maj3_1)
+     1  126.3715    3.8296    3.1009   16.1129 ^ _37900_/Y (sky130_fd_sc_hd__o21ai_1)
+     2   90.9635    1.9818    2.6779   18.7908 v _37906_/Y (sky130_fd_sc_hd__nand4_2)
+     1   14.2460    0.7147    1.1213   19.9121 ^ _37907_/Y (sky130_fd_sc_hd__nor2_1)
+                    0.3400    0.0107   22.4990 ^ u_record_buf0.csb0_q_reg/D (sky130_fd_sc_hd__sdfxtp_1)
+                                       17.7777   data required time
+                                       -4.7213   slack (VIOLATED)
+
+Worst hold path, func at ff (``timing/func/ff_n40C_1v95/hold.rpt``): the
+launch comes through a clock gate's leaf, the capture through a padded free
+leaf 0.33 ns later, and the scan input has no delay cell::
+
+     8   57.3020    0.0575    0.1009    1.3057 ^ u_regs.g_lane_config[0].u_mask_hi_gate.u_cell_leaf_0/X (sky130_fd_sc_hd__clkbuf_16)
+     3   38.7500    0.0903    0.2545    1.5625 ^ u_regs.g_lane_config[0].mask_hi_q[13]_reg/Q (sky130_fd_sc_hd__sdfxtp_4)
+                    0.0903    0.0023    1.5648 ^ u_regs.rdata_q[24]_reg/SCD (sky130_fd_sc_hd__sdfxtp_4)
+     1    8.9138    0.0465    0.4059    1.5146 ^ clock_pad14162/X (sky130_fd_sc_hd__clkdlybuf4s50_2)
+    10   64.4272    0.0628    0.1198    1.6344 ^ clkbuf_3_4__f_cfg_clk_regs/X (sky130_fd_sc_hd__clkbuf_16)
+                    0.0630    0.0029    1.6373 ^ u_regs.rdata_q[24]_reg/CLK (sky130_fd_sc_hd__sdfxtp_4)
+                                        1.5848   data required time
+                                       -0.0200   slack (VIOLATED)
+
 4. Against run 031
 ==================
 
