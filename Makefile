@@ -54,13 +54,18 @@ ROUTE_MAX_OVERFLOW ?= 0
 # (the extraction's resistor network counted net by net) and the same setup
 # at ss (-0.388 ns in func, against -0.386 ns).
 ROUTE_TRUNK_SPAN ?= none
+# Upper clk_core and clk_cfg nets whose sinks see more slew than this (ns)
+# at the tree stage's estimate are split by place under a clkbuf_16 per
+# part (flow/cts.tcl); "none" splits none.
+CTS_UPPER_SLEW ?= 0.35
 # 0 leaves the post-route ECO's edits out (flow/eco.tcl)
 ECO_EDITS ?= 1
 ROUTE_ANTENNA_ROUNDS ?= 5
 ROUTE_DR_ROUNDS ?= 64
 
 export THREADS TOP TECH_LEF CELL_LEF LIB_SLOW PLACE_DENSITY PLACE_TIMING PLACE_ROUTABILITY \
-       SIGNAL_LAYERS CLOCK_LAYERS ROUTE_CLOCK_LAYERS ROUTE_MAX_OVERFLOW ROUTE_TRUNK_SPAN ECO_EDITS ROUTE_ANTENNA_ROUNDS ROUTE_DR_ROUNDS
+       SIGNAL_LAYERS CLOCK_LAYERS ROUTE_CLOCK_LAYERS ROUTE_MAX_OVERFLOW ROUTE_TRUNK_SPAN ECO_EDITS ROUTE_ANTENNA_ROUNDS ROUTE_DR_ROUNDS \
+       CTS_UPPER_SLEW
 
 .PHONY: synth floorplan pdn scan global_place stitch place ci ci-function ci-early ci-flow check-floorplan \
         check-floorplan-selftest check-scan check-scan-selftest reset-sim dies-trial clean FORCE

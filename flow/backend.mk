@@ -28,7 +28,7 @@ gds:    $(BUILD)/final.gds
 
 $(BUILD)/cts.stamp: FORCE $(BUILD)/place.odb
 	@$(STAMP) $@ flow/cts.tcl flow/checks.tcl flow/fences.tcl $(BUILD)/place.odb $(SDC) $(SDC_SHIFT) $(LIB_SLOW) $(LIB_FAST) \
-	  $(MACRO_LIBS) --set THREADS=$(THREADS)
+	  $(MACRO_LIBS) --set THREADS=$(THREADS) --set CTS_UPPER_SLEW=$(CTS_UPPER_SLEW)
 
 # The second run repairs hold in scan shift on the first one's result
 $(BUILD)/cts.odb: $(BUILD)/cts.stamp

@@ -573,7 +573,8 @@ puts "cts: $split tree buffers handed their registers to a leaf buffer of their 
 # in run 031 (only its two trunk inputs, driven by the root mux, did not),
 # it has the tighter 3.0 ns insertion target, and the split took its latest
 # arrival from 3.26 to 3.56 ns at this estimate.
-set upper_slew_limit 0.35
+# CTS_UPPER_SLEW sets the limit; "none" splits no net.
+set upper_slew_limit $::env(CTS_UPPER_SLEW)
 
 proc clock_cell {master} {
   return [regexp {__(clkbuf|clkdlybuf4s[0-9]+|sdlclkp)_} $master]
@@ -581,7 +582,7 @@ proc clock_cell {master} {
 
 set upper_nets 0
 set upper_buffers 0
-for {set round 0} {$round < 2} {incr round} {
+for {set round 0} {$round < ($upper_slew_limit eq "none" ? 0 : 2)} {incr round} {
   estimate_parasitics -placement
   set candidates {}
   foreach net [$block getNets] {
@@ -656,7 +657,7 @@ for {set round 0} {$round < 2} {incr round} {
   }
   puts [format "cts: round %d, %d upper clock nets over %.2f ns split" $round [llength $candidates] $upper_slew_limit]
 }
-puts "cts: $upper_nets upper clock nets split with $upper_buffers clkbuf_16"
+puts "cts: $upper_nets upper clock nets split with $upper_buffers clkbuf_16 (limit $upper_slew_limit)"
 
 estimate_parasitics -placement
 set leaf_set [leaves]

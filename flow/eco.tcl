@@ -421,8 +421,10 @@ proc typical_slew {pin} {
   return [expr {max($rise, $fall)}]
 }
 
-set split_nets  0
-set leaf_copies 0
+set split_nets   0
+set leaf_copies  0
+set leaves_moved 0
+set moved_clock_cells [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -501,9 +503,30 @@ foreach net [$block getNets] {
     $copy setPlacementStatus PLACED
     incr leaf_copies
   }
+  # The leaf buffer keeps the first part and moves to its registers' centre,
+  # its pad beside it, when the pad drives nothing else. Left in place, it
+  # drove its part through a long wire: in run 032, clkbuf_3_7__f_cfg_clk_regs
+  # stood 70 to 100 um below its six registers, spread over 280 um, and gave
+  # 174.32 ps at tt.
+  set group [lrange $sorted 0 [expr {[llength $sorted] / $parts - 1}]]
+  set x [expr {round([tcl::mathop::+ 0.0 {*}[lmap sink $group {lindex $sink 1}]] / [llength $group])}]
+  set y [expr {round([tcl::mathop::+ 0.0 {*}[lmap sink $group {lindex $sink 2}]] / [llength $group])}]
+  lassign [$leaf getLocation] leaf_x leaf_y
+  set pad_alone [expr {$pad eq "" || [llength [$input getITerms]] == 2}]
+  if {$pad_alone && abs($x - $leaf_x) + abs($y - $leaf_y) > 20 * $dbu} {
+    $leaf setLocation $x $y
+    $leaf setPlacementStatus PLACED
+    dict set moved_clock_cells [$leaf getName] 1
+    if {$pad ne ""} {
+      $pad setLocation [expr {$x - [[$pad getMaster] getWidth]}] $y
+      $pad setPlacementStatus PLACED
+      dict set moved_clock_cells [$pad getName] 1
+    }
+    incr leaves_moved
+  }
   incr split_nets
 }
-puts "eco: $split_nets clock leaf nets over [expr {round($leaf_slew_limit * 1000)}] ps at tt split, $leaf_copies leaf buffers and pad copies added"
+puts "eco: $split_nets clock leaf nets over [expr {round($leaf_slew_limit * 1000)}] ps at tt split, $leaf_copies leaf buffers and pad copies added, $leaves_moved leaves moved to their first part"
 step_done "clock leaf split"
 
 # ==============================================================================
@@ -677,7 +700,7 @@ puts "eco: [dict size $diodes] antenna diodes on [llength $diode_nets] routed ne
 set movable [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $placed_before $name] ||
+  if {![dict exists $placed_before $name] || [dict exists $moved_clock_cells $name] ||
       [lindex [dict get $placed_before $name] 0] ne [[$inst getMaster] getName]} {
     dict set movable $name 1
   }
@@ -757,6 +780,98 @@ global_route -end_incremental \
   -allow_congestion
 step_done "global route end"
 
+# Guides that the incremental route sent round are replaced by the box of
+# the net's cells, 10 um wider on each side and on the global-route grid, on
+# met1 to met4, with the cells' own grid cells on li1 for the pins, and the
+# detailed router finds its way inside it. In run 032 this route gave
+# _18814_, whose two cells stand 29 by 8 um apart and whose guides of the
+# route stage covered 21 by 7 um, guides over 145 by 172 um, and the
+# detailed router followed them: 578 um of wire, 122 fF at ss, and the
+# worst functional path went from -0.477 ns before the ECO to -4.721 ns
+# after it. Routed once more on the finished wiring with the same guides,
+# the 37 nets of run 032's ECO database with more than twice their cells'
+# span plus 100 um of wire came back as long (runs/036-trials.rst, trial
+# 036a). A guide counts as sent round when its box exceeds the box of its cells by
+# more than 50 um on a side. Only nets whose cells fit in 80 by 80 um are
+# boxed: with the box on every net so found, long ones too, the detailed
+# router still had 406 violations after 7 rounds where the global route's
+# guides left none after 6 (trial 036b); boxed on the 11 short ones, they
+# routed in 4 rounds to no violation, _18814_ with 36 um of wire (trial
+# 036c). Clock nets keep their guides, since they route on met3 and met4
+# only.
+proc cell_box {net} {
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    lappend boxes [[$iterm getInst] getBBox]
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      lappend boxes {*}[$bpin getBoxes]
+    }
+  }
+  return [box_union $boxes]
+}
+proc box_union {boxes} {
+  set x1 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+  set y1 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+  set x2 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+  set y2 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+  return [list $x1 $y1 $x2 $y2]
+}
+# A box on the global-route grid: the grid's origin is the die's corner and
+# its pitch is that of the smallest guide of the net.
+proc grid_box {x1 y1 x2 y2 pitch} {
+  set box [odb::Rect]
+  $box init [expr {max(0, $x1 / $pitch * $pitch)}] [expr {max(0, $y1 / $pitch * $pitch)}] \
+    [expr {min([[$::block getDieArea] xMax], ($x2 / $pitch + 1) * $pitch)}] \
+    [expr {min([[$::block getDieArea] yMax], ($y2 / $pitch + 1) * $pitch)}]
+  return $box
+}
+set tech        [[ord::get_db] getTech]
+set guide_slack [expr {50 * $dbu}]
+set guide_rim   [expr {10 * $dbu}]
+set boxed_span  [expr {80 * $dbu}]
+set boxed       {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] ne "NULL" ||
+      [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set guides [$net getGuides]
+  if {[llength $guides] == 0 || [llength [$net getITerms]] < 2} {
+    continue
+  }
+  lassign [box_union [lmap guide $guides {$guide getBox}]] gx1 gy1 gx2 gy2
+  lassign [cell_box $net] cx1 cy1 cx2 cy2
+  if {($gx2 - $gx1) - ($cx2 - $cx1) <= 2 * $guide_slack && ($gy2 - $gy1) - ($cy2 - $cy1) <= 2 * $guide_slack} {
+    continue
+  }
+  if {$cx2 - $cx1 > $boxed_span || $cy2 - $cy1 > $boxed_span} {
+    continue
+  }
+  set pitch [tcl::mathfunc::min {*}[lmap guide $guides {[$guide getBox] dx}]]
+  foreach guide $guides {
+    odb::dbGuide_destroy $guide
+  }
+  set box [grid_box [expr {$cx1 - $guide_rim}] [expr {$cy1 - $guide_rim}] \
+    [expr {$cx2 + $guide_rim}] [expr {$cy2 + $guide_rim}] $pitch]
+  foreach layer {met1 met2 met3 met4} {
+    odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $layer] $box 0
+  }
+  foreach iterm [$net getITerms] {
+    set cell [[$iterm getInst] getBBox]
+    odb::dbGuide_create $net [$tech findLayer li1] [$tech findLayer met1] \
+      [grid_box [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax] $pitch] 0
+  }
+  lappend boxed [format "%s (guides %.0f by %.0f um, cells %.0f by %.0f um)" [$net getName] \
+    [expr {double($gx2 - $gx1) / $dbu}] [expr {double($gy2 - $gy1) / $dbu}] \
+    [expr {double($cx2 - $cx1) / $dbu}] [expr {double($cy2 - $cy1) / $dbu}]]
+}
+puts "eco: [llength $boxed] nets' guides sent round replaced by their cells' box"
+foreach line [lrange $boxed 0 9] {
+  puts "eco:   $line"
+}
+
 proc detailed_route_pass {} {
   detailed_route \
     -output_drc      $::report_dir/eco_drc.rpt \
@@ -766,6 +881,77 @@ proc detailed_route_pass {} {
 
 detailed_route_pass
 step_done "detailed route"
+
+# Nets with more than twice their cells' span plus 100 um of wire, counted
+# for the record: 37 in run 032's ECO database, 16 in its route stage's.
+proc wire_length {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set length 0
+  set last {}
+  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+      set point [$decoder getPoint]
+      if {$last ne {}} {
+        set length [expr {$length + abs([lindex $point 0] - [lindex $last 0]) +
+                                    abs([lindex $point 1] - [lindex $last 1])}]
+      }
+      set last $point
+    } elseif {$op == $::odb::dbWireDecoder_PATH || $op == $::odb::dbWireDecoder_JUNCTION ||
+              $op == $::odb::dbWireDecoder_SHORT || $op == $::odb::dbWireDecoder_VWIRE} {
+      set last {}
+    }
+  }
+  return $length
+}
+proc pin_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+  }
+  if {[llength $xs] < 2} {
+    return 0
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+proc detoured_nets {} {
+  set found {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL" ||
+        [dict exists $::trunk_rules [$net getName]]} {
+      continue
+    }
+    set length [wire_length [$net getWire]]
+    set span   [pin_span $net]
+    if {$length > 2 * $span + 100 * $::dbu} {
+      lappend found [list [$net getName] $length $span]
+    }
+  }
+  return $found
+}
+proc report_detours {detours} {
+  foreach detour [lrange [lsort -integer -decreasing -index 1 $detours] 0 9] {
+    lassign $detour name length span
+    puts [format "eco:   %-40s %8.1f um of wire, cells %6.1f um apart" $name \
+      [expr {double($length) / $::dbu}] [expr {double($span) / $::dbu}]]
+  }
+}
+set detours [detoured_nets]
+puts "eco: [llength $detours] nets routed over twice their cells' span plus 100 um"
+report_detours $detours
+
 
 # Rerouted long nets can break the antenna rules again. Each round puts a
 # diode beside every pin over the ratio, clears those nets' wires and routes
