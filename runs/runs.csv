@@ -55,3 +55,7 @@ ci-54a14b5,54a14b5,make ci on a clean clone (function sign-off with coverage and
 034-wire-model,944fc9e,placement (trial on a copy of run 031's build),-0.39,-1.15,,,,,,"the route stage's single wire model (1.3 ohm/um, 0.192 fF/um) at placement: 14,158 buffers, 549 nets with 6 or more repair buffers in a row; not taken; stopped at placement; eight threads"
 035-gain-buffering,944fc9e,clock tree (trial on a copy of run 031's build),-0.16,-0.16,0.05,,,,,"first placement repair with -pre_placement (gain buffering, without placement parasitics): 4,166 and 7,451 buffers, 183 nets with 6 or more in a row; setup -0.59 ns at placement, -0.16 ns func after the tree, shift -1.23 to 0.00 ns; 740 and 261 hold buffers; not taken; eight threads"
 032-full-run,944fc9e,sign-off (make signoff from an empty build folder),-4.721,-27.67,-0.020,0,0,978023,40197,"SIGNOFF OPEN 25 passed; slack, clocks, electrical and record open under their pending rows; routing, antenna, DRC, LVS, parasitics clean; setup -4.721 ns func (ECO reroute detours on two nets of the drain-to-record-buffer path) and -0.528 ns shift at ss; hold +0.196/+0.026/-0.020 ns; 392 slew pins at ss, 6 over capacitance; clock-pin slew 174.32 ps at tt on 6 pins; own scripts 6 of 8 (clk_core 7.245 ns, 2.215 ns at ss; clk_cfg 5.523 ns; clk_fe 3.074 ns; hold report fails at ff); cells are the command's synth_cells; eight threads"
+036a-detour-reroute,944fc9e,ECO detailed route (trial on run 032's ECO database),,,,,0,,,"the wires of the 37 nets with more than twice their cells' span plus 100 um of wire removed and routed again with their guides: 0 violations after 6 rounds (503 s), every net as long as before (_18814_ 580.0 um for cells 31.7 um apart); not taken; eight threads"
+036b-detour-boxes,944fc9e,ECO detailed route (trial on run 032's ECO database),,,,,406,,,"the same 37 nets' guides replaced by their cells' box plus 10 um on li1 and met1 to met4, off the global-route grid: 1,239 violations in the first round, 406 after 7, most on met3 and met4; stopped; not taken; eight threads"
+036c-short-detour-boxes,944fc9e,ECO detailed route (trial on run 032's ECO database),,,,,0,,,"the 11 of them whose cells fit in 80 by 80 um boxed on the global-route grid (met1 to met4, li1 under the cells only): 0 violations after 4 rounds (445 s), _18814_ 578.3 to 36.3 um and _18820_ 414.7 to 51.7 um; taken in 1cb1d27; eight threads"
+036d-leaf-move,1cb1d27,ECO up to legalization (trial on run 032's route database),,,,,,,,"a split clock leaf moved to the centre of the part it keeps, with its pad: 75 leaf nets split, 78 leaf buffers and pad copies, 75 leaves moved, clkbuf_3_7__f_cfg_clk_regs from (1236.0 933.0) to (1321.1 1020.0) um among its registers; taken in 1cb1d27; eight threads"
