@@ -68,7 +68,13 @@ violation (RF-7 and RF-8 pass). Its clock report read clk_core at 7.245 ns
 and 2.215 ns at ss, clk_cfg at 5.523 ns and 1.821 ns, and clk_fe at 3.074 ns
 (RF-6 open); its hold report met ss and tt and missed ff by 0.020 ns on one
 clk_cfg to clk_cfg endpoint, while clk_cfg to clk_core held at every corner
-(+0.405, +0.127 and +0.082 ns; RF-9 partial). A row reads pass when every
+(+0.405, +0.127 and +0.082 ns; RF-9 partial). Run 036 (commit 1cb1d27,
+runs/036-full-run.rst) had clean routing, DRC and LVS and no antenna
+violation (RF-7 and RF-8 pass). Its clock report read clk_core at 7.241 ns
+and 2.212 ns at ss, clk_cfg at 5.523 ns and 1.822 ns, and clk_fe at 3.064 ns
+(RF-6 open); its hold report met ss and tt and missed ff by 0.035 ns on the
+same clk_cfg to clk_cfg endpoint, while clk_cfg to clk_core held at every
+corner (+0.407, +0.124 and +0.081 ns; RF-9 partial). A row reads pass when every
 test that covers it passes, partial when some do, open when none has run or
 passed, and done when the recorded run settles it.
 
