@@ -14,11 +14,12 @@ RCX_FILES   := $(foreach corner,min nom max,$(PDK_ROOT)/sky130A/libs.tech/openla
 
 export LIB_FAST LIB_TYPICAL SDC_SHIFT RCX_RULES
 
-.PHONY: cts route eco finish gds clock-report hold-report
+.PHONY: cts route eco eco2 finish gds clock-report hold-report
 
 cts:    $(BUILD)/cts.odb
 route:  $(BUILD)/route.odb
 eco:    $(BUILD)/eco.odb
+eco2:   $(BUILD)/eco2.odb
 finish: $(BUILD)/final.odb
 gds:    $(BUILD)/final.gds
 
@@ -57,8 +58,19 @@ $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	STAGE_DIR=$(BUILD) SDC=$(SDC) ECO_PHASE=extract $(TIMED) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/eco.log
 	STAGE_DIR=$(BUILD) SDC=$(SDC) $(TIMED) $(OPENROAD) flow/eco.tcl 2>&1 | tee -a $(BUILD)/eco.log
 
-$(BUILD)/finish.stamp: FORCE $(BUILD)/eco.odb
-	@$(STAMP) $@ flow/finish.tcl flow/checks.tcl $(BUILD)/eco.odb $(SDC) $(LIB_SLOW) $(LIB_TYPICAL) $(LIB_FAST) \
+# The second pass repairs what the first pass's reroute left, on eco.odb
+# and its SPEF (flow/eco.tcl, ECO_PASS=2).
+$(BUILD)/eco2.stamp: FORCE $(BUILD)/eco.odb
+	@$(STAMP) $@ flow/eco.tcl flow/checks.tcl $(BUILD)/eco.odb $(BUILD)/eco.ss_100C_1v60.spef $(BUILD)/eco.tt_025C_1v80.spef \
+	  $(BUILD)/eco.ff_n40C_1v95.spef $(SDC) $(SDC_SHIFT) $(LIB_SLOW) $(LIB_TYPICAL) \
+	  $(LIB_FAST) $(MACRO_LIBS) $(RCX_FILES) --set SIGNAL_LAYERS=$(SIGNAL_LAYERS) --set ROUTE_CLOCK_LAYERS=$(ROUTE_CLOCK_LAYERS) \
+	  --set THREADS=$(THREADS) --set ECO_EDITS=$(ECO_EDITS) --set ROUTE_ANTENNA_ROUNDS=$(ROUTE_ANTENNA_ROUNDS) --set ROUTE_DR_ROUNDS=$(ROUTE_DR_ROUNDS)
+
+$(BUILD)/eco2.odb: $(BUILD)/eco2.stamp
+	STAGE_DIR=$(BUILD) SDC=$(SDC) ECO_PASS=2 $(TIMED) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/eco2.log
+
+$(BUILD)/finish.stamp: FORCE $(BUILD)/eco2.odb
+	@$(STAMP) $@ flow/finish.tcl flow/checks.tcl $(BUILD)/eco2.odb $(SDC) $(LIB_SLOW) $(LIB_TYPICAL) $(LIB_FAST) \
 	  $(MACRO_LIBS) $(RCX_FILES) --set THREADS=$(THREADS)
 
 $(BUILD)/final.odb: $(BUILD)/finish.stamp

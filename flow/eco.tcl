@@ -5,8 +5,26 @@
 
 source [file join [file dirname [info script]] checks.tcl]
 
+# The ECO runs twice. The first pass (ECO_PASS=1) edits the routed
+# database, route.odb, and writes eco.odb with its SPEF. The second
+# (ECO_PASS=2) repairs what the first pass's reroute left, on eco.odb and
+# its SPEF, and writes eco2.odb: the first pass sizes and buffers against
+# the SPEF of the nets before their reroute and against estimates for the
+# nets that it creates, and its reroute then moves slew and hold (run 036:
+# slew 1,095 pins before the first pass and 373 after it at ss, its repair
+# reporting none left; hold +0.05 ns at the repair and -0.035 ns at ff after
+# the reroute). The second pass neither removes hold buffers nor splits
+# clock leaves.
+set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
+if {$pass ni {1 2}} {
+  error "ECO_PASS is $pass, not 1 or 2"
+}
+set source [expr {$pass == 1 ? "route" : "eco"}]
+set target [expr {$pass == 1 ? "eco" : "eco2"}]
+puts "eco: pass $pass, $source.odb to $target.odb"
+
 set_thread_count $::env(THREADS)
-read_db $::env(STAGE_DIR)/route.odb
+read_db $::env(STAGE_DIR)/$source.odb
 
 set block      [ord::get_db_block]
 set dbu        [$block getDbUnitsPerMicron]
@@ -46,6 +64,9 @@ proc extract_corners {prefix} {
 # (ECO_PHASE=extract), and the editing session only reads the SPEF back.
 set phase [expr {[info exists ::env(ECO_PHASE)] ? $::env(ECO_PHASE) : "edit"}]
 if {$phase eq "extract"} {
+  if {$pass != 1} {
+    error "the second pass reads the first pass's SPEF and extracts nothing first"
+  }
   extract_corners $stage_dir/route
   step_done "extraction"
   exit
@@ -129,7 +150,7 @@ foreach {mode sdc} [list func $::env(SDC) shift $::env(SDC_SHIFT)] {
 # Parasitics and scenes follow both modes' constraints. In other orders one
 # mode lost its constraints or both were timed with ideal clocks.
 dict for {corner lib} $libraries {
-  read_spef -name $corner $stage_dir/route.$corner.spef
+  read_spef -name $corner $stage_dir/$source.$corner.spef
 }
 foreach mode {func shift} {
   dict for {corner lib} $libraries {
@@ -214,8 +235,8 @@ step_done "figures before"
 # ECO_EDITS = 0 writes the routed database unchanged, with the figures above
 # as its record, for a run whose reroute would not end in time.
 if {!$::env(ECO_EDITS)} {
-  puts "eco: edits left out (ECO_EDITS = 0), routed database written unchanged"
-  write_db $stage_dir/eco.odb
+  puts "eco: edits left out (ECO_EDITS = 0), $source.odb written unchanged"
+  write_db $stage_dir/$target.odb
   exit
 }
 
@@ -282,8 +303,9 @@ proc pin_arrival {pin} {
   list [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]
 }
 
+# Only the first pass removes hold buffers; the second reads none.
 set chains [dict create]
-foreach inst [$block getInsts] {
+foreach inst [expr {$pass == 1 ? [$block getInsts] : {}}] {
   if {![hold_buffer $inst]} {
     continue
   }
@@ -425,7 +447,8 @@ set split_nets   0
 set leaf_copies  0
 set leaves_moved 0
 set moved_clock_cells [dict create]
-foreach net [$block getNets] {
+# Only the first pass splits leaves; the second reads none.
+foreach net [expr {$pass == 1 ? [$block getNets] : {}}] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
   }
@@ -650,7 +673,7 @@ proc insert_diodes {pins} {
       incr moved
       continue
     }
-    set name ANTENNA_ECO_[incr ::diode_count]
+    set name ANTENNA_ECO[expr {$::pass == 1 ? "" : $::pass}]_[incr ::diode_count]
     set diode [odb::dbInst_create $::block $::diode_master $name]
     [$diode findITerm DIODE] connect $net
     # At the pin, not at the instance origin: on a flipped flop the origin
@@ -1003,19 +1026,19 @@ dict for {name rule} $trunk_rules {
 puts "eco: the trunk rule put back on [dict size $trunk_rules] clock nets"
 
 # Written ahead of extraction, which drops the router's patches
-write_db $stage_dir/eco.odb
+write_db $stage_dir/$target.odb
 step_done "write"
 
-extract_corners $stage_dir/eco
+extract_corners $stage_dir/$target
 dict for {corner lib} $libraries {
-  read_spef -name $corner $stage_dir/eco.$corner.spef
+  read_spef -name $corner $stage_dir/$target.$corner.spef
 }
 step_done "extraction"
 
 report_figures "after the ECO, extracted"
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
-  -format full_clock_expanded > $report_dir/eco_setup.rpt
+  -format full_clock_expanded > $report_dir/${target}_setup.rpt
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
-  -format full_clock_expanded > $report_dir/eco_hold.rpt
+  -format full_clock_expanded > $report_dir/${target}_hold.rpt
 report_design_area
 step_done "figures after"
