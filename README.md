@@ -174,7 +174,7 @@ KLayout with its Python module, GNU make, Python 3.11, and the sky130A PDK at
 |---|---|
 | `make ci` | the test command: sign-off of the function (lock, design, bench, coverage, mutants), the four-state reset simulation, the flow through global placement and scan stitching with the floorplan and scan checks and their self-tests, and the early sign-off of the stitched database |
 | `make synth`, `floorplan`, `pdn`, `scan`, `global_place`, `stitch`, `place` | one stage each; a stage runs again only when the content of its inputs changes |
-| `make cts`, `route`, `eco`, `finish`, `gds` | clock trees, routing, the post-route ECO on the extracted route, fill with extraction, and the GDS |
+| `make cts`, `route`, `eco`, `eco2`, `finish`, `gds` | clock trees, routing, the post-route ECO on the extracted route and its second pass on the first pass's extracted result, fill with extraction, and the GDS |
 | `make views` | the hand-off views: abstract LEF, netlists with and without power pins, a Liberty model and SPEF per corner, the SDC of each mode resolved at each corner, the GDS |
 | `make signoff RUN=NNN` | the block from a clean checkout to GDS and views, the sign-off command on that build folder, and the project's own scripts, with one summary (`signoff_summary.txt` and `own_scripts/` in the build folder); RUN names the run in every generated figure; it takes hours and runs outside CI |
 | `make hold-doc RUN=NNN`, `make pin-order RUN=NNN`, `make integration-doc RUN=NNN` | rewrite the generated tables of the hold report and the integration notes from the routed database |
@@ -191,5 +191,5 @@ sets the rounds of antenna repair at global route and after the ECO's
 detailed route (5), ROUTE_TRUNK_SPAN puts double width and spacing on clock
 nets that drive clock cells and span more than that many um (400; "none"
 puts the rule on no net), PLACE_DENSITY is the global placer's target
-density (0.45), and ECO_EDITS=0 passes the routed database through the ECO
-stage unchanged. Each of these is part of its stage's stamp.
+density (0.45), and ECO_EDITS=0 passes the routed database through both
+passes of the ECO unchanged. Each of these is part of its stage's stamp.
