@@ -74,7 +74,13 @@ violation (RF-7 and RF-8 pass). Its clock report read clk_core at 7.241 ns
 and 2.212 ns at ss, clk_cfg at 5.523 ns and 1.822 ns, and clk_fe at 3.064 ns
 (RF-6 open); its hold report met ss and tt and missed ff by 0.035 ns on the
 same clk_cfg to clk_cfg endpoint, while clk_cfg to clk_core held at every
-corner (+0.407, +0.124 and +0.081 ns; RF-9 partial). A row reads pass when every
+corner (+0.407, +0.124 and +0.081 ns; RF-9 partial). Run 038 (commit
+1101bcd, runs/038-full-run.rst), the same flow with a second ECO pass, had
+clean routing, DRC and LVS and no antenna violation (RF-7 and RF-8 pass).
+Its clock report read clk_core at 7.243 ns and 2.215 ns at ss, clk_cfg at
+5.522 ns and 1.821 ns, and clk_fe at 3.064 ns (RF-6 open); its hold report
+met every corner, mode and clock pair, clk_cfg to clk_core at +0.408,
++0.124 and +0.081 ns (RF-9 partial, as in run 031). A row reads pass when every
 test that covers it passes, partial when some do, open when none has run or
 passed, and done when the recorded run settles it.
 

@@ -63,3 +63,4 @@ ci-54a14b5,54a14b5,make ci on a clean clone (function sign-off with coverage and
 037-full-run,ed1c5f2,"sign-off, stopped in its drc check (make signoff from an empty build folder; stopped in the route stage and started again from it)",-0.341,-2.13,0.013,0,,969734,,"run 036's flow without the upper-net split (CTS_UPPER_SLEW none); 27 sign-off checks ran before the session's end stopped drc: slack and electrical open, clocks failing only on its pending row, the rest passed; setup -0.341 ns func (dma_rec_ready port budget) and -0.347 ns shift at ss; hold met at every corner (+0.263/+0.064/+0.013 ns); 501 slew pins at ss, 203 of them clock-tree pins (run 036: 40), worst clkbuf_leaf_92_core_clk/A 1.394 ns; clock report by hand on its final database: clk_core 5.808 and 1.630 ns, clk_cfg 4.142 and 0.919 ns, clk_fe 3.083 ns at ss; area is the ECO's standard-cell area; split kept on main (runs/037-full-run.rst); eight threads"
 038a-eco-pass2,1101bcd,second ECO pass (trial on run 036's ECO database),-0.258,-1.461,0.051,,,978670,,"ECO_PASS=2 on run 036's eco.odb and SPEF: setup func -0.207 to -0.258 ns (burst-queue die positions, three die crossings in one cycle), shift -0.064 to +0.077 ns, hold +0.157/+0.003/-0.035 to +0.251/+0.087/+0.051 ns, slew pins 373 to 196, capacitance 1 to 0 (ECO's counts over every scene), hold cells 1.79%; 362 nets rerouted in 508 s, 1,434 s in all; taken in 1101bcd (runs/038-trials.rst); eight threads"
 038b-burst-copies,350a705,"placement (branch burst-shared-copies, not on main)",-0.20,,,,,,40455,"burst queue's shared stage reads registered copies of each channel's flush and busy state: bench 18 of 18, coverage and mutants pass (same three survivors); at the placement estimate, ideal clocks, ss func: place stage's worst -0.35 to -0.20 ns, worst burst-queue endpoint -0.35 to +0.11 ns, die positions out of the 400 worst; not routed; cells are synthesis's (runs/038-trials.rst); four threads"
+038-full-run,1101bcd,sign-off (make signoff from an empty build folder),-0.258,-1.516,0.051,0,0,978670,40197,"SIGNOFF OPEN 26 passed; slack (setup in func only: burst-queue token counter to die-position registers, three die crossings in one cycle), electrical (slew only: 196/12/3 pins at ss/tt/ff, 40 at ss on the clock trees, none over capacitance) and record open under their pending rows; shift setup met; hold met at every corner (+0.251/+0.087/+0.051 ns); clocks, routing, antenna, DRC, LVS, parasitics clean; ECO pass 1 2,911 s, pass 2 1,749 s; own scripts 7 of 8 (clock report: clk_core 7.243 ns, 2.215 ns at ss; clk_cfg 5.522 ns; clk_fe 3.064 ns); stages up to the first ECO pass and the second pass repeat run 036 and trial 038a; cells are the command's synth_cells; eight threads, alone on the machine from 10:51 to 14:45 UTC"
