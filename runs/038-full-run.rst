@@ -126,6 +126,26 @@ registers (x about 420 um). Trial 038b (branch ``burst-shared-copies``)
 gives the shared stage registered copies of the channels' flush and busy
 state; it is not yet routed.
 
+Worst hold path (func, ff), from ``build/signoff/full/timing/func/ff_n40C_1v95/hold.rpt``, shortened::
+
+    Startpoint: u_lane2.word_current_q[3]_reg
+    Endpoint: u_lane2.segments_left_q[8]_reg
+         1    8.0498    0.0327    0.1064    1.7388 ^ u_lane2.u_word_gate.u_cell/GCLK (sky130_fd_sc_hd__sdlclkp_4)
+        16   64.3492    0.0627    0.1043    1.8430 ^ u_lane2.u_word_gate.u_cell_leaf_0/X (sky130_fd_sc_hd__clkbuf_16)
+                        0.0632    0.0041    1.8472 ^ u_lane2.word_current_q[3]_reg/CLK (sky130_fd_sc_hd__sdfxtp_1)
+         2    9.1405    0.0712    0.2140    2.0612 ^ u_lane2.word_current_q[3]_reg/Q (sky130_fd_sc_hd__sdfxtp_1)
+                        0.0712    0.0002    2.0614 ^ u_lane2.segments_left_q[8]_reg/SCD (sky130_fd_sc_hd__sdfxtp_1)
+         1    9.3792    0.0437    0.2130    1.9464 ^ clock_pad14240/X (sky130_fd_sc_hd__clkdlybuf4s25_2)
+        22   81.1645    0.0751    0.1286    2.0750 ^ clkbuf_leaf_92_core_clk_regs/X (sky130_fd_sc_hd__clkbuf_16)
+                        0.0751    0.0017    2.0767 ^ u_lane2.segments_left_q[8]_reg/CLK (sky130_fd_sc_hd__sdfxtp_1)
+                                  0.0500    2.1267   clock uncertainty
+                                 -0.0518    2.0749   clock reconvergence pessimism
+                                 -0.0646    2.0103   library hold time
+                                            0.0511   slack (MET)
+
+A scan-input path from a gated leaf to a padded free leaf: the capture
+clock arrives 0.23 ns after the launch clock at ff.
+
 5. Own scripts
 ==============
 

@@ -123,7 +123,7 @@ runs/036-full-run.rst, runs/038-full-run.rst).
 | Floorplan targets | channels, orientations, pin sides, layers | 15 of 15 items of `make check-floorplan` (also on run 023's final database); 15 of 15 on the final databases of runs 031, 032 and 036; 15 of 15 on the final database of run 038 | e5058f2, `make ci` on a clean clone; 0233fe5, run 023; 3e3a256, run 031; 944fc9e, run 032; 1cb1d27, run 036; 1101bcd, run 038 | met |
 | Scan chains | 8 balanced chains, lockup latches, falling-edge heads, no synchronizer tail, scan_out held low outside scan mode | 8 chains of 2,158 to 2,159 flops, 8 lockup latches, 7 of 7 items of `make check-scan` (also on run 023's final database); 7 of 7 items on the final databases of runs 031, 032 and 036; 7 of 7 items on the final database of run 038 | e5058f2, `make ci` on a clean clone; 0233fe5, run 023; 3e3a256, run 031; 944fc9e, run 032; 1cb1d27, run 036; 1101bcd, run 038 | met |
 | Scan shift simulation | every chain shifts a pattern | 8 of 8 chains shift with no mismatch on the routed netlist (runs 017 and 023); passes on the routed netlists of runs 031, 032 and 036; passes on the routed netlist of run 038 | e5058f2, run 017; 0233fe5, run 023; 3e3a256, run 031; 944fc9e, run 032; 1cb1d27, run 036; 1101bcd, run 038 | met |
-| Global route | no overflow | 0 overflows on met1 to met4 before and after repair (run 017); 136 after repair, at the mouth of the spine channel, with the repair buffers of the fitted estimates (run 018); 0 after repair with the trunk rule on all 62 clock trunk nets, on the taller strip (run 020); 0 with 59 trunk nets, synthesis without a222oi_1 and 0.25 of met1 held back (run 023) | e5058f2, run 017; e9625a9, run 018; 8c4ce39, run 020; 0233fe5, run 023 | met in runs 017, 020 and 023 |
+| Global route | no overflow | 0 overflows on met1 to met4 before and after repair (run 017); 136 after repair, at the mouth of the spine channel, with the repair buffers of the fitted estimates (run 018); 0 after repair with the trunk rule on all 62 clock trunk nets, on the taller strip (run 020); 0 with 59 trunk nets, synthesis without a222oi_1 and 0.25 of met1 held back (run 023); 0 overflows after the repair on its estimate (run 038) | e5058f2, run 017; e9625a9, run 018; 8c4ce39, run 020; 0233fe5, run 023; 1101bcd, run 038 | met in runs 017, 020, 023 and 038 |
 | Detailed route | no violation | 0 violations, in 50 min on eight threads; LVS and the kit's DRC deck clean (run 017); 0 violations after 15 rounds in 46.5 min, and 0 after the ECO's reroute of 3,744 nets (run 020, not through DRC and LVS); 0 violations after 15 rounds in 54.8 min, the route stage's database passing sign-off's routing check (run 023); after run 023's ECO, 40 open clock nets and 179 met3 and met4 pieces under the minimum area (sign-off routing, drc and lvs); 0 violations after 12 rounds in 39.5 min; after run 025's ECO, 8 clock trunk nets open and 3 met3 and met4 pieces under the minimum area on them (sign-off routing, drc and lvs); trial 026, with no trunk rule, no net in pieces after its ECO (own count of the extraction); 0 violations after the route stage and after the ECO's reroute, with routing, DRC, LVS and parasitics clean in sign-off (runs 027, 028 and 031); the same in run 032, whose ECO reroute took 56 rounds (2,083 s) against 8 in run 031; the same in run 036, 46 rounds (1,467 s); the same in run 038, after both ECO passes | e5058f2, run 017; 8c4ce39, run 020; 0233fe5, run 023; 7e93175, run 025; trial 026; 61efb93, run 027; c54684d, run 028; 3e3a256, run 031; 944fc9e, run 032; 1cb1d27, run 036; 1101bcd, run 038 | met (runs 027, 028, 031, 032, 036, 038) |
 | clk_core insertion and skew | 3.5 ns, 0.7 ns | 5.225 ns, 1.665 ns at ss; 2.885 ns, 0.895 ns at tt; 1.873 ns, 0.556 ns at ff; routed and extracted (7.784 ns, 3.345 ns at ss in run 012); 4.635 ns, 1.173 ns at ss and 1.646 ns, 0.380 ns at ff (run 023); 6.474 ns, 2.189 ns at ss behind an open trunk (run 025); 5.854 ns, 1.685 ns at ss (run 027); 5.865 ns, 1.678 ns (run 028); 5.902 ns, 1.829 ns at ss, 3.303 ns, 1.024 ns at tt, 2.120 ns, 0.625 ns at ff (run 031); 7.245 ns, 2.215 ns at ss, 4.039 ns, 1.236 ns at tt, 2.612 ns, 0.767 ns at ff, with the upper-net split (run 032); 7.241 ns, 2.212 ns at ss, 4.037 ns, 1.236 ns at tt, 2.611 ns, 0.767 ns at ff (run 036); 7.243 ns, 2.215 ns at ss, 4.039 ns, 1.237 ns at tt, 2.611 ns, 0.768 ns at ff (run 038); 5.808 ns, 1.630 ns at ss without the upper-net split (run 037, clock report by hand, with 203 clock pins over the slew limit) | e5058f2, run 017; 0233fe5, run 023; 7e93175, run 025; 61efb93, run 027; c54684d, run 028; 3e3a256, run 031; 944fc9e, run 032; 1cb1d27, run 036; 1101bcd, run 038; ed1c5f2, run 037 | open |
 | clk_cfg insertion and skew | 3.5 ns, 0.7 ns | 4.163 ns, 1.733 ns at ss; 2.379 ns, 1.039 ns at tt; 1.579 ns, 0.687 ns at ff (run 017); 3.592 ns, 1.521 ns at ss, 0.874 ns skew at tt, 1.328 ns, 0.581 ns at ff (run 023); 5.511 ns, 2.356 ns at ss behind the ECO's split leaf (run 025); 3.964 ns, 0.795 ns at ss (run 027); 3.844 ns, 0.720 ns at ss, 2.134 ns, 0.415 ns at tt, 1.394 ns, 0.263 ns at ff (run 031); 5.523 ns, 1.821 ns at ss, 3.090 ns, 1.041 ns at tt, 2.006 ns, 0.648 ns at ff (run 032); 5.523 ns, 1.822 ns at ss, 3.090 ns, 1.042 ns at tt, 2.005 ns, 0.648 ns at ff (run 036); 5.522 ns, 1.821 ns at ss, 3.089 ns, 1.041 ns at tt, 2.005 ns, 0.648 ns at ff (run 038); 4.142 ns, 0.919 ns at ss (run 037) | e5058f2, run 017; 0233fe5, run 023; 7e93175, run 025; 61efb93, run 027; 3e3a256, run 031; 944fc9e, run 032; 1cb1d27, run 036; 1101bcd, run 038; ed1c5f2, run 037 | open |
