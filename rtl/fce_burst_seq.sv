@@ -169,7 +169,7 @@ module fce_burst_seq
   always_ff @(posedge clk) begin
     lookup_open_q        <= lookup_open;
     lookup_position_q    <= lookup_position;
-    lookup_die_ok_q      <= (pin_die < DIE_BITS'(DIES));
+    lookup_die_ok_q      <= ({1'b0, pin_die} < (DIE_BITS + 1)'(DIES));
     lookup_segments_ok_q <= (pin_segments != '0) &&
                             (pin_segments <= SEGMENT_BITS'(SEGMENTS_PER_PAGE));
   end
@@ -181,6 +181,7 @@ module fce_burst_seq
   logic [SEGMENT_BITS:0]   end_position;
   logic                    command_reject;
   logic                    command_discard;
+  logic                    command_apply;
   logic                    command_accept;
   logic [SEGMENT_BITS-1:0] start_segment;
   logic [SEGMENT_BITS-1:0] new_position;
@@ -196,10 +197,13 @@ module fce_burst_seq
     end
   end
 
-  // A command that meets a flush of its channel in the check stages is
-  // discarded like the queued ones: it was accepted before ready fell.
+  // A command that meets a flush of its channel in the check stages was
+  // accepted at the pins before ready fell. It opens or ends its die's page
+  // like any other (command_apply), so the flush's open set holds the page
+  // it starts, and it is then discarded like the queued ones.
   assign command_discard = flush_seen_q[command_channel] | busy[command_channel];
-  assign command_accept  = lookup_valid_q & ~command_reject & ~command_discard;
+  assign command_apply   = lookup_valid_q & ~command_reject;
+  assign command_accept  = command_apply & ~command_discard;
   assign start_segment   = command_page_start ? '0 : lookup_position_q;
   assign new_position    = command_page_start ? command_segments : end_position[SEGMENT_BITS-1:0];
 
@@ -215,25 +219,56 @@ module fce_burst_seq
 
   assign ev_cmd_reject = reject_q;
 
+  // A flush closes its channel's pages two cycles after it is seen here,
+  // once the last command accepted before ready fell has passed the check
+  // stage: ready is low from the cycle after the flush is seen, so that
+  // command reaches the check two cycles after it at the latest.
+  logic [CHANNELS-1:0] flush_wait_q;
+  logic [CHANNELS-1:0] flush_close_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flush_wait_q  <= '0;
+      flush_close_q <= '0;
+    end else begin
+      flush_wait_q  <= flush_seen_q;
+      flush_close_q <= flush_wait_q;
+    end
+  end
+
+  logic                                  command_open;
+  logic [CHANNELS-1:0][DIES-1:0]         apply_hit;
+
+  assign command_open = (new_position != SEGMENT_BITS'(SEGMENTS_PER_PAGE));
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int d = 0; d < DIES; d++) begin
+        apply_hit[c][d] = command_apply && command_channel == 2'(c) &&
+                          command_die == DIE_BITS'(d);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int c = 0; c < CHANNELS; c++) begin
       for (int d = 0; d < DIES; d++) begin
-        if (rst || flush_seen_q[c]) begin
+        if (rst || flush_close_q[c]) begin
           die_open_q[c][d]     <= 1'b0;
           die_position_q[c][d] <= '0;
-        end else if (command_accept && command_channel == 2'(c) &&
-                     command_die == DIE_BITS'(d)) begin
-          die_open_q[c][d]     <= (new_position != SEGMENT_BITS'(SEGMENTS_PER_PAGE));
+        end else if (apply_hit[c][d]) begin
+          die_open_q[c][d]     <= command_open;
           die_position_q[c][d] <= new_position;
         end
       end
     end
   end
 
-  // Page and block of each die's last accepted page start. A flush takes a
-  // copy of the open set as it clears it; the lane reads the copy and these
-  // registers after its pipeline has drained, three or more cycles later,
-  // and no command is accepted until the flush ends.
+  // Page and block of each die's last page start. A flush takes a copy of
+  // the open set as it clears it, with the command in the check stage in
+  // that cycle; the lane reads the copy in the next cycle, after its
+  // pipeline has drained, and these registers later, and no command is
+  // accepted until the flush ends.
   logic [CHANNELS-1:0][DIES-1:0] flush_open_q;
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_open_page
@@ -244,8 +279,7 @@ module fce_burst_seq
 
       fce_clock_gate u_start_gate (
         .clk         (clk),
-        .enable      (command_accept && command_page_start && command_channel == 2'(c) &&
-                      command_die == DIE_BITS'(d)),
+        .enable      (apply_hit[c][d] && command_page_start),
         .test_enable (scan_en),
         .gated_clk   (start_clk)
       );
@@ -262,9 +296,9 @@ module fce_burst_seq
     always_ff @(posedge clk) begin
       if (rst) begin
         flush_open_q[c] <= '0;
-      end else if (flush_seen_q[c]) begin
+      end else if (flush_close_q[c]) begin
         for (int d = 0; d < DIES; d++) begin
-          flush_open_q[c][d] <= die_open_q[c][d];
+          flush_open_q[c][d] <= apply_hit[c][d] ? command_open : die_open_q[c][d];
         end
       end
     end

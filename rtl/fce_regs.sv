@@ -162,6 +162,7 @@ module fce_regs
   logic        core_held_q;
   logic        withdraw;
   logic        core_ack;
+  logic        core_written;
   logic [31:0] core_rdata;
 
   target_t     write_target;
@@ -275,10 +276,12 @@ module fce_regs
           end
         end
 
+        // A core reset refuses the access unless it is a table write that
+        // the core side has already performed.
         ST_CORE_WAIT: begin
           if (!core_ready_q || core_ack) begin
             core_req_q <= 1'b0;
-            resp_q     <= core_ready_q ? RESP_OKAY : RESP_SLVERR;
+            resp_q     <= (core_ready_q || core_written) ? RESP_OKAY : RESP_SLVERR;
             rdata_q    <= (core_ready_q && !access_write_q) ? core_rdata : '0;
             bvalid_q   <= access_write_q;
             rvalid_q   <= ~access_write_q;
@@ -571,8 +574,25 @@ module fce_regs
     end
   end
 
-  assign core_ack   = ack_q;
-  assign core_rdata = agent_rdata_q;
+  // A table write is performed once the wrapper's input bank takes it
+  // outside a clk_core reset: the macro writes it on the next edge whatever
+  // the reset does. The flag has no reset, so the core reset that may end
+  // the access cannot clear it before clk_cfg reads it, one clk_cfg cycle or
+  // more after the last edge that can set it; it falls between accesses,
+  // while the request is low.
+  logic written_q;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_req_q) begin
+      written_q <= 1'b0;
+    end else if ((seed_enable || scramble_enable) && table_write && !rst_core) begin
+      written_q <= 1'b1;
+    end
+  end
+
+  assign core_ack     = ack_q;
+  assign core_written = written_q;
+  assign core_rdata   = agent_rdata_q;
 
   assign summary_addr    = access_addr_q[9:2];
   assign seed_enable     = step_q[0] & agent_seed_q;
