@@ -68,7 +68,7 @@ export THREADS TOP TECH_LEF CELL_LEF LIB_SLOW PLACE_DENSITY PLACE_TIMING PLACE_R
        CTS_UPPER_SLEW
 
 .PHONY: synth floorplan pdn scan global_place stitch place ci ci-function ci-early ci-flow check-floorplan \
-        check-floorplan-selftest check-scan check-scan-selftest reset-sim dies-trial clean FORCE
+        check-floorplan-selftest check-scan check-scan-selftest reset-sim dies-trial bench-dies clean FORCE
 
 synth:        $(BUILD)/synth.v
 floorplan:    $(BUILD)/floorplan.odb
@@ -216,6 +216,42 @@ dies-trial: $(MACRO_LIBS)
 	  yosys -c flow/synth.tcl -q -l $(TRIAL)/synth.log
 	@grep -E '^ +[0-9]+ .* cells$$' $(TRIAL)/synth_stat.rpt | head -1 | sed 's/^ */DIES $(DIES): /'
 
+# Builds the testbench once against a copy of the RTL with another DIES, 8
+# unless DIES is given, and runs the runs that adapt to it. The sign-off
+# bench stays at the package's value. Each run must end with BENCH PASS, not
+# counting Verilator's own lines, which start with "- ".
+bench-dies: DIES = 8
+BENCH_DIES_RUNS ?= dies record_full reset_core
+BENCH_FILES     := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_PERIOD    := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+CELL_VERILOG    := $(KIT)/verilog
+BENCH_DIES_DIR  ?= build/dies$(DIES)_bench
+
+bench-dies:
+	rm -rf $(BENCH_DIES_DIR) && mkdir -p $(BENCH_DIES_DIR)/rtl
+	cp $(RTL) $(BENCH_DIES_DIR)/rtl/
+	sed -i 's/\(localparam int DIES *= *\)[0-9]\+;/\1$(DIES);/' $(BENCH_DIES_DIR)/rtl/fce_pkg.sv
+	grep -q 'localparam int DIES *= *$(DIES);' $(BENCH_DIES_DIR)/rtl/fce_pkg.sv
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
+	  --top-module fce_tb -o fce_tb --Mdir $(BENCH_DIES_DIR)/obj -j $(THREADS) \
+	  $(CELL_VERILOG)/primitives.v $(CELL_VERILOG)/sky130_fd_sc_hd.v tb/models/*.v \
+	  $(addprefix $(BENCH_DIES_DIR)/rtl/,$(notdir $(RTL))) $(BENCH_FILES) \
+	  > $(BENCH_DIES_DIR)/build.log 2>&1 || { tail -20 $(BENCH_DIES_DIR)/build.log; exit 1; }
+	@fail=0; \
+	for run in $(BENCH_DIES_RUNS); do \
+	  log=$(BENCH_DIES_DIR)/$$run.log; \
+	  $(BENCH_DIES_DIR)/obj/fce_tb +test=$$run +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  status=$$?; \
+	  result=$$(grep -v '^- ' $$log | tail -1); \
+	  if [ $$status -eq 0 ] && [ "$$result" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "DIES $(DIES) $$run: $$result"; \
+	  else \
+	    echo "DIES $(DIES) $$run: FAILED ($$result, exit $$status), see $$log"; \
+	    fail=1; \
+	  fi; \
+	done; \
+	test $$fail -eq 0
+
 clean:
 	rm -rf $(BUILD) build/dies*
 
@@ -230,7 +266,7 @@ FORCE:
 # Each step runs even when an earlier one fails; the summary line counts them.
 # Every step sees the same global placement, made without timing-driven mode,
 # so that none of them places the design a second time.
-CI_STEPS := ci-function reset-sim ci-flow check-floorplan-selftest check-scan-selftest ci-early
+CI_STEPS := ci-function bench-dies reset-sim ci-flow check-floorplan-selftest check-scan-selftest ci-early
 CI_JOBS  ?= 8
 
 ci:

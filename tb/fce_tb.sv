@@ -865,6 +865,22 @@ module fce_tb;
     end
   endfunction
 
+  // clk_core edges at which sq_cmd_ready fell and rose
+  realtime ready_falls [$];
+  realtime ready_rises [$];
+  bit      ready_high;
+
+  initial
+    ready_high = 1'b0;
+
+  function automatic void ready_sample();
+    if (sq_cmd_ready === 1'b1 && !ready_high)
+      ready_rises.push_back(core_rise);
+    if (sq_cmd_ready !== 1'b1 && ready_high)
+      ready_falls.push_back(core_rise);
+    ready_high = (sq_cmd_ready === 1'b1);
+  endfunction
+
 
   // ---------------------------------------------------------------------------
   // Read data at the fe_ pins
@@ -2342,6 +2358,228 @@ module fce_tb;
     end
   endtask
 
+  // clk_core edges after a clk_fe edge, up to and including the one at edge_at
+  function automatic int cycles_after(realtime fe_edge_at, realtime edge_at);
+    return int'($ceil((edge_at - fe_edge_at) / period - 0.01));
+  endfunction
+
+  function automatic void replay_beats(int channel, burst_job job);
+    foreach (job.sent_data[beat])
+      void'(model.beat(channel, job.sent_data[beat], job.sent_last[beat], job.sent_time[beat], 1'b1));
+  endfunction
+
+  // A page start for die 1, handshaken offset clk_core cycles after the clk_fe
+  // edge of the beat that flushes the lane, which is the early last of die 0's
+  // burst (trigger 0) or the first beat of a burst without context (trigger
+  // 1). Its own burst follows 40 cycles after the handshake, and a stop ends
+  // the try. The scoreboard takes the commands and beats only once the ready
+  // window of the flush is known. A page start accepted before sq_cmd_ready
+  // falls is aborted by the flush and its burst finds no context, and one
+  // accepted after the rise is served and then aborted by the stop.
+  task automatic command_at_flush(input int channel, input int trigger, input int offset,
+                                  output int fall_cycle, output int rise_cycle, output int accept_cycle,
+                                  output realtime fall_after, output bit aborted);
+    burst_job cause_job;
+    burst_job start_job;
+    realtime  start_at;
+    realtime  cause_at;
+    realtime  handshake_at;
+    realtime  fall_at;
+    realtime  rise_at;
+    fall_cycle   = -1;
+    rise_cycle   = -1;
+    accept_cycle = -1;
+    fall_after   = -1.0;
+    aborted      = 1'b1;
+    enable();
+    fe_hold[channel] = 1'b1;
+
+    // Flushing burst
+    if (trigger == 0) begin
+      cause_job         = make_burst(channel, command_word(channel, 0, 1'b1, 60 + offset, 900 + offset, 3));
+      cause_job.beats   = 10;
+      cause_job.last_at = 9;
+      cause_job.defer   = 1'b1;
+      jobs[channel].push_back(cause_job);
+      cmd_enable = 1'b1;
+      for (int waited = 0; waited < 64 && !cause_job.accepted; waited++)
+        core_cycles(1);
+      cmd_enable = 1'b0;
+      if (!cause_job.accepted)
+        fail($sformatf("page start of die 0 on channel %0d not accepted", channel));
+      start_at = fe_rise + period * $ceil((cause_job.accepted_at + (MIN_LEAD + 1) * period - fe_rise) / period);
+      cause_at = start_at + (cause_job.beats - 1) * period;
+    end
+    else begin
+      cause_job         = make_burst(channel, '0, 1'b0);
+      cause_job.beats   = BEATS_PER_SEGMENT;
+      cause_job.last_at = BEATS_PER_SEGMENT - 1;
+      cause_job.defer   = 1'b1;
+      jobs[channel].push_back(cause_job);
+      start_at = fe_rise + 8 * period;
+      cause_at = start_at;
+    end
+    ready_falls.delete();
+    ready_rises.delete();
+    fe_not_before    = start_at - 0.01;
+    fe_hold[channel] = 1'b0;
+
+    // Page start of die 1, offered in the cycle before the chosen handshake
+    start_job          = make_burst(channel, command_word(channel, 1, 1'b1, 100 + offset,
+                                                         1000 + 32 * trigger + offset, 2));
+    start_job.defer    = 1'b1;
+    start_job.lead     = 40;
+    start_job.flips[5] = 64'h0000_0000_0000_0300;
+    jobs[channel].push_back(start_job);
+    handshake_at = period * $ceil((cause_at + (offset - 1) * period + 0.01) / period);
+    after_core_edge(handshake_at - period);
+    if (core_rise > handshake_at - period + 0.01)
+      fail($sformatf("page start of die 1 at %0d cycles after the flushing beat offered late", offset));
+    offer        = start_job;
+    offer_active = 1'b1;
+    for (int waited = 0; waited < 100 && !start_job.accepted; waited++)
+      core_cycles(1);
+    if (!start_job.accepted) begin
+      fail($sformatf("page start of die 1 on channel %0d, offered %0d cycles after the flushing beat, not accepted",
+                     channel, offset));
+      offer_active = 1'b0;
+      jobs[channel].delete();
+      disable_engine();
+      return;
+    end
+    wait_done(start_job);
+    core_cycles(40);
+    if (cause_job.first_at < start_at - 0.01 || cause_job.first_at > start_at + 0.01)
+      fail($sformatf("flushing burst on channel %0d started at %0.3f ns, meant %0.3f ns", channel,
+                     cause_job.first_at, start_at));
+
+    // The ready window of the flush is the first low stretch after the
+    // flushing beat other than the three cycles from the handshake edge alone.
+    // A flush that starts within those cycles extends them, and its own fall
+    // is then hidden.
+    fall_at = -1.0;
+    rise_at = -1.0;
+    foreach (ready_falls[index]) begin
+      if (fall_at >= 0.0 || ready_falls[index] < cause_at)
+        continue;
+      rise_at = -1.0;
+      foreach (ready_rises[later])
+        if (rise_at < 0.0 && ready_rises[later] > ready_falls[index])
+          rise_at = ready_rises[later];
+      if (!same_edge(ready_falls[index], start_job.accepted_at) ||
+          !same_edge(rise_at, start_job.accepted_at + 3 * period))
+        fall_at = ready_falls[index];
+    end
+    accept_cycle = cycles_after(cause_at, start_job.accepted_at);
+    if (fall_at < 0.0 || rise_at < 0.0) begin
+      fail($sformatf("sq_cmd_ready did not fall and rise after the flushing beat on channel %0d", channel));
+    end
+    else begin
+      aborted    = start_job.accepted_at < fall_at + 0.01;
+      rise_cycle = cycles_after(cause_at, rise_at);
+      if (!same_edge(fall_at, start_job.accepted_at)) begin
+        fall_cycle = cycles_after(cause_at, fall_at);
+        fall_after = fall_at - cause_at;
+      end
+    end
+
+    // Scoreboard in the order that the lane saw the events
+    if (trigger == 0)
+      void'(model.command(cause_job.word));
+    if (aborted)
+      void'(model.command(start_job.word));
+    if (trigger == 0)
+      replay_beats(channel, cause_job);
+    else
+      model.drop_burst(channel, cause_job.beats);
+    if (!aborted)
+      void'(model.command(start_job.word));
+    replay_beats(channel, start_job);
+
+    disable_engine();
+    wait_results($sformatf("errors, page start %0d cycles after the flushing beat of trigger %0d", accept_cycle,
+                           trigger));
+  endtask
+
+  // Page starts swept across the fall and rise of sq_cmd_ready at a flush,
+  // for both triggers and at three phases of clk_fe, each set with the
+  // engine stopped and followed by a reset of clk_fe
+  task automatic commands_at_flushes();
+    realtime phases [3];
+    string   triggers [2];
+    string   outcomes;
+    int      fall_cycle;
+    int      rise_cycle;
+    int      accept_cycle;
+    bit      aborted;
+    realtime fall_after;
+    int      fall_min;
+    int      fall_max;
+    realtime after_min;
+    realtime after_max;
+    int      group_fall [2];
+    int      group_rise [2];
+    int      window_hits [2];
+    int      served [2];
+    phases      = '{0.0, 6.6, 13.0};
+    triggers    = '{"early last", "burst without context"};
+    fall_min    = 1 << 30;
+    fall_max    = -1;
+    after_min   = 1.0e9;
+    after_max   = -1.0;
+    window_hits = '{default: 0};
+    served      = '{default: 0};
+    cmd_enable  = 1'b0;
+    dma_mode    = 0;
+    file_check  = '{default: 1'b0};
+    foreach (phases[index]) begin
+      if (phases[index] != fe_phase) begin
+        fe_phase = phases[index];
+        core_cycles(4);
+        set_rst_fe(1'b0);
+        core_cycles(9);
+        model.reset_fe();
+        set_rst_fe(1'b1);
+        core_cycles(3);
+      end
+      for (int trigger = 0; trigger < 2; trigger++) begin
+        outcomes   = "";
+        group_fall = '{1 << 30, -1};
+        group_rise = '{1 << 30, -1};
+        for (int offset = 2; offset <= 16; offset++) begin
+          command_at_flush(offset % CHANNELS, trigger, offset, fall_cycle, rise_cycle, accept_cycle, fall_after,
+                           aborted);
+          if (rise_cycle < 0)
+            continue;
+          if (fall_cycle >= 0) begin
+            fall_min      = (fall_cycle < fall_min) ? fall_cycle : fall_min;
+            fall_max      = (fall_cycle > fall_max) ? fall_cycle : fall_max;
+            after_min     = (fall_after < after_min) ? fall_after : after_min;
+            after_max     = (fall_after > after_max) ? fall_after : after_max;
+            group_fall[0] = (fall_cycle < group_fall[0]) ? fall_cycle : group_fall[0];
+            group_fall[1] = (fall_cycle > group_fall[1]) ? fall_cycle : group_fall[1];
+          end
+          group_rise[0] = (rise_cycle < group_rise[0]) ? rise_cycle : group_rise[0];
+          group_rise[1] = (rise_cycle > group_rise[1]) ? rise_cycle : group_rise[1];
+          if (aborted && (fall_cycle < 0 || accept_cycle >= fall_cycle - 2))
+            window_hits[trigger]++;
+          if (!aborted)
+            served[trigger]++;
+          outcomes = {outcomes, $sformatf(" %0d%0s", accept_cycle, aborted ? "a" : "s")};
+        end
+        note($sformatf("%s, clk_fe phase %0.1f ns: sq_cmd_ready fell at cycle %0d to %0d and rose at %0d to %0d after the flushing beat's clk_fe edge, page starts accepted at cycles%s (a aborted, s served)",
+                       triggers[trigger], fe_phase, group_fall[0], group_fall[1], group_rise[0], group_rise[1],
+                       outcomes));
+      end
+    end
+    note($sformatf("sq_cmd_ready fell at the clk_core edge %0d to %0d cycles after the rising clk_fe edge of the beat that started the flush (%0.2f to %0.2f periods)",
+                   fall_min, fall_max, after_min / period, after_max / period));
+    for (int trigger = 0; trigger < 2; trigger++)
+      if (window_hits[trigger] == 0 || served[trigger] == 0)
+        fail($sformatf("%s: no page start accepted in the 3 cycles before sq_cmd_ready fell (%0d) or after it rose (%0d)",
+                       triggers[trigger], window_hits[trigger], served[trigger]));
+  endtask
+
   task automatic test_errors();
     int flush_channel;
     int intended;
@@ -2372,6 +2610,10 @@ module fce_tb;
     queued_page_aborts();
     check_counters("errors, end");
     check_error_register("errors, end");
+
+    commands_at_flushes();
+    check_counters("errors, commands at flushes");
+    check_error_register("errors, commands at flushes");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2516,6 +2758,67 @@ module fce_tb;
       pages_left[channel][0] = 1;
     wait_results("record_full, after the drain");
     check_counters("record_full, end");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: dies
+  // ---------------------------------------------------------------------------
+
+  // Every die of every channel, as many as the ID register reports: open
+  // pages that a second page start must not disturb and a stop aborts, full
+  // pages in interleaved bursts, then page starts still queued at a stop.
+  // The sign-off runs leave it out, and make bench-dies runs it on a copy of
+  // the RTL built with another DIES.
+  task automatic test_dies();
+    burst_job job;
+    int       over;
+    start_up();
+    program_lanes();
+    dma_mode = 1;
+    enable();
+
+    // Open pages, each with a second page start that is rejected
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      for (int die = 0; die < dies; die++) begin
+        job = make_burst(channel, command_word(channel, die, 1'b1, 40 + die, 700 + 8 * channel + die, 20));
+        job.error_rate = 100;
+        jobs[channel].push_back(job);
+        jobs[channel].push_back(make_burst(channel, command_word(channel, die, 1'b1, 50 + die, 800 + die, 4)));
+      end
+    end
+    cmd_enable = 1'b1;
+    wait_results("dies, open pages");
+    disable_engine();
+    wait_results("dies, open pages aborted");
+    if (model.rejected != CHANNELS * dies)
+      fail($sformatf("scoreboard rejected %0d commands, the test meant %0d", model.rejected, CHANNELS * dies));
+    check_counters("dies, open pages aborted");
+
+    // Full pages on every die
+    traffic_min_segments = 4;
+    traffic_max_segments = 72;
+    traffic_error_rate   = 150;
+    enable();
+    start_traffic(1);
+    wait_results("dies, full pages", 8000);
+    check_counters("dies, full pages");
+    check_error_register("dies, full pages");
+    traffic_on = '{default: 1'b0};
+    for (int die = 0; die < dies; die++) begin
+      over = 0;
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        if (model.summary[channel][die][0] == 0)
+          fail($sformatf("channel %0d die %0d: no page completed", channel, die));
+        over += model.summary[channel][die][2];
+      end
+      if (over == 0)
+        fail($sformatf("die %0d: no codeword over threshold on any channel", die));
+    end
+    disable_engine();
+
+    queued_page_aborts();
+    check_counters("dies, end");
+    check_error_register("dies, end");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -3272,8 +3575,9 @@ module fce_tb;
 
   // One access to a clk_core address, driven on the pins cycle by cycle. The
   // loop counts clk_cfg cycles from 0: the access is offered in offer_cycle,
-  // rst_core_n falls fall_at ns after the edge of fall_cycle and rises in
-  // release_cycle. accepted_at is the clk_cfg edge of the handshake.
+  // rst_core_n falls fall_at ns (below two clk_core periods) after the edge
+  // of fall_cycle and rises in release_cycle. accepted_at is the clk_cfg edge
+  // of the handshake.
   task automatic access_across_core_reset(input bit write, input logic [15:0] addr, input logic [31:0] value,
                                           input int offer_cycle, input int fall_cycle, input realtime fall_at,
                                           input int release_cycle, output realtime accepted_at,
@@ -3330,7 +3634,7 @@ module fce_tb;
       end
 
       // Reset pin behind the inputs
-      if (cycle == fall_cycle && fall_at >= CFG_DRIVE) begin
+      if (cycle == fall_cycle && fall_at >= CFG_DRIVE && fall_at < 1.5 * period) begin
         #(edge_at + fall_at - $realtime);
         core_reset_fall();
       end
@@ -3363,6 +3667,12 @@ module fce_tb;
         fail($sformatf("access to %04h without response in %0d clk_cfg cycles", addr, AXI_TIMEOUT));
         break;
       end
+
+      // Reset pin after the outputs
+      if (cycle == fall_cycle && fall_at >= 1.5 * period) begin
+        #(edge_at + fall_at - $realtime);
+        core_reset_fall();
+      end
     end
     @(posedge clk_cfg);
     #(CFG_DRIVE);
@@ -3375,44 +3685,35 @@ module fce_tb;
     end
   endtask
 
-  // Accesses to clk_core registers around a reset of clk_core, with the
-  // engine stopped so that the tables are open to the port. An access taken
-  // between the fall of rst_core_n and its release must end with SLVERR and
-  // change nothing. One offered while the reset is held waits until clk_core
-  // is out of reset and is then served.
-  task automatic test_reset_core_axi();
+  // Reads of clk_core registers around a reset of clk_core, with the engine
+  // stopped so that the tables are open to the port. A read taken between the
+  // fall of rst_core_n and its release must end with SLVERR. One offered while
+  // the reset is held waits until clk_core is out of reset and is then served.
+  task automatic reads_across_core_reset();
     logic [15:0] addr;
-    logic [31:0] value;
     logic [31:0] expected;
     logic [31:0] rdata;
     logic [1:0]  resp;
     realtime     accepted_at;
     realtime     fall_at;
     string       what;
-    bit          write;
     int          index;
     int          offer_cycle;
     int          fall_cycle;
     int          landed;
     int          served;
-
-    start_up(16);
-    clear_errors();
     landed = 0;
     served = 0;
 
     // Timing 0 to 2: offered in the cycle in which rst_core_n falls, at three
     // phases; 3: offered one cycle before the fall; 4: offered while held
     for (int timing = 0; timing < 5; timing++) begin
-      for (int kind = 0; kind < 3; kind++) begin
-        index = 3 * timing + kind;
-        write = (kind == 2);
-        case (kind)
-          0:       addr = summary_address(index % CHANNELS, index % 2, 1);
-          1:       addr = 16'(REG_SEED + 4 * (index % 16));
-          default: addr = 16'(REG_SCRAMBLE + 4 * (100 + index));
-        endcase
-        value = 32'h5EED_0000 + 32'(index);
+      for (int kind = 0; kind < 2; kind++) begin
+        index = 2 * timing + kind;
+        if (kind == 0)
+          addr = summary_address(index % CHANNELS, index % 2, 1);
+        else
+          addr = 16'(REG_SEED + 4 * (index % 16));
         case (timing)
           0:       fall_at = 0.2;
           1:       fall_at = CFG_DRIVE + 1.0;
@@ -3421,12 +3722,9 @@ module fce_tb;
         endcase
         offer_cycle = (timing == 4) ? 5 : 1;
         fall_cycle  = (timing == 3) ? 2 : 1;
-        if (write)
-          what = $sformatf("write to %04h at timing %0d", addr, timing);
-        else
-          what = $sformatf("read of %04h at timing %0d", addr, timing);
+        what = $sformatf("read of %04h at timing %0d", addr, timing);
 
-        access_across_core_reset(write, addr, value, offer_cycle, fall_cycle, fall_at, fall_cycle + 12,
+        access_across_core_reset(1'b0, addr, '0, offer_cycle, fall_cycle, fall_at, fall_cycle + 12,
                                  accepted_at, resp, rdata);
         wait_core_ready();
         if (accepted_at < 0.0)
@@ -3448,9 +3746,7 @@ module fce_tb;
                            accepted_at - core_reset_rose_at));
           if (resp !== RESP_OKAY)
             fail($sformatf("%s, accepted after the release, answered %b", what, resp));
-          if (write && resp === RESP_OKAY)
-            model.scrambles[100 + index] = value;
-          if (!write && resp === RESP_OKAY) begin
+          if (resp === RESP_OKAY) begin
             expected = (kind == 0) ? model.summary[index % CHANNELS][index % 2][1] : model.seeds[index % 16];
             if (rdata !== expected)
               fail($sformatf("%s, accepted after the release, returned %08h, expected %08h", what, rdata,
@@ -3465,15 +3761,101 @@ module fce_tb;
           fail($sformatf("%s was not accepted while rst_core_n was low, so the case was not reached", what));
         if (timing == 4 && accepted_at < core_reset_rose_at)
           fail($sformatf("%s, offered while rst_core_n was held low, was accepted before the release", what));
-
-        // A refused write leaves the word as it was
-        if (write)
-          expect_read(addr, model.scrambles[100 + index], $sformatf("SCRAMBLE[%0d] after the %s", 100 + index,
-                                                                     what));
       end
     end
-    note($sformatf("%0d accesses taken during a reset of clk_core, %0d served after the release", landed, served));
+    note($sformatf("%0d reads taken during a reset of clk_core, %0d served after the release", landed, served));
+  endtask
 
+  // Table writes presented from 6 clk_core cycles after the fall of
+  // rst_core_n to 20 cycles before it, at four phases of the fall, with the
+  // reset held for 8 to 14 cycles. Whenever it is accepted, a write answered
+  // SLVERR leaves the word as it was and one answered OKAY stores it.
+  task automatic table_writes_across_core_reset();
+    realtime     phases [4];
+    logic [15:0] addr;
+    logic [31:0] original;
+    logic [31:0] value;
+    logic [31:0] rdata;
+    logic [31:0] expected;
+    logic [1:0]  resp;
+    realtime     accepted_at;
+    realtime     fall_at;
+    string       what;
+    bit          seed;
+    int          step;
+    int          index;
+    int          fall_cycle;
+    int          refused;
+    int          finished;
+    int          across;
+    int          served;
+    phases   = '{0.2, 3.7, 7.1, 11.9};
+    step     = 0;
+    refused  = 0;
+    finished = 0;
+    across   = 0;
+    served   = 0;
+    for (int offset = -6; offset <= 20; offset++) begin
+      foreach (phases[phase]) begin
+        seed     = (step % 2 == 0);
+        index    = 16 + step / 2;
+        addr     = 16'((seed ? REG_SEED : REG_SCRAMBLE) + 4 * index);
+        original = $urandom;
+        value    = ~original;
+        what     = seed ? "SEED" : "SCRAMBLE";
+        what     = $sformatf("%0s[%0d] write, rst_core_n falling %0d clk_core cycles and %0.1f ns after the write's edge",
+                             what, index, offset, phases[phase]);
+        if (seed)
+          write_seed(index, original);
+        else
+          write_scramble(index, original);
+
+        // Presented at the edge of clk_cfg cycle 3
+        fall_cycle = (offset + 6) / 2;
+        fall_at    = ((offset + 6) % 2) * period + phases[phase];
+        access_across_core_reset(1'b1, addr, value, 3, fall_cycle, fall_at, fall_cycle + 5 + step % 3,
+                                 accepted_at, resp, rdata);
+        wait_core_ready();
+        step++;
+        if (accepted_at < 0.0)
+          continue;
+
+        if (resp === RESP_OKAY) begin
+          if (seed)
+            model.seeds[index] = value;
+          else
+            model.scrambles[index] = value;
+          if (accepted_at > core_reset_rose_at)
+            served++;
+          else if (bvalid_rise_at < core_reset_fell_at)
+            finished++;
+          else
+            across++;
+        end
+        else if (resp === RESP_SLVERR) begin
+          refused++;
+        end
+        else begin
+          fail($sformatf("%s answered %b", what, resp));
+        end
+        if (accepted_at > core_reset_rose_at && resp !== RESP_OKAY)
+          fail($sformatf("%s, accepted after the release, answered %b", what, resp));
+
+        expected = seed ? model.seeds[index] : model.scrambles[index];
+        expect_read(addr, expected, $sformatf("%s, answered %b", what, resp));
+      end
+    end
+    note($sformatf("table writes around a reset of clk_core: %0d answered SLVERR, %0d OKAY before the fall, %0d OKAY after it, %0d served after the release",
+                   refused, finished, across, served));
+    if (refused == 0 || finished == 0 || served == 0)
+      fail("the table writes did not reach each of a refused write, one finished before the fall and one served after the release");
+  endtask
+
+  task automatic test_reset_core_axi();
+    start_up(16);
+    clear_errors();
+    reads_across_core_reset();
+    table_writes_across_core_reset();
     check_tables("reset_core_axi", 1);
     check_error_register("reset_core_axi");
     expect_read(REG_STATUS, 32'h1, "STATUS after the resets of clk_core");
@@ -3823,6 +4205,7 @@ module fce_tb;
       dma_drive();
       @(negedge clk_core);
       command_sample();
+      ready_sample();
       dma_sample();
       flag_sample();
       core_reset_sample();
@@ -3883,7 +4266,7 @@ module fce_tb;
     check_expected_data();
     note($sformatf("test %s, clk_core period %0.3f ns", test_name, period));
     if (!(test_name inside {"workload", "wrap_gaps", "errors", "thresholds", "record_full", "axi", "reset_fe",
-                            "reset_core", "reset_core_axi", "reset_cfg", "phase", "slip"})) begin
+                            "reset_core", "reset_core_axi", "reset_cfg", "phase", "slip", "dies"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_test();
     end
@@ -3997,6 +4380,14 @@ module fce_tb;
     @(test_start);
     if (test_name == "slip") begin
       test_slip();
+      finish_test();
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "dies") begin
+      test_dies();
       finish_test();
     end
   end
