@@ -165,10 +165,12 @@ RC-3  An asynchronous reset assertion    high     Both edges of every reset pass
       can corrupt the SRAM tables and             flops, and every register that has a     +test=reset_core
       the registers between clk_cfg and           reset takes it synchronously.
       clk_core.
-RC-4  An AXI access to a clk_core        high     fce_regs tracks its outstanding clk_core +test=reset_core           pass
-      address in flight when clk_core is          access and completes it with SLVERR when
-      reset never completes, and the bus          CORE_READY falls. CORE_READY is held low
-      hangs.                                      for at least two clk_cfg cycles.
+RC-4  An AXI access to a clk_core        high     fce_regs tracks its outstanding clk_core +test=reset_core,          pass
+      address in flight when clk_core is          access and completes it when CORE_READY  +test=reset_core_axi
+      reset never completes, and the bus          falls, with SLVERR unless it is a table
+      hangs.                                      write already performed. CORE_READY is
+                                                  held low for at least two clk_cfg
+                                                  cycles.
 RC-5  A clk_cfg reset alone changes      medium   A clk_cfg reset clears CTRL.ENABLE,      +test=reset_cfg, +test=axi pass
       masks and thresholds in                     which stops the engine and flushes every
       mid-codeword, and the result is             lane with abort records. THRESHOLD and
@@ -228,25 +230,27 @@ core_up_q of fce_regs held at  survives    With three clk_core reset stages the 
 
 With the third clk_core reset stage, the reset_core run no longer reached
 the branch of fce_regs that refuses an access while the core is in reset.
-The reset_core_axi run offers SUMMARY and SEED reads and SCRAMBLE writes at
-five timings around a fall of rst_core_n (in the clk_cfg cycle of the fall
-at three offsets, one cycle before it, and while the pin is held low). An
-access accepted between the fall and the release must end with SLVERR and
-leave a written word unchanged, and one accepted after the release must
-wait at least three clk_core cycles and complete normally. The run fails on
-a copy of fce_regs that answers OKAY in that branch (9 errors), and every
-other run passes on that copy.
+The reset_core_axi run offers SUMMARY and SEED reads at five timings around
+a fall of rst_core_n (in the clk_cfg cycle of the fall at three offsets, one
+cycle before it, and while the pin is held low). A read accepted between the
+fall and the release must end with SLVERR, and one accepted after the
+release must wait at least three clk_core cycles and complete normally. The
+run also offers table writes from a few clk_core cycles before the fall of
+rst_core_n to after it and checks every word after STATUS.CORE_READY
+returns, unchanged after SLVERR and new after OKAY. The run fails on a copy
+of fce_regs that answers OKAY in that branch (18 errors), and every other run
+passes on that copy.
 
-The function sign-off on the testbench of this change (build/signoff/cov18)
-gave 12 of 12 runs BENCH PASS, 100% of lines (1,058) and 99.23% of branches
-(385 of 388). The three branches left are listed below. Mutants were run on
-a copy of the configuration with the same run list: 28 of 30 and 19 of 20,
-with the same survivors as in section 2.
+The function sign-off of commit 8da82da (``signoff run --only
+lock,design,bench,coverage,mutants``) gave 12 of 12 runs BENCH PASS, 100% of
+lines (1,073) and 99.24% of branches (392 of 395). The three branches left
+are listed below. Mutants: 28 of 30 and 19 of 20, with the same survivors as
+in section 2.
 
 ============================== =====================================================
 Branch                         Reason
 ============================== =====================================================
-fce_regs.sv:272, else of       ST_CORE_START with the core ready and the previous
+fce_regs.sv:273, else of       ST_CORE_START with the core ready and the previous
 !core_ack                      acknowledge still high. The acknowledge falls one
                                clk_core edge after the request, and the next access
                                takes at least three clk_cfg cycles to return. This
@@ -255,12 +259,8 @@ fce_lane.sv:330, else          Missed before this change as well
 fce_reset_sync.sv:47           The scan-mode bypass, which no functional run selects
 ============================== =====================================================
 
-The run found three points that the Interface Specification leaves open:
-the read data returned with SLVERR (the RTL returns 0), the clock in which
-a port "can still complete a transfer in the first three cycles after a
-reset pin falls" (the AXI handshake lands on the second clk_cfg edge after
-the fall, up to 53.1 ns later), and whether a write accepted shortly
-before the fall and answered SLVERR may still change its word. In a copy of
-the testbench outside sign-off, SCRAMBLE writes accepted 40 to 67 ns before
-the fall were answered SLVERR and still written. The run checks an
-unchanged word only for writes accepted after the fall.
+The run found two points that the Interface Specification leaves open: the
+read data returned with SLVERR (the RTL returns 0), and the clock in which a
+port "can still complete a transfer in the first three cycles after a reset
+pin falls" (the AXI handshake lands on the second clk_cfg edge after the
+fall, up to 53.1 ns later).

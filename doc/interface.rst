@@ -62,7 +62,9 @@ scan_out[7:0] out   scan chain outputs, held low while scan_mode is 0
 ============= ===== ======================================================
 
 clk_fe must run without interruption while the engine is enabled, because the
-crossing buffer of each lane moves one entry per cycle on both sides.
+crossing buffer of each lane moves one entry per cycle on both sides. After
+clk_fe stops or loses an edge, rst_fe_n must be pulsed before CTRL.ENABLE is
+set. The stop may set ERROR.SLIP.
 
 2.2 Read data (north, clk_fe)
 -----------------------------
@@ -102,7 +104,8 @@ sq_flag_codeword[11:0] out   bits 3N+2:3N give the codeword (0 to 7) within the 
 The command port follows the usual valid/ready rules: sq_cmd_data must be
 held while sq_cmd_valid is high and sq_cmd_ready low, and ready does not
 depend on the command's contents. sq_cmd_ready is low while the engine is
-stopped, while any domain is in reset, and during a lane flush (section 5.3).
+stopped, while any domain is in reset, during a lane flush (section 5.3) and
+while the queue of any channel is full.
 The port accepts at most one command every 4 clk_core cycles.
 
 The die and codeword outputs of a channel are valid only in a cycle in which
@@ -136,10 +139,11 @@ The signals are ``axi_awaddr[15:0]``, ``axi_awvalid``, ``axi_awready``,
 ``axi_arvalid``, ``axi_arready``, ``axi_rdata[31:0]``, ``axi_rresp[1:0]``,
 ``axi_rvalid`` and ``axi_rready``. There are no protection signals.
 
-The port serves one access at a time. A write is accepted when both its
-address and its data are present, and awready and wready rise together. When
-a read and a write are presented together, the order in which they are served
-is free. Byte strobes apply to every writable register and table word.
+The port serves one access at a time and accepts no access until the
+response of the previous one has been taken. A write is accepted when both
+its address and its data are present, and awready and wready rise together.
+When a read and a write are presented together, the order in which they are
+served is free. Byte strobes apply to every writable register and table word.
 Addresses are word aligned, and address bits 1:0 are ignored.
 
 Responses are OKAY (0), SLVERR (2) for an access that the block refuses, and
@@ -241,7 +245,8 @@ W1   15      reserved         0
 W1   31:16   SEQUENCE         per-channel record number, from 0 after a clk_core reset
 W2   31:0    SEGMENT_FAIL     fail flags of segments 31 to 0
 W3   3:0     SEGMENT_FAIL     fail flags of segments 35 to 32
-W3   9:4     SEGMENTS_SEEN    segments compared in this codeword, 36 unless aborted
+W3   9:4     SEGMENTS_SEEN    segments with at least one compared beat in this
+                              codeword, 36 unless aborted
 W3   31:10   reserved         0
 ==== ======= ================ ===============================================
 
@@ -271,20 +276,22 @@ so a codeword may be split over several bursts of its die.
 
 The burst must carry exactly SEGMENTS x 8 beats with ``last`` on the final
 one. A ``last`` on an earlier beat, or its absence on the final beat, sets
-ERROR.BURST_LENGTH and flushes the lane (section 5.3).
+ERROR.BURST_LENGTH and flushes the lane (section 5.3). The beat that shows the
+error (the early ``last``, or the final beat without it) is compared.
 
 4.3 Flags and latency
 ---------------------
 
 The flag of an over-threshold codeword is raised at most 16 clk_core cycles
-after the clk_fe edge that carries the codeword's last beat at the pins. The
-flags of one channel leave in codeword order. Its record follows on the DMA
-port later.
+after the rising clk_fe edge that launches the codeword's last beat, and its
+record's first word is offered on the DMA port after the cycle of the flag.
+The flags of one channel leave in codeword order.
 
 4.4 Records and drain
 ---------------------
 
-Each channel has a record buffer of 128 records. A record that finds its
+Each channel has a record buffer of 128 records. A record stays in its buffer
+until its last word has been taken at the DMA port. A record that finds its
 buffer full is dropped, counted in DROPPED_RECORDS, and sets
 ERROR.RECORD_DROP; its flag and summary counts are still produced. The drain
 takes whole records from the four buffers in round-robin order, starting at
@@ -368,17 +375,25 @@ is reseeded at its next PAGE_START. An open page is one whose PAGE_START
 command was accepted (section 3.1), whether or not any of its beats were
 compared. The abort record of a page with compared beats carries the
 codeword reached, its counts so far and SEGMENTS_SEEN. The abort record of a
-page whose PAGE_START command was still queued carries that command's BLOCK
-and PAGE, CODEWORD 0, FAIL_COUNT 0, SEGMENT_FAIL 0 and SEGMENTS_SEEN 0. A die
+page without compared beats carries the BLOCK and PAGE of its PAGE_START
+command, CODEWORD 0, FAIL_COUNT 0, SEGMENT_FAIL 0 and SEGMENTS_SEEN 0. A die
 whose last command of a page was accepted has no open page, so its page gets
 no abort record even while its last bursts are still being compared. The
 block tells the two cases apart by BLOCK and PAGE: should the same BLOCK and
 PAGE be started again while the earlier page's last bursts are still
-compared, the abort record carries the earlier page's counts. sq_cmd_ready is low while a flush is in
-progress. It falls within 4 clk_core cycles of the start of the flush, so a
-command for the flushed channel accepted in those cycles is discarded with
-the queue, without being counted as rejected. The test sequencer must reissue
-each page that did not deliver all 8 normal records.
+compared, the abort record carries the earlier page's counts.
+
+sq_cmd_ready is low while a flush is in progress. A flush for a length error
+or a burst without context lowers it at the latest at the ninth rising
+clk_core edge after the rising clk_fe edge that launches the beat that causes
+the flush, and a command can still be accepted at that edge. A command for
+the flushed channel accepted at the edge at which sq_cmd_ready falls for such
+a flush, or at one of the two edges before it, is discarded with the queue
+without being counted as rejected. Every command accepted before
+sq_cmd_ready falls for a flush opens or ends its die's page before the flush
+closes the channel's pages, so a page that it leaves open gets an abort
+record. The test sequencer must reissue each page that did not deliver all 8
+normal records.
 
 5.4 Error register
 ------------------
@@ -399,6 +414,9 @@ Bits   Field         Set when
 31:19  reserved      0
 ====== ============= ==========================================================
 
+A W1C and an event that sets the same bit within a few cycles of it may leave
+the bit set or clear. An event after the write's response leaves it set.
+
 5.5 Reset of one domain
 -----------------------
 
@@ -415,7 +433,9 @@ rst_core_n  Every clk_core register is cleared: queues, die states, record
             sides. sq_cmd_ready and dma_rec_valid are low, and fce_regs holds
             awready and arready low for every clk_core address until
             STATUS.CORE_READY is set again. An access in progress to a
-            clk_core address completes with SLVERR. CTRL.ENABLE keeps its
+            clk_core address completes with SLVERR, except a SEED or
+            SCRAMBLE write that the clk_core side has already performed,
+            which completes with OKAY. CTRL.ENABLE keeps its
             value, so the engine resumes, with no open page, once clk_core is
             out of reset. The test sequencer must reissue every page whose
             records were not all delivered before the reset.
@@ -425,13 +445,15 @@ rst_cfg_n   Every clk_cfg register of section 6 returns to its reset value, so
             and drop counters survive. The AXI master must be reset with it.
 rst_fe_n    The capture logic and the clk_fe side of every crossing buffer are
             cleared, both sides of each buffer restart, and every lane is
-            flushed. ERROR.FE_RESET is set. Beats at the pins during the reset
-            are ignored. sq_cmd_ready is low until the flush ends.
+            flushed. ERROR.FE_RESET is set. sq_cmd_ready is low until the flush
+            ends.
 =========== ===================================================================
 
-The reset pins may be released in any order. A clk_core or clk_fe reset
-released after rst_cfg_n sets ERROR.CORE_RESET or ERROR.FE_RESET, so software
-clears ERROR after power-up.
+The reset pins may be released in any order. A clk_core reset that ends
+after the clk_cfg logic has left reset sets ERROR.CORE_RESET, and a clk_fe
+reset that ends after the clk_cfg and clk_core logic have left reset sets
+ERROR.FE_RESET. With releases closer together either bit may stay clear.
+Software clears ERROR after power-up.
 
 Each reset is synchronized to every domain that observes it by a two-flop
 synchronizer without asynchronous clear. In the clk_core domain a third
@@ -451,13 +473,16 @@ After a reset pin rises, a port accepts nothing until its logic is out of
 reset. A transfer offered in the first cycle after the release waits for the
 ready signal and is then served normally.
 
-After a reset of clk_fe or clk_core, the capture logic treats the next beat as
-the first of a burst. Otherwise it marks a first beat only after a beat with
-``last``, so after a flush that is not a reset, the lane drops beats until the
-burst in progress at the pins has ended with ``last``. A burst that the front
-end cuts off without ``last`` is recovered by a reset of clk_fe. The test
-sequencer must issue new commands for a channel only after the bursts of its
-earlier commands have ended at the pins.
+Beats at the fe\_ pins before the capture logic leaves reset, 2 clk_fe cycles
+after rst_fe_n or rst_core_n rises (3 when a synchronizer resolves late), are
+ignored, and later beats are captured. After a reset of clk_fe or clk_core,
+the capture logic treats the next beat as the first of a burst. Otherwise it
+marks a first beat only after a beat with ``last``, so after a flush that is
+not a reset, the lane drops beats until the burst in progress at the pins has
+ended with ``last``. A burst that the front end cuts off without ``last`` is
+recovered by a reset of clk_fe. The test sequencer must issue new commands for
+a channel only after the bursts of its earlier commands have ended at the
+pins.
 
 6. Registers
 ============
@@ -475,7 +500,8 @@ Offset          Name                 Access Domain   Reset        Function
 0x0004          CTRL                 RW     clk_cfg  0            bit 0 ENABLE; bit 1 CLEAR (write 1, reads 0)
 0x0008          STATUS               RO     clk_cfg  0            bit 0 CORE_READY; bit 1 RUNNING
 0x000C          ERROR                W1C    clk_cfg  0            sticky error bits (section 5.4)
-0x0010 + 4N     THRESHOLD[N]         RW     clk_cfg  0            bits 14:0, *stopped*
+0x0010 + 4N     THRESHOLD[N]         RW     clk_cfg  0            bits 14:0, *stopped* (bits 31:15 are
+                                                                  not stored and read 0)
 0x0020 + 8N     MASK_LO[N]           RW     clk_cfg  0xFFFFFFFF   mask bits 31:0, *stopped*
 0x0024 + 8N     MASK_HI[N]           RW     clk_cfg  0xFFFFFFFF   mask bits 63:32, *stopped*
 0x0040 + 4N     DROPPED_BEATS[N]     RO     core     0            beats dropped by lane N
@@ -488,9 +514,11 @@ Offset          Name                 Access Domain   Reset        Function
 =============== ==================== ====== ======== ============ ==========================================
 
 SUMMARY slots for D from DIES to 7 read 0. Writes to any SUMMARY slot are
-refused with SLVERR. THRESHOLD and MASK can be read at any time. Reads of the seed and scramble
-tables are also refused with SLVERR while CTRL.ENABLE is 1, because their
-read ports serve the engine. Every other offset gives DECERR.
+refused with SLVERR. THRESHOLD and MASK can be read at any time. Reads of
+the seed and scramble tables are also refused with SLVERR while CTRL.ENABLE is
+1, because their read ports serve the engine. Table words written after
+CTRL.ENABLE falls are used only by commands accepted after the engine
+restarts. Every other offset gives DECERR.
 
 STATUS.CORE_READY falls within 4 clk_cfg cycles of a fall of rst_core_n and
 stays 0 for at least two clk_cfg cycles on every clk_core reset, so that a

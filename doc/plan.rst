@@ -96,10 +96,10 @@ on the route of about 2.5 mm from lane 3 to the flag pins. The single cycle of
 C4 is fixed by the specification, and its budget is derived in section 8.1.
 
 Counted from the pins, a beat is captured on the falling edge of clk_fe,
-written into the crossing buffer on the next rising edge and read four to
-seven cycles later, depending on the phase (section 5). The flag therefore
-reaches the pins at most 14 clk_core cycles after the clk_fe edge that carries
-the codeword's last beat, against the 16 allowed by the Interface
+written into the crossing buffer on the next rising edge and read three to
+five cycles later, depending on the phase (section 5). The flag therefore
+reaches the pins at most 12 clk_core cycles after the rising clk_fe edge that
+launches the codeword's last beat, against the 16 allowed by the Interface
 Specification, section 4.3.
 
 2.3 Commands and contexts
@@ -122,13 +122,15 @@ flags, so a codeword may be split over several bursts of its die.
 A burst whose first beat finds no context is dropped whole, and its lane is
 flushed. A flush discards the channel's queued contexts and closes every open
 page of the channel with an abort record. The sequencer keeps the page and
-block of each die's last accepted PAGE_START and a copy of the channel's open
-set taken at the flush, so the lane can also close a page whose start command
-was still queued. After a flush or a reset of a lane,
-the next valid beat is taken as the first beat of a burst. The test sequencer
-issues new commands for a channel only after the bursts of its earlier
-commands have ended at the pins, so a burst is never matched with the context
-of another.
+block of each die's last PAGE_START, so the lane can also close a page whose
+start command was still queued. Two cycles after the sequencer sees the
+flush, when the last command accepted before sq_cmd_ready fell has reached
+the check stage, it clears the channel's die states and copies its open set,
+including the command in the check stage in that cycle. The lane reads the
+copy in the next cycle. After a flush or a reset of a lane, the next valid
+beat is taken as the first beat of a burst. The test sequencer issues new
+commands for a channel only after the bursts of its earlier commands have
+ended at the pins, so a burst is never matched with the context of another.
 
 3. Memories
 ===========
@@ -242,8 +244,8 @@ port accepts a transfer while the logic behind it is in reset.
 STATUS.CORE_READY rises only after clk_core has left its own reset, and it is
 held low for at least two clk_cfg cycles on every clk_core reset so that a
 short reset is seen. fce_regs tracks its outstanding clk_core access and
-completes it with SLVERR when CORE_READY falls, so every accepted access
-receives a response.
+completes it when CORE_READY falls (Interface Specification, section 5.5), so
+every accepted access receives a response.
 
 4.3 Modes and scan
 ------------------
@@ -306,8 +308,10 @@ delay of 2 to the occupancy that it sees, and when that estimate is outside 2
 to 6 in two successive cycles, the lane sets ERROR.SLIP. The two cycles cover
 a reset of clk_fe, which clears the write pointer up to one cycle before the
 read side sees its own copy of the reset. A stopped or lost clk_fe edge lowers
-the occupancy and is flagged before an entry is read too early, and a gained
-edge, which the common reference excludes, is flagged at an estimate of 7.
+the occupancy, and ERROR.SLIP follows only after entries may already have been
+read early. The read side keeps reading one entry per cycle, so the buffer
+stays misaligned until a reset restarts both of its sides. A gained edge,
+which the common reference excludes, is flagged at an estimate of 7.
 
 An ordinary FIFO that reads only when its synchronized write pointer shows
 data would overflow under gapless traffic. A Gray bit that changes in the
@@ -719,17 +723,19 @@ field is 3 bits wide whatever its value. Each tracked die is function (its own
 randomizer state, position, counters and summary), so no value of ``DIES``
 adds logic only to reach a size. After trial synthesis ``DIES`` is set to the
 value whose cell count comes nearest 37,000. The planned value was 4. The
-counts of the trial synthesis (flow synthesis script at the slow corner, RTL
-of commit 8e7112b, run dies-trial) are given in the table below.
+counts of the trial synthesis (flow synthesis script at the slow corner, run
+dies-trial) are given in the table below, for DIES 2 to 4 on the RTL of
+commit 8e7112b and for DIES 8 on the RTL of commit bff73b9, which gives
+40,146 cells (0.531 mm2) at DIES 2.
 
-==== ===================== ==================
-DIES Cells after synthesis Cell area (mm2)
-==== ===================== ==================
-2    38,973                0.520
-3    41,508                0.551
-4    44,249                0.584
-8    51,277                0.685
-==== ===================== ==================
+==== ===================== ================== =======
+DIES Cells after synthesis Cell area (mm2)    Commit
+==== ===================== ================== =======
+2    38,973                0.520              8e7112b
+3    41,508                0.551              8e7112b
+4    44,249                0.584              8e7112b
+8    57,812                0.746              bff73b9
+==== ===================== ================== =======
 
 ``DIES`` = 2 comes nearest and is the value built. The count lies above the
 estimate because the burst queues hold each burst's seed and first two

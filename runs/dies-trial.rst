@@ -30,5 +30,19 @@ position in the sequencer, and four 32-bit summary counters per channel.
 sequential: the burst queues keep the seed and two scramble words of each of
 32 queued bursts, and each crossing buffer holds 8 entries of 67 bits.
 
+DIES 8 again, on commit bff73b9
+-------------------------------
+
+In the RTL of commit 8e7112b the die check compared the command's 3-bit DIE
+with ``DIES`` cast to 3 bits, which is 0 at ``DIES`` = 8, so every command was
+rejected and synthesis removed the logic that no accepted command could
+reach; the 51,277 cells of that trial are too few. Commit bff73b9 compares
+in 4 bits. ``make dies-trial DIES=8`` on a clean clone of it gives::
+
+    DIES 8: 57812 7.46E+05 cells
+
+against 40,146 cells (531,485 um2) at ``DIES`` = 2 in run 039's synthesis of
+the same commit, so each die above 2 adds about 2,950 cells.
+
 Not checked here: timing of the trial netlists (only the chosen value is
 placed), and the cell count after scan insertion and repair.

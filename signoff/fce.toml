@@ -61,7 +61,7 @@ reason = "Gray-coded write pointer of each crossing buffer, sampled by two flops
 [[crossing]]
 scheme = "qualified"
 from   = ["u_lane*.u_buffer.entry_q[*]_reg"]
-reason = "crossing buffer words, read only once the synchronized write pointer has shown them"
+reason = "crossing buffer words, read three to five cycles after they are written, at the occupancy that the preload sets after each reset, while clk_fe runs without interruption (Interface Specification, section 2.1)"
 
 # ---------------------------------------------------------------- timing
 # Board driver and load for every pin that the limits leave open: clocks,
