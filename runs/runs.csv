@@ -64,3 +64,5 @@ ci-54a14b5,54a14b5,make ci on a clean clone (function sign-off with coverage and
 038a-eco-pass2,1101bcd,second ECO pass (trial on run 036's ECO database),-0.258,-1.461,0.051,,,978670,,"ECO_PASS=2 on run 036's eco.odb and SPEF: setup func -0.207 to -0.258 ns (burst-queue die positions, three die crossings in one cycle), shift -0.064 to +0.077 ns, hold +0.157/+0.003/-0.035 to +0.251/+0.087/+0.051 ns, slew pins 373 to 196, capacitance 1 to 0 (ECO's counts over every scene), hold cells 1.79%; 362 nets rerouted in 508 s, 1,434 s in all; taken in 1101bcd (runs/038-trials.rst); eight threads"
 038b-burst-copies,350a705,"placement (branch burst-shared-copies, not on main)",-0.20,,,,,,40455,"burst queue's shared stage reads registered copies of each channel's flush and busy state: bench 18 of 18, coverage and mutants pass (same three survivors); at the placement estimate, ideal clocks, ss func: place stage's worst -0.35 to -0.20 ns, worst burst-queue endpoint -0.35 to +0.11 ns, die positions out of the 400 worst; not routed; cells are synthesis's (runs/038-trials.rst); four threads"
 038-full-run,1101bcd,sign-off (make signoff from an empty build folder),-0.258,-1.516,0.051,0,0,978670,40197,"SIGNOFF OPEN 26 passed; slack (setup in func only: burst-queue token counter to die-position registers, three die crossings in one cycle), electrical (slew only: 196/12/3 pins at ss/tt/ff, 40 at ss on the clock trees, none over capacitance) and record open under their pending rows; shift setup met; hold met at every corner (+0.251/+0.087/+0.051 ns); clocks, routing, antenna, DRC, LVS, parasitics clean; ECO pass 1 2,911 s, pass 2 1,749 s; own scripts 7 of 8 (clock report: clk_core 7.243 ns, 2.215 ns at ss; clk_cfg 5.522 ns; clk_fe 3.064 ns); stages up to the first ECO pass and the second pass repeat run 036 and trial 038a; cells are the command's synth_cells; eight threads, alone on the machine from 10:51 to 14:45 UTC"
+039-full-run,bff73b9,sign-off (make signoff from an empty build folder),-1.277,-61.66,-0.009,0,0,983910,40140,"SIGNOFF FAIL 25 passed; clocks failed (clock-pin slew at tt 159.08 ps, 31 pins over, no pending row); slack (setup func -1.277 ns, 143 endpoints, burst-queue entry-gate enables; shift -0.299 ns; hold ff -0.009 ns), electrical (slew 247/34/9 pins at ss/tt/ff, none over capacitance) and record open; routing, antenna, DRC, LVS, parasitics, power, IR clean; RTL mends of bff73b9 on run 038's flow; own scripts 6 of 8 (clock report: clk_core 7.527 ns, 2.700 ns at ss; hold report -0.009 ns at ff); cells are the command's synth_cells; eight threads, 23:50 to 01:55 UTC, trial 040a and run 040 beside it (runs/039-full-run.rst)"
+040a-queue-gate-enable,e14adbe,"global route (branch queue-gate-enable, ROUTE_GLOBAL_ONLY=1)",-0.66,-11.38,-0.26,0,,,40276,"burst-queue entry gates load on every fetch return for their channel, the write pointer moves only on a kept one: placement -0.27 to -0.07 ns (TNS -1.79 to -0.45), global route after repair -1.44 to -0.66 ns setup, TNS -151.55 to -11.38 ns, hold -3.18 to -0.26 ns against run 039; bench, coverage and mutants pass; four threads against run 039's eight (runs/040-trials.rst)"
