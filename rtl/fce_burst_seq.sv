@@ -397,6 +397,7 @@ module fce_burst_seq
   logic                fetch_keep;
   burst_ctx_t          queue_in;
   logic [CHANNELS-1:0] queue_push;
+  logic [CHANNELS-1:0] queue_load;
   logic [CHANNELS-1:0] send;
 
   assign fetch_keep = fetch_done & ~fetch_killed_q[fetch_rd_q[1:0]] &
@@ -439,7 +440,13 @@ module fce_burst_seq
     logic [3:0] queue_rd_q;
     burst_ctx_t queue_entry [QUEUE_DEPTH];
 
+    // Every return for the channel loads the entry at the write pointer,
+    // and only a kept one moves the pointer, so the flush and busy terms stay
+    // off the entry gates. A dropped return finds fewer than 8 entries
+    // queued, so it loads a free entry, which the next kept return loads
+    // again before the pointer passes it.
     assign queue_push[c] = fetch_keep && fetch_head.channel == 2'(c);
+    assign queue_load[c] = fetch_done && fetch_head.channel == 2'(c);
 
     for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
       logic       entry_clk;
@@ -447,7 +454,7 @@ module fce_burst_seq
 
       fce_clock_gate u_gate (
         .clk         (clk),
-        .enable      (queue_push[c] && queue_wr_q[2:0] == 3'(i)),
+        .enable      (queue_load[c] && queue_wr_q[2:0] == 3'(i)),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
