@@ -66,3 +66,4 @@ ci-54a14b5,54a14b5,make ci on a clean clone (function sign-off with coverage and
 038-full-run,1101bcd,sign-off (make signoff from an empty build folder),-0.258,-1.516,0.051,0,0,978670,40197,"SIGNOFF OPEN 26 passed; slack (setup in func only: burst-queue token counter to die-position registers, three die crossings in one cycle), electrical (slew only: 196/12/3 pins at ss/tt/ff, 40 at ss on the clock trees, none over capacitance) and record open under their pending rows; shift setup met; hold met at every corner (+0.251/+0.087/+0.051 ns); clocks, routing, antenna, DRC, LVS, parasitics clean; ECO pass 1 2,911 s, pass 2 1,749 s; own scripts 7 of 8 (clock report: clk_core 7.243 ns, 2.215 ns at ss; clk_cfg 5.522 ns; clk_fe 3.064 ns); stages up to the first ECO pass and the second pass repeat run 036 and trial 038a; cells are the command's synth_cells; eight threads, alone on the machine from 10:51 to 14:45 UTC"
 039-full-run,bff73b9,sign-off (make signoff from an empty build folder),-1.277,-61.66,-0.009,0,0,983910,40140,"SIGNOFF FAIL 25 passed; clocks failed (clock-pin slew at tt 159.08 ps, 31 pins over, no pending row); slack (setup func -1.277 ns, 143 endpoints, burst-queue entry-gate enables; shift -0.299 ns; hold ff -0.009 ns), electrical (slew 247/34/9 pins at ss/tt/ff, none over capacitance) and record open; routing, antenna, DRC, LVS, parasitics, power, IR clean; RTL mends of bff73b9 on run 038's flow; own scripts 6 of 8 (clock report: clk_core 7.527 ns, 2.700 ns at ss; hold report -0.009 ns at ff); cells are the command's synth_cells; eight threads, 23:50 to 01:55 UTC, trial 040a and run 040 beside it (runs/039-full-run.rst)"
 040a-queue-gate-enable,e14adbe,"global route (branch queue-gate-enable, ROUTE_GLOBAL_ONLY=1)",-0.66,-11.38,-0.26,0,,,40276,"burst-queue entry gates load on every fetch return for their channel, the write pointer moves only on a kept one: placement -0.27 to -0.07 ns (TNS -1.79 to -0.45), global route after repair -1.44 to -0.66 ns setup, TNS -151.55 to -11.38 ns, hold -3.18 to -0.26 ns against run 039; bench, coverage and mutants pass; four threads against run 039's eight (runs/040-trials.rst)"
+040-full-run,e14adbe,sign-off (make signoff from an empty build folder),-0.415,-0.852,0.033,0,0,982651,40270,"SIGNOFF FAIL 24 passed; crossings failed (the scan stitch put u_rst_core_on_fe.stage1 last in a clk_fe group, feeding a lockup latch) and clocks failed (clock-pin slew at tt 307.31 ps on 10 pins, clk_core port skew 0.544 ns at ss); slack (setup func -0.354 ns on 3 endpoints, dma_rec_ready to the drain's read pointer; shift -0.415 ns, rst_core_n; hold met everywhere, +0.033 ns at ff), electrical (slew 193/15/0 pins at ss/tt/ff, none over capacitance) and record open under their pending rows; routing, antenna, DRC, LVS, parasitics, power, IR clean; stages up to global route repeat trial 040a; own scripts 7 of 8 (clock report: clk_core 7.034 ns, 2.213 ns at ss); TNS is func's; cells are the command's synth_cells; eight threads, 01:08 to 03:30 UTC, run 039 beside it until 01:55 (runs/040-full-run.rst)"
