@@ -155,7 +155,7 @@ RF-11 An asynchronous reset assertion    medium   Registers between clk_cfg and 
 RF-12 DIES chosen by cell count could    not      The requirements let DIES be set from 2  trial synthesis at DIES 2, done
       pick 8 and add about 8,000 cells   accepted to 8 after trial synthesis, and each die 4 and 8
       only to approach the estimate.              is function, not padding. The chosen
-                                                  DIES and its counts are recorded
+                                                  DIES and its counts are recorded         make bench-dies (DIES 8)
                                                   (Implementation Plan, section 9.6).
 RC-1  After a reset, the capture marks   high     After a lane reset or flush the next     +test=reset_core,          pass
       no first beat until it sees a               valid beat is a first beat and the       +test=reset_cfg,

@@ -19,6 +19,27 @@ stages). The function sign-off of the testbench with their runs (commit
 20). Trial 040a (four threads, from 00:41) and run 040 (eight threads, from
 01:08) ran beside it.
 
+The tests of the three mends, each built with Verilator as the sign-off
+bench builds it (the new runs of commit 8da82da against the RTL before and
+after bff73b9)::
+
+    make bench-dies (DIES 8), RTL of 9f7c9de:  dies, record_full, reset_core FAILED (567, 537, 489 errors)
+      first errors: "dies, open pages aborted: channel 0, 8 records missing",
+      "REJECTED_COMMANDS ... reads 00000040, expected 00000020"
+    make bench-dies (DIES 8), RTL of bff73b9:  DIES 8 dies: BENCH PASS, record_full: BENCH PASS, reset_core: BENCH PASS
+    +test=reset_core_axi, 9f7c9de:  SEED[42] write, rst_core_n falling 7 clk_core cycles and 0.2 ns
+      after the write's edge, answered 10 ... reads 6c5fa0f1, expected 93a05f0e;  BENCH FAIL: 17 errors
+    +test=reset_core_axi, bff73b9:  table writes around a reset of clk_core: 28 answered SLVERR,
+      28 OKAY before the fall, 28 OKAY after it, 24 served after the release;  BENCH PASS
+    +test=errors, 9f7c9de:  page start 6 cycles after the flushing beat of trigger 0: channel 2,
+      1 records missing, first ch 2 die 1 cw 0 ... abort 1 count 0 ... seen 0;  BENCH FAIL: 99 errors
+    +test=errors, bff73b9:  sq_cmd_ready fell at the clk_core edge 8 to 8 cycles after the rising
+      clk_fe edge of the beat that started the flush;  BENCH PASS
+
+A copy of bff73b9's fce_regs that answers OKAY in the branch refusing an
+access while the core is in reset fails reset_core_axi with 18 errors;
+the other eleven runs pass on it.
+
 1. Stages (eight threads)
 =========================
 
@@ -68,6 +89,9 @@ burst queues' entry clock gates (runs/040-trials.rst, section 1). The
 repair cannot shorten them: each crosses from the fetch queue's head in the
 shared stage, through the head channel's busy and flush terms, to up to 14
 gate clones of each entry in the channel's queue.
+
+The layout, with the met3 and met4 wires of the clock trees in red, is
+runs/039-final.png.
 
 3. Sign-off
 ===========

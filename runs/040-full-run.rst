@@ -65,6 +65,9 @@ The extracted route before the ECO read -0.374 ns in func (run 039:
 and ``axi_`` port budgets to sign-off, so its +0.065 ns in func leaves out the
 path that sign-off finds worst.
 
+The layout, with the met3 and met4 wires of the clock trees in red, is
+runs/040-final.png.
+
 3. Sign-off
 ===========
 
