@@ -183,7 +183,7 @@ check-scan-selftest: $(BUILD)/stitch.odb
 	openroad -no_init -no_splash -exit -python flow/damage_scan.py $< $(BUILD)/scan_selftest.odb
 	! openroad -no_init -no_splash -exit -python scripts/check_scan.py $(BUILD)/scan_selftest.odb \
 	  > $(BUILD)/scan_selftest.log 2>&1
-	grep -E '^FAIL +(balance|lockups|falling_head|tails|port_gates)' $(BUILD)/scan_selftest.log
+	grep -E '^FAIL +(balance|lockups|falling_head|tails|first_stages|port_gates)' $(BUILD)/scan_selftest.log
 	@echo "check-scan-selftest: the damaged copy fails as it should"
 
 # Four-state simulation of the synthesized netlist through reset

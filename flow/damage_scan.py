@@ -10,9 +10,11 @@ Removes the first lockup latch, so that its flops meet without one, moves a
 falling-edge head flop behind the first rising flop of its chain, and moves a
 synchronizer's first stage from the middle of a chain to the tail of the
 longest other, which also unbalances the two and joins that chain's port
-buffer to the moved flop past its scan-mode gate. Each fault is made in a
-chain of its own. The scan check must fail on the copy in balance, lockups,
-falling_head, tails and port_gates.
+buffer to the moved flop past its scan-mode gate. In a further chain, a
+synchronizer's first stage is moved from earlier in its domain to stand just
+before the lockup latch at that domain's end. No chain carries two faults. The
+scan check must fail on the copy in balance, lockups, falling_head, tails,
+first_stages and port_gates.
 """
 
 import os
@@ -21,7 +23,7 @@ import sys
 import odb
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
-from check_scan import CHAINS, FIRST_STAGE, trace_chain  # noqa: E402
+from check_scan import CHAINS, FIRST_STAGE, LOCKUP, Clocks, flop_clock, master, trace_chain  # noqa: E402
 
 
 def reconnect(inst, pin, net):
@@ -50,7 +52,7 @@ def main(argv):
             return 1
         chains.append(elements)
 
-    # Faults chosen in three separate chains before any is made
+    # Faults chosen in separate chains before any is made
     latched = [(chain, inst) for chain, elements in enumerate(chains) for inst in elements
                if "__dlxtn_" in inst.getMaster().getName()]
     falling = [chain for chain, elements in enumerate(chains) if elements[0].findITerm("CLK_N") is not None]
@@ -67,6 +69,28 @@ def main(argv):
         return 1
     source_chain, position = found[0]
     target = max((c for c in range(CHAINS) if c not in used | {source_chain}), key=lambda c: len(chains[c]))
+    used |= {source_chain, target}
+
+    # A first stage of the same clock and edge as the flop ahead of a latch,
+    # with no latch between them, and not already next to it
+    clocks = Clocks()
+    ahead = None
+    for chain in (c for c in range(CHAINS) if c not in used and not ahead):
+        elements = chains[chain]
+        latches = [position for position, inst in enumerate(elements) if LOCKUP.search(master(inst))]
+        for latch_position in latches:
+            start = max([position + 1 for position in latches if position < latch_position], default=1)
+            clock = flop_clock(clocks, elements[latch_position - 1])
+            moved = next((position for position in range(start, latch_position - 1)
+                          if FIRST_STAGE.search(elements[position].getName())
+                          and flop_clock(clocks, elements[position]) == clock), None)
+            if moved is not None:
+                ahead = chain, moved, latch_position
+                break
+    if not ahead:
+        print("damage_scan.py: no synchronizer to move before a lockup latch in a free chain", file=sys.stderr)
+        return 1
+    ahead_chain, moved, latch_position = ahead
 
     # Lockup removed
     source = latch.findITerm("D").getNet()
@@ -94,10 +118,18 @@ def main(argv):
     port = block.findBTerm(f"scan_out[{target}]").getNet().getFirstOutput().getInst()
     reconnect(port, "A", stage.findITerm("Q").getNet())
 
+    # Synchronizer before a lockup latch
+    elements = chains[ahead_chain]
+    ahead_stage, ahead_latch = elements[moved], elements[latch_position]
+    reconnect(elements[moved + 1], "SCD", elements[moved - 1].findITerm("Q").getNet())
+    reconnect(ahead_stage, "SCD", elements[latch_position - 1].findITerm("Q").getNet())
+    reconnect(ahead_latch, "D", ahead_stage.findITerm("Q").getNet())
+
     odb.write_db(db, argv[2])
     print(f"damage_scan.py: {name} removed, {head.getName()} moved behind "
           f"{first_rising.getName()} in chain {falling_chain}, {stage.getName()} moved from chain "
-          f"{source_chain} to the tail of chain {target}, written to {argv[2]}")
+          f"{source_chain} to the tail of chain {target}, {ahead_stage.getName()} moved before "
+          f"{ahead_latch.getName()} in chain {ahead_chain}, written to {argv[2]}")
     return 0
 
 

@@ -106,9 +106,12 @@ if {$total < $chains} {
 }
 puts "stitch: $total scan flops"
 
-# A synchronizer's first stage must not end a chain, because the chain output
-# would then give it a timed path to a pin. A flop counts as one if its name
-# says so or its D comes straight from a reset pin or from a flop of an
+# A synchronizer's first stage must drive its second stage and nothing else.
+# At the tail of a chain it would also drive the scan output, and on the last
+# flop of a domain ahead of a lockup latch it would drive the latch. The scan
+# input of a next flop in the same domain does not count, because scan_en
+# holds it off in the functional mode. A flop counts as a first stage if its
+# name says so or its D comes straight from a reset pin or from a flop of an
 # asynchronous domain. clk_core and clk_cfg are timed together.
 set related {clk_core clk_cfg}
 
@@ -264,14 +267,23 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lappend walk {*}$part
   }
 
-  # Tail
-  set tail [lindex $walk end]
-  if {[first_stage $tail]} {
-    set domain [dict get $flops $tail domain]
-    set found  -1
-    for {set index [expr {[llength $walk] - 2}]} {$index >= 0} {incr index -1} {
+  # Tail and domain ends. A first stage found there gives its place to the
+  # nearest earlier flop of the same domain and edge that is not one.
+  for {set end 0} {$end < [llength $walk]} {incr end} {
+    set stage   [lindex $walk $end]
+    set next    [lindex $walk [expr {$end + 1}]]
+    set domain  [dict get $flops $stage domain]
+    set falling [dict get $flops $stage falling]
+    if {$next ne "" && [dict get $flops $next domain] eq $domain} {
+      continue
+    }
+    if {![first_stage $stage]} {
+      continue
+    }
+    set found -1
+    for {set index [expr {$end - 1}]} {$index >= 0} {incr index -1} {
       set name [lindex $walk $index]
-      if {[dict get $flops $name domain] ne $domain || [dict get $flops $name falling]} {
+      if {[dict get $flops $name domain] ne $domain || [dict get $flops $name falling] != $falling} {
         break
       }
       if {![first_stage $name]} {
@@ -280,10 +292,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       }
     }
     if {$found < 0} {
-      error "chain $chain ends on $tail, a synchronizer's first stage, with no other $domain flop to end on"
+      error "chain $chain has $stage, a synchronizer's first stage, at the end of its $domain flops, with no other $domain flop of that edge to take its place"
     }
-    set walk [concat [lreplace $walk $found $found] [list [lindex $walk $found]]]
-    puts "stitch: chain $chain ends on [lindex $walk end] in place of $tail"
+    set moved [lindex $walk $found]
+    set walk  [linsert [lreplace $walk $found $found] $end $moved]
+    if {$next eq ""} {
+      puts "stitch: chain $chain ends on $moved in place of $stage"
+    } else {
+      puts "stitch: chain $chain ends its $domain flops on $moved in place of $stage, ahead of a lockup latch"
+    }
   }
   set walks($chain) $walk
 }

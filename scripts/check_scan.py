@@ -247,7 +247,7 @@ def check(block):
     missing = [inst.getName() for inst in flops if inst.getId() not in counted]
     twice = [inst.getName() for inst in flops if counted.get(inst.getId(), 0) > 1]
     if faults:
-        for item in ("coverage", "balance", "lockups", "falling_head", "tails", "port_gates"):
+        for item in ("coverage", "balance", "lockups", "falling_head", "tails", "first_stages", "port_gates"):
             report(False, item, "not judged, since the chains do not trace")
         return
 
@@ -306,6 +306,26 @@ def check(block):
     report(not synchronizers and len(tails) == CHAINS, "tails",
            "no chain ends on a synchronizer's first stage"
            if not synchronizers else "ends on " + ", ".join(synchronizers))
+
+    # A first stage feeds its second stage alone, so it ends no chain and does
+    # not stand before a lockup latch. The scan input of a next flop of its own
+    # domain is held off by scan_en in the functional mode.
+    placed = []
+    stages = 0
+    for index, elements in enumerate(chains):
+        for position, inst in enumerate(elements):
+            if not SCAN_FLOP.search(master(inst)) or not first_stage(inst, domain_of):
+                continue
+            stages += 1
+            if position == len(elements) - 1:
+                placed.append(f"{inst.getName()} ends chain {index}")
+            elif LOCKUP.search(master(elements[position + 1])):
+                placed.append(f"{inst.getName()} drives {elements[position + 1].getName()} in chain {index}")
+    if not stages:
+        placed.append("no synchronizer first stage found in the chains")
+    report(not placed, "first_stages",
+           f"{stages} synchronizer first stages, none at a chain's tail or before a lockup latch"
+           if not placed else "; ".join(placed[:6]))
 
     ungated = [fault for fault in (port_gate(block, index) for index in range(CHAINS)) if fault]
     report(not ungated, "port_gates",

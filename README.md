@@ -68,10 +68,15 @@ ss, clk_cfg 4.474 ns, and clk_fe 3.094 ns against its 3.0 ns limit. Run
 sign-off's drc) had clk_core 5.808 ns and clk_cfg 4.142 ns at ss but 203
 clock pins over the slew limit there, so the split stays.
 
-Known misses of the project's own checks: `make check-scan` checks that no
-chain ends on a synchronizer's first stage, but not the last flop of a
-group before a lockup latch, which is where run 040's crossings failure
-sits; the stitch in flow/stitch.tcl has the same gap.
+Known misses of the project's own checks: through run 040, `make check-scan`
+checked that no chain ends on a synchronizer's first stage but not the flop
+before each lockup latch, which is where run 040's crossings failure sits.
+Its first_stages item now checks both places and fails on run 040's stitched
+and final databases (u_rst_core_on_fe.stage1_reg drives scan_lockup_2_0).
+The stitch in flow/stitch.tcl now keeps a first stage out of both places. On
+run 040's global placement it ends chain 2's clk_fe flops on
+u_rst_core_on_fe.stage2_reg instead, and all 8 items pass. No layout or
+sign-off run has used the new stitch yet.
 
 Open, each in `signoff/pending` with its figure and cause: setup (slack),
 slew (electrical), clock-pin slew and port skew (clocks), the scan stitch
