@@ -183,8 +183,13 @@ check-scan-selftest: $(BUILD)/stitch.odb
 	openroad -no_init -no_splash -exit -python flow/damage_scan.py $< $(BUILD)/scan_selftest.odb
 	! openroad -no_init -no_splash -exit -python scripts/check_scan.py $(BUILD)/scan_selftest.odb \
 	  > $(BUILD)/scan_selftest.log 2>&1
-	grep -E '^FAIL +(balance|lockups|falling_head|tails|first_stages|port_gates)' $(BUILD)/scan_selftest.log
-	@echo "check-scan-selftest: the damaged copy fails as it should"
+	grep -E '^FAIL +balance ' $(BUILD)/scan_selftest.log
+	grep -E '^FAIL +lockups ' $(BUILD)/scan_selftest.log
+	grep -E '^FAIL +falling_head ' $(BUILD)/scan_selftest.log
+	grep -E '^FAIL +tails ' $(BUILD)/scan_selftest.log
+	grep -E '^FAIL +port_gates ' $(BUILD)/scan_selftest.log
+	grep -E '^FAIL +first_stages ' $(BUILD)/scan_selftest.log
+	@echo "check-scan-selftest: the damaged copy fails in every item as it should"
 
 # Four-state simulation of the synthesized netlist through reset
 reset-sim: $(BUILD)/synth.v

@@ -9,12 +9,15 @@
 Removes the first lockup latch, so that its flops meet without one, moves a
 falling-edge head flop behind the first rising flop of its chain, and moves a
 synchronizer's first stage from the middle of a chain to the tail of the
-longest other, which also unbalances the two and joins that chain's port
-buffer to the moved flop past its scan-mode gate. In a further chain, a
-synchronizer's first stage is moved from earlier in its domain to stand just
-before the lockup latch at that domain's end. No chain carries two faults. The
-scan check must fail on the copy in balance, lockups, falling_head, tails,
-first_stages and port_gates.
+longest other, joining that chain's port buffer to the moved flop past its
+scan-mode gate. Where that move alone keeps the lengths within the check's
+spread, ordinary flops of the target's tail clock are moved as well, just
+ahead of the first stage, until the longest chain exceeds the shortest by more
+than the check allows. In a further chain, a synchronizer's first stage
+is moved from earlier in its domain to stand just before the lockup latch at
+that domain's end. No chain carries two faults. The scan check must fail on
+the copy in balance, lockups, falling_head, tails, first_stages and
+port_gates.
 """
 
 import os
@@ -23,7 +26,8 @@ import sys
 import odb
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
-from check_scan import CHAINS, FIRST_STAGE, LOCKUP, Clocks, flop_clock, master, trace_chain  # noqa: E402
+from check_scan import (CHAINS, FIRST_STAGE, LENGTH_SPREAD, LOCKUP, SCAN_FLOP, Clocks,  # noqa: E402
+                        flop_clock, master, trace_chain)
 
 
 def reconnect(inst, pin, net):
@@ -117,6 +121,31 @@ def main(argv):
     reconnect(stage, "SCD", chains[target][-1].findITerm("Q").getNet())
     port = block.findBTerm(f"scan_out[{target}]").getNet().getFirstOutput().getInst()
     reconnect(port, "A", stage.findITerm("Q").getNet())
+    del elements[position]
+    chains[target].append(stage)
+
+    # One move keeps the spread within the limit when the source chain was
+    # the longer of the two, so flops of the tail clock are moved as well.
+    tail_clock = flop_clock(clocks, chains[target][-2])
+    lengths = [sum(1 for inst in elements if SCAN_FLOP.search(master(inst))) for elements in chains]
+    followers = 0
+    while max(lengths) - min(lengths) <= LENGTH_SPREAD:
+        elements = chains[source_chain]
+        follower = next((position for position in range(1, len(elements) - 1)
+                         if not FIRST_STAGE.search(elements[position].getName())
+                         and all(SCAN_FLOP.search(master(inst)) and flop_clock(clocks, inst) == tail_clock
+                                 for inst in elements[position - 1:position + 2])), None)
+        if follower is None:
+            print(f"damage_scan.py: no flop of the tail clock to move from chain {source_chain}", file=sys.stderr)
+            return 1
+        flop = elements.pop(follower)
+        reconnect(elements[follower], "SCD", elements[follower - 1].findITerm("Q").getNet())
+        reconnect(flop, "SCD", chains[target][-2].findITerm("Q").getNet())
+        reconnect(stage, "SCD", flop.findITerm("Q").getNet())
+        chains[target].insert(-1, flop)
+        lengths[source_chain] -= 1
+        lengths[target] += 1
+        followers += 1
 
     # Synchronizer before a lockup latch
     elements = chains[ahead_chain]
@@ -127,8 +156,9 @@ def main(argv):
 
     odb.write_db(db, argv[2])
     print(f"damage_scan.py: {name} removed, {head.getName()} moved behind "
-          f"{first_rising.getName()} in chain {falling_chain}, {stage.getName()} moved from chain "
-          f"{source_chain} to the tail of chain {target}, {ahead_stage.getName()} moved before "
+          f"{first_rising.getName()} in chain {falling_chain}, {stage.getName()} and {followers} other "
+          f"flops moved from chain {source_chain} to the tail of chain {target} (lengths "
+          f"{min(lengths)} to {max(lengths)}), {ahead_stage.getName()} moved before "
           f"{ahead_latch.getName()} in chain {ahead_chain}, written to {argv[2]}")
     return 0
 
