@@ -105,7 +105,8 @@ The command port follows the usual valid/ready rules: sq_cmd_data must be
 held while sq_cmd_valid is high and sq_cmd_ready low, and ready does not
 depend on the command's contents. sq_cmd_ready is low while the engine is
 stopped, while any domain is in reset, during a lane flush (section 5.3) and
-while the queue of any channel is full.
+while any channel holds 9 commands whose bursts have not started
+(section 4.2).
 The port accepts at most one command every 4 clk_core cycles.
 
 The die and codeword outputs of a channel are valid only in a cycle in which
@@ -266,13 +267,15 @@ rises and sq_cmd_ready follows. Every die starts without an open page.
 4.2 Bursts and dies
 -------------------
 
-Each accepted command joins the queue of its channel, up to 8 commands a
-channel. The block fetches the page seed and the first two scramble words of
-the burst when it queues the command. Bursts of different dies interleave
-in any order, and no idle cycle is needed between bursts. The first beat of
-a burst takes the context at the head of its channel's queue. Each die keeps
-its own randomizer state, position, partial codeword count and segment flags,
-so a codeword may be split over several bursts of its die.
+Each accepted command joins the queue of its channel. A channel holds up to 9
+commands whose bursts have not started (8 in its queue and the context of
+the next burst, held by the lane). The block fetches the page seed and the
+first two scramble words of the burst when it queues the command. Bursts of
+different dies interleave in any order, and no idle cycle is needed between
+bursts. The first beat of a burst takes the context held by the lane, and the
+lane then takes the next context from the queue. Each die keeps its own
+randomizer state, position, partial codeword count and segment flags, so a
+codeword may be split over several bursts of its die.
 
 The burst must carry exactly SEGMENTS x 8 beats with ``last`` on the final
 one. A ``last`` on an earlier beat, or its absence on the final beat, sets
@@ -357,31 +360,31 @@ results after a slip are not guaranteed until the lane is reset.
 5.2 Beats without context
 -------------------------
 
-A burst whose first beat finds no context at the head of its channel's queue
-is dropped whole. Its beats are counted in DROPPED_BEATS, ERROR.NO_CONTEXT is
-set, and the lane is flushed, so a late context can never be matched with a
-later burst. Beats that arrive while the lane is stopped or flushing are
-dropped and counted in the same way.
+A burst whose first beat finds no context held by its lane is dropped whole.
+Its beats are counted in DROPPED_BEATS, ERROR.NO_CONTEXT is set, and the lane
+is flushed, so a late context can never be matched with a later burst. Beats
+that arrive while the lane is stopped or flushing are dropped and counted in
+the same way.
 
 5.3 Lane flush
 --------------
 
 A lane is flushed on a burst-length error, on a burst without context, on a
 reset of clk_fe, and on every lane when the engine stops. A flush discards
-the channel's queued commands, writes one abort record for each die of the
-channel with an open page (in die order, after the records already
-produced), and leaves every die of the channel without an open page, so each
-is reseeded at its next PAGE_START. An open page is one whose PAGE_START
-command was accepted (section 3.1), whether or not any of its beats were
-compared. The abort record of a page with compared beats carries the
-codeword reached, its counts so far and SEGMENTS_SEEN. The abort record of a
-page without compared beats carries the BLOCK and PAGE of its PAGE_START
-command, CODEWORD 0, FAIL_COUNT 0, SEGMENT_FAIL 0 and SEGMENTS_SEEN 0. A die
-whose last command of a page was accepted has no open page, so its page gets
-no abort record even while its last bursts are still being compared. The
-block tells the two cases apart by BLOCK and PAGE: should the same BLOCK and
-PAGE be started again while the earlier page's last bursts are still
-compared, the abort record carries the earlier page's counts.
+the channel's queued commands and the context held by the lane, writes one
+abort record for each die of the channel with an open page (in die order,
+after the records already produced), and leaves every die of the channel
+without an open page, so each is reseeded at its next PAGE_START. An open
+page is one whose PAGE_START command was accepted (section 3.1), whether or
+not any of its beats were compared. The abort record of a page with compared
+beats carries the codeword reached, its counts so far and SEGMENTS_SEEN. The
+abort record of a page without compared beats carries the BLOCK and PAGE of
+its PAGE_START command, CODEWORD 0, FAIL_COUNT 0, SEGMENT_FAIL 0 and
+SEGMENTS_SEEN 0. A die whose last command of a page was accepted has no open
+page, so its page gets no abort record even while its last bursts are still
+being compared. The block tells the two cases apart by BLOCK and PAGE: should
+the same BLOCK and PAGE be started again while the earlier page's last bursts
+are still compared, the abort record carries the earlier page's counts.
 
 sq_cmd_ready is low while a flush is in progress. A flush for a length error
 or a burst without context lowers it at the latest at the ninth rising

@@ -47,7 +47,8 @@ Input capture           fce_fe_capture  4     clk_fe   registers fe\_ inputs on 
                                                        first beat of a burst
 Crossing buffer         fce_cdc_fifo    4     clk_fe,  mesochronous buffer of 8 entries of 67 bits (section 5)
                                               clk_core
-Burst sequencer         fce_burst_seq   1     clk_core accepts and checks commands, keeps 8 contexts per channel
+Burst sequencer         fce_burst_seq   1     clk_core accepts and checks commands, queues 8 contexts per channel
+                                                       behind the one that the lane holds (section 2.3)
 Table scheduler         fce_table_sched 1     clk_core seed and scramble reads for the sequencer and the lanes
 Expected-data generator fce_expgen      4     clk_core per-die randomizer state and scramble word, 64 bits per
                                                        cycle
@@ -106,31 +107,41 @@ Specification, section 4.3.
 -------------------------
 
 Each accepted command is checked against the open-page state of its die, and
-its context joins the queue of its channel, which holds 8 contexts. The page
-seed and the scramble words of the burst's first two segments are read while
-the command is queued, so a command must be accepted at least 32 clk_core
-cycles before its first beat is at the pins (section 9.2). During a burst the
-lane requests the scramble word of segment k + 2 at the start of segment k.
-The table scheduler answers within 10 cycles, and the word is needed 16 cycles
-after the request.
+its context joins the queue of its channel. The page seed and the scramble
+words of the burst's first two segments are read while the command is
+queued, so a command must be accepted at least 32 clk_core cycles before its
+first beat is at the pins (section 9.2). During a burst the lane requests the
+scramble word of segment k + 2 at the start of segment k. The table scheduler
+answers within 10 cycles, and the word is needed 16 cycles after the request.
 
-The first beat of a burst takes the context at the head of its channel's
-queue, and the next burst can start in the cycle after the previous last beat.
-Each die keeps its own randomizer state, position, partial count and segment
-flags, so a codeword may be split over several bursts of its die.
+The queue of a channel holds 8 contexts, and the lane holds the context of
+its next burst in a register of its own, ready for the burst's first beat. A
+channel therefore holds up to 9 commands whose bursts have not started. The
+sequencer counts a command from its acceptance until the lane's register
+takes its context, and holds sq_cmd_ready low for every channel while the
+count of any channel is 8. The counted contexts cross the die through the
+queue's 8 entries, a send stage and a 2-entry buffer at the lane end, which
+is part of the sequencer. The count, not this storage, sets the limit.
+
+The first beat of a burst takes the context in the lane's register, and the
+register then loads the next context from the queue. The next burst can start
+in the cycle after the previous last beat. Each die keeps its own randomizer
+state, position, partial count and segment flags, so a codeword may be split
+over several bursts of its die.
 
 A burst whose first beat finds no context is dropped whole, and its lane is
-flushed. A flush discards the channel's queued contexts and closes every open
-page of the channel with an abort record. The sequencer keeps the page and
-block of each die's last PAGE_START, so the lane can also close a page whose
-start command was still queued. Two cycles after the sequencer sees the
-flush, when the last command accepted before sq_cmd_ready fell has reached
-the check stage, it clears the channel's die states and copies its open set,
-including the command in the check stage in that cycle. The lane reads the
-copy in the next cycle. After a flush or a reset of a lane, the next valid
-beat is taken as the first beat of a burst. The test sequencer issues new
-commands for a channel only after the bursts of its earlier commands have
-ended at the pins, so a burst is never matched with the context of another.
+flushed. A flush discards the channel's queued contexts and the one in the
+lane's register, and closes every open page of the channel with an abort
+record. The sequencer keeps the page and block of each die's last PAGE_START,
+so the lane can also close a page whose start command was still queued. Two
+cycles after the sequencer sees the flush, when the last command accepted
+before sq_cmd_ready fell has reached the check stage, it clears the channel's
+die states and copies its open set, including the command in the check stage
+in that cycle. The lane reads the copy in the next cycle. After a flush or a
+reset of a lane, the next valid beat is taken as the first beat of a burst.
+The test sequencer issues new commands for a channel only after the bursts of
+its earlier commands have ended at the pins, so a burst is never matched with
+the context of another.
 
 3. Memories
 ===========
@@ -681,10 +692,11 @@ cycles from the pins to C0 (section 5), so the minimum lead of 32 cycles at
 the pins leaves about 21 cycles in reserve.
 
 At full throughput with the shortest bursts that keep it (2 segments, 16
-cycles), a channel takes one command every 16 cycles. A context then waits
-through the 32-cycle lead and its own 16-cycle burst, so three entries of a
-queue are in use. The depth of 8 lets the test sequencer run up to about 112
-cycles ahead with such bursts.
+cycles), a channel takes one command every 16 cycles. A command waits from
+its acceptance until its burst's first beat takes the context in C0, so with
+the 32-cycle lead two or three commands of a channel wait at a time. The 9
+commands that a channel holds (section 2.3) let the test sequencer run up to
+about 144 cycles ahead with such bursts.
 
 9.3 Crossing buffer
 -------------------
