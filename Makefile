@@ -183,13 +183,14 @@ check-scan-selftest: $(BUILD)/stitch.odb
 	openroad -no_init -no_splash -exit -python flow/damage_scan.py $< $(BUILD)/scan_selftest.odb
 	! openroad -no_init -no_splash -exit -python scripts/check_scan.py $(BUILD)/scan_selftest.odb \
 	  > $(BUILD)/scan_selftest.log 2>&1
+	grep -E '^PASS +chains ' $(BUILD)/scan_selftest.log
 	grep -E '^FAIL +balance ' $(BUILD)/scan_selftest.log
 	grep -E '^FAIL +lockups ' $(BUILD)/scan_selftest.log
 	grep -E '^FAIL +falling_head ' $(BUILD)/scan_selftest.log
 	grep -E '^FAIL +tails ' $(BUILD)/scan_selftest.log
 	grep -E '^FAIL +port_gates ' $(BUILD)/scan_selftest.log
 	grep -E '^FAIL +first_stages ' $(BUILD)/scan_selftest.log
-	@echo "check-scan-selftest: the damaged copy fails in every item as it should"
+	@echo "check-scan-selftest: the damaged copy traces and fails in every item as it should"
 
 # Four-state simulation of the synthesized netlist through reset
 reset-sim: $(BUILD)/synth.v
