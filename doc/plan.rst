@@ -282,8 +282,9 @@ one bit would be lost.
 The chains are stitched after global placement. The die is cut into four
 columns of equal flop count and each column into a north and a south half,
 one chain to each, and within its region a chain walks to the nearest flop,
-one clock domain and edge at a time, with the falling-edge flops first. No
-chain ends on the first stage of a synchronizer. A chain of L flops whose
+one clock domain and edge at a time, with the falling-edge flops first. The
+first stage of a synchronizer never ends a chain or a domain's run before a
+lockup latch, where it would drive more than its second stage. A chain of L flops whose
 head holds falling-edge flops shifts in L - 1 cycles, since its first rising
 flop takes the bit that the last falling flop took half a cycle before; any
 other chain shifts in L cycles. The chains of commit 35571ad hold 2,156 or
@@ -695,8 +696,8 @@ At full throughput with the shortest bursts that keep it (2 segments, 16
 cycles), a channel takes one command every 16 cycles. A command waits from
 its acceptance until its burst's first beat takes the context in C0, so with
 the 32-cycle lead two or three commands of a channel wait at a time. The 9
-commands that a channel holds (section 2.3) let the test sequencer run up to
-about 144 cycles ahead with such bursts.
+commands that a channel holds (section 2.3) cover 9 such bursts, 144 cycles,
+so the test sequencer can run up to about that far ahead.
 
 9.3 Crossing buffer
 -------------------
