@@ -443,9 +443,45 @@ proc typical_slew {pin} {
   return [expr {max($rise, $fall)}]
 }
 
+# An antenna diode of the route stage stands beside the register pin that
+# it protects, so when registers leave a clock net for a new one, each diode
+# of the net follows the register nearest to it. Left on the old net, the
+# diodes kept its old spread: in run 040, three diodes by registers that had
+# moved to a leaf copy held clknet_3_6__leaf_cfg_clk_regs, with three
+# registers left within 250 um, to 1462 um of wire and 307.31 ps at tt on
+# u_regs.error_q[17]. SINKS lists {iterm x y} of every register that was on
+# NET; returns the number of diodes moved.
+proc diodes_follow {net sinks} {
+  set moved 0
+  foreach diode [$net getITerms] {
+    if {![regexp {__diode_} [[[$diode getInst] getMaster] getName]]} {
+      continue
+    }
+    set box [[$diode getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest ""
+    foreach sink $sinks {
+      set distance [expr {abs([lindex $sink 1] - $x) + abs([lindex $sink 2] - $y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest [lindex $sink 0]
+        set nearest_distance $distance
+      }
+    }
+    if {$nearest ne "" && [$nearest getNet] ne $net} {
+      set target [$nearest getNet]
+      $diode disconnect
+      $diode connect $target
+      incr moved
+    }
+  }
+  return $moved
+}
+
 set split_nets   0
 set leaf_copies  0
 set leaves_moved 0
+set diodes_moved 0
 set moved_clock_cells [dict create]
 # Only the first pass splits leaves; the second reads none.
 foreach net [expr {$pass == 1 ? [$block getNets] : {}}] {
@@ -526,6 +562,7 @@ foreach net [expr {$pass == 1 ? [$block getNets] : {}}] {
     $copy setPlacementStatus PLACED
     incr leaf_copies
   }
+  incr diodes_moved [diodes_follow $net $sinks]
   # The leaf buffer keeps the first part and moves to its registers' centre,
   # its pad beside it, when the pad drives nothing else. Left in place, it
   # drove its part through a long wire: in run 032, clkbuf_3_7__f_cfg_clk_regs
@@ -549,8 +586,210 @@ foreach net [expr {$pass == 1 ? [$block getNets] : {}}] {
   }
   incr split_nets
 }
-puts "eco: $split_nets clock leaf nets over [expr {round($leaf_slew_limit * 1000)}] ps at tt split, $leaf_copies leaf buffers and pad copies added, $leaves_moved leaves moved to their first part"
+puts "eco: $split_nets clock leaf nets over [expr {round($leaf_slew_limit * 1000)}] ps at tt split, $leaf_copies leaf buffers and pad copies added, $leaves_moved leaves moved to their first part, $diodes_moved diodes moved with their registers"
 step_done "clock leaf split"
+
+# ==============================================================================
+# Port registers of clk_core
+# ==============================================================================
+
+# Sign-off holds every register on a path to or from a port within 0.5 ns of
+# its clock's mean arrival at each corner. The clk_core port registers stand
+# at the south and east pins, near the root, and take fewer or shorter
+# stages than the gated registers that set the mean. At the clock-tree
+# estimate they sat within 0.15 ns of the mean (trial 041a), but routed and
+# extracted they came early: in run 040, 4.95 to 5.40 ns at ss against a
+# mean of 5.50 ns, 30 of 139 more than 0.5 ns early. Here, on the extracted
+# route, the port registers of each leaf net that are more than 0.25 ns
+# early at ss take a delay stage of their own between the leaf net and their
+# clock pins, beside them, and the stage keeps the cell of the list below
+# that brings their mean arrival closest to 0.1 ns under the clock's mean.
+# Hold is repaired after this. clk_cfg (0.29 ns of 0.8 ns) and clk_fe (0.29
+# ns of 0.5 ns) met the check in run 040 and are left as routed. Arrivals
+# are read from the functional scene at ss alone: with both modes loaded, a
+# pin's arrival property gives the later of clk_core and scan_clk.
+set port_scene   ss_100C_1v60_func
+set port_early   0.25
+set port_target  0.10
+set port_cells {
+  sky130_fd_sc_hd__clkbuf_2
+  sky130_fd_sc_hd__clkbuf_4
+  sky130_fd_sc_hd__clkdlybuf4s15_2
+  sky130_fd_sc_hd__clkdlybuf4s18_2
+  sky130_fd_sc_hd__clkdlybuf4s25_2
+  sky130_fd_sc_hd__clkdlybuf4s50_2
+}
+
+# Registers reached from the input ports matching PATTERNS through logic
+# alone, on any input but the scan pins, and registers that reach the output
+# ports through logic alone
+proc port_registers {patterns} {
+  set registers [dict create]
+  set seen [dict create]
+  foreach bterm [$::block getBTerms] {
+    set matched 0
+    foreach pattern $patterns {
+      incr matched [string match $pattern [$bterm getName]]
+    }
+    if {!$matched || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set pending [list [list [$bterm getNet] [$bterm getIoType]]]
+    while {[llength $pending] > 0} {
+      lassign [lindex $pending end] net direction
+      set pending [lrange $pending 0 end-1]
+      if {[dict exists $seen [$net getId],$direction]} {
+        continue
+      }
+      dict set seen [$net getId],$direction 1
+      foreach iterm [$net getITerms] {
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock] || [string match *__sdlclkp_* $master]} {
+          continue
+        }
+        set register [regexp {__s?df} $master]
+        if {$direction eq "INPUT" && [$iterm isInputSignal]} {
+          if {$register} {
+            if {[[$iterm getMTerm] getName] ni {SCD SCE}} {
+              dict set registers [$inst getName] 1
+            }
+            continue
+          }
+          foreach term [$inst getITerms] {
+            if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+              lappend pending [list [$term getNet] INPUT]
+            }
+          }
+        } elseif {$direction eq "OUTPUT" && [$iterm isOutputSignal]} {
+          if {$register} {
+            dict set registers [$inst getName] 1
+            continue
+          }
+          foreach term [$inst getITerms] {
+            if {[$term isInputSignal] && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "SIGNAL"} {
+              lappend pending [list [$term getNet] OUTPUT]
+            }
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $registers]
+}
+
+# Latest rising arrival of CLOCK at PIN in the port scene, or "" where the
+# pin takes another clock
+proc scene_arrival {pin clock} {
+  utl::redirectStringBegin
+  report_arrival -scene $::port_scene $pin
+  set log [utl::redirectStringEnd]
+  if {[regexp "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $log -> arrival]} {
+    return $arrival
+  }
+  if {![regexp {\(\S+ [\^v]\) r } $log]} {
+    error "unread arrival report for $pin: $log"
+  }
+  return ""
+}
+
+set port_pads 0
+set port_registers_early 0
+if {$pass == 1} {
+  set total 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![regexp {__s?df} [[$inst getMaster] getName]] || [$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set arrival [scene_arrival [get_pins [$inst getName]/CLK] clk_core]
+    if {$arrival ne ""} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no clk_core register in $port_scene"
+  }
+  set clock_mean [expr {$total / $count}]
+
+  set port_list [port_registers {sq_* dma_*}]
+  set early [dict create]
+  set offsets {}
+  foreach name $port_list {
+    set inst [$block findInst $name]
+    if {[$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set arrival [scene_arrival [get_pins $name/CLK] clk_core]
+    if {$arrival eq ""} {
+      continue
+    }
+    lappend offsets [expr {$arrival - $clock_mean}]
+    if {$arrival < $clock_mean - $port_early} {
+      set box [$inst getBBox]
+      dict lappend early [[$inst findITerm CLK] getNet] \
+        [list [$inst findITerm CLK] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      incr port_registers_early
+    }
+  }
+  puts [format "eco: %d clk_core port registers, %.3f to %.3f ns from the mean of %d registers (%.3f ns) at ss, %d more than %.2f ns early on %d leaf nets" \
+    [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $count $clock_mean \
+    $port_registers_early $port_early [dict size $early]]
+
+  set first_master [[ord::get_db] findMaster [lindex $port_cells 0]]
+  dict for {net sinks} $early {
+    # Every register on the net, for the diodes
+    set all_sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [regexp {__s?df|__dlxtn} [[[$iterm getInst] getMaster] getName]]} {
+        set box [[$iterm getInst] getBBox]
+        lappend all_sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+    set name clock_port_pad_[incr port_pads]
+    set pad  [odb::dbInst_create $block $first_master $name]
+    set pad_net [odb::dbNet_create $block ${name}_net]
+    $pad_net setSigType CLOCK
+    [$pad findITerm A] connect $net
+    [$pad findITerm X] connect $pad_net
+    set pins {}
+    foreach sink $sinks {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $pad_net
+      lappend pins [get_pins [[$iterm getInst] getName]/CLK]
+    }
+    set x [expr {round([tcl::mathop::+ 0.0 {*}[lmap sink $sinks {lindex $sink 1}]] / [llength $sinks])}]
+    set y [expr {round([tcl::mathop::+ 0.0 {*}[lmap sink $sinks {lindex $sink 2}]] / [llength $sinks])}]
+    $pad setLocation $x $y
+    $pad setPlacementStatus PLACED
+    incr diodes_moved [diodes_follow $net $all_sinks]
+
+    set best ""
+    foreach cell $port_cells {
+      $pad swapMaster [[ord::get_db] findMaster $cell]
+      set sum 0.0
+      foreach pin $pins {
+        set arrival [scene_arrival $pin clk_core]
+        if {$arrival eq ""} {
+          error "[get_full_name $pin] lost clk_core behind $name"
+        }
+        set sum [expr {$sum + $arrival}]
+      }
+      set offset [expr {$sum / [llength $pins] - $clock_mean}]
+      if {$best eq "" || abs($offset + $port_target) < abs($best_offset + $port_target)} {
+        set best $cell
+        set best_offset $offset
+      }
+    }
+    $pad swapMaster [[ord::get_db] findMaster $best]
+    puts [format "eco: %s (%s) for %d port registers on %s, %.3f ns from the mean" $name $best \
+      [llength $pins] [$net getName] $best_offset]
+  }
+}
+puts "eco: $port_pads delay stages for $port_registers_early early clk_core port registers"
+step_done "port registers"
 
 # ==============================================================================
 # Repair
