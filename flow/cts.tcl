@@ -318,11 +318,14 @@ dict for {root points} $spines {
 }
 
 # clk_fe takes two trunks from its pin in the middle of the north edge: one
-# for the sinks west of the pin and one for those east of it, each at the
-# mean x of its half. From one stage at the pin (runs 012 to 018), the
-# builder's tree spread the lanes' buffer words from 3.09 to 3.31 ns at the
-# estimate (10th to 90th percentile), 2.95 to 3.02 ns with the trunks, on
-# run 018's placement.
+# for the sinks west of the pin and one for those east of it. From one stage
+# at the pin (runs 012 to 018), the builder's tree spread the lanes' buffer
+# words from 3.09 to 3.31 ns at the estimate (10th to 90th percentile), 2.95
+# to 3.02 ns with the trunks, on run 018's placement. Both trunk buffers
+# stand beside the root mux and drive the long wires to their halves
+# themselves. At the mean x of each half (up to run 040), the mux2_8 drove
+# both wires, 1,400 um and 231 fF: 0.81 ns at ss for that stage, a quarter
+# of clk_fe's 3.094 ns insertion in run 040.
 set halves [dict create west {} east {}]
 set sum_x  [dict create west 0.0 east 0.0]
 foreach iterm [[$block findNet fe_clk] getITerms] {
@@ -339,13 +342,14 @@ dict for {side pins} $halves {
   if {[llength $pins] == 0} {
     error "clk_fe has no sink $side of its pin"
   }
-  set x [expr {[dict get $sum_x $side] / [llength $pins]}]
+  set x [expr {$fe_x + ($side eq "west" ? -12.0 : 12.0)}]
   set inst [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -load_pins $pins \
     -location [list $x [expr {$core_y1 - 10.0}]] \
     -buffer_name fe_clk_trunk_$side -net_name fe_clk_trunk_${side}_net]
   lappend spine_buffers [get_full_name $inst]
   lappend spine_nets [[[[$block findInst [get_full_name $inst]] findITerm X] getNet] getName]
-  puts [format "cts: clk_fe trunk %s with %d sinks at x %.1f" $side [llength $pins] $x]
+  puts [format "cts: clk_fe trunk %s with %d sinks (mean x %.1f) at x %.1f" $side [llength $pins] \
+    [expr {[dict get $sum_x $side] / [llength $pins]}] $x]
 }
 
 detailed_placement
