@@ -145,6 +145,70 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 puts "global_place: $flags flag registers set under their sq_ pins"
 
+# The drain's registers that take dma_rec_ready in its own cycle (the output
+# word and valid, the read pointers and the buffer's read pointer) are set
+# at the east end of the middle channel, beside the dma_ pins, where the
+# Implementation Plan puts the drain. Left free, the placer drew the read
+# pointers toward the lanes that read their copies: in run 040,
+# u_drain.rd_ptr_q[7] stood at x 632 um, and dma_rec_ready reached it from
+# the east pin through 12 repeaters after its 5.3 ns input delay (-0.354 ns
+# at ss). The copies for the lanes (lane_rd_ptr_q) stay free and carry the
+# distance in a cycle of their own.
+proc registers_after {net} {
+  set registers [dict create]
+  set seen [dict create]
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $seen [$net getId]]} {
+      continue
+    }
+    dict set seen [$net getId] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      if {[regexp {__s?df|__dlx|__sdlclkp} [[$inst getMaster] getName]]} {
+        dict set registers [$inst getName] $inst
+        continue
+      }
+      foreach term [$inst getITerms] {
+        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+          lappend pending [$term getNet]
+        }
+      }
+    }
+  }
+  return [dict values $registers]
+}
+
+set ready [[ord::get_db_block] findBTerm dma_rec_ready]
+if {$ready eq "NULL" || [$ready getNet] eq "NULL"} {
+  error "no port or net dma_rec_ready"
+}
+set drain_registers [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+  [registers_after [$ready getNet]]]
+set ready_box [lindex [[lindex [$ready getBPins] 0] getBoxes] 0]
+set ready_y   [expr {([$ready_box yMin] + [$ready_box yMax]) / 2}]
+set dbu       [[ord::get_db_block] getDbUnitsPerMicron]
+set index 0
+foreach register $drain_registers {
+  if {![string match u_drain.* [$register getName]]} {
+    error "dma_rec_ready reaches [$register getName] outside the drain"
+  }
+  set column [expr {$index / 12}]
+  set row    [expr {$index % 12}]
+  set x [expr {[$core xMax] - round((10.0 + 22.0 * $column) * $dbu) - [[$register getMaster] getWidth]}]
+  set y [expr {$ready_y + round((5.44 * ($row - 6) - 40.0) * $dbu)}]
+  $register setLocation $x $y
+  $register setPlacementStatus LOCKED
+  lappend moved $register
+  incr index
+}
+puts "global_place: [llength $drain_registers] drain registers after dma_rec_ready set beside the dma_ pins"
+
 # ==============================================================================
 # Regions
 # ==============================================================================
