@@ -249,6 +249,15 @@ pointer pairs and both synchronizers clear together. A reset pulse of at least
 synchronizer is bypassed and the pin drives its domain's reset directly, so
 the reset can be controlled in test.
 
+In scan shift a reset pin reaches its registers through the bypass gate and
+the gate of each reset copy, in the same cycle, so the placement shortens
+that way (section 7). The bypass gate of each pin stands beside the pin,
+with a buffer of its own for each gate that it drives. Each gate that
+distributes a reset is split by the die's four lane columns: every column
+with loads of the gate has its own copy of the gate, at the centre of those
+loads, and each regional copy of the clk_core synchronizer stands at the mean
+of its gates' places.
+
 Each domain can be reset alone while the others run. The outcome at the ports
 and registers is specified in the Interface Specification, section 5.5. No
 port accepts a transfer while the logic behind it is in reset.
@@ -284,10 +293,10 @@ columns of equal flop count and each column into a north and a south half,
 one chain to each, and within its region a chain walks to the nearest flop,
 one clock domain and edge at a time, with the falling-edge flops first. The
 first stage of a synchronizer never ends a chain or a domain's run before a
-lockup latch, where it would drive more than its second stage. A chain of L flops whose
-head holds falling-edge flops shifts in L - 1 cycles, since its first rising
-flop takes the bit that the last falling flop took half a cycle before; any
-other chain shifts in L cycles. The chains of commit 35571ad hold 2,156 or
+lockup latch, where it would drive more than its second stage. A chain of L
+flops whose head holds falling-edge flops shifts in L - 1 cycles, since its
+first rising flop takes the bit that the last falling flop took half a cycle
+before; any other chain shifts in L cycles. The chains of commit 35571ad hold 2,156 or
 2,157 flops each, 17,255 in all, with 10 lockup latches.
 
 5. Crossing buffer
@@ -419,7 +428,9 @@ Table block      x 158 to 1,178,    seed and scramble tables side by side, tops 
                  y 102 to 500       the record block's lower row
 Record block     x 1,296 to 2,723,  record buffers in two rows of two, read ports facing an
                  y 62 to 976        80 um middle channel
-Drain            middle channel     fce_drain and the read-data registers
+Drain            middle channel     fce_drain and the read-data registers; the drain's
+                                    registers that take dma_rec_ready at its east end,
+                                    beside the dma\_ pins
 West margin      x 0 to 158,        AXI, table-write and command buses running north past
                  y 0 to 1,141       the tables
 Control region   x 0 to 1,296,      sequencer front end, table scheduler, summary counters
@@ -626,7 +637,11 @@ same number of stages from the root as a free one, with the gate where the
 free branch has its last tree buffer. The free leaves take a delay stage,
 chosen leaf by leaf, that brings them to the median gated arrival. Each SRAM
 clock pin gets a leaf buffer beside the macro, on the branch of the register
-that launches into its chip select.
+that launches into its chip select. After routing, the
+port registers of clk_core that reach the extracted route more than 0.25 ns
+before the clock's mean arrival at ss take a delay stage per leaf net, chosen
+to bring them within about 0.1 ns of the mean, since sign-off holds them
+within 0.5 ns of it.
 
 The clock-tree stage estimates clock wires at 0.6 ohm/um and 0.18 fF/um,
 between the routed trunk and leaf figures of run 012, and at that estimate
@@ -637,7 +652,10 @@ that the derivation above assumed. The skew, which decides the paths between
 registers, is within about 0.7 ns at the same estimate.
 
 clk_fe is short by comparison. A clock mux, one trunk buffer over 1.3 mm and
-two leaf levels take about 1.6 ns, or 2.0 ns with a clock gate. Its reset
+two leaf levels take about 1.6 ns, or 2.0 ns with a clock gate. The two
+trunk buffers, one for the sinks west of the pin and one for those east of
+it, stand beside the mux, so that each drives the wire to its half and the
+mux drives only their inputs. Its reset
 synchronizers stand beside its pin, so the tree is rooted at the north edge.
 The clk_cfg registers of fce_regs spread from the corner toward the lanes
 whose configuration they hold, and the clk_cfg tree arrives on the early side

@@ -17,6 +17,273 @@ check_macros
 check_constrained
 
 # ==============================================================================
+# Reset gates at the middle of their loads
+# ==============================================================================
+
+# A reset gate computes only from the reset synchronizers' last stages, the
+# reset pins and scan_mode: the scan bypass of each copy, and the merges that
+# synthesis made of two resets. Global placement leaves such a gate and the
+# stage behind it anywhere inside the box of the gate's many loads, often at
+# one end: in run 040, copy 4 of the clk_core synchronizer and its bypass
+# gate stood at x 727 and 1916 um, the sequencer's loads spread from x 18 to
+# 2621 um, and rst_core_n reached lane 0 at x 340 um through 36 repeaters in
+# scan shift (-0.415 ns at ss). A gate that drives 8 loads or more is split
+# by the lane columns of its loads, so that the reset pin reaches each
+# column's loads through a gate among them (on trial 041b's tree, one gate
+# for rst_fe_n's copy in all four lanes left +0.09 ns in scan shift at the
+# estimate, through 950 um from lane 2 back to lane 0). The free regional
+# copies behind such gates follow to the mean of their centres; the smaller
+# reset gates then stand beside the stages behind them. A gate behind no
+# stage (the bypass of the pins alone), or behind stages more than 50 um
+# apart (a lane's clk_core reset merged with a copy of the clk_fe reset),
+# stays where the placer put it.
+proc reset_source_nets {} {
+  global block
+  set sources [dict create]
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^(rst_core_n|rst_cfg_n|rst_fe_n|scan_mode)$} [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+      dict set sources [[$bterm getNet] getId] {}
+    }
+  }
+  set stages 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_rst_[a-z_]+\.(g_copy\\?\[[0-9]+\\?\]\.g_retimed\.stage3|stage2)_reg$} [$inst getName]]} {
+      set net [[$inst findITerm Q] getNet]
+      if {$net ne "NULL"} {
+        dict set sources [$net getId] [list $inst]
+        incr stages
+      }
+    }
+  }
+  if {$stages == 0} {
+    error "no reset synchronizer stage found"
+  }
+  return $sources
+}
+
+proc single_output {inst} {
+  set outputs {}
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal]} {
+      lappend outputs $term
+    }
+  }
+  return [expr {[llength $outputs] == 1 ? [lindex $outputs 0] : ""}]
+}
+
+proc centre_of {insts} {
+  set xs [lmap inst $insts {lindex [$inst getLocation] 0}]
+  set ys [lmap inst $insts {lindex [$inst getLocation] 1}]
+  return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+               [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+}
+
+proc spread_of {insts} {
+  set xs [lmap inst $insts {lindex [$inst getLocation] 0}]
+  set ys [lmap inst $insts {lindex [$inst getLocation] 1}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys]
+                - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc move_to {inst x y} {
+  global dbu
+  lassign [$inst getLocation] old_x old_y
+  $inst setLocation $x $y
+  puts [format "place: reset %s (%s) from (%.1f, %.1f) to (%.1f, %.1f)" [$inst getName] \
+    [[$inst getMaster] getName] [expr {$old_x / double($dbu)}] [expr {$old_y / double($dbu)}] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# Reset gates, each with the last stages behind it
+set reset_nets [reset_source_nets]
+set gates      [dict create]
+for {set level 0} {$level < 4} {incr level} {
+  set found [dict create]
+  dict for {net_id stages} $reset_nets {
+    foreach iterm [[odb::dbNet_getNet $block $net_id] getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [regexp {__s?df|__dlx|__sdlclkp} [[$inst getMaster] getName]]
+          || [[$inst getMaster] isBlock] || [dict exists $gates $inst]} {
+        continue
+      }
+      set output [single_output $inst]
+      if {$output eq "" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set behind {}
+      set only_reset 1
+      foreach term [$inst getITerms] {
+        if {![$term isInputSignal] || [$term getNet] eq "NULL" || [[$term getNet] getSigType] ne "SIGNAL"} {
+          continue
+        }
+        if {![dict exists $reset_nets [[$term getNet] getId]]} {
+          set only_reset 0
+          break
+        }
+        lappend behind {*}[dict get $reset_nets [[$term getNet] getId]]
+      }
+      if {$only_reset} {
+        dict set found $inst [lsort -unique $behind]
+      }
+    }
+  }
+  if {[dict size $found] == 0} {
+    break
+  }
+  dict for {inst behind} $found {
+    dict set gates $inst $behind
+    dict set reset_nets [[[single_output $inst] getNet] getId] $behind
+  }
+}
+
+# Gates that distribute a reset, split by the die's four lane columns, each
+# part at the centre of its loads. The part of the column with the most
+# loads keeps the gate; every other gets a copy of the gate on the same
+# inputs.
+set reset_spread 50.0
+set reset_moved  0
+set reset_clones 0
+set stage_goals  [dict create]
+set core_box     [$block getCoreArea]
+set column_width [expr {([$core_box xMax] - [$core_box xMin]) / 4.0}]
+dict for {inst behind} $gates {
+  set net [[single_output $inst] getNet]
+  set columns [dict create]
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set column [expr {min(3, int(([lindex [[$iterm getInst] getLocation] 0] - [$core_box xMin]) / $column_width))}]
+      dict lappend columns $column $iterm
+      incr count
+    }
+  }
+  if {[llength $behind] == 0 || $count < 8 || [spread_of $behind] > $reset_spread * $dbu
+      || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  set parts [lsort -integer -decreasing -stride 2 -index 1 [concat {*}[lmap {column iterms} $columns {
+    list $column [llength $iterms]}]]]
+  set keep [lindex $parts 0]
+  set kept [dict get $columns $keep]
+  foreach {column size} [lrange $parts 2 end] {
+    set name  "[$inst getName]_reset_clone_$column"
+    set clone [odb::dbInst_create $block [$inst getMaster] $name]
+    foreach term [$inst getITerms] {
+      if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+        [$clone findITerm [[$term getMTerm] getName]] connect [$term getNet]
+      }
+    }
+    set clone_net [odb::dbNet_create $block ${name}_net]
+    [$clone findITerm [[[single_output $inst] getMTerm] getName]] connect $clone_net
+    foreach iterm [dict get $columns $column] {
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    lassign [centre_of [lmap iterm [dict get $columns $column] {$iterm getInst}]] x y
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    puts [format "place: reset %s (%s) for %d loads in column %d at (%.1f, %.1f)" $name \
+      [[$inst getMaster] getName] $size $column [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    incr reset_clones
+    foreach stage $behind {
+      dict lappend stage_goals $stage [list $x $y]
+    }
+  }
+  lassign [centre_of [lmap iterm $kept {$iterm getInst}]] x y
+  move_to $inst $x $y
+  incr reset_moved
+  foreach stage $behind {
+    dict lappend stage_goals $stage [list $x $y]
+  }
+}
+puts "place: $reset_clones copies of reset gates for the other lane columns of their loads"
+
+# The regional copies of a retimed synchronizer follow to the mean of their
+# gates' centres. The other synchronizers stay where they are: the clk_fe
+# ones beside the clk_fe pin, where global placement set them, and the
+# clk_cfg one among the few clk_cfg registers, whose tree it would stretch.
+dict for {stage goals} $stage_goals {
+  if {[$stage getPlacementStatus] ne "PLACED" || ![regexp {\.g_retimed\.stage3_reg$} [$stage getName]]} {
+    continue
+  }
+  set x [expr {[tcl::mathop::+ 0 {*}[lmap goal $goals {lindex $goal 0}]] / [llength $goals]}]
+  set y [expr {[tcl::mathop::+ 0 {*}[lmap goal $goals {lindex $goal 1}]] / [llength $goals]}]
+  move_to $stage $x $y
+  incr reset_moved
+}
+
+# The other reset gates beside the stages behind them
+dict for {inst behind} $gates {
+  if {[llength $behind] == 0 || [spread_of $behind] > $reset_spread * $dbu || [$inst getPlacementStatus] ne "PLACED"
+      || [dict exists $stage_goals $inst]} {
+    continue
+  }
+  set loads 0
+  foreach iterm [[[single_output $inst] getNet] getITerms] {
+    incr loads [$iterm isInputSignal]
+  }
+  if {$loads >= 8} {
+    continue
+  }
+  set x [expr {[tcl::mathop::+ 0 {*}[lmap stage $behind {lindex [$stage getLocation] 0}]] / [llength $behind]}]
+  set y [expr {[tcl::mathop::+ 0 {*}[lmap stage $behind {lindex [$stage getLocation] 1}]] / [llength $behind]}]
+  move_to $inst $x $y
+  incr reset_moved
+}
+# A gate behind no stage takes a reset pin straight to the copies' gates in
+# scan shift, and stands beside that pin, so that the pin reaches each copy's
+# gate on the shortest way.
+set pin_gates {}
+dict for {inst behind} $gates {
+  if {[llength $behind] > 0 || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  set pins {}
+  foreach term [$inst getITerms] {
+    if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+      foreach bterm [[$term getNet] getBTerms] {
+        if {[string match rst_* [$bterm getName]]} {
+          lappend pins $bterm
+        }
+      }
+    }
+  }
+  if {[llength $pins] != 1} {
+    continue
+  }
+  set box  [lindex [[lindex [[lindex $pins 0] getBPins] 0] getBoxes] 0]
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax] - 10 * $dbu, ([$box xMin] + [$box xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - 3 * $dbu, ([$box yMin] + [$box yMax]) / 2))}]
+  move_to $inst $x $y
+  incr reset_moved
+  lappend pin_gates $inst
+}
+puts "place: $reset_moved reset gates and stages moved, of [dict size $gates] reset gates found"
+
+# Each load of such a gate gets a buffer of its own beside the gate, so that
+# the way to each copy is a net of its own, buffered along its own line. As
+# one net, the pin's bypass reached copy 4's gate through a Steiner branch
+# that rose 470 um past it and came back (trial 041a: 4.6 ns from the pin to
+# the gate, -0.42 ns in scan shift at the clock-tree estimate).
+set star_buffers 0
+foreach gate $pin_gates {
+  lassign [$gate getLocation] x y
+  set net [[single_output $gate] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 \
+      -load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name reset_branch
+    incr star_buffers
+  }
+}
+puts "place: $star_buffers reset branch buffers beside the reset pins' bypass gates"
+
+
+# ==============================================================================
 # Repair and legalization
 # ==============================================================================
 
