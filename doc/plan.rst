@@ -251,12 +251,11 @@ the reset can be controlled in test.
 
 In scan shift a reset pin reaches its registers through the bypass gate and
 the gate of each reset copy, in the same cycle, so the placement shortens
-that way (section 7). The bypass gate of each pin stands beside the pin,
-with a buffer of its own for each gate that it drives. Each gate that
-distributes a reset is split by the die's four lane columns: every column
-with loads of the gate has its own copy of the gate, at the centre of those
-loads, and each regional copy of the clk_core synchronizer stands at the mean
-of its gates' places.
+that way. The bypass gate of each pin stands beside the pin, with a buffer
+of its own for each gate that it drives. Each gate that distributes a reset
+to 16 registers or more stands at the centre of its loads, and each
+regional copy of the clk_core synchronizer stands at the mean of its gates'
+places; the other reset gates stand beside their synchronizers.
 
 Each domain can be reset alone while the others run. The outcome at the ports
 and registers is specified in the Interface Specification, section 5.5. No

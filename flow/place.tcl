@@ -27,16 +27,18 @@ check_constrained
 # one end: in run 040, copy 4 of the clk_core synchronizer and its bypass
 # gate stood at x 727 and 1916 um, the sequencer's loads spread from x 18 to
 # 2621 um, and rst_core_n reached lane 0 at x 340 um through 36 repeaters in
-# scan shift (-0.415 ns at ss). A gate that drives 8 loads or more is split
-# by the lane columns of its loads, so that the reset pin reaches each
-# column's loads through a gate among them (on trial 041b's tree, one gate
-# for rst_fe_n's copy in all four lanes left +0.09 ns in scan shift at the
-# estimate, through 950 um from lane 2 back to lane 0). The free regional
-# copies behind such gates follow to the mean of their centres; the smaller
-# reset gates then stand beside the stages behind them. A gate behind no
-# stage (the bypass of the pins alone), or behind stages more than 50 um
-# apart (a lane's clk_core reset merged with a copy of the clk_fe reset),
-# stays where the placer put it.
+# scan shift (-0.415 ns at ss). A gate that drives 16 loads or more moves to
+# the centre of its loads' box, and the free regional copies behind it
+# follow to the mean of those centres; the smaller reset gates then stand
+# beside the stages behind them. Splitting such gates by lane column, each
+# copy at its column's loads (trial 041c), lengthened the functional paths
+# from the synchronizers that stay where they are to the copies: -0.87 ns
+# and TNS -36.90 ns at the global-route estimate, against -0.68 ns and
+# -20.97 ns here (041b), with scan shift at +0.03 against +0.09 ns at the
+# clock-tree estimate. A gate behind no stage (the bypass of the pins
+# alone), or behind stages more than 50 um apart (a lane's clk_core reset
+# merged with a copy of the clk_fe reset), stays where the placer put it,
+# until the bypass gates go beside their pins below.
 proc reset_source_nets {} {
   global block
   set sources [dict create]
@@ -136,67 +138,28 @@ for {set level 0} {$level < 4} {incr level} {
   }
 }
 
-# Gates that distribute a reset, split by the die's four lane columns, each
-# part at the centre of its loads. The part of the column with the most
-# loads keeps the gate; every other gets a copy of the gate on the same
-# inputs.
+# Gates that distribute a reset, at the centre of their loads
 set reset_spread 50.0
 set reset_moved  0
-set reset_clones 0
 set stage_goals  [dict create]
-set core_box     [$block getCoreArea]
-set column_width [expr {([$core_box xMax] - [$core_box xMin]) / 4.0}]
 dict for {inst behind} $gates {
-  set net [[single_output $inst] getNet]
-  set columns [dict create]
-  set count 0
-  foreach iterm [$net getITerms] {
+  set loads {}
+  foreach iterm [[[single_output $inst] getNet] getITerms] {
     if {[$iterm isInputSignal]} {
-      set column [expr {min(3, int(([lindex [[$iterm getInst] getLocation] 0] - [$core_box xMin]) / $column_width))}]
-      dict lappend columns $column $iterm
-      incr count
+      lappend loads [$iterm getInst]
     }
   }
-  if {[llength $behind] == 0 || $count < 8 || [spread_of $behind] > $reset_spread * $dbu
+  if {[llength $behind] == 0 || [llength $loads] < 16 || [spread_of $behind] > $reset_spread * $dbu
       || [$inst getPlacementStatus] ne "PLACED"} {
     continue
   }
-  set parts [lsort -integer -decreasing -stride 2 -index 1 [concat {*}[lmap {column iterms} $columns {
-    list $column [llength $iterms]}]]]
-  set keep [lindex $parts 0]
-  set kept [dict get $columns $keep]
-  foreach {column size} [lrange $parts 2 end] {
-    set name  "[$inst getName]_reset_clone_$column"
-    set clone [odb::dbInst_create $block [$inst getMaster] $name]
-    foreach term [$inst getITerms] {
-      if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
-        [$clone findITerm [[$term getMTerm] getName]] connect [$term getNet]
-      }
-    }
-    set clone_net [odb::dbNet_create $block ${name}_net]
-    [$clone findITerm [[[single_output $inst] getMTerm] getName]] connect $clone_net
-    foreach iterm [dict get $columns $column] {
-      $iterm disconnect
-      $iterm connect $clone_net
-    }
-    lassign [centre_of [lmap iterm [dict get $columns $column] {$iterm getInst}]] x y
-    $clone setLocation $x $y
-    $clone setPlacementStatus PLACED
-    puts [format "place: reset %s (%s) for %d loads in column %d at (%.1f, %.1f)" $name \
-      [[$inst getMaster] getName] $size $column [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-    incr reset_clones
-    foreach stage $behind {
-      dict lappend stage_goals $stage [list $x $y]
-    }
-  }
-  lassign [centre_of [lmap iterm $kept {$iterm getInst}]] x y
+  lassign [centre_of $loads] x y
   move_to $inst $x $y
   incr reset_moved
   foreach stage $behind {
     dict lappend stage_goals $stage [list $x $y]
   }
 }
-puts "place: $reset_clones copies of reset gates for the other lane columns of their loads"
 
 # The regional copies of a retimed synchronizer follow to the mean of their
 # gates' centres. The other synchronizers stay where they are: the clk_fe
@@ -222,7 +185,7 @@ dict for {inst behind} $gates {
   foreach iterm [[[single_output $inst] getNet] getITerms] {
     incr loads [$iterm isInputSignal]
   }
-  if {$loads >= 8} {
+  if {$loads >= 16} {
     continue
   }
   set x [expr {[tcl::mathop::+ 0 {*}[lmap stage $behind {lindex [$stage getLocation] 0}]] / [llength $behind]}]
