@@ -14,12 +14,13 @@ RCX_FILES   := $(foreach corner,min nom max,$(PDK_ROOT)/sky130A/libs.tech/openla
 
 export LIB_FAST LIB_TYPICAL SDC_SHIFT RCX_RULES
 
-.PHONY: cts route eco eco2 finish gds clock-report hold-report
+.PHONY: cts route eco eco2 eco3 finish gds clock-report hold-report
 
 cts:    $(BUILD)/cts.odb
 route:  $(BUILD)/route.odb
 eco:    $(BUILD)/eco.odb
 eco2:   $(BUILD)/eco2.odb
+eco3:   $(BUILD)/eco3.odb
 finish: $(BUILD)/final.odb
 gds:    $(BUILD)/final.gds
 
@@ -69,8 +70,19 @@ $(BUILD)/eco2.stamp: FORCE $(BUILD)/eco.odb
 $(BUILD)/eco2.odb: $(BUILD)/eco2.stamp
 	STAGE_DIR=$(BUILD) SDC=$(SDC) ECO_PASS=2 $(TIMED) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/eco2.log
 
-$(BUILD)/finish.stamp: FORCE $(BUILD)/eco2.odb
-	@$(STAMP) $@ flow/finish.tcl flow/checks.tcl $(BUILD)/eco2.odb $(SDC) $(LIB_SLOW) $(LIB_TYPICAL) $(LIB_FAST) \
+# The third pass takes the last violations on eco2.odb and its SPEF, with
+# the repeaters of delay cells left to its setup repair (ECO_PASS=3).
+$(BUILD)/eco3.stamp: FORCE $(BUILD)/eco2.odb
+	@$(STAMP) $@ flow/eco.tcl flow/checks.tcl $(BUILD)/eco2.odb $(BUILD)/eco2.ss_100C_1v60.spef $(BUILD)/eco2.tt_025C_1v80.spef \
+	  $(BUILD)/eco2.ff_n40C_1v95.spef $(SDC) $(SDC_SHIFT) $(LIB_SLOW) $(LIB_TYPICAL) \
+	  $(LIB_FAST) $(MACRO_LIBS) $(RCX_FILES) --set SIGNAL_LAYERS=$(SIGNAL_LAYERS) --set ROUTE_CLOCK_LAYERS=$(ROUTE_CLOCK_LAYERS) \
+	  --set THREADS=$(THREADS) --set ECO_EDITS=$(ECO_EDITS) --set ROUTE_ANTENNA_ROUNDS=$(ROUTE_ANTENNA_ROUNDS) --set ROUTE_DR_ROUNDS=$(ROUTE_DR_ROUNDS)
+
+$(BUILD)/eco3.odb: $(BUILD)/eco3.stamp
+	STAGE_DIR=$(BUILD) SDC=$(SDC) ECO_PASS=3 $(TIMED) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/eco3.log
+
+$(BUILD)/finish.stamp: FORCE $(BUILD)/eco3.odb
+	@$(STAMP) $@ flow/finish.tcl flow/checks.tcl $(BUILD)/eco3.odb $(SDC) $(LIB_SLOW) $(LIB_TYPICAL) $(LIB_FAST) \
 	  $(MACRO_LIBS) $(RCX_FILES) --set THREADS=$(THREADS)
 
 $(BUILD)/final.odb: $(BUILD)/finish.stamp

@@ -13,14 +13,20 @@ source [file join [file dirname [info script]] checks.tcl]
 # nets that it creates, and its reroute then moves slew and hold (run 036:
 # slew 1,095 pins before the first pass and 373 after it at ss, its repair
 # reporting none left; hold +0.05 ns at the repair and -0.035 ns at ff after
-# the reroute). The second pass neither removes hold buffers nor splits
+# the reroute). The later passes neither remove hold buffers nor split
 # clock leaves.
+#
+# The third pass (ECO_PASS=3) takes eco2.odb to eco3.odb for the last
+# violations. It repairs as the second does, except that the setup repair
+# may also resize the repeaters that the electrical repairs of every stage
+# built from delay cells, and uses no delay cell itself (below, at the
+# setup repair).
 set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
-if {$pass ni {1 2}} {
-  error "ECO_PASS is $pass, not 1 or 2"
+if {$pass ni {1 2 3}} {
+  error "ECO_PASS is $pass, not 1, 2 or 3"
 }
-set source [expr {$pass == 1 ? "route" : "eco"}]
-set target [expr {$pass == 1 ? "eco" : "eco2"}]
+set source [lindex {route eco eco2} [expr {$pass - 1}]]
+set target [lindex {eco eco2 eco3} [expr {$pass - 1}]]
 puts "eco: pass $pass, $source.odb to $target.odb"
 
 set_thread_count $::env(THREADS)
@@ -65,7 +71,7 @@ proc extract_corners {prefix} {
 set phase [expr {[info exists ::env(ECO_PHASE)] ? $::env(ECO_PHASE) : "edit"}]
 if {$phase eq "extract"} {
   if {$pass != 1} {
-    error "the second pass reads the first pass's SPEF and extracts nothing first"
+    error "a later pass reads the SPEF of the pass before it and extracts nothing first"
   }
   extract_corners $stage_dir/route
   step_done "extraction"
@@ -303,7 +309,7 @@ proc pin_arrival {pin} {
   list [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]
 }
 
-# Only the first pass removes hold buffers; the second reads none.
+# Only the first pass removes hold buffers; the later ones read none.
 set chains [dict create]
 foreach inst [expr {$pass == 1 ? [$block getInsts] : {}}] {
   if {![hold_buffer $inst]} {
@@ -483,7 +489,7 @@ set leaf_copies  0
 set leaves_moved 0
 set diodes_moved 0
 set moved_clock_cells [dict create]
-# Only the first pass splits leaves; the second reads none.
+# Only the first pass splits leaves; the later ones read none.
 foreach net [expr {$pass == 1 ? [$block getNets] : {}}] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -805,6 +811,12 @@ step_done "port registers"
 # ECO, -0.899 ns after). The hold repair after it may still use any size.
 set weak_repeaters {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2}
 set_dont_use $weak_repeaters
+# The third pass builds no repeater of a delay cell either (see the setup
+# repair below).
+set delay_cells {sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal* sky130_fd_sc_hd__clkdlybuf4s*}
+if {$pass == 3} {
+  set_dont_use $delay_cells
+}
 repair_design -slew_margin 5 -cap_margin 5
 step_done "repair design"
 
@@ -816,16 +828,37 @@ step_done "repair design"
 # kept out of its reach for the setup repair. On run 020's global-route
 # estimate this repair left -0.73 ns and TNS -1.08 ns, where the same repair
 # without buffer removal left -0.96 ns and -6.41 ns.
+#
+# The electrical repairs of every stage also build long-wire and slew
+# repeaters (wire*, load_slew*, max_cap*) from delay cells, and in the first
+# two passes these count as hold cells here and stay as they are. In run
+# 042, after the second pass, wire17986 (dlymetal6s2s_1, 0.59 ns at ss) sat
+# on the last failing path, rst_fe_n to u_lane0.discard_q[2] in scan shift
+# (-0.077 ns). The third pass keeps only the hold repair's own cells and the
+# delay cells that no repair named as a repeater, and puts every delay cell
+# out of the setup repair's choice.
+set repeater_names {^(wire|load_slew|max_cap)[0-9]+$}
 set kept_hold_cells {}
+set freed_repeaters 0
 foreach inst [$block getInsts] {
-  if {([regexp {^hold[0-9]+$} [$inst getName]] || [regexp {__(dlygate|dlymetal)} [[$inst getMaster] getName]])
-      && ![$inst isDoNotTouch]} {
+  set delay_cell [regexp {__(dlygate|dlymetal)} [[$inst getMaster] getName]]
+  if {$pass == 3 && $delay_cell && [regexp $repeater_names [$inst getName]]} {
+    incr freed_repeaters
+    continue
+  }
+  if {([regexp {^hold[0-9]+$} [$inst getName]] || $delay_cell) && ![$inst isDoNotTouch]} {
     $inst setDoNotTouch 1
     lappend kept_hold_cells $inst
   }
 }
+if {$pass == 3} {
+  puts "eco: $freed_repeaters repeaters of delay cells left to the setup repair"
+}
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 6 \
   -skip_pin_swap -skip_gate_cloning
+if {$pass == 3} {
+  unset_dont_use $delay_cells
+}
 foreach inst $kept_hold_cells {
   $inst setDoNotTouch 0
 }

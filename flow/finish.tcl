@@ -6,7 +6,7 @@
 source [file join [file dirname [info script]] checks.tcl]
 
 set_thread_count $::env(THREADS)
-read_db $::env(STAGE_DIR)/eco2.odb
+read_db $::env(STAGE_DIR)/eco3.odb
 
 set stage_dir  $::env(STAGE_DIR)
 set report_dir $stage_dir/reports
