@@ -629,7 +629,7 @@ set port_cells {
 # Registers reached from the input ports matching PATTERNS through logic
 # alone, on any input but the scan pins, and registers that reach the output
 # ports through logic alone
-proc port_registers {patterns} {
+proc port_registers {patterns {scan_pins 0}} {
   set registers [dict create]
   set seen [dict create]
   foreach bterm [$::block getBTerms] {
@@ -657,7 +657,7 @@ proc port_registers {patterns} {
         set register [regexp {__s?df} $master]
         if {$direction eq "INPUT" && [$iterm isInputSignal]} {
           if {$register} {
-            if {[[$iterm getMTerm] getName] ni {SCD SCE}} {
+            if {$scan_pins || [[$iterm getMTerm] getName] ni {SCD SCE}} {
               dict set registers [$inst getName] 1
             }
             continue
@@ -686,9 +686,12 @@ proc port_registers {patterns} {
 
 # Latest rising arrival of CLOCK at PIN in the port scene, or "" where the
 # pin takes another clock
-proc scene_arrival {pin clock} {
+proc scene_arrival {pin clock {scene ""}} {
+  if {$scene eq ""} {
+    set scene $::port_scene
+  }
   utl::redirectStringBegin
-  report_arrival -scene $::port_scene $pin
+  report_arrival -scene $scene $pin
   set log [utl::redirectStringEnd]
   if {[regexp "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $log -> arrival]} {
     return $arrival
@@ -701,23 +704,67 @@ proc scene_arrival {pin clock} {
 
 set port_pads 0
 set port_registers_early 0
-if {$pass == 1} {
+# Mean arrival of CLOCK in SCENE over the registers that it clocks on one
+# of the clock pins TERMS, and their count
+proc clock_mean {clock scene {terms CLK}} {
   set total 0.0
   set count 0
-  foreach inst [$block getInsts] {
-    if {![regexp {__s?df} [[$inst getMaster] getName]] || [$inst findITerm CLK] eq "NULL"} {
+  foreach inst [$::block getInsts] {
+    if {![regexp {__s?df} [[$inst getMaster] getName]]} {
       continue
     }
-    set arrival [scene_arrival [get_pins [$inst getName]/CLK] clk_core]
+    set term [expr {[$inst findITerm CLK] ne "NULL" ? "CLK" : "CLK_N"}]
+    if {$term ni $terms} {
+      continue
+    }
+    set arrival [scene_arrival [get_pins [$inst getName]/$term] $clock $scene]
     if {$arrival ne ""} {
       set total [expr {$total + $arrival}]
       incr count
     }
   }
   if {$count == 0} {
-    error "no clk_core register in $port_scene"
+    error "no $clock register in $scene"
   }
-  set clock_mean [expr {$total / $count}]
+  return [list [expr {$total / $count}] $count]
+}
+
+# The cell of the list that brings the mean arrival of PINS closest to
+# TARGET ns from MEAN, among those that keep the pins within SLEW_LIMIT ns at
+# tt when one is given. Returns the cell, the offset and the worst slew.
+proc choose_pad_cell {pad pins mean target slew_limit cells} {
+  set best ""
+  foreach cell $cells {
+    $pad swapMaster [[ord::get_db] findMaster $cell]
+    set sum 0.0
+    set slew 0.0
+    foreach pin $pins {
+      set arrival [scene_arrival $pin clk_core]
+      if {$arrival eq ""} {
+        error "[get_full_name $pin] lost clk_core behind [$pad getName]"
+      }
+      set sum [expr {$sum + $arrival}]
+      if {$slew_limit ne ""} {
+        set slew [expr {max($slew, [typical_slew [get_full_name $pin]])}]
+      }
+    }
+    set offset [expr {$sum / [llength $pins] - $mean}]
+    set within [expr {$slew_limit eq "" || $slew <= $slew_limit}]
+    if {$best eq "" || ($within && !$best_within)
+        || ($within == $best_within && ($within ? abs($offset - $target) < abs($best_offset - $target)
+                                                : $slew < $best_slew))} {
+      set best $cell
+      set best_offset $offset
+      set best_slew $slew
+      set best_within $within
+    }
+  }
+  $pad swapMaster [[ord::get_db] findMaster $best]
+  return [list $best $best_offset $best_slew]
+}
+
+if {$pass == 1} {
+  lassign [clock_mean clk_core $port_scene] clock_mean count
 
   set port_list [port_registers {sq_* dma_*}]
   set early [dict create]
@@ -772,30 +819,118 @@ if {$pass == 1} {
     $pad setPlacementStatus PLACED
     incr diodes_moved [diodes_follow $net $all_sinks]
 
-    set best ""
-    foreach cell $port_cells {
-      $pad swapMaster [[ord::get_db] findMaster $cell]
-      set sum 0.0
-      foreach pin $pins {
-        set arrival [scene_arrival $pin clk_core]
-        if {$arrival eq ""} {
-          error "[get_full_name $pin] lost clk_core behind $name"
-        }
-        set sum [expr {$sum + $arrival}]
-      }
-      set offset [expr {$sum / [llength $pins] - $clock_mean}]
-      if {$best eq "" || abs($offset + $port_target) < abs($best_offset + $port_target)} {
-        set best $cell
-        set best_offset $offset
-      }
-    }
-    $pad swapMaster [[ord::get_db] findMaster $best]
+    lassign [choose_pad_cell $pad $pins $clock_mean [expr {-$port_target}] "" $port_cells] best best_offset
     puts [format "eco: %s (%s) for %d port registers on %s, %.3f ns from the mean" $name $best \
       [llength $pins] [$net getName] $best_offset]
   }
 }
 puts "eco: $port_pads delay stages for $port_registers_early early clk_core port registers"
 step_done "port registers"
+
+# The first pass chooses each delay stage on its delay alone, before the
+# stage is routed. In run 042 the chosen clkbuf_2 and clkdlybuf4s cells
+# drove their registers with up to 277.45 ps of slew at tt after extraction
+# (40 of 139 port registers over the 150 ps limit, worst
+# u_burst_seq.pin_data_q[6]). The third pass chooses each stage's cell
+# again on the extracted route, from the same list with clkbuf_8 and
+# clkbuf_16 added, among the cells that keep its registers within 120 ps at
+# tt, as the leaf split does, or else the one with the least slew.
+if {$pass == 3} {
+  lassign [clock_mean clk_core $port_scene] clock_mean count
+  set repicked 0
+  foreach pad [$block getInsts] {
+    if {![string match clock_port_pad_* [$pad getName]]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [[[$pad findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [regexp {__s?df} [[[$iterm getInst] getMaster] getName]]} {
+        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    set before [[$pad getMaster] getName]
+    lassign [choose_pad_cell $pad $pins $clock_mean [expr {-$port_target}] $leaf_slew_limit \
+      [concat $port_cells sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16]] best offset slew
+    puts [format "eco: %s from %s to %s for %d port registers, %.3f ns from the mean, %.1f ps at tt" \
+      [$pad getName] [regsub {^sky130_fd_sc_hd__} $before ""] [regsub {^sky130_fd_sc_hd__} $best ""] \
+      [llength $pins] $offset [expr {$slew * 1000}]]
+    incr repicked [expr {$before ne $best}]
+  }
+  puts "eco: $repicked port-register stages take another cell"
+  step_done "port stages against slew"
+}
+
+# ==============================================================================
+# scan_clk at the clk_fe root
+# ==============================================================================
+
+# In scan shift every tree takes scan_clk through its root mux, and
+# sign-off holds the registers on the scan inputs, the chains' heads, within
+# 3% of scan_clk's 40 ns period, 1.2 ns, of the mean arrival of all its
+# registers, which the clk_core tree sets. Chains start with the falling-edge clk_fe capture
+# registers, and clk_fe's tree is the shortest of the three: in run 042,
+# with clk_fe's trunks at its mux, u_lane2.u_capture.data_q[55] at the head
+# of a chain took scan_clk at 4.366 ns against a mean of 5.655 ns at ss
+# (1.289 ns). The third pass puts a delay stage between scan_clk and the
+# clk_fe mux's scan input when a scan port register is more than 1.0 ns
+# from the mean, with the cell that brings the farthest closest to the
+# mean. It acts in scan shift alone: in the functional mode the mux takes
+# clk_fe.
+set scan_scene  ss_100C_1v60_shift
+set scan_margin 1.0
+proc scan_port_offset {registers} {
+  lassign [clock_mean scan_clk $::scan_scene {CLK CLK_N}] mean count
+  set worst 0.0
+  foreach name $registers {
+    set inst [$::block findInst $name]
+    set term [expr {[$inst findITerm CLK] ne "NULL" ? "CLK" : "CLK_N"}]
+    set arrival [scene_arrival [get_pins $name/$term] scan_clk $::scan_scene]
+    if {$arrival eq ""} {
+      error "$name takes no scan_clk in $::scan_scene"
+    }
+    if {abs($arrival - $mean) > abs($worst)} {
+      set worst [expr {$arrival - $mean}]
+    }
+  }
+  return [list $worst $mean]
+}
+if {$pass == 3} {
+  set scan_registers [port_registers {scan_in*} 1]
+  lassign [scan_port_offset $scan_registers] worst mean
+  puts [format "eco: %d scan port registers, farthest %.3f ns from scan_clk's mean %.3f ns at ss" \
+    [llength $scan_registers] $worst $mean]
+  if {abs($worst) > $scan_margin} {
+    set mux [$block findInst u_clk_fe_mux.u_cell]
+    if {$mux eq "NULL"} {
+      error "no u_clk_fe_mux.u_cell"
+    }
+    set scan_input [[$mux findITerm A1] getNet]
+    set stage [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $port_cells 0]] scan_clk_fe_stage]
+    set stage_net [odb::dbNet_create $block scan_clk_fe_stage_net]
+    $stage_net setSigType CLOCK
+    [$stage findITerm A] connect $scan_input
+    [$stage findITerm X] connect $stage_net
+    [$mux findITerm A1] disconnect
+    [$mux findITerm A1] connect $stage_net
+    lassign [$mux getLocation] x y
+    $stage setLocation [expr {$x - [[$stage getMaster] getWidth]}] $y
+    $stage setPlacementStatus PLACED
+    set best ""
+    foreach cell $port_cells {
+      $stage swapMaster [[ord::get_db] findMaster $cell]
+      lassign [scan_port_offset $scan_registers] offset mean
+      puts [format "eco: scan_clk stage of %s, farthest scan port register %.3f ns from the mean" $cell $offset]
+      if {$best eq "" || abs($offset) < abs($best_offset)} {
+        set best $cell
+        set best_offset $offset
+      }
+    }
+    $stage swapMaster [[ord::get_db] findMaster $best]
+    puts [format "eco: scan_clk reaches the clk_fe mux through %s, farthest scan port register %.3f ns from the mean" \
+      $best $best_offset]
+  }
+  step_done "scan_clk at the clk_fe root"
+}
 
 # ==============================================================================
 # Repair
