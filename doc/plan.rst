@@ -640,7 +640,11 @@ that launches into its chip select. After routing, the
 port registers of clk_core that reach the extracted route more than 0.25 ns
 before the clock's mean arrival at ss take a delay stage per leaf net, chosen
 to bring them within about 0.1 ns of the mean, since sign-off holds them
-within 0.5 ns of it.
+within 0.5 ns of it; the ECO's last pass chooses each stage's cell again on
+the extracted route so that its registers stay within 120 ps of slew at
+tt. In scan shift, scan_clk reaches the clk_fe mux through a delay stage
+when the chains' heads, on clk_fe, sit more than 1.0 ns before scan_clk's
+mean arrival.
 
 The clock-tree stage estimates clock wires at 0.6 ohm/um and 0.18 fF/um,
 between the routed trunk and leaf figures of run 012, and at that estimate

@@ -4,9 +4,9 @@
 .. port-register stages and the stitch's domain ends
 .. ----------------------------------------------------------------------------
 
-=====================================================================
+======================================================================
 Trials 041a to 041c: the causes of run 040's failures, to global route
-=====================================================================
+======================================================================
 
 1. Causes read in run 040
 =========================
@@ -47,8 +47,12 @@ sign-off reports for the paths.
 2. Trials
 =========
 
-Each trial ran ``make route ROUTE_GLOBAL_ONLY=1`` in a checkout of its
-commit, in a build folder of its own. 041a started from a copy of run
+Each trial ran ``make route ROUTE_GLOBAL_ONLY=1`` in a working checkout
+whose flow differed from the landed commits only as described here, in a
+build folder of its own. In 041a the tree stage also had a step for the
+port registers at its own estimate, which found none more than 0.15 ns
+early (139 port registers, mean of 14,402 registers 5.673 ns), so that step
+went to the ECO instead (section 3). 041a started from a copy of run
 040's build folder, so synthesis, floorplan, grid and scan insertion were
 run 040's, and ran global placement again (the drain registers), at eight
 threads. 041b started from 041a's stitched database, at six threads. 041c
@@ -80,8 +84,11 @@ func setup after the tree stage's repair    -0.01 ns    -0.05 ns  -0.05 ns  +0.0
 shift setup before the tree stage's repair  -1.39 ns    -3.13 ns  -0.47 ns  -0.96 ns
 shift setup after it                        -0.17 ns    -0.42 ns  +0.09 ns  +0.05 ns
 shift setup after scan-shift hold repair    -0.19 ns    -0.42 ns  +0.09 ns  +0.03 ns
-global route after repair, func setup       -0.70 ns    -0.73 ns  -0.80 ns  -0.88 ns
-global route after repair, func TNS         -22.13 ns   -16.51 ns -20.28 ns -30.65 ns
+global route, first repair, func setup      -0.70 ns    -0.73 ns  -0.80 ns  -0.88 ns
+global route, first repair, func TNS        -22.13 ns   -16.51 ns -20.28 ns -30.65 ns
+global route estimate repair, func setup    -0.66 ns    -0.81 ns  -0.68 ns  -0.87 ns
+global route estimate repair, func TNS      -11.38 ns   -19.48 ns -20.97 ns -36.90 ns
+cells added by the estimate repair          --          360       399       447
 overflow after repair                       0           0         0         0
 =========================================== =========== ========= ========= =========
 
@@ -93,11 +100,21 @@ ran from the clk_fe reset's copy gate in lane 2's column back through 950
 um to lane 0. With the column copies of 041c the worst shift path is the
 direct line from the pin at the south-west corner to lane 3's copy, 3.6 ns,
 and then 8 ns in lane 3's own logic. The dma_rec_ready path left the
-violators of every trial. The worst func paths at global route are
-``u_summary.g_channel[3].low_die_q[0]`` into the channel's over-threshold
-comparators (a chain of ten clkbuf_2 repeaters and a ten-stage comparison,
--0.73 to -0.88 ns), the clk_fe reset's copy into lane 1's context gates
-(041c, -0.75 ns) and the lanes' C4 tags into their counters (-0.69 ns).
+violators of every trial. The route stage repairs twice, once at global
+route and once more on the global-route estimate; the table gives both.
+After the second, the worst func paths of 041b are lane 3's C4 tag into
+its compressor and counters (-0.68 ns), the clk_fe reset's copy on
+clk_core (``u_rst_fe_on_core.stage2``, which stays in place) into lane 0's
+discard count (-0.67 ns) and ``u_summary.g_channel[3].low_die_q[0]`` into
+the channel's over-threshold comparators (a chain of ten clkbuf_2
+repeaters and a ten-stage comparison, -0.62 ns). 041c's column copies
+lengthened the paths from ``u_rst_fe_on_core.stage2`` to them (into lane
+1's context gates, -0.85 ns), since the stage stays where it is, and gave
+the worst figures of the three at global route with no gain in shift.
+
+Run 041 (commit 1f9010e) takes 041c's flow through the whole flow; run 042
+(commit ef164c4) takes 041b's reset placement, the same flow otherwise,
+beside it. Both are in runs.csv.
 
 3. The ECO's port-register step on run 040's route
 ==================================================
@@ -123,5 +140,3 @@ u_rst_core_on_fe.stage1_reg drives scan_lockup_2_0 in chain 2``, 8 items,
 1 failed; the script before it passed 7 of 7) and passes 8 of 8 on the new
 stitch.
 
-Run 041 takes 041c's flow and the ECO step through the whole flow
-(runs.csv).

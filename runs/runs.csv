@@ -67,3 +67,10 @@ ci-54a14b5,54a14b5,make ci on a clean clone (function sign-off with coverage and
 039-full-run,bff73b9,sign-off (make signoff from an empty build folder),-1.277,-61.66,-0.009,0,0,983910,40140,"SIGNOFF FAIL 25 passed; clocks failed (clock-pin slew at tt 159.08 ps, 31 pins over, no pending row); slack (setup func -1.277 ns, 143 endpoints, burst-queue entry-gate enables; shift -0.299 ns; hold ff -0.009 ns), electrical (slew 247/34/9 pins at ss/tt/ff, none over capacitance) and record open; routing, antenna, DRC, LVS, parasitics, power, IR clean; RTL mends of bff73b9 on run 038's flow; own scripts 6 of 8 (clock report: clk_core 7.527 ns, 2.700 ns at ss; hold report -0.009 ns at ff); cells are the command's synth_cells; eight threads, 23:50 to 01:55 UTC, trial 040a and run 040 beside it (runs/039-full-run.rst)"
 040a-queue-gate-enable,e14adbe,"global route (branch queue-gate-enable, ROUTE_GLOBAL_ONLY=1)",-0.66,-11.38,-0.26,0,,,40276,"burst-queue entry gates load on every fetch return for their channel, the write pointer moves only on a kept one: placement -0.27 to -0.07 ns (TNS -1.79 to -0.45), global route after repair -1.44 to -0.66 ns setup, TNS -151.55 to -11.38 ns, hold -3.18 to -0.26 ns against run 039; bench, coverage and mutants pass; four threads against run 039's eight (runs/040-trials.rst)"
 040-full-run,e14adbe,sign-off (make signoff from an empty build folder),-0.415,-0.852,0.033,0,0,982651,40270,"SIGNOFF FAIL 24 passed; crossings failed (the scan stitch put u_rst_core_on_fe.stage1 last in a clk_fe group, feeding a lockup latch) and clocks failed (clock-pin slew at tt 307.31 ps on 10 pins, clk_core port skew 0.544 ns at ss); slack (setup func -0.354 ns on 3 endpoints, dma_rec_ready to the drain's read pointer; shift -0.415 ns, rst_core_n; hold met everywhere, +0.033 ns at ff), electrical (slew 193/15/0 pins at ss/tt/ff, none over capacitance) and record open under their pending rows; routing, antenna, DRC, LVS, parasitics, power, IR clean; stages up to global route repeat trial 040a; own scripts 7 of 8 (clock report: clk_core 7.034 ns, 2.213 ns at ss); TNS is func's; cells are the command's synth_cells; eight threads, 01:08 to 03:30 UTC, run 039 beside it until 01:55 (runs/040-full-run.rst)"
+041a-reset-gates,not landed,"global route (working checkout, ROUTE_GLOBAL_ONLY=1)",-0.81,-19.48,,0,,,40276,"reset gates of 16 loads or more at their loads' centre with the stages behind them, bypass gates beside the pins; drain ready registers beside the dma_ pins, clk_fe trunks at the mux, stitch off domain ends: shift -0.42 ns at the clock-tree estimate (run 040: -0.17), clk_fe latest register 2.923 ns (3.295), func -0.81 ns TNS -19.48 after the route stage's estimate repair; eight threads from run 040's scan database (runs/041-trials.rst)"
+041b-reset-branches,ef164c4,"global route (working checkout, ROUTE_GLOBAL_ONLY=1)",-0.68,-20.97,,0,,,40276,"041a with a branch buffer per copy gate at each bypass gate, only retimed copies moved: shift +0.09 ns at the clock-tree estimate, func -0.68 ns TNS -20.97; six threads (runs/041-trials.rst)"
+041c-reset-columns,1f9010e,"global route (working checkout, ROUTE_GLOBAL_ONLY=1)",-0.87,-36.90,,0,,,40276,"041b with each reset gate of 8 loads or more split by lane column (33 copies): shift +0.03 ns at the clock-tree estimate, func -0.87 ns TNS -36.90; six threads from synthesis (runs/041-trials.rst)"
+041-full-run,1f9010e,"ECO pass 2 (make signoff, stopped in views)",-1.075,-1.504,0.051,0,,994920,40270,"041c's flow: ECO pass 1 func -1.725 ns, pass 2 func -1.075 ns, shift -0.351 ns, hold +0.051 ns at ff, 258 slew pins, hold cells 2.49%; stopped for run 042; eight threads from 05:57 UTC beside run 042 (runs/042-full-run.rst)"
+042-full-run,ef164c4,sign-off (make signoff from an empty build folder),-0.077,-0.077,0.045,0,0,986570,40270,"SIGNOFF FAIL 23 passed; antenna failed on one net (net2914, met1 ratio 436.97 against 400), crossings failed only on its stale pending row; shift setup -0.077 ns (rst_fe_n, a long-wire repeater of a delay cell kept from the setup repair), func met; clocks: slew at tt 277.45 ps on 40 port registers behind the new delay stages, scan_clk port skew 1.289 ns against 1.2; 138 slew pins at ss; clock report clk_fe 2.839 ns, clk_core 6.832 ns; eight threads from 06:10 UTC (runs/042-full-run.rst)"
+043-eco3,aa913a1,"sign-off (run 042's build to eco2.odb, stamps of ECO passes 1 and 2 renewed by hand)",0.052,0,0.049,0,0,986760,40270,"SIGNOFF FAIL 24 passed; crossings and slack fail only on stale pending rows (setup +0.052 ns, hold +0.049 ns, all met); antenna, DRC, LVS pass; clocks open on slew at tt (277.45 ps, 40 pins) and scan_clk port skew (1.289 ns); 112 slew pins at ss, 8 at tt; third ECO pass freed 54 delay-cell repeaters for the setup repair (runs/042-full-run.rst)"
+044-full-run,28d4685,"sign-off (run 042's build to eco2.odb, stamps of ECO passes 1 and 2 renewed by hand)",0.052,0,0.049,0,0,986860,40270,"SIGNOFF FAIL 24 passed; crossings, slack and clocks pass every item and fail only on run 040's stale pending rows (removed); electrical (112/8/0 slew pins at ss/tt/ff) and record open; setup +0.052 func, +0.125 shift, hold +0.049 ff, hold cells 2.15%; clock-pin slew at tt 142.7 ps; clk_core port skew 0.241 ns; scan_clk port skew 0.508 ns; clock report clk_fe 2.838 ns (met), 0.545 ns skew; third ECO pass with port stages re-chosen against tt slew and a scan_clk stage at the clk_fe root (runs/044-full-run.rst)"
