@@ -47,7 +47,8 @@ Input capture           fce_fe_capture  4     clk_fe   registers fe\_ inputs on 
                                                        first beat of a burst
 Crossing buffer         fce_cdc_fifo    4     clk_fe,  mesochronous buffer of 8 entries of 67 bits (section 5)
                                               clk_core
-Burst sequencer         fce_burst_seq   1     clk_core accepts and checks commands, keeps 8 contexts per channel
+Burst sequencer         fce_burst_seq   1     clk_core accepts and checks commands, queues 8 contexts per channel
+                                                       behind the one that the lane holds (section 2.3)
 Table scheduler         fce_table_sched 1     clk_core seed and scramble reads for the sequencer and the lanes
 Expected-data generator fce_expgen      4     clk_core per-die randomizer state and scramble word, 64 bits per
                                                        cycle
@@ -106,31 +107,41 @@ Specification, section 4.3.
 -------------------------
 
 Each accepted command is checked against the open-page state of its die, and
-its context joins the queue of its channel, which holds 8 contexts. The page
-seed and the scramble words of the burst's first two segments are read while
-the command is queued, so a command must be accepted at least 32 clk_core
-cycles before its first beat is at the pins (section 9.2). During a burst the
-lane requests the scramble word of segment k + 2 at the start of segment k.
-The table scheduler answers within 10 cycles, and the word is needed 16 cycles
-after the request.
+its context joins the queue of its channel. The page seed and the scramble
+words of the burst's first two segments are read while the command is
+queued, so a command must be accepted at least 32 clk_core cycles before its
+first beat is at the pins (section 9.2). During a burst the lane requests the
+scramble word of segment k + 2 at the start of segment k. The table scheduler
+answers within 10 cycles, and the word is needed 16 cycles after the request.
 
-The first beat of a burst takes the context at the head of its channel's
-queue, and the next burst can start in the cycle after the previous last beat.
-Each die keeps its own randomizer state, position, partial count and segment
-flags, so a codeword may be split over several bursts of its die.
+The queue of a channel holds 8 contexts, and the lane holds the context of
+its next burst in a register of its own, ready for the burst's first beat. A
+channel therefore holds up to 9 commands whose bursts have not started. The
+sequencer counts a command from its acceptance until the lane's register
+takes its context, and holds sq_cmd_ready low for every channel while the
+count of any channel is 8. The counted contexts cross the die through the
+queue's 8 entries, a send stage and a 2-entry buffer at the lane end, which
+is part of the sequencer. The count, not this storage, sets the limit.
+
+The first beat of a burst takes the context in the lane's register, and the
+register then loads the next context from the queue. The next burst can start
+in the cycle after the previous last beat. Each die keeps its own randomizer
+state, position, partial count and segment flags, so a codeword may be split
+over several bursts of its die.
 
 A burst whose first beat finds no context is dropped whole, and its lane is
-flushed. A flush discards the channel's queued contexts and closes every open
-page of the channel with an abort record. The sequencer keeps the page and
-block of each die's last PAGE_START, so the lane can also close a page whose
-start command was still queued. Two cycles after the sequencer sees the
-flush, when the last command accepted before sq_cmd_ready fell has reached
-the check stage, it clears the channel's die states and copies its open set,
-including the command in the check stage in that cycle. The lane reads the
-copy in the next cycle. After a flush or a reset of a lane, the next valid
-beat is taken as the first beat of a burst. The test sequencer issues new
-commands for a channel only after the bursts of its earlier commands have
-ended at the pins, so a burst is never matched with the context of another.
+flushed. A flush discards the channel's queued contexts and the one in the
+lane's register, and closes every open page of the channel with an abort
+record. The sequencer keeps the page and block of each die's last PAGE_START,
+so the lane can also close a page whose start command was still queued. Two
+cycles after the sequencer sees the flush, when the last command accepted
+before sq_cmd_ready fell has reached the check stage, it clears the channel's
+die states and copies its open set, including the command in the check stage
+in that cycle. The lane reads the copy in the next cycle. After a flush or a
+reset of a lane, the next valid beat is taken as the first beat of a burst.
+The test sequencer issues new commands for a channel only after the bursts of
+its earlier commands have ended at the pins, so a burst is never matched with
+the context of another.
 
 3. Memories
 ===========
@@ -238,6 +249,14 @@ pointer pairs and both synchronizers clear together. A reset pulse of at least
 synchronizer is bypassed and the pin drives its domain's reset directly, so
 the reset can be controlled in test.
 
+In scan shift a reset pin reaches its registers through the bypass gate and
+the gate of each reset copy, in the same cycle, so the placement shortens
+that way. The bypass gate of each pin stands beside the pin, with a buffer
+of its own for each gate that it drives. Each gate that distributes a reset
+to 16 registers or more stands at the centre of its loads, and each
+regional copy of the clk_core synchronizer stands at the mean of its gates'
+places; the other reset gates stand beside their synchronizers.
+
 Each domain can be reset alone while the others run. The outcome at the ports
 and registers is specified in the Interface Specification, section 5.5. No
 port accepts a transfer while the logic behind it is in reset.
@@ -271,11 +290,12 @@ one bit would be lost.
 The chains are stitched after global placement. The die is cut into four
 columns of equal flop count and each column into a north and a south half,
 one chain to each, and within its region a chain walks to the nearest flop,
-one clock domain and edge at a time, with the falling-edge flops first. No
-chain ends on the first stage of a synchronizer. A chain of L flops whose
-head holds falling-edge flops shifts in L - 1 cycles, since its first rising
-flop takes the bit that the last falling flop took half a cycle before; any
-other chain shifts in L cycles. The chains of commit 35571ad hold 2,156 or
+one clock domain and edge at a time, with the falling-edge flops first. The
+first stage of a synchronizer never ends a chain or a domain's run before a
+lockup latch, where it would drive more than its second stage. A chain of L
+flops whose head holds falling-edge flops shifts in L - 1 cycles, since its
+first rising flop takes the bit that the last falling flop took half a cycle
+before; any other chain shifts in L cycles. The chains of commit 35571ad hold 2,156 or
 2,157 flops each, 17,255 in all, with 10 lockup latches.
 
 5. Crossing buffer
@@ -407,7 +427,9 @@ Table block      x 158 to 1,178,    seed and scramble tables side by side, tops 
                  y 102 to 500       the record block's lower row
 Record block     x 1,296 to 2,723,  record buffers in two rows of two, read ports facing an
                  y 62 to 976        80 um middle channel
-Drain            middle channel     fce_drain and the read-data registers
+Drain            middle channel     fce_drain and the read-data registers; the drain's
+                                    registers that take dma_rec_ready at its east end,
+                                    beside the dma\_ pins
 West margin      x 0 to 158,        AXI, table-write and command buses running north past
                  y 0 to 1,141       the tables
 Control region   x 0 to 1,296,      sequencer front end, table scheduler, summary counters
@@ -614,7 +636,15 @@ same number of stages from the root as a free one, with the gate where the
 free branch has its last tree buffer. The free leaves take a delay stage,
 chosen leaf by leaf, that brings them to the median gated arrival. Each SRAM
 clock pin gets a leaf buffer beside the macro, on the branch of the register
-that launches into its chip select.
+that launches into its chip select. After routing, the
+port registers of clk_core that reach the extracted route more than 0.25 ns
+before the clock's mean arrival at ss take a delay stage per leaf net, chosen
+to bring them within about 0.1 ns of the mean, since sign-off holds them
+within 0.5 ns of it; the ECO's last pass chooses each stage's cell again on
+the extracted route so that its registers stay within 120 ps of slew at
+tt. In scan shift, scan_clk reaches the clk_fe mux through a delay stage
+when the chains' heads, on clk_fe, sit more than 1.0 ns before scan_clk's
+mean arrival.
 
 The clock-tree stage estimates clock wires at 0.6 ohm/um and 0.18 fF/um,
 between the routed trunk and leaf figures of run 012, and at that estimate
@@ -625,7 +655,10 @@ that the derivation above assumed. The skew, which decides the paths between
 registers, is within about 0.7 ns at the same estimate.
 
 clk_fe is short by comparison. A clock mux, one trunk buffer over 1.3 mm and
-two leaf levels take about 1.6 ns, or 2.0 ns with a clock gate. Its reset
+two leaf levels take about 1.6 ns, or 2.0 ns with a clock gate. The two
+trunk buffers, one for the sinks west of the pin and one for those east of
+it, stand beside the mux, so that each drives the wire to its half and the
+mux drives only their inputs. Its reset
 synchronizers stand beside its pin, so the tree is rooted at the north edge.
 The clk_cfg registers of fce_regs spread from the corner toward the lanes
 whose configuration they hold, and the clk_cfg tree arrives on the early side
@@ -681,10 +714,11 @@ cycles from the pins to C0 (section 5), so the minimum lead of 32 cycles at
 the pins leaves about 21 cycles in reserve.
 
 At full throughput with the shortest bursts that keep it (2 segments, 16
-cycles), a channel takes one command every 16 cycles. A context then waits
-through the 32-cycle lead and its own 16-cycle burst, so three entries of a
-queue are in use. The depth of 8 lets the test sequencer run up to about 112
-cycles ahead with such bursts.
+cycles), a channel takes one command every 16 cycles. A command waits from
+its acceptance until its burst's first beat takes the context in C0, so with
+the 32-cycle lead two or three commands of a channel wait at a time. The 9
+commands that a channel holds (section 2.3) cover 9 such bursts, 144 cycles,
+so the test sequencer can run up to about that far ahead.
 
 9.3 Crossing buffer
 -------------------

@@ -13,14 +13,20 @@ source [file join [file dirname [info script]] checks.tcl]
 # nets that it creates, and its reroute then moves slew and hold (run 036:
 # slew 1,095 pins before the first pass and 373 after it at ss, its repair
 # reporting none left; hold +0.05 ns at the repair and -0.035 ns at ff after
-# the reroute). The second pass neither removes hold buffers nor splits
+# the reroute). The later passes neither remove hold buffers nor split
 # clock leaves.
+#
+# The third pass (ECO_PASS=3) takes eco2.odb to eco3.odb for the last
+# violations. It repairs as the second does, except that the setup repair
+# may also resize the repeaters that the electrical repairs of every stage
+# built from delay cells, and uses no delay cell itself (below, at the
+# setup repair).
 set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
-if {$pass ni {1 2}} {
-  error "ECO_PASS is $pass, not 1 or 2"
+if {$pass ni {1 2 3}} {
+  error "ECO_PASS is $pass, not 1, 2 or 3"
 }
-set source [expr {$pass == 1 ? "route" : "eco"}]
-set target [expr {$pass == 1 ? "eco" : "eco2"}]
+set source [lindex {route eco eco2} [expr {$pass - 1}]]
+set target [lindex {eco eco2 eco3} [expr {$pass - 1}]]
 puts "eco: pass $pass, $source.odb to $target.odb"
 
 set_thread_count $::env(THREADS)
@@ -65,7 +71,7 @@ proc extract_corners {prefix} {
 set phase [expr {[info exists ::env(ECO_PHASE)] ? $::env(ECO_PHASE) : "edit"}]
 if {$phase eq "extract"} {
   if {$pass != 1} {
-    error "the second pass reads the first pass's SPEF and extracts nothing first"
+    error "a later pass reads the SPEF of the pass before it and extracts nothing first"
   }
   extract_corners $stage_dir/route
   step_done "extraction"
@@ -303,7 +309,7 @@ proc pin_arrival {pin} {
   list [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]
 }
 
-# Only the first pass removes hold buffers; the second reads none.
+# Only the first pass removes hold buffers; the later ones read none.
 set chains [dict create]
 foreach inst [expr {$pass == 1 ? [$block getInsts] : {}}] {
   if {![hold_buffer $inst]} {
@@ -443,11 +449,47 @@ proc typical_slew {pin} {
   return [expr {max($rise, $fall)}]
 }
 
+# An antenna diode of the route stage stands beside the register pin that
+# it protects, so when registers leave a clock net for a new one, each diode
+# of the net follows the register nearest to it. Left on the old net, the
+# diodes kept its old spread: in run 040, three diodes by registers that had
+# moved to a leaf copy held clknet_3_6__leaf_cfg_clk_regs, with three
+# registers left within 250 um, to 1462 um of wire and 307.31 ps at tt on
+# u_regs.error_q[17]. SINKS lists {iterm x y} of every register that was on
+# NET; returns the number of diodes moved.
+proc diodes_follow {net sinks} {
+  set moved 0
+  foreach diode [$net getITerms] {
+    if {![regexp {__diode_} [[[$diode getInst] getMaster] getName]]} {
+      continue
+    }
+    set box [[$diode getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest ""
+    foreach sink $sinks {
+      set distance [expr {abs([lindex $sink 1] - $x) + abs([lindex $sink 2] - $y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest [lindex $sink 0]
+        set nearest_distance $distance
+      }
+    }
+    if {$nearest ne "" && [$nearest getNet] ne $net} {
+      set target [$nearest getNet]
+      $diode disconnect
+      $diode connect $target
+      incr moved
+    }
+  }
+  return $moved
+}
+
 set split_nets   0
 set leaf_copies  0
 set leaves_moved 0
+set diodes_moved 0
 set moved_clock_cells [dict create]
-# Only the first pass splits leaves; the second reads none.
+# Only the first pass splits leaves; the later ones read none.
 foreach net [expr {$pass == 1 ? [$block getNets] : {}}] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -526,6 +568,7 @@ foreach net [expr {$pass == 1 ? [$block getNets] : {}}] {
     $copy setPlacementStatus PLACED
     incr leaf_copies
   }
+  incr diodes_moved [diodes_follow $net $sinks]
   # The leaf buffer keeps the first part and moves to its registers' centre,
   # its pad beside it, when the pad drives nothing else. Left in place, it
   # drove its part through a long wire: in run 032, clkbuf_3_7__f_cfg_clk_regs
@@ -549,8 +592,345 @@ foreach net [expr {$pass == 1 ? [$block getNets] : {}}] {
   }
   incr split_nets
 }
-puts "eco: $split_nets clock leaf nets over [expr {round($leaf_slew_limit * 1000)}] ps at tt split, $leaf_copies leaf buffers and pad copies added, $leaves_moved leaves moved to their first part"
+puts "eco: $split_nets clock leaf nets over [expr {round($leaf_slew_limit * 1000)}] ps at tt split, $leaf_copies leaf buffers and pad copies added, $leaves_moved leaves moved to their first part, $diodes_moved diodes moved with their registers"
 step_done "clock leaf split"
+
+# ==============================================================================
+# Port registers of clk_core
+# ==============================================================================
+
+# Sign-off holds every register on a path to or from a port within 0.5 ns of
+# its clock's mean arrival at each corner. The clk_core port registers stand
+# at the south and east pins, near the root, and take fewer or shorter
+# stages than the gated registers that set the mean. At the clock-tree
+# estimate they sat within 0.15 ns of the mean (trial 041a), but routed and
+# extracted they came early: in run 040, 4.95 to 5.40 ns at ss against a
+# mean of 5.50 ns, 30 of 139 more than 0.5 ns early. Here, on the extracted
+# route, the port registers of each leaf net that are more than 0.25 ns
+# early at ss take a delay stage of their own between the leaf net and their
+# clock pins, beside them, and the stage keeps the cell of the list below
+# that brings their mean arrival closest to 0.1 ns under the clock's mean.
+# Hold is repaired after this. clk_cfg (0.29 ns of 0.8 ns) and clk_fe (0.29
+# ns of 0.5 ns) met the check in run 040 and are left as routed. Arrivals
+# are read from the functional scene at ss alone: with both modes loaded, a
+# pin's arrival property gives the later of clk_core and scan_clk.
+set port_scene   ss_100C_1v60_func
+set port_early   0.25
+set port_target  0.10
+set port_cells {
+  sky130_fd_sc_hd__clkbuf_2
+  sky130_fd_sc_hd__clkbuf_4
+  sky130_fd_sc_hd__clkdlybuf4s15_2
+  sky130_fd_sc_hd__clkdlybuf4s18_2
+  sky130_fd_sc_hd__clkdlybuf4s25_2
+  sky130_fd_sc_hd__clkdlybuf4s50_2
+}
+
+# Registers reached from the input ports matching PATTERNS through logic
+# alone, on any input but the scan pins, and registers that reach the output
+# ports through logic alone
+proc port_registers {patterns {scan_pins 0}} {
+  set registers [dict create]
+  set seen [dict create]
+  foreach bterm [$::block getBTerms] {
+    set matched 0
+    foreach pattern $patterns {
+      incr matched [string match $pattern [$bterm getName]]
+    }
+    if {!$matched || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set pending [list [list [$bterm getNet] [$bterm getIoType]]]
+    while {[llength $pending] > 0} {
+      lassign [lindex $pending end] net direction
+      set pending [lrange $pending 0 end-1]
+      if {[dict exists $seen [$net getId],$direction]} {
+        continue
+      }
+      dict set seen [$net getId],$direction 1
+      foreach iterm [$net getITerms] {
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock] || [string match *__sdlclkp_* $master]} {
+          continue
+        }
+        set register [regexp {__s?df} $master]
+        if {$direction eq "INPUT" && [$iterm isInputSignal]} {
+          if {$register} {
+            if {$scan_pins || [[$iterm getMTerm] getName] ni {SCD SCE}} {
+              dict set registers [$inst getName] 1
+            }
+            continue
+          }
+          foreach term [$inst getITerms] {
+            if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+              lappend pending [list [$term getNet] INPUT]
+            }
+          }
+        } elseif {$direction eq "OUTPUT" && [$iterm isOutputSignal]} {
+          if {$register} {
+            dict set registers [$inst getName] 1
+            continue
+          }
+          foreach term [$inst getITerms] {
+            if {[$term isInputSignal] && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "SIGNAL"} {
+              lappend pending [list [$term getNet] OUTPUT]
+            }
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $registers]
+}
+
+# Latest rising arrival of CLOCK at PIN in the port scene, or "" where the
+# pin takes another clock
+proc scene_arrival {pin clock {scene ""}} {
+  if {$scene eq ""} {
+    set scene $::port_scene
+  }
+  utl::redirectStringBegin
+  report_arrival -scene $scene $pin
+  set log [utl::redirectStringEnd]
+  if {[regexp "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $log -> arrival]} {
+    return $arrival
+  }
+  if {![regexp {\(\S+ [\^v]\) r } $log]} {
+    error "unread arrival report for $pin: $log"
+  }
+  return ""
+}
+
+set port_pads 0
+set port_registers_early 0
+# Mean arrival of CLOCK in SCENE over the registers that it clocks on one
+# of the clock pins TERMS, and their count
+proc clock_mean {clock scene {terms CLK}} {
+  set total 0.0
+  set count 0
+  foreach inst [$::block getInsts] {
+    if {![regexp {__s?df} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set term [expr {[$inst findITerm CLK] ne "NULL" ? "CLK" : "CLK_N"}]
+    if {$term ni $terms} {
+      continue
+    }
+    set arrival [scene_arrival [get_pins [$inst getName]/$term] $clock $scene]
+    if {$arrival ne ""} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no $clock register in $scene"
+  }
+  return [list [expr {$total / $count}] $count]
+}
+
+# The cell of the list that brings the mean arrival of PINS closest to
+# TARGET ns from MEAN, among those that keep the pins within SLEW_LIMIT ns at
+# tt when one is given. Returns the cell, the offset and the worst slew.
+proc choose_pad_cell {pad pins mean target slew_limit cells} {
+  set best ""
+  foreach cell $cells {
+    $pad swapMaster [[ord::get_db] findMaster $cell]
+    set sum 0.0
+    set slew 0.0
+    foreach pin $pins {
+      set arrival [scene_arrival $pin clk_core]
+      if {$arrival eq ""} {
+        error "[get_full_name $pin] lost clk_core behind [$pad getName]"
+      }
+      set sum [expr {$sum + $arrival}]
+      if {$slew_limit ne ""} {
+        set slew [expr {max($slew, [typical_slew [get_full_name $pin]])}]
+      }
+    }
+    set offset [expr {$sum / [llength $pins] - $mean}]
+    set within [expr {$slew_limit eq "" || $slew <= $slew_limit}]
+    if {$best eq "" || ($within && !$best_within)
+        || ($within == $best_within && ($within ? abs($offset - $target) < abs($best_offset - $target)
+                                                : $slew < $best_slew))} {
+      set best $cell
+      set best_offset $offset
+      set best_slew $slew
+      set best_within $within
+    }
+  }
+  $pad swapMaster [[ord::get_db] findMaster $best]
+  return [list $best $best_offset $best_slew]
+}
+
+if {$pass == 1} {
+  lassign [clock_mean clk_core $port_scene] clock_mean count
+
+  set port_list [port_registers {sq_* dma_*}]
+  set early [dict create]
+  set offsets {}
+  foreach name $port_list {
+    set inst [$block findInst $name]
+    if {[$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set arrival [scene_arrival [get_pins $name/CLK] clk_core]
+    if {$arrival eq ""} {
+      continue
+    }
+    lappend offsets [expr {$arrival - $clock_mean}]
+    if {$arrival < $clock_mean - $port_early} {
+      set box [$inst getBBox]
+      dict lappend early [[$inst findITerm CLK] getNet] \
+        [list [$inst findITerm CLK] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      incr port_registers_early
+    }
+  }
+  puts [format "eco: %d clk_core port registers, %.3f to %.3f ns from the mean of %d registers (%.3f ns) at ss, %d more than %.2f ns early on %d leaf nets" \
+    [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $count $clock_mean \
+    $port_registers_early $port_early [dict size $early]]
+
+  set first_master [[ord::get_db] findMaster [lindex $port_cells 0]]
+  dict for {net sinks} $early {
+    # Every register on the net, for the diodes
+    set all_sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [regexp {__s?df|__dlxtn} [[[$iterm getInst] getMaster] getName]]} {
+        set box [[$iterm getInst] getBBox]
+        lappend all_sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+    set name clock_port_pad_[incr port_pads]
+    set pad  [odb::dbInst_create $block $first_master $name]
+    set pad_net [odb::dbNet_create $block ${name}_net]
+    $pad_net setSigType CLOCK
+    [$pad findITerm A] connect $net
+    [$pad findITerm X] connect $pad_net
+    set pins {}
+    foreach sink $sinks {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $pad_net
+      lappend pins [get_pins [[$iterm getInst] getName]/CLK]
+    }
+    set x [expr {round([tcl::mathop::+ 0.0 {*}[lmap sink $sinks {lindex $sink 1}]] / [llength $sinks])}]
+    set y [expr {round([tcl::mathop::+ 0.0 {*}[lmap sink $sinks {lindex $sink 2}]] / [llength $sinks])}]
+    $pad setLocation $x $y
+    $pad setPlacementStatus PLACED
+    incr diodes_moved [diodes_follow $net $all_sinks]
+
+    lassign [choose_pad_cell $pad $pins $clock_mean [expr {-$port_target}] "" $port_cells] best best_offset
+    puts [format "eco: %s (%s) for %d port registers on %s, %.3f ns from the mean" $name $best \
+      [llength $pins] [$net getName] $best_offset]
+  }
+}
+puts "eco: $port_pads delay stages for $port_registers_early early clk_core port registers"
+step_done "port registers"
+
+# The first pass chooses each delay stage on its delay alone, before the
+# stage is routed. In run 042 the chosen clkbuf_2 and clkdlybuf4s cells
+# drove their registers with up to 277.45 ps of slew at tt after extraction
+# (40 of 139 port registers over the 150 ps limit, worst
+# u_burst_seq.pin_data_q[6]). The third pass chooses each stage's cell
+# again on the extracted route, from the same list with clkbuf_8 and
+# clkbuf_16 added, among the cells that keep its registers within 120 ps at
+# tt, as the leaf split does, or else the one with the least slew.
+if {$pass == 3} {
+  lassign [clock_mean clk_core $port_scene] clock_mean count
+  set repicked 0
+  foreach pad [$block getInsts] {
+    if {![string match clock_port_pad_* [$pad getName]]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [[[$pad findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [regexp {__s?df} [[[$iterm getInst] getMaster] getName]]} {
+        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    set before [[$pad getMaster] getName]
+    lassign [choose_pad_cell $pad $pins $clock_mean [expr {-$port_target}] $leaf_slew_limit \
+      [concat $port_cells sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16]] best offset slew
+    puts [format "eco: %s from %s to %s for %d port registers, %.3f ns from the mean, %.1f ps at tt" \
+      [$pad getName] [regsub {^sky130_fd_sc_hd__} $before ""] [regsub {^sky130_fd_sc_hd__} $best ""] \
+      [llength $pins] $offset [expr {$slew * 1000}]]
+    incr repicked [expr {$before ne $best}]
+  }
+  puts "eco: $repicked port-register stages take another cell"
+  step_done "port stages against slew"
+}
+
+# ==============================================================================
+# scan_clk at the clk_fe root
+# ==============================================================================
+
+# In scan shift every tree takes scan_clk through its root mux, and
+# sign-off holds the registers on the scan inputs, the chains' heads, within
+# 3% of scan_clk's 40 ns period, 1.2 ns, of the mean arrival of all its
+# registers, which the clk_core tree sets. Chains start with the falling-edge clk_fe capture
+# registers, and clk_fe's tree is the shortest of the three: in run 042,
+# with clk_fe's trunks at its mux, u_lane2.u_capture.data_q[55] at the head
+# of a chain took scan_clk at 4.366 ns against a mean of 5.655 ns at ss
+# (1.289 ns). The third pass puts a delay stage between scan_clk and the
+# clk_fe mux's scan input when a scan port register is more than 1.0 ns
+# from the mean, with the cell that brings the farthest closest to the
+# mean. It acts in scan shift alone: in the functional mode the mux takes
+# clk_fe.
+set scan_scene  ss_100C_1v60_shift
+set scan_margin 1.0
+proc scan_port_offset {registers} {
+  lassign [clock_mean scan_clk $::scan_scene {CLK CLK_N}] mean count
+  set worst 0.0
+  foreach name $registers {
+    set inst [$::block findInst $name]
+    set term [expr {[$inst findITerm CLK] ne "NULL" ? "CLK" : "CLK_N"}]
+    set arrival [scene_arrival [get_pins $name/$term] scan_clk $::scan_scene]
+    if {$arrival eq ""} {
+      error "$name takes no scan_clk in $::scan_scene"
+    }
+    if {abs($arrival - $mean) > abs($worst)} {
+      set worst [expr {$arrival - $mean}]
+    }
+  }
+  return [list $worst $mean]
+}
+if {$pass == 3} {
+  set scan_registers [port_registers {scan_in*} 1]
+  lassign [scan_port_offset $scan_registers] worst mean
+  puts [format "eco: %d scan port registers, farthest %.3f ns from scan_clk's mean %.3f ns at ss" \
+    [llength $scan_registers] $worst $mean]
+  if {abs($worst) > $scan_margin} {
+    set mux [$block findInst u_clk_fe_mux.u_cell]
+    if {$mux eq "NULL"} {
+      error "no u_clk_fe_mux.u_cell"
+    }
+    set scan_input [[$mux findITerm A1] getNet]
+    set stage [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $port_cells 0]] scan_clk_fe_stage]
+    set stage_net [odb::dbNet_create $block scan_clk_fe_stage_net]
+    $stage_net setSigType CLOCK
+    [$stage findITerm A] connect $scan_input
+    [$stage findITerm X] connect $stage_net
+    [$mux findITerm A1] disconnect
+    [$mux findITerm A1] connect $stage_net
+    lassign [$mux getLocation] x y
+    $stage setLocation [expr {$x - [[$stage getMaster] getWidth]}] $y
+    $stage setPlacementStatus PLACED
+    set best ""
+    foreach cell $port_cells {
+      $stage swapMaster [[ord::get_db] findMaster $cell]
+      lassign [scan_port_offset $scan_registers] offset mean
+      puts [format "eco: scan_clk stage of %s, farthest scan port register %.3f ns from the mean" $cell $offset]
+      if {$best eq "" || abs($offset) < abs($best_offset)} {
+        set best $cell
+        set best_offset $offset
+      }
+    }
+    $stage swapMaster [[ord::get_db] findMaster $best]
+    puts [format "eco: scan_clk reaches the clk_fe mux through %s, farthest scan port register %.3f ns from the mean" \
+      $best $best_offset]
+  }
+  step_done "scan_clk at the clk_fe root"
+}
 
 # ==============================================================================
 # Repair
@@ -566,6 +946,12 @@ step_done "clock leaf split"
 # ECO, -0.899 ns after). The hold repair after it may still use any size.
 set weak_repeaters {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2}
 set_dont_use $weak_repeaters
+# The third pass builds no repeater of a delay cell either (see the setup
+# repair below).
+set delay_cells {sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal* sky130_fd_sc_hd__clkdlybuf4s*}
+if {$pass == 3} {
+  set_dont_use $delay_cells
+}
 repair_design -slew_margin 5 -cap_margin 5
 step_done "repair design"
 
@@ -577,16 +963,37 @@ step_done "repair design"
 # kept out of its reach for the setup repair. On run 020's global-route
 # estimate this repair left -0.73 ns and TNS -1.08 ns, where the same repair
 # without buffer removal left -0.96 ns and -6.41 ns.
+#
+# The electrical repairs of every stage also build long-wire and slew
+# repeaters (wire*, load_slew*, max_cap*) from delay cells, and in the first
+# two passes these count as hold cells here and stay as they are. In run
+# 042, after the second pass, wire17986 (dlymetal6s2s_1, 0.59 ns at ss) sat
+# on the last failing path, rst_fe_n to u_lane0.discard_q[2] in scan shift
+# (-0.077 ns). The third pass keeps only the hold repair's own cells and the
+# delay cells that no repair named as a repeater, and puts every delay cell
+# out of the setup repair's choice.
+set repeater_names {^(wire|load_slew|max_cap)[0-9]+$}
 set kept_hold_cells {}
+set freed_repeaters 0
 foreach inst [$block getInsts] {
-  if {([regexp {^hold[0-9]+$} [$inst getName]] || [regexp {__(dlygate|dlymetal)} [[$inst getMaster] getName]])
-      && ![$inst isDoNotTouch]} {
+  set delay_cell [regexp {__(dlygate|dlymetal)} [[$inst getMaster] getName]]
+  if {$pass == 3 && $delay_cell && [regexp $repeater_names [$inst getName]]} {
+    incr freed_repeaters
+    continue
+  }
+  if {([regexp {^hold[0-9]+$} [$inst getName]] || $delay_cell) && ![$inst isDoNotTouch]} {
     $inst setDoNotTouch 1
     lappend kept_hold_cells $inst
   }
 }
+if {$pass == 3} {
+  puts "eco: $freed_repeaters repeaters of delay cells left to the setup repair"
+}
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 6 \
   -skip_pin_swap -skip_gate_cloning
+if {$pass == 3} {
+  unset_dont_use $delay_cells
+}
 foreach inst $kept_hold_cells {
   $inst setDoNotTouch 0
 }
