@@ -85,7 +85,13 @@ e14adbe, runs/040-full-run.rst) had clean routing, DRC and LVS and no
 antenna violation (RF-7 and RF-8 pass). Its clock report read clk_core at
 7.034 ns and 2.213 ns at ss, clk_cfg at 4.474 ns and 0.641 ns, and clk_fe
 at 3.094 ns (RF-6 open); its hold report met every corner, mode and clock
-pair, clk_cfg to clk_core at +0.383, +0.127 and +0.064 ns (RF-9 partial). A row reads pass when every
+pair, clk_cfg to clk_core at +0.383, +0.127 and +0.064 ns (RF-9 partial).
+Run 044 (commit 28d4685 on run 042's database, runs/044-full-run.rst) had
+clean routing, DRC and LVS and no antenna violation (RF-7 and RF-8 pass).
+Its clock report read clk_core at 6.823 ns and 2.069 ns at ss, clk_cfg at
+4.899 ns and 1.198 ns, and clk_fe at 2.838 ns with 0.545 ns of skew (RF-6
+open); its hold report met every corner, mode and clock pair, clk_cfg to
+clk_core at +0.408 ns at ss (RF-9 partial). A row reads pass when every
 test that covers it passes, partial when some do, open when none has run or
 passed, and done when the recorded run settles it.
 

@@ -129,13 +129,13 @@ runs/040-full-run.rst).
 | Testbench runs | every run ends BENCH PASS | 12 of 12 runs pass (18 of 18 items); at DIES 8, the runs dies, record_full and reset_core pass (`make bench-dies`) | 8da82da, signoff bench (func39); 8da82da, `make ci` on a clean clone | met |
 | Coverage | 90% of lines and branches | 100% of lines (1,073), 99.24% of branches (392 of 395), two exclusions with reasons | 8da82da, signoff coverage (func39) | met |
 | Mutants | 85% of 30 and 70% of 20 caught | 28 of 30, 19 of 20 | 8da82da, signoff mutants (func39) | met |
-| Four-state reset simulation | no control output unknown after reset | every group known for 64 cycles after release, scan_out included, on the routed netlist (runs 017 and 023); passes on the routed netlists of runs 031, 032 and 036; passes on the routed netlist of run 038; passes on the routed netlists of runs 039 and 040 | e5058f2, run 017; 0233fe5, run 023; 3e3a256, run 031; 944fc9e, run 032; 1cb1d27, run 036; 1101bcd, run 038; bff73b9, run 039; e14adbe, run 040 | met |
+| Four-state reset simulation | no control output unknown after reset | every group known for 64 cycles after release, scan_out included, on the routed netlist (runs 017 and 023); passes on the routed netlists of runs 031, 032 and 036; passes on the routed netlist of run 038; passes on the routed netlists of runs 039 and 040; passes on the routed netlist of run 044 | e5058f2, run 017; 0233fe5, run 023; 3e3a256, run 031; 944fc9e, run 032; 1cb1d27, run 036; 1101bcd, run 038; bff73b9, run 039; e14adbe, run 040; 28d4685, run 044 | met |
 | Cells (synthesis) | about 37,000; DIES from 2 to 8 | 40,136 at DIES 2 (Yosys's count; sign-off counts 40,130) (run 017); 40,203 without a222oi_1 (sign-off counts 40,197) (run 023); 40,146 at DIES 2 (run 039) and 57,812 at DIES 8 (`make dies-trial DIES=8`) | e5058f2, run 017; 0233fe5, run 023; bff73b9, run 039 and dies-trial | DIES set to 2 |
 | Setup at ss, placed, ideal clocks | worst slack no worse than -0.67 ns | +0.17 ns, TNS 0 (LEF wire figures); -0.12 ns, TNS -0.93 ns with the fitted wire figures (run 018); -0.05 ns (run 020); -0.06 ns, TNS -0.44 ns (run 023); -0.27 ns (run 039); -0.07 ns, TNS -0.45 ns (run 040) | e5058f2, run 017; 4cd3342, run 018; 8c4ce39, run 020; 0233fe5, run 023; bff73b9, run 039; e14adbe, run 040 | met |
 | Starting utilization and outline | 46% at 1.6:1, long side east-west | 46.0%, 2,746.66 x 1,708.16 um core, 1.5994:1 die | e5058f2, `make ci` on a clean clone | met |
-| Floorplan targets | channels, orientations, pin sides, layers | 15 of 15 items of `make check-floorplan` (also on run 023's final database); 15 of 15 on the final databases of runs 031, 032 and 036; 15 of 15 on the final database of run 038; 15 of 15 on the final databases of runs 039 and 040 | e5058f2, `make ci` on a clean clone; 0233fe5, run 023; 3e3a256, run 031; 944fc9e, run 032; 1cb1d27, run 036; 1101bcd, run 038; bff73b9, run 039; e14adbe, run 040 | met |
+| Floorplan targets | channels, orientations, pin sides, layers | 15 of 15 items of `make check-floorplan` (also on run 023's final database); 15 of 15 on the final databases of runs 031, 032 and 036; 15 of 15 on the final database of run 038; 15 of 15 on the final databases of runs 039 and 040; 15 of 15 items on the final database of run 044 | e5058f2, `make ci` on a clean clone; 0233fe5, run 023; 3e3a256, run 031; 944fc9e, run 032; 1cb1d27, run 036; 1101bcd, run 038; bff73b9, run 039; e14adbe, run 040; 28d4685, run 044 | met |
 | Scan chains | 8 balanced chains, lockup latches, falling-edge heads, no synchronizer tail, scan_out held low outside scan mode | 8 chains of 2,158 to 2,159 flops, 8 lockup latches, 7 of 7 items of `make check-scan` (also on run 023's final database); 7 of 7 items on the final databases of runs 031, 032 and 036; 7 of 7 items on the final database of run 038; 7 of 7 items on the final databases of runs 039 and 040 (the check does not look at the flop before each lockup latch, where run 040's crossings failure sits); 8 of 8 items of `make check-scan` on the final database of run 044, first_stages included (the item fails on run 040's stitched and final databases) | e5058f2, `make ci` on a clean clone; 0233fe5, run 023; 3e3a256, run 031; 944fc9e, run 032; 1cb1d27, run 036; 1101bcd, run 038; bff73b9, run 039; e14adbe, run 040; 28d4685, run 044 | met |
-| Scan shift simulation | every chain shifts a pattern | 8 of 8 chains shift with no mismatch on the routed netlist (runs 017 and 023); passes on the routed netlists of runs 031, 032 and 036; passes on the routed netlist of run 038; passes on the routed netlists of runs 039 and 040 | e5058f2, run 017; 0233fe5, run 023; 3e3a256, run 031; 944fc9e, run 032; 1cb1d27, run 036; 1101bcd, run 038; bff73b9, run 039; e14adbe, run 040 | met |
+| Scan shift simulation | every chain shifts a pattern | 8 of 8 chains shift with no mismatch on the routed netlist (runs 017 and 023); passes on the routed netlists of runs 031, 032 and 036; passes on the routed netlist of run 038; passes on the routed netlists of runs 039 and 040; passes on the routed netlist of run 044 | e5058f2, run 017; 0233fe5, run 023; 3e3a256, run 031; 944fc9e, run 032; 1cb1d27, run 036; 1101bcd, run 038; bff73b9, run 039; e14adbe, run 040; 28d4685, run 044 | met |
 | Global route | no overflow | 0 overflows on met1 to met4 before and after repair (run 017); 136 after repair, at the mouth of the spine channel, with the repair buffers of the fitted estimates (run 018); 0 after repair with the trunk rule on all 62 clock trunk nets, on the taller strip (run 020); 0 with 59 trunk nets, synthesis without a222oi_1 and 0.25 of met1 held back (run 023); 0 overflows after the repair on its estimate (run 038); 0 overflows after the repair on its estimate (runs 039 and 040) | e5058f2, run 017; e9625a9, run 018; 8c4ce39, run 020; 0233fe5, run 023; 1101bcd, run 038; bff73b9, run 039; e14adbe, run 040 | met in runs 017, 020, 023, 038, 039 and 040 |
 | Detailed route | no violation | 0 violations, in 50 min on eight threads; LVS and the kit's DRC deck clean (run 017); 0 violations after 15 rounds in 46.5 min, and 0 after the ECO's reroute of 3,744 nets (run 020, not through DRC and LVS); 0 violations after 15 rounds in 54.8 min, the route stage's database passing sign-off's routing check (run 023); after run 023's ECO, 40 open clock nets and 179 met3 and met4 pieces under the minimum area (sign-off routing, drc and lvs); 0 violations after 12 rounds in 39.5 min; after run 025's ECO, 8 clock trunk nets open and 3 met3 and met4 pieces under the minimum area on them (sign-off routing, drc and lvs); trial 026, with no trunk rule, no net in pieces after its ECO (own count of the extraction); 0 violations after the route stage and after the ECO's reroute, with routing, DRC, LVS and parasitics clean in sign-off (runs 027, 028 and 031); the same in run 032, whose ECO reroute took 56 rounds (2,083 s) against 8 in run 031; the same in run 036, 46 rounds (1,467 s); the same in run 038, after both ECO passes; the same in runs 039 and 040 | e5058f2, run 017; 8c4ce39, run 020; 0233fe5, run 023; 7e93175, run 025; trial 026; 61efb93, run 027; c54684d, run 028; 3e3a256, run 031; 944fc9e, run 032; 1cb1d27, run 036; 1101bcd, run 038; bff73b9, run 039; e14adbe, run 040 | met (runs 027, 028, 031, 032, 036, 038, 039, 040) |
 | clk_core insertion and skew | 3.5 ns, 0.7 ns | 5.225 ns, 1.665 ns at ss; 2.885 ns, 0.895 ns at tt; 1.873 ns, 0.556 ns at ff; routed and extracted (7.784 ns, 3.345 ns at ss in run 012); 4.635 ns, 1.173 ns at ss and 1.646 ns, 0.380 ns at ff (run 023); 6.474 ns, 2.189 ns at ss behind an open trunk (run 025); 5.854 ns, 1.685 ns at ss (run 027); 5.865 ns, 1.678 ns (run 028); 5.902 ns, 1.829 ns at ss, 3.303 ns, 1.024 ns at tt, 2.120 ns, 0.625 ns at ff (run 031); 7.245 ns, 2.215 ns at ss, 4.039 ns, 1.236 ns at tt, 2.612 ns, 0.767 ns at ff, with the upper-net split (run 032); 7.241 ns, 2.212 ns at ss, 4.037 ns, 1.236 ns at tt, 2.611 ns, 0.767 ns at ff (run 036); 7.243 ns, 2.215 ns at ss, 4.039 ns, 1.237 ns at tt, 2.611 ns, 0.768 ns at ff (run 038); 5.808 ns, 1.630 ns at ss without the upper-net split (run 037, clock report by hand, with 203 clock pins over the slew limit); 7.527 ns, 2.700 ns at ss (run 039); 7.034 ns, 2.213 ns at ss, 3.915 ns, 1.206 ns at tt, 2.521 ns, 0.727 ns at ff (run 040); 6.823 ns, 2.069 ns at ss (run 044) | e5058f2, run 017; 0233fe5, run 023; 7e93175, run 025; 61efb93, run 027; c54684d, run 028; 3e3a256, run 031; 944fc9e, run 032; 1cb1d27, run 036; 1101bcd, run 038; ed1c5f2, run 037; bff73b9, run 039; e14adbe, run 040; 28d4685, run 044 | open |
