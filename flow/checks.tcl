@@ -95,13 +95,13 @@ proc load_timing {} {
 }
 
 # Wire resistance and capacitance per layer, fitted by least squares to the
-# signal nets of run 017 as extracted with the maximum RC rules (21,121 nets
-# over 30 um: total capacitance and resistance of each net against its routed
-# length per layer). The technology LEF's figures, which the estimates used
-# before, leave out coupling and gave about half of the extracted
-# capacitance (0.087 against 0.186 fF/um on met1), so repair before routing
-# met the slew limit on wires that routing then took past it. The fitted
-# resistance includes the vias of each route. Units: kohm/um and pF/um.
+# extracted signal nets of a routed build of this design with the maximum RC
+# rules (each net's total capacitance and resistance against its routed
+# length per layer). The technology LEF's figures leave out coupling and give
+# about half of the extracted capacitance (0.087 against 0.186 fF/um on met1),
+# so repair before routing would meet the slew limit on wires that routing
+# then takes past it. The fitted resistance includes the vias of each route.
+# Units: kohm/um and pF/um.
 proc set_layer_parasitics {} {
   foreach {layer resistance capacitance} {
     met1 2.137e-3 1.859e-4

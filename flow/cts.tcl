@@ -66,15 +66,10 @@ if {$phase eq "shift"} {
   set_wire_rc -clock  -resistance 0.0006 -capacitance 0.00018
   estimate_parasitics -placement
 
-  # Setup in shift is repaired here as well: the functional repairs of the
-  # placement, tree and route stages never see the scan-mode paths from the
-  # reset pins, which pass the synchronizers' bypass into the lanes' control
-  # logic. Run 028's tree read -1.07 ns in shift at the estimate, on
-  # rst_core_n to u_lane3.scr_req_index_q[4] through a chain of six
-  # clkbuf_2 repeaters (0.31 ns each). Buffers stay, since the functional
-  # repair placed them and this session times scan shift alone. On that
-  # tree (trial 030) this repair took shift to +0.08 ns with 6 buffers and
-  # 17 cells sized up, and hold in shift stayed met.
+  # Setup in shift is repaired here as well, because the functional repairs
+  # never see the scan-mode paths from the reset pins, which pass the
+  # synchronizers' bypass into the lanes' control logic. Buffers stay, since
+  # the functional repair placed them and this session times scan shift alone.
   report_worst_slack -max
   repair_timing -setup -setup_margin 0.05 -max_passes 6 -repair_tns 100 \
     -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
@@ -103,11 +98,10 @@ read_mode func $::env(SDC)
 define_scene ss_func -mode func -liberty $slow_libs
 define_scene ff_func -mode func -liberty $fast_libs
 
-# Clock wires routed in run 012 carried 0.19 to 0.22 fF/um, about half of it
-# coupling, and 0.45 to 2.15 ohm/um with the leaves mostly on met1 and met2.
-# The met4 model (0.076 fF/um, 0.157 ohm/um) built a tree that routed 1.7 ns
-# slower at the median. The trunks now take double width and spacing, so the
-# model sits between the trunk and the leaf figures.
+# Routed clock wires carry 0.19 to 0.22 fF/um, about half of it coupling,
+# and 0.45 to 2.15 ohm/um with the leaves mostly on met1 and met2. The met4
+# model is far too optimistic for them, and the trunks take double width and
+# spacing, so the model sits between the trunk and the leaf figures.
 set_layer_parasitics
 set_wire_rc -signal -layer met2
 set_wire_rc -clock  -resistance 0.0006 -capacitance 0.00018
@@ -155,18 +149,13 @@ move_beside_pin u_clk_fe_mux.u_cell   clk_fe
 # gated register is the same number of stages from the root as a free one:
 # the gate stands where the free branch has its last tree buffer. The gate
 # alone is too weak for a leaf (0.84 ns of slew at ss with 23 registers).
-# With clusters of 32 and no bound on their spread (run 017), a gate's
-# registers lay wherever their data took them: the median gated leaf net
-# carried 523 um of wire, mostly on met1 and met2, which the router gives
-# leaf nets, and 7,785 clock pins saw more than 150 ps of slew at tt.
-# Tried on one placement (run 018, after repair at ss): 32 registers with no
-# bound gave 282 clones and -0.05 ns, 32 within 300 um 644 clones and
-# -0.03 ns, 20 within 250 um 950 clones and +0.05 ns, 16 within 150 um 1,731
-# clones, -0.17 ns and two more points of utilization; each clone's enable
-# is one more load on a net that repair must then buffer.
+# Without a bound on their spread, a gate's registers lie wherever their data
+# takes them, and its leaf nets run long on met1 and met2 past the clock-pin
+# slew limit at tt. Smaller clusters cost setup instead, since each clone's
+# enable is one more load on a net that repair must then buffer.
 set clone_size 20
 set clone_span 250.0
-# Trial runs may set both from the environment; make never does.
+# Trials may set both from the environment; make never does.
 if {[info exists ::env(CTS_CLONE_SIZE)]} {
   set clone_size $::env(CTS_CLONE_SIZE)
 }
@@ -318,14 +307,11 @@ dict for {root points} $spines {
 }
 
 # clk_fe takes two trunks from its pin in the middle of the north edge: one
-# for the sinks west of the pin and one for those east of it. From one stage
-# at the pin (runs 012 to 018), the builder's tree spread the lanes' buffer
-# words from 3.09 to 3.31 ns at the estimate (10th to 90th percentile), 2.95
-# to 3.02 ns with the trunks, on run 018's placement. Both trunk buffers
-# stand beside the root mux and drive the long wires to their halves
-# themselves. At the mean x of each half (up to run 040), the mux2_8 drove
-# both wires, 1,400 um and 231 fF: 0.81 ns at ss for that stage, a quarter
-# of clk_fe's 3.094 ns insertion in run 040.
+# for the sinks west of the pin and one for those east of it, which narrows
+# the spread of the lanes' buffer words against a single tree from the pin.
+# Both trunk buffers stand beside the root mux and drive the long wires to
+# their halves themselves, since the mux2_8 is too weak for both wires
+# (1,400 um and 230 fF).
 set halves [dict create west {} east {}]
 set sum_x  [dict create west 0.0 east 0.0]
 foreach iterm [[$block findNet fe_clk] getITerms] {
@@ -393,8 +379,8 @@ foreach inst [$block getInsts] {
 # from the lanes' buffer words. Clock gates are clustered twelve to a buffer
 # within 300 um; with sixteen the builder aborted on clk_cfg's 15 gates.
 # Buffers stand 800 um apart on the longest branches. At 400 um the tree
-# came out 0.15 to 0.3 ns later (run 015), although at 800 um one buffer of
-# the gates' tree drives 0.73 pF with 1.1 ns of slew at ss.
+# comes out 0.15 to 0.3 ns later, although at 800 um one buffer of the gates'
+# tree drives 0.73 pF with 1.1 ns of slew at ss.
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 
 clock_tree_synthesis \
@@ -519,7 +505,9 @@ proc mean_arrival {pins} {
 
 # A tree buffer that drives registers beside other clock cells hands its
 # registers to a leaf buffer of their own, so that they take a leaf stage
-# like every other register.
+# like every other register. A scan lockup latch is a sink like a register
+# and stays where it is: counted as a clock cell, it gave the registers on
+# its leaf one stage more than the rest of their tree.
 set split 0
 foreach inst [$block getInsts] {
   if {![regexp {__clkbuf_} [[$inst getMaster] getName]]} {
@@ -534,12 +522,13 @@ foreach inst [$block getInsts] {
       continue
     }
     set register [$iterm getInst]
-    if {[is_register [[$register getMaster] getName]]} {
+    set master   [[$register getMaster] getName]
+    if {[is_register $master]} {
       lappend registers [get_pins [$register getName]/[[$iterm getMTerm] getName]]
       set box [$register getBBox]
       set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
       set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
-    } else {
+    } elseif {![string match *__dlxtn_* $master]} {
       incr others
     }
   }
@@ -557,28 +546,26 @@ puts "cts: $split tree buffers handed their registers to a leaf buffer of their 
 # Upper nets over the slew limit
 # ==============================================================================
 
-# The builder spaces buffers by distance, not by the 0.5 ns slew limit: on
-# run 031's tree the nets from the level-3 buffers to the leaf buffers
-# carried up to 0.86 ns of slew at ss at this estimate (140 clock pins over
-# 0.5 ns), and 1.1 to 1.3 ns routed and extracted, where they made most of
-# the slow corner's slew violations (95 leaf-buffer inputs and 118 diodes on
-# those nets) and 0.95 ns a stage. Each clock net that drives only clock
-# cells and shows more than 0.35 ns at a sink is split by place: its sinks
-# are sorted along the wider spread of the net and dealt into as many parts
-# as the slew is multiples of 0.35 ns, and each part gets a clkbuf_16 at the
-# centre of its sinks. The driver then drives a few buffer inputs instead
-# of the whole spread, and every sink of the net gains the same one stage.
-# repair_clock_nets at 300 um cleared the slew on that tree too, but with
-# 205 repeaters in chains it took clk_core from 5.64 to 8.44 ns. On run
-# 031's placement (trial 032b) the split took 44 nets and 93 buffers, left
-# 2 clock pins over 0.5 ns (0.52 ns) at this estimate, and moved the latest
-# arrival of clk_core from 5.74 to 6.34 ns and of clk_cfg from 3.94 to
-# 4.79 ns. clk_fe is left as built: its upper nets routed within the limit
-# in run 031 (only its two trunk inputs, driven by the root mux, did not),
-# it has the tighter 3.0 ns insertion target, and the split took its latest
-# arrival from 3.26 to 3.56 ns at this estimate.
+# The builder spaces buffers by distance, not by the 0.5 ns slew limit, and
+# its upper nets to the leaf buffers reach 0.9 ns and more at ss once routed.
+# Each clk_core and clk_cfg net that drives only clock cells and shows more
+# than CTS_UPPER_SLEW at a sink at this estimate is split by place: its sinks
+# are halved along the wider spread, again and again, until each part holds
+# no more than the net's sinks divided by the slew's multiples of the limit
+# and spans at most 400 um (half perimeter), and each part gets a clkbuf_16
+# at the centre of its sinks. The driver then drives a few buffer inputs
+# instead of the whole spread, and every sink of the net gains the same one
+# stage. Dealt along one axis only, a part could hold sinks at both ends of
+# the other axis, 500 um apart, and its buffer drive 0.9 ns of slew into
+# them. A net whose parts would each hold a single sink is left as built:
+# its slew comes from the wire to the sinks, which a buffer beside each sink
+# does not shorten, and the stage only delays the clock. clk_fe is left as
+# built for its tighter 3.0 ns insertion limit; its upper nets route within
+# the slew limit. repair_clock_nets, which repeats long wires at a fixed
+# distance, strings repeaters in chains and adds far more delay.
 # CTS_UPPER_SLEW sets the limit; "none" splits no net.
 set upper_slew_limit $::env(CTS_UPPER_SLEW)
+set upper_span 400.0
 
 proc clock_cell {master} {
   return [regexp {__(clkbuf|clkdlybuf4s[0-9]+|sdlclkp)_} $master]
@@ -638,14 +625,12 @@ for {set round 0} {$round < ($upper_slew_limit eq "none" ? 0 : 2)} {incr round} 
   foreach candidate $candidates {
     lassign $candidate sinks worst
     set parts [expr {min([llength $sinks], int(ceil($worst / $upper_slew_limit)))}]
-    set xs [lmap sink $sinks {lindex $sink 1}]
-    set ys [lmap sink $sinks {lindex $sink 2}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-    set sorted [lsort -real -index $axis $sinks]
-    for {set part 0} {$part < $parts} {incr part} {
-      set group [lrange $sorted [expr {$part * [llength $sorted] / $parts}] \
-        [expr {($part + 1) * [llength $sorted] / $parts - 1}]]
+    set size   [expr {([llength $sinks] + $parts - 1) / $parts}]
+    set groups [split_sinks $sinks $size $upper_span]
+    if {[llength $groups] == [llength $sinks]} {
+      continue
+    }
+    foreach group $groups {
       set sum_x 0.0
       set sum_y 0.0
       foreach sink $group {
@@ -659,7 +644,8 @@ for {set round 0} {$round < ($upper_slew_limit eq "none" ? 0 : 2)} {incr round} 
     }
     incr upper_nets
   }
-  puts [format "cts: round %d, %d upper clock nets over %.2f ns split" $round [llength $candidates] $upper_slew_limit]
+  puts [format "cts: round %d, %d upper clock nets over %.2f ns, %d split" $round [llength $candidates] \
+    $upper_slew_limit $upper_nets]
 }
 puts "cts: $upper_nets upper clock nets split with $upper_buffers clkbuf_16 (limit $upper_slew_limit)"
 
@@ -731,8 +717,8 @@ puts [format "cts: %d free leaves padded toward the gated median, largest offset
 # Each SRAM clock pin gets a leaf buffer of its own beside the macro, driven
 # from the net that drives the leaf buffer of the register launching into its
 # chip select, so the pin sees that register's arrival without a long leaf
-# net. Nets take a suffix: a net named like its driver broke the SPEF and
-# the netlist views (run 017).
+# net. Nets take a suffix, since a net named like its driver breaks the SPEF
+# and the netlist views.
 proc beside_face {pin_box macro_box gap} {
   set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
@@ -760,11 +746,8 @@ dict for {macro ports} $macro_clocks {
     # Behind a delay stage, the pin gets a stage of the same cell. The copy
     # stands beside the macro, so that the tree buffer ahead of it drives the
     # long wire and the delay cell only the short net to the leaf. Beside the
-    # launching register's pad (up to run 028), a clkdlybuf4s25_2 drove
-    # 643 um to the leaf of u_record_buf1/clk1: 1.27 ns of slew on the
-    # global-route estimate, and the three latest clk_core pins at the
-    # placement estimate were SRAM clock pins (6.09 ns at ss against a
-    # 99th percentile of 5.47 ns).
+    # launching register's pad, a delay cell would drive the long wire itself
+    # with over 1 ns of slew, and the SRAM pins would be the latest of clk_core.
     set pad [driver_of $parent]
     if {$pad ne "" && [string match clock_pad* [$pad getName]]} {
       set copy [odb::dbInst_create $block [$pad getMaster] ${macro}_clk${port}_pad]

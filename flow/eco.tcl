@@ -5,22 +5,12 @@
 
 source [file join [file dirname [info script]] checks.tcl]
 
-# The ECO runs twice. The first pass (ECO_PASS=1) edits the routed
-# database, route.odb, and writes eco.odb with its SPEF. The second
-# (ECO_PASS=2) repairs what the first pass's reroute left, on eco.odb and
-# its SPEF, and writes eco2.odb: the first pass sizes and buffers against
-# the SPEF of the nets before their reroute and against estimates for the
-# nets that it creates, and its reroute then moves slew and hold (run 036:
-# slew 1,095 pins before the first pass and 373 after it at ss, its repair
-# reporting none left; hold +0.05 ns at the repair and -0.035 ns at ff after
-# the reroute). The later passes neither remove hold buffers nor split
-# clock leaves.
-#
-# The third pass (ECO_PASS=3) takes eco2.odb to eco3.odb for the last
-# violations. It repairs as the second does, except that the setup repair
-# may also resize the repeaters that the electrical repairs of every stage
-# built from delay cells, and uses no delay cell itself (below, at the
-# setup repair).
+# The ECO runs in three passes (ECO_PASS), from route.odb to eco.odb, then
+# to eco2.odb and eco3.odb, each with its SPEF. The first pass sizes and
+# buffers against the SPEF of the nets before their reroute and against
+# estimates for the nets that it creates, so its reroute moves slew and
+# hold again, and the second pass repairs what is left. The third pass also
+# lets the setup repair resize the repeaters built from delay cells.
 set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
 if {$pass ni {1 2 3}} {
   error "ECO_PASS is $pass, not 1, 2 or 3"
@@ -84,16 +74,11 @@ if {$phase eq "extract"} {
 
 # The clock trunks' non-default rule is taken off for the edits and the
 # reroute, and put back before the database is written. In an incremental
-# run the detailed router reroutes every net that has the rule: on run 023's
-# routed database, with five signal nets cleared, its first round met 1,551
-# violations with the rule kept and 236 without it, and run 023's ECO left
-# 40 of the 59 trunk nets open. With the rule taken off, 49 of the 59 kept
-# their wires as routed and the router rewrote parts of 10 (the same trial,
-# 845 s, 0 violations at the end). The wire of a net keeps the width of
-# each segment, so with the rule back the trunks' wide segments stay wide,
-# and what the router adds to them is default width, written as taper.
-# Extraction reads the same widths with or without the rule (run 023's
-# routed database: 77.19 fF on clknet_leaf_10_core_clk either way).
+# run the detailed router reroutes every net that has the rule, which
+# leaves many violations and open trunks. A wire keeps the width of each
+# segment, so the trunks' wide segments stay wide, and what the router adds
+# is default width, written as taper. Extraction reads the same widths with
+# or without the rule.
 set trunk_rules [dict create]
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
@@ -153,8 +138,8 @@ foreach {mode sdc} [list func $::env(SDC) shift $::env(SDC_SHIFT)] {
   read_mode $mode $exclusions
 }
 
-# Parasitics and scenes follow both modes' constraints. In other orders one
-# mode lost its constraints or both were timed with ideal clocks.
+# Parasitics and scenes follow both modes' constraints. In any other order
+# one mode loses its constraints or both are timed with ideal clocks.
 dict for {corner lib} $libraries {
   read_spef -name $corner $stage_dir/$source.$corner.spef
 }
@@ -251,14 +236,9 @@ if {!$::env(ECO_EDITS)} {
 # ==============================================================================
 
 # No capacity is held back. A global route opened in a session of its own
-# takes no account of the wires in the database (on run 023's routed
-# database, an incremental route with nothing changed counted no demand at
-# all), so it routes the changed nets over an empty grid, and what the route
-# stage held back for pin access only pushes them round. On run 023's routed
-# database, this ECO's incremental route left 45 nets whose guide box exceeds
-# twice their pins' box plus 200 um with the route stage's figures (met1
-# 0.25, met2 0.35, met3 and met4 0.05), 32 with 0.10, 0.15, 0 and 0, and 19
-# with none held back (35 in the route stage's own guides).
+# counts no demand from the wires in the database, so it routes the changed
+# nets over an empty grid, and capacity held back for pin access only sends
+# them round.
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)
 foreach layer {met1 met2 met3 met4} {
   set_global_routing_layer_adjustment $layer 0
@@ -363,11 +343,11 @@ if {[llength $removable] > 0} {
   if {[llength [get_cells $removable]] != [llength $removable]} {
     error "[llength $removable] hold buffers listed, [llength [get_cells $removable]] found"
   }
-  # With the incremental route open, remove_buffers stopped on the merged
-  # nets (GRT-0703, run 017, with their wires destroyed too). The buffers
-  # therefore go before the incremental route opens: the nets on both sides
-  # lose their wires, and each merged net is touched once the route is open,
-  # so that the router takes it as changed.
+  # The buffers go before the incremental route opens, because with the
+  # route open remove_buffers stops on the merged nets (GRT-0703) and
+  # destroys their wires. The nets on both sides lose their wires here, and
+  # each merged net is touched once the route is open, so that the router
+  # takes it as changed.
   set merged_loads {}
   foreach name $removable {
     foreach pin {A X} {
@@ -421,21 +401,15 @@ step_done "global route start"
 # ==============================================================================
 
 # Sign-off holds clock-pin slew at tt to 150 ps. A leaf net whose registers
-# see more than 120 ps at tt is split by place: its registers are sorted
-# along the wider spread of the net and dealt into parts, as many as the
-# worst slew is multiples of 120 ps, and each part after the first gets a
-# copy of the leaf buffer, driven from the leaf buffer's own input, so every
-# register keeps the same number of stages from the root. Hold is repaired
-# after this. The copy stands at the centre of its registers. Where a
-# padding delay cell drives the leaf, the part gets a copy of that cell as
-# well, beside the leaf's copy and driven from the pad's own input, so that
-# a tree buffer, not the delay cell, drives the long wire. In run 025 the
-# copy stood at the centre of its registers and the pad drove it through a
-# long wire: 2.63 ns for that stage at ss after extraction, and hold at
-# -1.22 ns behind it. In runs 028 and 031 the copy stood beside the leaf,
-# and a part whose registers lay 200 to 300 um from the leaf kept the long
-# wire: 228.95 ps at tt on 12 pins behind clkbuf_3_7__f_cfg_clk_regs (142 fF
-# of wire on the copy's net).
+# see more than 120 ps at tt is split by place. Its registers are sorted
+# along the wider spread of the net and dealt into one part per 120 ps of
+# worst slew, rounded up. Each part after the first gets a copy of the leaf
+# buffer at the centre of its registers, driven from the leaf buffer's own
+# input, so every register keeps the same number of stages from the root.
+# Where a padding delay cell drives the leaf, the part also gets a copy of
+# that cell beside the leaf's copy, so that a tree buffer, not the delay
+# cell, drives the long wire. A delay cell on a long wire makes a slow
+# stage and breaks hold behind it. Hold is repaired after this.
 set leaf_slew_limit 0.120
 set leaf_scene      tt_025C_1v80_func
 
@@ -451,12 +425,10 @@ proc typical_slew {pin} {
 
 # An antenna diode of the route stage stands beside the register pin that
 # it protects, so when registers leave a clock net for a new one, each diode
-# of the net follows the register nearest to it. Left on the old net, the
-# diodes kept its old spread: in run 040, three diodes by registers that had
-# moved to a leaf copy held clknet_3_6__leaf_cfg_clk_regs, with three
-# registers left within 250 um, to 1462 um of wire and 307.31 ps at tt on
-# u_regs.error_q[17]. SINKS lists {iterm x y} of every register that was on
-# NET; returns the number of diodes moved.
+# of the net follows the register nearest to it. A diode left behind would
+# hold the old net to its old spread of wire and slew. SINKS lists
+# {iterm x y} of every register that was on NET. Returns the number of
+# diodes moved.
 proc diodes_follow {net sinks} {
   set moved 0
   foreach diode [$net getITerms] {
@@ -571,9 +543,7 @@ foreach net [expr {$pass == 1 ? [$block getNets] : {}}] {
   incr diodes_moved [diodes_follow $net $sinks]
   # The leaf buffer keeps the first part and moves to its registers' centre,
   # its pad beside it, when the pad drives nothing else. Left in place, it
-  # drove its part through a long wire: in run 032, clkbuf_3_7__f_cfg_clk_regs
-  # stood 70 to 100 um below its six registers, spread over 280 um, and gave
-  # 174.32 ps at tt.
+  # would drive its part through a long wire.
   set group [lrange $sorted 0 [expr {[llength $sorted] / $parts - 1}]]
   set x [expr {round([tcl::mathop::+ 0.0 {*}[lmap sink $group {lindex $sink 1}]] / [llength $group])}]
   set y [expr {round([tcl::mathop::+ 0.0 {*}[lmap sink $group {lindex $sink 2}]] / [llength $group])}]
@@ -602,18 +572,15 @@ step_done "clock leaf split"
 # Sign-off holds every register on a path to or from a port within 0.5 ns of
 # its clock's mean arrival at each corner. The clk_core port registers stand
 # at the south and east pins, near the root, and take fewer or shorter
-# stages than the gated registers that set the mean. At the clock-tree
-# estimate they sat within 0.15 ns of the mean (trial 041a), but routed and
-# extracted they came early: in run 040, 4.95 to 5.40 ns at ss against a
-# mean of 5.50 ns, 30 of 139 more than 0.5 ns early. Here, on the extracted
-# route, the port registers of each leaf net that are more than 0.25 ns
-# early at ss take a delay stage of their own between the leaf net and their
-# clock pins, beside them, and the stage keeps the cell of the list below
-# that brings their mean arrival closest to 0.1 ns under the clock's mean.
-# Hold is repaired after this. clk_cfg (0.29 ns of 0.8 ns) and clk_fe (0.29
-# ns of 0.5 ns) met the check in run 040 and are left as routed. Arrivals
-# are read from the functional scene at ss alone: with both modes loaded, a
-# pin's arrival property gives the later of clk_core and scan_clk.
+# stages than the gated registers that set the mean. They sit near the mean
+# at the clock-tree estimate but come early once routed and extracted, so
+# they are corrected here. The port registers of each leaf net that are
+# more than 0.25 ns early at ss take a delay stage of their own beside
+# them, with the cell of the list below that brings their mean arrival
+# closest to 0.1 ns under the clock's mean. Hold is repaired after this.
+# clk_cfg and clk_fe meet the check as routed and are left alone. Arrivals
+# are read from the functional scene at ss alone, because with both modes
+# loaded a pin's arrival property gives the later of clk_core and scan_clk.
 set port_scene   ss_100C_1v60_func
 set port_early   0.25
 set port_target  0.10
@@ -828,13 +795,12 @@ puts "eco: $port_pads delay stages for $port_registers_early early clk_core port
 step_done "port registers"
 
 # The first pass chooses each delay stage on its delay alone, before the
-# stage is routed. In run 042 the chosen clkbuf_2 and clkdlybuf4s cells
-# drove their registers with up to 277.45 ps of slew at tt after extraction
-# (40 of 139 port registers over the 150 ps limit, worst
-# u_burst_seq.pin_data_q[6]). The third pass chooses each stage's cell
-# again on the extracted route, from the same list with clkbuf_8 and
-# clkbuf_16 added, among the cells that keep its registers within 120 ps at
-# tt, as the leaf split does, or else the one with the least slew.
+# stage is routed, and the weaker cells of the list can then drive their
+# registers past the 150 ps slew limit at tt. The third pass chooses each
+# stage's cell again on the extracted route, from the same list with
+# clkbuf_8 and clkbuf_16 added, among the cells that keep its registers
+# within 120 ps at tt, as the leaf split does, or else the one with the
+# least slew.
 if {$pass == 3} {
   lassign [clock_mean clk_core $port_scene] clock_mean count
   set repicked 0
@@ -865,17 +831,15 @@ if {$pass == 3} {
 # ==============================================================================
 
 # In scan shift every tree takes scan_clk through its root mux, and
-# sign-off holds the registers on the scan inputs, the chains' heads, within
-# 3% of scan_clk's 40 ns period, 1.2 ns, of the mean arrival of all its
-# registers, which the clk_core tree sets. Chains start with the falling-edge clk_fe capture
-# registers, and clk_fe's tree is the shortest of the three: in run 042,
-# with clk_fe's trunks at its mux, u_lane2.u_capture.data_q[55] at the head
-# of a chain took scan_clk at 4.366 ns against a mean of 5.655 ns at ss
-# (1.289 ns). The third pass puts a delay stage between scan_clk and the
-# clk_fe mux's scan input when a scan port register is more than 1.0 ns
-# from the mean, with the cell that brings the farthest closest to the
-# mean. It acts in scan shift alone: in the functional mode the mux takes
-# clk_fe.
+# sign-off holds the chains' heads (the registers on the scan inputs) within
+# 1.2 ns, 3% of scan_clk's 40 ns period, of the mean arrival of all its
+# registers, which the clk_core tree sets. Chains start with the
+# falling-edge clk_fe capture registers, and clk_fe's tree is the shortest
+# of the three, so those heads come early. The third pass puts a delay
+# stage between scan_clk and the clk_fe mux's scan input when a scan port
+# register is more than 1.0 ns from the mean, with the cell that brings the
+# farthest closest to the mean. The stage acts in scan shift alone, since
+# the functional mode takes clk_fe through the mux.
 set scan_scene  ss_100C_1v60_shift
 set scan_margin 1.0
 proc scan_port_offset {registers} {
@@ -936,14 +900,10 @@ if {$pass == 3} {
 # Repair
 # ==============================================================================
 
-# The repair's buffers are no smaller than size 4. In run 025 it put a
-# clkbuf_1 at the head of a 564 um net (wire15873 to wire7764): 7.0 ns of
-# slew at ss after extraction, the worst pin of the block; in run 023 it
-# built a chain of four clkbuf_1, 0.41 ns each, on the worst setup path of
-# the scratch probe. With size 2 allowed, run 031's repair put a clkbuf_2
-# (wire16152) on rst_fe_n's net that drove 170 fF after rerouting, 1.40 ns
-# of slew at ss, the worst setup path in scan shift (-0.498 ns before the
-# ECO, -0.899 ns after). The hold repair after it may still use any size.
+# The repair's buffers are no smaller than size 4. A size 1 or 2 buffer at
+# the head of a long net gives several ns of slew at ss once the net is
+# rerouted, and chains of them slow the setup paths. The hold repair after
+# it may still use any size.
 set weak_repeaters {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2}
 set_dont_use $weak_repeaters
 # The third pass builds no repeater of a delay cell either (see the setup
@@ -956,22 +916,17 @@ repair_design -slew_margin 5 -cap_margin 5
 step_done "repair design"
 
 # Pin swaps and clones would reroute more nets than the repair gains.
-# Buffer removal stays in: placement's repair builds chains of small
-# repeaters about 22 um apart on long nets from weak drivers (run 020: 37
-# clkbuf_1 between two cells of the clk_cfg read multiplexer 800 um apart,
-# 0.18 to 0.27 ns each), and only removal shortens them. The hold cells are
-# kept out of its reach for the setup repair. On run 020's global-route
-# estimate this repair left -0.73 ns and TNS -1.08 ns, where the same repair
-# without buffer removal left -0.96 ns and -6.41 ns.
+# Buffer removal stays in, because placement's repair builds chains of
+# small repeaters about 22 um apart on long nets from weak drivers, and only
+# removal shortens them. The hold cells are kept out of its reach.
 #
 # The electrical repairs of every stage also build long-wire and slew
-# repeaters (wire*, load_slew*, max_cap*) from delay cells, and in the first
-# two passes these count as hold cells here and stay as they are. In run
-# 042, after the second pass, wire17986 (dlymetal6s2s_1, 0.59 ns at ss) sat
-# on the last failing path, rst_fe_n to u_lane0.discard_q[2] in scan shift
-# (-0.077 ns). The third pass keeps only the hold repair's own cells and the
-# delay cells that no repair named as a repeater, and puts every delay cell
-# out of the setup repair's choice.
+# repeaters (wire*, load_slew*, max_cap*) from delay cells. In the first two
+# passes these count as hold cells and stay as they are, but such a
+# repeater is slow and can sit on a failing setup path. The third pass
+# keeps only the hold repair's own cells and the delay cells that no repair
+# named as a repeater, and puts every delay cell out of the setup repair's
+# choice.
 set repeater_names {^(wire|load_slew|max_cap)[0-9]+$}
 set kept_hold_cells {}
 set freed_repeaters 0
@@ -1054,15 +1009,15 @@ proc antenna_pins {} {
   return $violated
 }
 
-# One diode beside each pin that the check names, joined to the pin's net;
-# the legalization then gives it a free site. repair_antennas is not used
-# after detailed routing: its reroute rips up nets that cross its congestion,
-# whose routed wires stay in the database, and takes the rule off clock
-# trunks (run 020: six clk_core trunks lost it, and the detailed route then
-# stayed at 199 to 480 violations for 20 rounds). Returns the new diodes'
-# names as a dictionary and the nets as a list. A pin that the edits moved
-# to another net (a hold buffer in front of it) is left out: the check read
-# its old net's wire, which the reroute replaces.
+# One diode beside each pin that the check names, joined to the pin's net.
+# The legalization then gives it a free site. repair_antennas is not used
+# after detailed routing, because its reroute rips up nets that cross its
+# congestion while their routed wires stay in the database, and takes the
+# rule off clock trunks, after which the detailed route does not converge.
+# A pin that the edits moved to another net (a hold buffer in front of it)
+# is left out, since the check read its old net's wire, which the reroute
+# replaces. Returns the new diodes' names as a dictionary and the nets as a
+# list.
 set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
 set diode_count  0
 proc insert_diodes {pins} {
@@ -1083,11 +1038,10 @@ proc insert_diodes {pins} {
     set name ANTENNA_ECO[expr {$::pass == 1 ? "" : $::pass}]_[incr ::diode_count]
     set diode [odb::dbInst_create $::block $::diode_master $name]
     [$diode findITerm DIODE] connect $net
-    # At the pin, not at the instance origin: on a flipped flop the origin
-    # is at the far side from its SCD pin, and in run 027 the router joined
-    # four diodes put there to another met1 piece of the net (1486 to
-    # 1540.77 um) while the pin sat on a 116 um met1 piece of its own with
-    # no diffusion (net7521, side-area ratio 515.89 against 400).
+    # At the pin, not at the instance origin. On a flipped flop the origin
+    # is at the far side from its SCD pin, and a diode there can be joined
+    # to another met1 piece of the net, leaving the pin's own piece with no
+    # diffusion.
     set pin_box [[$inst findITerm $term] getBBox]
     set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [$::diode_master getWidth] / 2}]
     $diode setLocation $x [lindex [$inst getLocation] 1]
@@ -1121,9 +1075,8 @@ proc legalize {movable} {
 }
 
 # The routed wires that the edits leave break the antenna rules where the
-# route stage's detailed route did (run 020: 100 pins on 96 nets, 47 of them
-# on long met1 runs). They get their diodes now, and their nets are routed
-# again with the ECO's.
+# route stage's detailed route did. They get their diodes now, and their
+# nets are routed again with the ECO's.
 lassign [insert_diodes [antenna_pins]] diodes diode_nets
 puts "eco: [dict size $diodes] antenna diodes on [llength $diode_nets] routed nets before the reroute"
 
@@ -1147,11 +1100,9 @@ step_done "legalization"
 
 # A net is rerouted when its pins changed or one of its cells moved or
 # changed master. A clock trunk keeps its wire, and the detailed router only
-# joins the new pin to it (a diode, or the input of a split leaf's copy). On
-# run 023's routed database, this ECO with the trunks' wires cleared and
-# routed again left clknet_2_2_0_core_clk, cleared for one diode, at 1.52 ns
-# for its stage against 0.89 ns for its sibling, and hold at -0.52 ns at ss
-# after extraction, where the repair had reached +0.05 ns.
+# joins the new pin to it (a diode, or the input of a split leaf's copy). A
+# trunk routed again from scratch can come out far slower than its sibling
+# and break the hold that the repair has just met.
 set changed_insts [dict create]
 foreach inst [$block getInsts] {
   set name  [$inst getName]
@@ -1184,51 +1135,32 @@ foreach net [$block getNets] {
 puts "eco: [dict size $changed_insts] cells new, moved or resized, $rerouted routed nets cleared,\
   $trunks_kept changed clock trunks keep their wires"
 
-# As in the route stage, the router keeps whatever overflow is left after its
-# rounds. Opened in this session, it counts no wire of the database (on run
-# 023's routed database, an incremental route with nothing to reroute
-# counted no demand at all), so the overflow it reports lies among the nets
-# that it reroutes. It does not reroute every cleared net: on run 023's
-# database it rerouted 2,410 nets, the 715 that the edits created among
-# them, of 3,488 cleared, and the same 2,410 when every cleared net was
-# touched once the route was open; the others keep the route stage's guides
-# for the detailed router.
-# No congestion report file is named: in run 023 the named files were never
-# written, and congestion reports appeared in the working folder instead,
-# one named by a line of the antenna check's report and one by unreadable
-# bytes.
+# As in the route stage, the router keeps whatever overflow is left after
+# its rounds. It counts no wire of the database, so the overflow it reports
+# lies among the nets that it reroutes. It does not reroute every cleared
+# net, and the others keep the route stage's guides for the detailed router.
+# No congestion report file is named, because the router does not write the
+# named files and leaves its reports in the working folder under stray
+# names.
 #
-# Run 023 opened the route before the edits too, with 0.45 of met1 held
-# back; it sent short nets up to 2 mm round (-9.21 ns at ss after
-# extraction on a path whose gates stand within 15 um). Clearing the nets
-# before the route opens, and touching each one once it is open, routed
-# every cleared net but none of the 715 nets that the edits had created
-# before it opened, so that order is not taken (runs/023-full-run.rst,
-# section 6).
+# The route opens before the edits, so that it takes the nets that they
+# create. Opened after them, it routes every cleared net but none of the new
+# ones.
 global_route -end_incremental \
   -congestion_iterations  3 \
   -allow_congestion
 step_done "global route end"
 
-# Guides that the incremental route sent round are replaced by the box of
-# the net's cells, 10 um wider on each side and on the global-route grid, on
-# met1 to met4, with the cells' own grid cells on li1 for the pins, and the
-# detailed router finds its way inside it. In run 032 this route gave
-# _18814_, whose two cells stand 29 by 8 um apart and whose guides of the
-# route stage covered 21 by 7 um, guides over 145 by 172 um, and the
-# detailed router followed them: 578 um of wire, 122 fF at ss, and the
-# worst functional path went from -0.477 ns before the ECO to -4.721 ns
-# after it. Routed once more on the finished wiring with the same guides,
-# the 37 nets of run 032's ECO database with more than twice their cells'
-# span plus 100 um of wire came back as long (runs/036-trials.rst, trial
-# 036a). A guide counts as sent round when its box exceeds the box of its cells by
+# The incremental route can send a short net's guides far round, and the
+# detailed router follows them into hundreds of um of wire. Such guides are
+# replaced by the box of the net's cells, 10 um wider on each side and on
+# the global-route grid, on met1 to met4, with the cells' own grid cells on
+# li1 for the pins, and the detailed router finds its way inside it. A
+# guide counts as sent round when its box exceeds the box of its cells by
 # more than 50 um on a side. Only nets whose cells fit in 80 by 80 um are
-# boxed: with the box on every net so found, long ones too, the detailed
-# router still had 406 violations after 7 rounds where the global route's
-# guides left none after 6 (trial 036b); boxed on the 11 short ones, they
-# routed in 4 rounds to no violation, _18814_ with 36 um of wire (trial
-# 036c). Clock nets keep their guides, since they route on met3 and met4
-# only.
+# boxed, since boxes on long nets leave the detailed router with violations
+# that it does not clear. Clock nets keep their guides, since they route on
+# met3 and met4 only.
 proc cell_box {net} {
   set boxes {}
   foreach iterm [$net getITerms] {
@@ -1313,7 +1245,7 @@ detailed_route_pass
 step_done "detailed route"
 
 # Nets with more than twice their cells' span plus 100 um of wire, counted
-# for the record: 37 in run 032's ECO database, 16 in its route stage's.
+# for the record
 proc wire_length {wire} {
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
@@ -1386,11 +1318,9 @@ report_detours $detours
 # Rerouted long nets can break the antenna rules again. Each round puts a
 # diode beside every pin over the ratio, clears those nets' wires and routes
 # them again, incrementally, with the rest of the wiring kept. The rounds
-# are capped by ROUTE_ANTENNA_ROUNDS; what is left goes to the checks.
-# A round that meets the same pins as the round before stops the rounds: in
-# run 025 the same pin came back after rounds 3, 4 and 5, at 9 minutes each
-# (lane 3's capture register behind the fe_ input buffer input570, over the
-# met1 side-area ratio, 486 against 400, with six diodes beside it).
+# are capped by ROUTE_ANTENNA_ROUNDS, and what is left goes to the checks.
+# A round that meets the same pins as the round before stops the rounds,
+# since more diodes will not clear them and each round takes minutes.
 set round 0
 set previous_pins {}
 while {[llength [set pins [antenna_pins]]] > 0 && $round < $::env(ROUTE_ANTENNA_ROUNDS)} {

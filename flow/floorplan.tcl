@@ -107,10 +107,9 @@ proc find_macros {master_name pattern} {
   return $found
 }
 
-# SRAM top edges sit on the 6.9 um grid of global-route cells. At 0.8 um
-# above it (run 012) the row of cells across each top edge kept 0 to 2
-# vertical tracks, and 156 of the 160 overflows on the tables' north faces
-# lay in that row.
+# SRAM top edges sit on the 6.9 um grid of global-route cells. An edge just
+# above a grid line leaves the row of cells across it almost no vertical
+# tracks, and the tables' north faces overflow there.
 proc place_sram {inst x y orient} {
   set height [um [[$inst getMaster] getHeight]]
   set top    [expr {round(($y + $height) / 6.9) * 6.9}]
@@ -149,11 +148,11 @@ set record_height [um [[$db findMaster $record_master] getHeight]]
 
 # The macros are set as far east as the record block's east faces allow,
 # which carry six pins each and so need 20 um. The west margin takes the
-# rest of the width: it carries the AXI and table-write buses and the
+# rest of the width, since it carries the AXI and table-write buses and the
 # sequencer's pins north past the tables to the control region. The spine
 # channel between the tables and the record block carries the clock spine,
-# the record writes of lanes 0 and 1 and the flags: at 78 um its south end
-# held 173 vertical crossings against about 180 tracks (run 012).
+# the record writes of lanes 0 and 1 and the flags, which would fill nearly
+# every vertical track at the south end of a 78 um channel.
 set table_width    [um [[$db findMaster $table_master] getWidth]]
 set table_gap      60.44
 set record_gap     60.0
@@ -166,10 +165,9 @@ set table_x        [expr {$record_x - $spine_channel - 2 * $table_width - $table
 # Table block: seed west of scramble, read ports (dout1) north, its south
 # channel 80 um (scaled) for the sq_ buses. Its top is about 20 um above the
 # record block's lower row, so the control region opens onto the spine
-# channel from the mouth of the middle channel upward. With the
-# tables 190 um higher, the spine channel was the only way north between
-# them and record buffer 2, and global routing overflowed by up to 21 tracks
-# a cell there (run 014).
+# channel from the mouth of the middle channel upward. Higher tables would
+# leave the spine channel as the only way north between them and record
+# buffer 2, which overflows in global routing.
 set table_height [um [[$db findMaster $table_master] getHeight]]
 set table_y      [expr {$margin_y + 80.0 * $scale_y + $record_height - $table_height}]
 set seed_box     [place_sram $seed_table     $table_x $table_y R0]
@@ -181,17 +179,14 @@ set scramble_box [place_sram $scramble_table [expr {[lindex $seed_box 2] + $tabl
 # sits at the east end.
 #
 # The south and middle channels are the narrowest that their bus faces
-# allow, 64 and 80 um (60 um at least; place_sram may move an edge by up to
-# 3.45 um), so that the strip between the upper row and the lane band is as
-# tall as the record block leaves it. Global routing of run 018 overflowed
-# only in that strip, x 1,260 to 1,770 um, y 1,040 to 1,175 um: 40
-# horizontal overflows between the upper row's top and the band, on the
+# allow, 64 and 80 um (the faces need 60 um, and place_sram may move an
+# edge by up to 3.45 um), so that the strip between the upper row and the
+# lane band is as tall as the record block leaves it, about 167 um. The
 # buses from the control region to lanes 2 and 3 (threshold, mask, record
-# addresses, sequencer and table scheduler), and 36 vertical ones along the
-# band's lower edge where they turn north. With the south channel at 83.5 um
-# and the middle channel at 120 um the strip was 107 um tall; it is now about
-# 167 um. The tables keep their height above the core edge, since the 188
-# sq_ ports under them route along their south channel.
+# addresses, sequencer and table scheduler) run east through that strip
+# and turn north along the band's lower edge, and a shorter strip overflows
+# in global routing. The tables keep their height above the core edge,
+# since the 188 sq_ ports under them route along their south channel.
 set lower_y        [expr {$margin_y + 64.0}]
 set upper_y        [expr {$lower_y + $record_height + $middle_channel}]
 
@@ -240,7 +235,7 @@ soft_blockage [lindex $seed_box 2] [lindex $seed_box 1] [lindex $scramble_box 0]
 
 # Between the table block and the record block, leaving 20 um beside each
 # face to cells. The global placer counts the area of every blockage, at its
-# density, against each lane fence as well, and the lane fences held no more
+# density, against each lane fence as well, and the lane fences hold no more
 # than about 290,000 um2 of it.
 soft_blockage [expr {[lindex $scramble_box 2] + 20.0}] [lindex $lower_west 1] \
   [expr {[lindex $lower_west 0] - 20.0}] [lindex $upper_west 3]
@@ -249,12 +244,10 @@ soft_blockage [expr {[lindex $scramble_box 2] + 20.0}] [lindex $lower_west 1] \
 soft_blockage [lindex $lower_west 2] [lindex $lower_west 1] [lindex $lower_east 0] [lindex $upper_east 3]
 
 # The strip between the record block's top and the lane band is where the
-# buses bound for lanes 2 and 3 pass the top of the spine channel, and global
-# routing overflowed there and under the band for 500 um west of the channel
-# (run 016). Cells are kept sparse in its upper 107 um, the strip's height
-# up to run 019. The global placer charges each lane fence with the area of
-# every blockage at its density: over the whole 167 um strip, the lanes'
-# target density rose from 0.69 to 0.85 (trial 020).
+# buses bound for lanes 2 and 3 pass the top of the spine channel, and
+# global routing congests there and under the band for 500 um west of the
+# channel. Cells are kept sparse in the strip's upper 107 um only, since a
+# blockage over all of it would raise the lanes' target density too far.
 set band_y  [expr {$margin_y + 1093.0 * $scale_y}]
 set mouth_y [expr {max([lindex $upper_west 3], $band_y - 107.0)}]
 set mouth   [soft_blockage [expr {[lindex $scramble_box 2] - 490.0}] $mouth_y \
@@ -262,9 +255,9 @@ set mouth   [soft_blockage [expr {[lindex $scramble_box 2] - 490.0}] $mouth_y \
 $mouth setMaxDensity 30
 
 # The middle channel holds the read-data registers, which must stay within
-# 50 um of the dout1 pins, and the drain. It takes no blockage: the global
-# placer counts every blockage's area against each lane fence as well, and
-# a 40% limit here differed little from the placer's own 50%.
+# 50 um of the dout1 pins, and the drain. It takes no blockage, which would
+# count against the lane fences as well, and a 40% limit here differs
+# little from the placer's own 50%.
 
 # ==============================================================================
 # Pins

@@ -147,13 +147,11 @@ puts "global_place: $flags flag registers set under their sq_ pins"
 
 # The drain's registers that take dma_rec_ready in its own cycle (the output
 # word and valid, the read pointers and the buffer's read pointer) are set
-# at the east end of the middle channel, beside the dma_ pins, where the
-# Implementation Plan puts the drain. Left free, the placer drew the read
-# pointers toward the lanes that read their copies: in run 040,
-# u_drain.rd_ptr_q[7] stood at x 632 um, and dma_rec_ready reached it from
-# the east pin through 12 repeaters after its 5.3 ns input delay (-0.354 ns
-# at ss). The copies for the lanes (lane_rd_ptr_q) stay free and carry the
-# distance in a cycle of their own.
+# at the east end of the middle channel, beside the dma_ pins. Left free,
+# the placer draws the read pointers toward the lanes that read their
+# copies, and dma_rec_ready, arriving 5.3 ns into the cycle, then misses
+# setup on the long way to them. The copies for the lanes (lane_rd_ptr_q)
+# stay free and carry the distance in a cycle of their own.
 proc registers_after {net} {
   set registers [dict create]
   set seen [dict create]
@@ -253,15 +251,12 @@ foreach inst [$block getInsts] {
   }
   set unit [lindex [split [$inst getName] .] 0]
   # Each lane's copy of the clk_core reset and each channel's burst queue
-  # join their lane. Left free, the queues of lanes 2 and 3 settled on the
+  # join their lane. Left free, the queues of lanes 2 and 3 settle on the
   # line from the command pins to their lanes, in the middle channel of the
-  # record block, and their nets crossed record buffer 2.
+  # record block, and their nets cross record buffer 2.
   # The queue's control registers (token_q, credit_q, occupancy_q) stay
-  # free: inside the lane fence, run 023's worst paths at global route ran
-  # between them and the sequencer's logic in the control region, crossing
-  # the die up to three times. Left free (trial 024, to global route),
-  # setup at global route went from -1.00 ns to -0.75 ns and the worst slew
-  # pin from 7.37 ns to 2.25 ns.
+  # free, because inside the lane fence their paths to the sequencer's logic
+  # in the control region cross the die up to three times.
   if {[regexp {^u_rst_core_sync\.g_copy\\?\[([0-3])\\?\]\.} [$inst getName] -> lane]
       || ([regexp {^u_burst_seq\.g_channel\\?\[([0-3])\\?\]\.} [$inst getName] -> lane]
           && ![regexp {\.(token_q|credit_q|occupancy_q)} [$inst getName]])} {

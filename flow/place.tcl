@@ -24,21 +24,16 @@ check_constrained
 # reset pins and scan_mode: the scan bypass of each copy, and the merges that
 # synthesis made of two resets. Global placement leaves such a gate and the
 # stage behind it anywhere inside the box of the gate's many loads, often at
-# one end: in run 040, copy 4 of the clk_core synchronizer and its bypass
-# gate stood at x 727 and 1916 um, the sequencer's loads spread from x 18 to
-# 2621 um, and rst_core_n reached lane 0 at x 340 um through 36 repeaters in
-# scan shift (-0.415 ns at ss). A gate that drives 16 loads or more moves to
-# the centre of its loads' box, and the free regional copies behind it
-# follow to the mean of those centres; the smaller reset gates then stand
-# beside the stages behind them. Splitting such gates by lane column, each
-# copy at its column's loads (trial 041c), lengthened the functional paths
-# from the synchronizers that stay where they are to the copies: -0.87 ns
-# and TNS -36.90 ns at the global-route estimate, against -0.68 ns and
-# -20.97 ns here (041b), with scan shift at +0.03 against +0.09 ns at the
-# clock-tree estimate. A gate behind no stage (the bypass of the pins
-# alone), or behind stages more than 50 um apart (a lane's clk_core reset
-# merged with a copy of the clk_fe reset), stays where the placer put it,
-# until the bypass gates go beside their pins below.
+# one end, and the reset then crosses the die through long repeater chains.
+# A gate that drives 16 loads or more moves to the centre of its loads' box,
+# and the free regional copies behind it follow to the mean of those
+# centres. The smaller reset gates then stand beside the stages behind them.
+# The gates are not split by lane column, since that lengthens the
+# functional paths from the synchronizers, which stay where they are, to
+# the copies. A gate behind no stage (the bypass of the pins alone), or
+# behind stages more than 50 um apart (a lane's clk_core reset merged with a
+# copy of the clk_fe reset), stays where the placer put it, until the
+# bypass gates go beside their pins below.
 proc reset_source_nets {} {
   global block
   set sources [dict create]
@@ -226,9 +221,8 @@ puts "place: $reset_moved reset gates and stages moved, of [dict size $gates] re
 
 # Each load of such a gate gets a buffer of its own beside the gate, so that
 # the way to each copy is a net of its own, buffered along its own line. As
-# one net, the pin's bypass reached copy 4's gate through a Steiner branch
-# that rose 470 um past it and came back (trial 041a: 4.6 ns from the pin to
-# the gate, -0.42 ns in scan shift at the clock-tree estimate).
+# one net, the bypass can reach a copy's gate through a Steiner branch that
+# runs hundreds of um past it and comes back.
 set star_buffers 0
 foreach gate $pin_gates {
   lassign [$gate getLocation] x y

@@ -10,11 +10,10 @@ read_db $::env(STAGE_DIR)/cts.odb
 
 # Timing at ss, tt and ff in the functional mode, one scene a corner, so
 # that repair at global route meets hold at every corner before detailed
-# routing. Hold repair after routing reroutes every net that it touches, and
-# on run 017's route an ECO of 8,979 cells took 58 minutes of incremental
-# global routing and left the detailed router 120,884 violations after its
-# first round. The SRAMs have a typical view only, which serves every
-# corner; the SDC carries their extra derate.
+# routing. Hold repair after routing reroutes every net that it touches,
+# which for an ECO of thousands of cells is slow and leaves the detailed
+# router with many violations. The SRAMs have a typical view only, which
+# serves every corner, and the SDC carries their extra derate.
 set ::clock_tree_built 1
 foreach lib [list $::env(LIB_SLOW) $::env(LIB_TYPICAL) $::env(LIB_FAST) {*}$::env(MACRO_LIBS)] {
   read_liberty $lib
@@ -47,24 +46,11 @@ file mkdir $report_dir
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)
 
 # Capacity held back per layer: met1 for the cells' pins and rails, met2 for
-# pin access, little on met3 and met4. Run 018's placement, with the repair
-# buffers that the fitted wire estimates call for, overflowed at the mouth of
-# the spine channel (x 1,300 to 1,600 um, y 1,000 to 1,200 um): 243 after 30
-# rounds with 0.10 on met3 and met4 and the clock nets on met3 and met4 only,
-# 229 with 0.05, and 147 with 0.05 and the clock nets free to use met2.
-# On run 020's placement, with 0.45 on met1, 3 overflows were left after the
-# rounds (1 on met1 and 2 on met3, in two horizontal gcells at the west end
-# of the strip under the lane band), and the detailed router refuses guides
-# with any overflow (DRT-0352). With 0.40 the rounds took the trunk rule off
-# two clock nets and went on overflowing; with 0.35 the global route ended
-# with none in 15 rounds (3 min), but the reroute of the antenna repair's
-# first round (7,377 diodes, 6,604 nets) stopped on a trunk net
-# (GRT-0183, heap underflow during 3D maze routing on
-# clknet_4_10_0_core_clk_regs). With 0.30 the global route ends with none,
-# the rule kept on all 62 trunk nets, and the antenna repair ends with no
-# violation in five rounds. With synthesis without a222oi_1 (trial 022a),
-# 0.30 left 6 overflows at the north-west corner of the upper record row
-# (x 1,387 to 1,414 um, y 980 to 987 um), and 0.25 none (trial 022b).
+# pin access, little on met3 and met4. More on met3 and met4 overflows the
+# mouth of the spine channel. More on met1 leaves overflow under the lane
+# band and at the upper record row, makes the router take the trunk rule
+# off clock nets, or stops the antenna repair's reroute on a trunk net
+# (GRT-0183, heap underflow in 3D maze routing).
 set_global_routing_layer_adjustment met1 0.25
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.05
@@ -77,16 +63,13 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # ==============================================================================
 
 # Clock nets that drive other clock cells and span more than 400 um take
-# double width and spacing, which halves their coupling. Leaf nets keep the
-# default rule: with the rule on all 404 clock nets of run 012, global
-# routing dropped it net by net for over 40 minutes, and with 90 trunks over
-# 150 um it still dropped one every few minutes (run 014). With the 65 over
-# 400 um it dropped three and ended with 6 overflows (run 016).
+# double width and spacing, which halves their coupling. Leaf nets and
+# shorter trunks keep the default rule, because with the rule on many clock
+# nets global routing spends its time dropping it net by net.
 # ROUTE_TRUNK_SPAN of "none" puts the rule on no net. Wherever overflow is
 # left after the congestion rounds, the router takes the rule off one net
-# and runs all its rounds again, about 10 minutes a net on run 018's
-# placement, so the rule is kept only for a placement that routes without
-# overflow.
+# and runs all its rounds again, so the rule is kept only for a placement
+# that routes without overflow.
 create_ndr -name clock_trunk -spacing {met3 0.6 met4 0.6} -width {met3 0.6 met4 0.6}
 set trunk_span $::env(ROUTE_TRUNK_SPAN)
 set trunks 0
@@ -113,9 +96,9 @@ puts "route: $trunks clock trunk nets take double width and spacing"
 # Overflow above ROUTE_MAX_OVERFLOW (0 unless a run sets it) stops the stage
 # here: the congestion report and the database are written, and detailed
 # routing is not started. The detailed router itself refuses guides with any
-# overflow left (DRT-0352, run 020), so a higher figure serves only a trial
-# that stops after global routing. The router is asked to finish with whatever
-# overflow is left, since its extra rounds on the last few overflows took
+# overflow left (DRT-0352), so a higher figure serves only a trial that
+# stops after global routing. The router is asked to finish with whatever
+# overflow is left, since its extra rounds on the last few overflows take
 # minutes each.
 set congestion_report $report_dir/congestion.rpt
 
@@ -147,9 +130,7 @@ proc route_globally {label} {
 # ==============================================================================
 
 # Repaired and new cells are legalized with the rest locked, and the design
-# is then routed globally once. Up to run 018 the stage routed globally,
-# repaired on that estimate and routed again; with overflow left, the repair
-# did not end (below), and each global route of run 018 took 16 minutes.
+# is then routed globally.
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -158,11 +139,10 @@ foreach inst [$block getInsts] {
 # The repair works on the placement estimate. On the global-route estimate,
 # with overflow left, every repeater that repair_design inserts reroutes its
 # nets and recounts the overflow of the whole grid (FastRoute's
-# getOverflow2Dmaze under ensureWireParasitic), and run 018's first pass had
-# not ended after 27 minutes. One resistance serves every layer here, so it
-# is the mean that run 017's routed nets of over 500 um carried (1.2 to
-# 1.3 ohm/um), not the met2 figure, which includes the vias of short nets
-# and built chains of clkbuf_1 at placement.
+# getOverflow2Dmaze under ensureWireParasitic), so the repair does not end.
+# One resistance serves every layer here, so it is the mean of routed nets
+# over 500 um (1.2 to 1.3 ohm/um), not the met2 figure, which includes the
+# vias of short nets and builds chains of clkbuf_1.
 set_wire_rc -signal -resistance 0.0013 -capacitance 0.000192
 estimate_parasitics -placement
 read_func_mode
@@ -196,8 +176,8 @@ route_globally "after repair"
 estimate_parasitics -global_routing
 # The port budgets count from the mean clock arrival at the time the SDC is
 # read, so it is read again on the routed estimate, as in the clock-tree
-# stage. Read before the estimate, run 018's ports showed -2.96 ns of hold
-# and -1.75 ns of setup that the placement estimate did not have.
+# stage. Read only before it, the ports show setup and hold violations
+# that are not there.
 read_func_mode
 estimate_parasitics -global_routing
 
@@ -216,15 +196,10 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
 # The placement estimate runs each net straight between its pins, but no
 # signal crosses an SRAM (their obstructions cover met1 to met4), so the nets
 # between the control region, the tables, the record block and the lanes
-# route round them. On run 028's first global route, 2,527 pins broke the
-# slew limit on this estimate after the placement-estimate repair, and run
-# 027 signed off with 886 slew pins at ss on nets routed two to three times
-# their pin spread. A second design repair on this estimate, with the new
-# cells legalized and the design routed globally again, left 322 (trial
-# 029, on run 028's tree: 363 cells in 420 s, no overflow, setup -0.75 ns
-# and TNS -26.56 ns against -0.77 ns and -33.70 ns). The clock nets, which
-# the repair leaves alone, are most of those left. Buffers of size 1 and 2
-# stay out, as in the post-route ECO.
+# route round them, up to two or three times their pin spread, and break
+# the slew limit. A second design repair therefore runs on this estimate,
+# and the new cells are legalized and the design routed globally again.
+# Buffers of size 1 and 2 stay out, as in the post-route ECO.
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -275,8 +250,7 @@ if {[info exists ::env(ROUTE_GLOBAL_ONLY)] && $::env(ROUTE_GLOBAL_ONLY)} {
 # Detailed routing starts only from a setup slack within reach of the repair
 # after extraction, in the ECO stage. The global-route estimate reads long
 # for long nets, since the per-layer resistance includes the vias of short
-# nets: run 018 read -2.21 ns there, through a clock buffer at 3.67 ns and a
-# buf_4 at 4.79 ns on the estimate.
+# nets, so the floor lies well below zero.
 set setup_floor -3.00
 set setup_slack [sta::worst_slack_cmd max]
 if {$setup_slack < $setup_floor * 1e-9} {
@@ -290,10 +264,10 @@ if {$setup_slack < $setup_floor * 1e-9} {
 # Antennas
 # ==============================================================================
 
-# Each round of antenna repair reroutes the repaired nets in one thread. In
-# run 012 the first round alone, 7,519 diodes and 4,805 nets over 859
-# overflows, ran past 15 minutes. ROUTE_ANTENNA_ROUNDS = 0 leaves the repair
-# out, and the violations to the check after detailed routing.
+# Each round of antenna repair reroutes the repaired nets in one thread, so
+# a first round over thousands of nets is slow. ROUTE_ANTENNA_ROUNDS = 0
+# leaves the repair out, and the violations to the check after detailed
+# routing.
 if {$::env(ROUTE_ANTENNA_ROUNDS) > 0} {
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations $::env(ROUTE_ANTENNA_ROUNDS) -ratio_margin 30
 } else {
@@ -312,8 +286,8 @@ check_supplies
 # ==============================================================================
 
 # The layers come from set_routing_layers above. ROUTE_DR_ROUNDS caps the
-# router's rounds (its own default is 64); a capped run leaves violations
-# for the checks to count.
+# router's rounds (its own default is 64), and a capped run leaves
+# violations for the checks to count.
 detailed_route \
   -output_drc      $report_dir/route_drc.rpt \
   -droute_end_iter $::env(ROUTE_DR_ROUNDS) \

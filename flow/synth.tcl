@@ -9,12 +9,10 @@ set out_dir   $::env(STAGE_DIR)
 set cell_lib  $::env(LIB_SLOW)
 
 # Clock and delay cells are kept for the trees and hold repair. and2_0 has
-# an NPC tab 0.16 um from its edge, which broke npc.2 at 50 places in run 012.
-# a222oi_1 reaches the 0.475 ns slew target at ss with 3 to 6 fF of load, so
-# placement's repair hung chains of small repeaters about 22 um apart on its
-# long nets: 51 of run 020's 71 chains of 8 or more started at one. Without
-# it (trial 022a), chains of 8 or more fell to 19 and setup at the
-# global-route estimate went from -1.88 to -0.97 ns.
+# an NPC tab 0.16 um from its edge, which breaks npc.2. a222oi_1 reaches the
+# 0.475 ns slew target at ss with only 3 to 6 fF of load, so placement's
+# repair would hang chains of small repeaters about 22 um apart on its long
+# nets.
 set dont_use  {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
                sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*
                sky130_fd_sc_hd__clkbuf_* sky130_fd_sc_hd__clkinv_* sky130_fd_sc_hd__and2_0
