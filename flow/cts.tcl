@@ -549,22 +549,19 @@ puts "cts: $split tree buffers handed their registers to a leaf buffer of their 
 # The builder spaces buffers by distance, not by the 0.5 ns slew limit, and
 # its upper nets to the leaf buffers reach 0.9 ns and more at ss once routed.
 # Each clk_core and clk_cfg net that drives only clock cells and shows more
-# than CTS_UPPER_SLEW at a sink at this estimate is split by place into as
-# many parts as the slew is multiples of the limit, and each part gets a
-# clkbuf_16 at the centre of its sinks. The driver then drives a few buffer
-# inputs instead of the whole spread, and every sink of the net gains the
-# same one stage. clk_cfg's sinks are halved along the wider spread, again
-# and again, until each part also spans at most 400 um (half perimeter).
-# Dealt along one axis only, a part can hold sinks at both ends of the other
-# axis, 500 um apart, and its buffer then drives 0.9 ns of slew into them.
-# A clk_cfg net whose parts would each hold a single sink is left as built:
+# than CTS_UPPER_SLEW at a sink at this estimate is split by place: its sinks
+# are halved along the wider spread, again and again, until each part holds
+# no more than the net's sinks divided by the slew's multiples of the limit
+# and spans at most 400 um (half perimeter), and each part gets a clkbuf_16
+# at the centre of its sinks. The driver then drives a few buffer inputs
+# instead of the whole spread, and every sink of the net gains the same one
+# stage. Dealt along one axis only, a part could hold sinks at both ends of
+# the other axis, 500 um apart, and its buffer drive 0.9 ns of slew into
+# them. A net whose parts would each hold a single sink is left as built:
 # its slew comes from the wire to the sinks, which a buffer beside each sink
-# does not shorten, and the stage only delays the clock. clk_core's sinks
-# are dealt along the wider spread alone. With compact parts and no stage
-# beside its spine's lone sinks, the clock at its gates comes earlier
-# against the padded free leaves, and the gates' enables lose setup. clk_fe
-# is left as built for its tighter 3.0 ns insertion limit; its upper nets
-# route within the slew limit. repair_clock_nets, which repeats long wires at a fixed
+# does not shorten, and the stage only delays the clock. clk_fe is left as
+# built for its tighter 3.0 ns insertion limit; its upper nets route within
+# the slew limit. repair_clock_nets, which repeats long wires at a fixed
 # distance, strings repeaters in chains and adds far more delay.
 # CTS_UPPER_SLEW sets the limit; "none" splits no net.
 set upper_slew_limit $::env(CTS_UPPER_SLEW)
@@ -619,32 +616,19 @@ for {set round 0} {$round < ($upper_slew_limit eq "none" ? 0 : 2)} {incr round} 
       set worst [expr {max($worst, [get_property [lindex $sink 0] slew_max])}]
     }
     if {$worst > $upper_slew_limit} {
-      lappend candidates [list $sinks $worst [lindex $clocks 0]]
+      lappend candidates [list $sinks $worst]
     }
   }
   if {[llength $candidates] == 0} {
     break
   }
   foreach candidate $candidates {
-    lassign $candidate sinks worst clock
+    lassign $candidate sinks worst
     set parts [expr {min([llength $sinks], int(ceil($worst / $upper_slew_limit)))}]
-    if {$clock eq "clk_cfg"} {
-      set size   [expr {([llength $sinks] + $parts - 1) / $parts}]
-      set groups [split_sinks $sinks $size $upper_span]
-      if {[llength $groups] == [llength $sinks]} {
-        continue
-      }
-    } else {
-      set xs [lmap sink $sinks {lindex $sink 1}]
-      set ys [lmap sink $sinks {lindex $sink 2}]
-      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-      set sorted [lsort -real -index $axis $sinks]
-      set groups {}
-      for {set part 0} {$part < $parts} {incr part} {
-        lappend groups [lrange $sorted [expr {$part * [llength $sorted] / $parts}] \
-          [expr {($part + 1) * [llength $sorted] / $parts - 1}]]
-      }
+    set size   [expr {([llength $sinks] + $parts - 1) / $parts}]
+    set groups [split_sinks $sinks $size $upper_span]
+    if {[llength $groups] == [llength $sinks]} {
+      continue
     }
     foreach group $groups {
       set sum_x 0.0
