@@ -91,7 +91,14 @@ clean routing, DRC and LVS and no antenna violation (RF-7 and RF-8 pass).
 Its clock report read clk_core at 6.823 ns and 2.069 ns at ss, clk_cfg at
 4.899 ns and 1.198 ns, and clk_fe at 2.838 ns with 0.545 ns of skew (RF-6
 open); its hold report met every corner, mode and clock pair, clk_cfg to
-clk_core at +0.408 ns at ss (RF-9 partial). A row reads pass when every
+clk_core at +0.408 ns at ss (RF-9 partial). Run 045 (commit 65a08a4 from
+an empty build folder, runs/045-full-run.rst) had clean routing, DRC and
+LVS and no antenna violation (RF-7 and RF-8 pass). Its clock report read
+clk_core at 6.495 ns and 1.334 ns at ss, clk_cfg at 4.342 ns and 0.865 ns,
+and clk_fe at 2.604 ns and 0.300 ns, within its limits at every corner
+(RF-6 open for clk_core and clk_cfg); its hold report met every corner,
+mode and clock pair, clk_cfg to clk_core at +0.305, +0.082 and +0.063 ns
+(RF-9 partial). A row reads pass when every
 test that covers it passes, partial when some do, open when none has run or
 passed, and done when the recorded run settles it.
 

@@ -672,8 +672,8 @@ mux drives only their inputs. Its reset
 synchronizers stand beside its pin, so the tree is rooted at the north edge.
 The clk_cfg registers of fce_regs spread from the corner toward the lanes
 whose configuration they hold, and the clk_cfg tree arrives on the early side
-of clk_core (2.50 to 3.19 ns against 3.85 to 4.56 ns in run 016). It is not
-delayed to match clk_core, and it never exceeds 3.5 ns. The clk_cfg and
+of clk_core (3.48 to 4.34 ns against 5.16 to 6.50 ns at ss in run 045). It
+is not delayed to match clk_core. The clk_cfg and
 clk_core trees start at separate pins and share no common path, so paths
 between them get no pessimism removal and carry the full 5% derate of both
 trees.

@@ -74,3 +74,7 @@ ci-54a14b5,54a14b5,make ci on a clean clone (function sign-off with coverage and
 042-full-run,ef164c4,sign-off (make signoff from an empty build folder),-0.077,-0.077,0.045,0,0,986570,40270,"SIGNOFF FAIL 23 passed; antenna failed on one net (net2914, met1 ratio 436.97 against 400), crossings failed only on its stale pending row; shift setup -0.077 ns (rst_fe_n, a long-wire repeater of a delay cell kept from the setup repair), func met; clocks: slew at tt 277.45 ps on 40 port registers behind the new delay stages, scan_clk port skew 1.289 ns against 1.2; 138 slew pins at ss; clock report clk_fe 2.839 ns, clk_core 6.832 ns; eight threads from 06:10 UTC (runs/042-full-run.rst)"
 043-eco3,aa913a1,"sign-off (run 042's build to eco2.odb, stamps of ECO passes 1 and 2 renewed by hand)",0.052,0,0.049,0,0,986760,40270,"SIGNOFF FAIL 24 passed; crossings and slack fail only on stale pending rows (setup +0.052 ns, hold +0.049 ns, all met); antenna, DRC, LVS pass; clocks open on slew at tt (277.45 ps, 40 pins) and scan_clk port skew (1.289 ns); 112 slew pins at ss, 8 at tt; third ECO pass freed 54 delay-cell repeaters for the setup repair (runs/042-full-run.rst)"
 044-full-run,28d4685,"sign-off (run 042's build to eco2.odb, stamps of ECO passes 1 and 2 renewed by hand)",0.052,0,0.049,0,0,986860,40270,"SIGNOFF FAIL 24 passed; crossings, slack and clocks pass every item and fail only on run 040's stale pending rows (removed); electrical (112/8/0 slew pins at ss/tt/ff) and record open; setup +0.052 func, +0.125 shift, hold +0.049 ff, hold cells 2.15%; clock-pin slew at tt 142.7 ps; clk_core port skew 0.241 ns; scan_clk port skew 0.508 ns; clock report clk_fe 2.838 ns (met), 0.545 ns skew; third ECO pass with port stages re-chosen against tt slew and a scan_clk stage at the clk_fe root (runs/044-full-run.rst)"
+045a-tree-trial,65a08a4,"clock tree (run 042's placement, eight threads)",-0.29,-1.31,0.05,,,,40276,"compact upper-net split for clk_core and clk_cfg, lockup latches stay on their leaf; clock report --estimate at ss: clk_core 5.803/0.824 ns, clk_cfg 3.990/0.411 ns, clk_fe 2.605/0.322 ns; setup after the stage's repair (runs/045-full-run.rst)"
+045b-tree-trial,b32f763,"clock tree (run 045's placement, seven threads)",-0.05,-0.17,0.05,,,,40276,"clk_core's upper nets dealt along one axis as before; clock report --estimate at ss: clk_core 6.074/1.036 ns, clk_cfg 3.990/0.411, clk_fe 2.605/0.322 (runs/045-full-run.rst)"
+045-full-run,65a08a4,sign-off (make signoff from an empty build folder),0.062,0,0.051,0,0,989550,40270,"SIGNOFF FAIL 26 passed; clocks failed on clock-pin slew at tt (164.36 ps, 6 pins behind a clk_cfg far leaf); electrical (183/18/3 slew pins at ss/tt/ff) and record open; setup +0.069 func, +0.062 shift; hold cells 2.34%; clock report clk_fe 2.604/0.300 ns, clk_cfg 4.342/0.865 ns, clk_core 6.495/1.334 ns at ss; seven threads from 15:18 UTC (runs/045-full-run.rst)"
+046-full-run,b32f763,"ECO pass 3 (make signoff, stopped in views)",0.065,0,0.050,0,,990261,40270,"clk_core's old upper-net split: clock report clk_core 7.365/2.274 ns, clk_cfg 4.483/0.981 ns, clk_fe 2.607/0.317 ns at ss; shift +0.092 ns; 157 slew pins (ECO count); hold cells 2.63%; reverted in 81d5e2f; seven threads from 15:30 UTC (runs/045-full-run.rst)"
