@@ -630,17 +630,10 @@ The implemented tree keeps one spine stage, a clkbuf_16 at the foot of the
 spine channel, from which the tree builder takes clk_core over the die. A
 second stage at the top of the channel added 0.34 ns, and the builder then
 padded the other branches to match (run 011). Every clock gate is split into
-clones that each serve a cluster of at most 20 registers within 250 um, and
-each clone drives one clkbuf_16 at its cluster's centre. A gated register is
-then the same number of stages from the root as a free one, with the gate
-where the free branch has its last tree buffer. Registers that share a tree
-buffer with other clock cells get a leaf buffer of their own for the same
-reason, while a scan lockup latch counts as a sink and leaves its leaf's
-registers where they are. Upper clk_core and clk_cfg nets with more than
-0.35 ns of slew at the estimate are split by place under a clkbuf_16 per
-part, each part spanning at most 400 um, and a net whose parts would each
-hold one sink keeps its wire, since a buffer beside a lone sink shortens
-nothing. The free leaves take a delay stage,
+clones that each serve a cluster of at most 32 registers, and each clone
+drives one clkbuf_16 at its cluster's centre. A gated register is then the
+same number of stages from the root as a free one, with the gate where the
+free branch has its last tree buffer. The free leaves take a delay stage,
 chosen leaf by leaf, that brings them to the median gated arrival. Each SRAM
 clock pin gets a leaf buffer beside the macro, on the branch of the register
 that launches into its chip select. After routing, the
@@ -649,10 +642,7 @@ before the clock's mean arrival at ss take a delay stage per leaf net, chosen
 to bring them within about 0.1 ns of the mean, since sign-off holds them
 within 0.5 ns of it; the ECO's last pass chooses each stage's cell again on
 the extracted route so that its registers stay within 120 ps of slew at
-tt. On the routed and extracted database, the latest clk_cfg leaf without a
-delay stage sets the top at ss. Each leaf more than 0.5 ns before the top
-takes a delay stage of its own, and each padded leaf before that or after
-the top takes its stage's cell again, toward 0.25 ns before the top. In scan shift, scan_clk reaches the clk_fe mux through a delay stage
+tt. In scan shift, scan_clk reaches the clk_fe mux through a delay stage
 when the chains' heads, on clk_fe, sit more than 1.0 ns before scan_clk's
 mean arrival.
 

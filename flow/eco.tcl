@@ -699,16 +699,16 @@ proc clock_mean {clock scene {terms CLK}} {
 # The cell of the list that brings the mean arrival of PINS closest to
 # TARGET ns from MEAN, among those that keep the pins within SLEW_LIMIT ns at
 # tt when one is given. Returns the cell, the offset and the worst slew.
-proc choose_pad_cell {pad pins mean target slew_limit cells {clock clk_core}} {
+proc choose_pad_cell {pad pins mean target slew_limit cells} {
   set best ""
   foreach cell $cells {
     $pad swapMaster [[ord::get_db] findMaster $cell]
     set sum 0.0
     set slew 0.0
     foreach pin $pins {
-      set arrival [scene_arrival $pin $clock]
+      set arrival [scene_arrival $pin clk_core]
       if {$arrival eq ""} {
-        error "[get_full_name $pin] lost $clock behind [$pad getName]"
+        error "[get_full_name $pin] lost clk_core behind [$pad getName]"
       }
       set sum [expr {$sum + $arrival}]
       if {$slew_limit ne ""} {
@@ -827,162 +827,6 @@ if {$pass == 3} {
 }
 
 # ==============================================================================
-# clk_cfg leaves
-# ==============================================================================
-
-# clk_cfg's free leaves take their delay stage at the clock-tree estimate,
-# and its registers spread from the corner to the lanes, so once routed some
-# leaves come early and some late. The latest leaf without a delay stage of
-# its own sets the top, since nothing here makes it earlier. In the first and
-# third passes, each leaf more than 0.5 ns before the top takes a delay stage
-# for its registers, and each leaf with a delay stage (a padded free leaf, or
-# a stage of this step) takes its cell again when it is more than 0.5 ns
-# before the top or after it. A padded free leaf still early behind the
-# slowest cell then takes a stage for its registers as well. Each cell is the one that brings the leaf's
-# mean arrival at ss closest to 0.25 ns before the top while its registers
-# stay within 120 ps at tt, or else the one with the least slew. Hold is
-# repaired after this.
-set cfg_window 0.50
-set cfg_target 0.25
-set cfg_cells [concat $port_cells sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16]
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
-# Register and latch clock pins of clk_cfg, by leaf net, with their arrivals
-proc cfg_leaves {} {
-  set leaves [dict create]
-  foreach inst [$::block getInsts] {
-    if {![regexp {__s?df|__dlxtn} [[$inst getMaster] getName]]} {
-      continue
-    }
-    foreach term {CLK CLK_N GATE_N} {
-      set iterm [$inst findITerm $term]
-      if {$iterm ne "NULL"} {
-        break
-      }
-    }
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set pin [get_pins [$inst getName]/$term]
-    set arrival [scene_arrival $pin clk_cfg]
-    if {$arrival eq ""} {
-      continue
-    }
-    dict lappend leaves [[$iterm getNet] getName] [list $iterm $pin $arrival]
-  }
-  if {[dict size $leaves] == 0} {
-    error "no clk_cfg register in $::port_scene"
-  }
-  return $leaves
-}
-
-# The delay stage of a leaf net: a stage of this step that drives its
-# registers, or a delay cell that drives its leaf buffer alone; "" if none
-proc leaf_stage {net} {
-  set leaf [driver_of $net]
-  if {$leaf eq ""} {
-    return ""
-  }
-  if {[string match clock_cfg_pad_* [$leaf getName]]} {
-    return $leaf
-  }
-  if {![regexp {__clkbuf_} [[$leaf getMaster] getName]]} {
-    return ""
-  }
-  set stage [driver_of [[$leaf findITerm A] getNet]]
-  if {$stage eq "" || ![regexp {__(clkdlybuf4s[0-9]+|clkbuf_[24])_} [[$stage getMaster] getName]]} {
-    return ""
-  }
-  foreach iterm [[[$stage findITerm X] getNet] getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getInst] ne $leaf &&
-        ![regexp {__diode_} [[[$iterm getInst] getMaster] getName]]} {
-      return ""
-    }
-  }
-  return $stage
-}
-
-set cfg_pads 0
-set cfg_repicked 0
-if {$pass == 1 || $pass == 3} {
-  set leaves [cfg_leaves]
-  set low  1e9
-  set high -1e9
-  set top  -1e9
-  set info [dict create]
-  dict for {name sinks} $leaves {
-    set arrivals [lmap sink $sinks {lindex $sink 2}]
-    set low  [expr {min($low, [tcl::mathfunc::min {*}$arrivals])}]
-    set high [expr {max($high, [tcl::mathfunc::max {*}$arrivals])}]
-    set mean [expr {[tcl::mathop::+ 0.0 {*}$arrivals] / [llength $arrivals]}]
-    set stage [leaf_stage [$block findNet $name]]
-    if {$stage eq ""} {
-      set top [expr {max($top, $mean)}]
-    }
-    dict set info $name [list $mean $stage]
-  }
-  puts [format "eco: clk_cfg %.3f to %.3f ns at ss, %d leaf nets, latest leaf without a stage %.3f ns" \
-    $low $high [dict size $leaves] $top]
-
-  dict for {name sinks} $leaves {
-    lassign [dict get $info $name] mean stage
-    set net  [$block findNet $name]
-    set pins [lmap sink $sinks {lindex $sink 1}]
-    set offset [expr {$mean - $top}]
-    if {$stage ne "" && ($offset < -$cfg_window || $offset > 0)} {
-      set before [[$stage getMaster] getName]
-      set own [string match clock_cfg_pad_* [$stage getName]]
-      lassign [choose_pad_cell $stage $pins $top [expr {-$cfg_target}] $leaf_slew_limit \
-        [expr {$own ? $cfg_cells : $port_cells}] clk_cfg] best offset slew
-      puts [format "eco: %s from %s to %s for clk_cfg leaf %s, %.3f ns before the top, now %.3f ns" \
-        [$stage getName] [regsub {^sky130_fd_sc_hd__} $before ""] [regsub {^sky130_fd_sc_hd__} $best ""] \
-        $name [expr {$top - $mean}] [expr {-$offset}]]
-      incr cfg_repicked [expr {$before ne $best}]
-      if {$own} {
-        continue
-      }
-    }
-    if {$offset >= -$cfg_window} {
-      continue
-    }
-    set all_sinks {}
-    foreach sink $sinks {
-      set box [[[lindex $sink 0] getInst] getBBox]
-      lappend all_sinks [list [lindex $sink 0] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
-    set pad_name clock_cfg_pad_${pass}_[incr cfg_pads]
-    set pad [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $cfg_cells 0]] $pad_name]
-    set pad_net [odb::dbNet_create $block ${pad_name}_net]
-    $pad_net setSigType CLOCK
-    [$pad findITerm A] connect $net
-    [$pad findITerm X] connect $pad_net
-    foreach sink $all_sinks {
-      [lindex $sink 0] disconnect
-      [lindex $sink 0] connect $pad_net
-    }
-    $pad setLocation [expr {round([tcl::mathop::+ 0.0 {*}[lmap sink $all_sinks {lindex $sink 1}]] / [llength $all_sinks])}] \
-      [expr {round([tcl::mathop::+ 0.0 {*}[lmap sink $all_sinks {lindex $sink 2}]] / [llength $all_sinks])}]
-    $pad setPlacementStatus PLACED
-    incr diodes_moved [diodes_follow $net $all_sinks]
-    lassign [choose_pad_cell $pad $pins $top [expr {-$cfg_target}] $leaf_slew_limit $cfg_cells clk_cfg] \
-      best offset slew
-    puts [format "eco: %s (%s) for %d clk_cfg registers on %s, %.3f ns before the top, now %.3f ns, %.1f ps at tt" \
-      $pad_name [regsub {^sky130_fd_sc_hd__} $best ""] [llength $pins] $name [expr {$top - $mean}] [expr {-$offset}] \
-      [expr {$slew * 1000}]]
-  }
-  puts "eco: $cfg_pads delay stages added to clk_cfg leaves, $cfg_repicked stages take another cell"
-  step_done "clk_cfg leaves"
-}
-
-# ==============================================================================
 # scan_clk at the clk_fe root
 # ==============================================================================
 
@@ -1068,10 +912,7 @@ set delay_cells {sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal* sky130_fd_
 if {$pass == 3} {
   set_dont_use $delay_cells
 }
-# The later passes repair to 20% under the slew limit, because the reroute
-# that follows each repair moves many nets' slew again, and a net repaired
-# only to the limit ends over it.
-repair_design -slew_margin [expr {$pass == 1 ? 5 : 20}] -cap_margin 5
+repair_design -slew_margin 5 -cap_margin 5
 step_done "repair design"
 
 # Pin swaps and clones would reroute more nets than the repair gains.
