@@ -1,10 +1,10 @@
 .. ----------------------------------------------------------------------------
 .. 045-full-run.rst
-.. Runs 045 and 046: the mended clock-tree stage from an empty build folder
+.. Runs 045 to 047: the mended clock-tree stage from an empty build folder
 .. ----------------------------------------------------------------------------
 
 ========================================================================
-Runs 045 and 046: the mended clock-tree stage from an empty build folder
+Runs 045 to 047: the mended clock-tree stage from an empty build folder
 ========================================================================
 
 Run 045 is ``make signoff RUN=045 THREADS=7`` on commit 65a08a4, in a clean
@@ -113,5 +113,38 @@ driven over 1,000 um or more (the worst 1.20 ns on clknet_0_core_clk,
 0.75 ns in run 044), and the rest on signal nets that the ECO's reroutes
 took past the limit.
 
-The layout, with the met3 and met4 wires of the clock trees in red, is
-runs/045-final.png. Not checked here: run 046 through views and sign-off.
+4. Run 047
+==========
+
+Run 047 is ``make signoff RUN=047 THREADS=12`` on commit 66e90ca, in a
+clean clone from 18:27 UTC. Its stages up to the route equal run 045's.
+Two ECO changes were tried:
+
+- in the first and third passes, the latest clk_cfg leaf without a delay
+  stage sets the top, every leaf more than 0.5 ns before it takes a delay
+  stage for its registers, and padded leaves take their cell again, toward
+  0.25 ns before the top;
+- the second and third passes repair slew to 20% under the limit.
+
+On run 045's routed database the first step read clk_cfg at 3.640 to 4.390
+ns at ss and added 38 stages. The ECO's figures after each pass::
+
+    pass 1: func -0.501 ns, shift -1.097 ns, hold -0.758 ns at ss; slew 389; hold cells 2.29%
+    pass 2: func -0.513 ns, shift -1.341 ns, hold +0.044 ns at ff; slew 1384, capacitance 6; hold cells 2.72%
+    eco: clk_cfg 3.900 to 5.500 ns at ss, 124 leaf nets, latest leaf without a stage 4.447 ns
+
+The second pass's repair at 20% under the limit grew the cell area from
+988,414 to 1,007,797 um2, and the reroute of the nets that it touched left
+1,384 slew pins and 193 nets routed over twice their cells' span. The run
+was stopped in its third pass at 20:16 UTC, and commit 6e3bf2f takes both
+changes out, so the flow is again that of run 045.
+
+5. Open
+=======
+
+clk_cfg's skew (0.865 ns at ss in run 045), the clock-pin slew at tt on its
+far free leaf, clk_core's insertion and skew, and the slew counts at every
+corner stay open under their rows in signoff/pending. The layout, with the
+met3 and met4 wires of the clock trees in red, is runs/045-final.png. Not
+checked here: run 046 through views and sign-off, and run 047's third ECO
+pass.

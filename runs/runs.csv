@@ -78,3 +78,4 @@ ci-54a14b5,54a14b5,make ci on a clean clone (function sign-off with coverage and
 045b-tree-trial,b32f763,"clock tree (run 045's placement, seven threads)",-0.05,-0.17,0.05,,,,40276,"clk_core's upper nets dealt along one axis as before; clock report --estimate at ss: clk_core 6.074/1.036 ns, clk_cfg 3.990/0.411, clk_fe 2.605/0.322 (runs/045-full-run.rst)"
 045-full-run,65a08a4,sign-off (make signoff from an empty build folder),0.062,0,0.051,0,0,989550,40270,"SIGNOFF FAIL 26 passed; clocks failed on clock-pin slew at tt (164.36 ps, 6 pins behind a clk_cfg far leaf); electrical (183/18/3 slew pins at ss/tt/ff) and record open; setup +0.069 func, +0.062 shift; hold cells 2.34%; clock report clk_fe 2.604/0.300 ns, clk_cfg 4.342/0.865 ns, clk_core 6.495/1.334 ns at ss; seven threads from 15:18 UTC (runs/045-full-run.rst)"
 046-full-run,b32f763,"ECO pass 3 (make signoff, stopped in views)",0.065,0,0.050,0,,990261,40270,"clk_core's old upper-net split: clock report clk_core 7.365/2.274 ns, clk_cfg 4.483/0.981 ns, clk_fe 2.607/0.317 ns at ss; shift +0.092 ns; 157 slew pins (ECO count); hold cells 2.63%; reverted in 81d5e2f; seven threads from 15:30 UTC (runs/045-full-run.rst)"
+047-full-run,66e90ca,"ECO pass 2 (make signoff, stopped in pass 3)",-1.341,-7.356,0.044,0,,1007797,40270,"clk_cfg leaves given delay stages on the extracted route (38 in pass 1) and slew repaired to 20% under the limit in passes 2 and 3: pass 2 left func -0.513 ns, shift -1.341 ns, 1,384 slew pins, hold cells 2.72%, clk_cfg 3.900 to 5.500 ns at ss; reverted in 6e3bf2f; twelve threads from 18:27 UTC (runs/045-full-run.rst)"

@@ -47,10 +47,11 @@ against 0.7 ns, and on clk_core (6.495 ns insertion, 1.334 ns skew at ss).
 clk_fe meets its limits at every corner (2.604 ns and 0.300 ns at ss), and
 clk_cfg's insertion is 4.342 ns at ss.
 
-The flow of commit 66e90ca adds an ECO step that balances clk_cfg's leaves
-on the extracted route and repairs slew to 20% under the limit in the
-second and third ECO passes. No full run of that flow has ended yet, so no
-figure here comes from it.
+Run 047 tried an ECO step that gives early clk_cfg leaves a delay stage on
+the extracted route, with slew repaired to 20% under the limit in the later
+ECO passes (commit 66e90ca). Its second pass left 1,384 slew pins and
+negative setup in both modes, so the step was taken out again (commit
+6e3bf2f), and the flow is that of run 045 (runs/045-full-run.rst).
 
 Known misses of the project's own checks: `make check-scan` looks at the
 flop before each lockup latch and at each chain's tail for a synchronizer's
@@ -124,8 +125,9 @@ the RTL of commit bff73b9 and run 040 the same flow on the RTL of commit
 e14adbe, each from a clean clone through sign-off (runs/039-full-run.rst,
 runs/040-full-run.rst). Run 045 is the flow of commit 65a08a4 and run 046
 that of commit b32f763 on the same RTL, each from a clean clone with an
-empty build folder; run 046 stopped after its ECO passes
-(runs/045-full-run.rst).
+empty build folder; run 046 stopped after its ECO passes. Run 047 is the
+flow of commit 66e90ca, stopped in its third ECO pass and taken out again
+in commit 6e3bf2f (runs/045-full-run.rst).
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
