@@ -794,6 +794,130 @@ if {$pass == 1} {
 puts "eco: $port_pads delay stages for $port_registers_early early clk_core port registers"
 step_done "port registers"
 
+# ==============================================================================
+# Late clk_cfg leaves
+# ==============================================================================
+
+# The clock-tree stage pads each free clk_cfg leaf with the delay cell that
+# brings it nearest the median gated leaf on the placement estimate. The
+# delay cells' delay grows fast with their input slew, and the far leaves'
+# upper nets carry far more slew once routed and extracted than the
+# estimate gave, so the farthest padded leaves become the latest registers
+# of clk_cfg and set its skew. In the first and third passes, each padded
+# clk_cfg leaf whose latest register is more than CFG_SKEW_TARGET after the
+# earliest clk_cfg register at ss takes the cell, among the pad cells no
+# wider than its own, whose latest register comes nearest that bound
+# without passing it, or the fastest cell when none stays within it. A
+# narrower cell keeps its place, so no other cell moves. The step only
+# makes late leaves earlier and adds no stage; the hold repair below meets
+# the hold that it takes from the paths launched by those registers.
+set cfg_scene       ss_100C_1v60_func
+set cfg_skew_target 0.55
+set cfg_pad_cells {
+  sky130_fd_sc_hd__clkbuf_4
+  sky130_fd_sc_hd__clkbuf_2
+  sky130_fd_sc_hd__clkdlybuf4s15_2
+  sky130_fd_sc_hd__clkdlybuf4s18_2
+  sky130_fd_sc_hd__clkdlybuf4s25_2
+  sky130_fd_sc_hd__clkdlybuf4s50_2
+}
+
+# Register clock pins on NET: a list of pin names
+proc register_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {__s?df} [[[$iterm getInst] getMaster] getName]]} {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  return $pins
+}
+
+# Latest clk_cfg arrival at ss over PINS, or "" where none takes clk_cfg
+proc cfg_latest {pins} {
+  set latest ""
+  foreach pin $pins {
+    set arrival [scene_arrival [get_pins $pin] clk_cfg $::cfg_scene]
+    if {$arrival ne "" && ($latest eq "" || $arrival > $latest)} {
+      set latest $arrival
+    }
+  }
+  return $latest
+}
+
+set cfg_repicked 0
+if {$pass in {1 3}} {
+  # Earliest and latest clk_cfg register
+  set cfg_low  ""
+  set cfg_high ""
+  foreach inst [$block getInsts] {
+    if {![regexp {__s?df} [[$inst getMaster] getName]] || [$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set arrival [scene_arrival [get_pins [$inst getName]/CLK] clk_cfg $cfg_scene]
+    if {$arrival eq ""} {
+      continue
+    }
+    if {$cfg_low eq "" || $arrival < $cfg_low} {
+      set cfg_low $arrival
+    }
+    if {$cfg_high eq "" || $arrival > $cfg_high} {
+      set cfg_high $arrival
+    }
+  }
+  if {$cfg_low eq ""} {
+    error "no clk_cfg register in $cfg_scene"
+  }
+  set cfg_bound [expr {$cfg_low + $cfg_skew_target}]
+  puts [format "eco: clk_cfg registers %.3f to %.3f ns at ss, bound %.3f ns" $cfg_low $cfg_high $cfg_bound]
+
+  # Padded leaves: a pad cell that drives one leaf buffer and nothing else
+  foreach pad [$block getInsts] {
+    set master [[$pad getMaster] getName]
+    if {$master ni $cfg_pad_cells || ![regexp {^clock_pad|_pad$} [$pad getName]]} {
+      continue
+    }
+    set loads {}
+    foreach iterm [[[$pad findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] != 1 || ![regexp {__clkbuf_} [[[lindex $loads 0] getMaster] getName]]} {
+      continue
+    }
+    set pins [register_pins [[[lindex $loads 0] findITerm X] getNet]]
+    set before [cfg_latest $pins]
+    if {$before eq "" || $before <= $cfg_bound} {
+      continue
+    }
+    set width [[$pad getMaster] getWidth]
+    set best ""
+    foreach cell $cfg_pad_cells {
+      set candidate [[ord::get_db] findMaster $cell]
+      if {[$candidate getWidth] > $width} {
+        continue
+      }
+      $pad swapMaster $candidate
+      set latest [cfg_latest $pins]
+      set within [expr {$latest <= $cfg_bound}]
+      if {$best eq "" || ($within && (!$best_within || $latest > $best_latest)) ||
+          (!$within && !$best_within && $latest < $best_latest)} {
+        set best $cell
+        set best_latest $latest
+        set best_within $within
+      }
+    }
+    $pad swapMaster [[ord::get_db] findMaster $best]
+    puts [format "eco: %s from %s to %s for %d clk_cfg registers, latest %.3f to %.3f ns" [$pad getName] \
+      [regsub {^sky130_fd_sc_hd__} $master ""] [regsub {^sky130_fd_sc_hd__} $best ""] [llength $pins] \
+      $before $best_latest]
+    incr cfg_repicked [expr {$master ne $best}]
+  }
+  puts "eco: $cfg_repicked late clk_cfg leaves take a faster pad cell"
+  step_done "late clk_cfg leaves"
+}
+
 # The first pass chooses each delay stage on its delay alone, before the
 # stage is routed, and the weaker cells of the list can then drive their
 # registers past the 150 ps slew limit at tt. The third pass chooses each
