@@ -795,22 +795,28 @@ puts "eco: $port_pads delay stages for $port_registers_early early clk_core port
 step_done "port registers"
 
 # ==============================================================================
-# Late clk_cfg leaves
+# clk_cfg leaves against the skew limit
 # ==============================================================================
 
-# The clock-tree stage pads each free clk_cfg leaf with the delay cell that
-# brings it nearest the median gated leaf on the placement estimate. The
-# delay cells' delay grows fast with their input slew, and the far leaves'
-# upper nets carry far more slew once routed and extracted than the
-# estimate gave, so the farthest padded leaves become the latest registers
-# of clk_cfg and set its skew. In the first and third passes, each padded
-# clk_cfg leaf whose latest register is more than CFG_SKEW_TARGET after the
-# earliest clk_cfg register at ss takes the cell, among the pad cells no
-# wider than its own, whose latest register comes nearest that bound
-# without passing it, or the fastest cell when none stays within it. A
-# narrower cell keeps its place, so no other cell moves. The step only
-# makes late leaves earlier and adds no stage; the hold repair below meets
-# the hold that it takes from the paths launched by those registers.
+# clk_cfg's leaves spread further once routed and extracted than on the
+# placement estimate that built the tree. The earliest are the access gate's
+# leaves beside the root, the latest the far leaves behind long upper nets:
+# the padded free leaves, whose delay cells' delay grows fast with the
+# routed input slew, and the gated leaves in the north. In the first and
+# third passes, at ss:
+# - each padded clk_cfg leaf whose latest register is more than
+#   CFG_SKEW_TARGET after the earliest clk_cfg register takes the pad cell,
+#   among those no wider than its own, whose latest register comes nearest
+#   that bound without passing it, or the fastest when none stays within;
+# - then each clk_cfg leaf whose earliest register is more than
+#   CFG_SKEW_TARGET before the latest clk_cfg register takes the leaf
+#   buffer, among clkbuf_16 to clkbuf_1 no wider than its own, that keeps
+#   its registers within 120 ps at tt and no later than the latest clk_cfg
+#   register, and brings its earliest register to that bound with the least
+#   change, or nearest to it.
+# A narrower cell keeps its place, so no other cell moves, and the step
+# adds no stage. The hold repair below meets the hold that the changed
+# arrivals take.
 set cfg_scene       ss_100C_1v60_func
 set cfg_skew_target 0.55
 set cfg_pad_cells {
@@ -821,77 +827,122 @@ set cfg_pad_cells {
   sky130_fd_sc_hd__clkdlybuf4s25_2
   sky130_fd_sc_hd__clkdlybuf4s50_2
 }
+set cfg_leaf_cells {
+  sky130_fd_sc_hd__clkbuf_16
+  sky130_fd_sc_hd__clkbuf_8
+  sky130_fd_sc_hd__clkbuf_4
+  sky130_fd_sc_hd__clkbuf_2
+  sky130_fd_sc_hd__clkbuf_1
+}
 
-# Register clock pins on NET: a list of pin names
+# Register clock pins on a leaf net, or "" where the net also drives a
+# clock cell
 proc register_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [regexp {__s?df} [[[$iterm getInst] getMaster] getName]]} {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[regexp {__s?df} $master]} {
       lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    } elseif {[regexp {__(clkbuf|clkdlybuf4s[0-9]+|sdlclkp|buf)_} $master]} {
+      return ""
     }
   }
   return $pins
 }
 
-# Latest clk_cfg arrival at ss over PINS, or "" where none takes clk_cfg
-proc cfg_latest {pins} {
-  set latest ""
-  foreach pin $pins {
-    set arrival [scene_arrival [get_pins $pin] clk_cfg $::cfg_scene]
-    if {$arrival ne "" && ($latest eq "" || $arrival > $latest)} {
-      set latest $arrival
+# Instance that drives NET, or ""
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
     }
   }
-  return $latest
+  return ""
 }
 
-set cfg_repicked 0
-if {$pass in {1 3}} {
-  # Earliest and latest clk_cfg register
-  set cfg_low  ""
-  set cfg_high ""
-  foreach inst [$block getInsts] {
-    if {![regexp {__s?df} [[$inst getMaster] getName]] || [$inst findITerm CLK] eq "NULL"} {
-      continue
-    }
-    set arrival [scene_arrival [get_pins [$inst getName]/CLK] clk_cfg $cfg_scene]
+# Earliest and latest clk_cfg arrival at ss over PINS
+proc cfg_range {pins} {
+  set low  ""
+  set high ""
+  foreach pin $pins {
+    set arrival [scene_arrival [get_pins $pin] clk_cfg $::cfg_scene]
     if {$arrival eq ""} {
-      continue
+      error "$pin takes no clk_cfg in $::cfg_scene"
     }
-    if {$cfg_low eq "" || $arrival < $cfg_low} {
-      set cfg_low $arrival
+    if {$low eq "" || $arrival < $low} {
+      set low $arrival
     }
-    if {$cfg_high eq "" || $arrival > $cfg_high} {
-      set cfg_high $arrival
+    if {$high eq "" || $arrival > $high} {
+      set high $arrival
     }
   }
-  if {$cfg_low eq ""} {
-    error "no clk_cfg register in $cfg_scene"
-  }
-  set cfg_bound [expr {$cfg_low + $cfg_skew_target}]
-  puts [format "eco: clk_cfg registers %.3f to %.3f ns at ss, bound %.3f ns" $cfg_low $cfg_high $cfg_bound]
+  return [list $low $high]
+}
 
-  # Padded leaves: a pad cell that drives one leaf buffer and nothing else
-  foreach pad [$block getInsts] {
+# Worst slew at tt over PINS
+proc worst_typical_slew {pins} {
+  set worst 0.0
+  foreach pin $pins {
+    set worst [expr {max($worst, [typical_slew $pin])}]
+  }
+  return $worst
+}
+
+# clk_cfg leaf buffers and their register pins, and the earliest and latest
+# clk_cfg register
+proc cfg_leaves {} {
+  set leaves [dict create]
+  set low  ""
+  set high ""
+  foreach inst [$::block getInsts] {
+    if {![regexp {__clkbuf_} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pins [register_pins [[$inst findITerm X] getNet]]
+    if {[llength $pins] == 0 ||
+        [scene_arrival [get_pins [lindex $pins 0]] clk_cfg $::cfg_scene] eq ""} {
+      continue
+    }
+    lassign [cfg_range $pins] leaf_low leaf_high
+    dict set leaves [$inst getName] $pins
+    if {$low eq "" || $leaf_low < $low} {
+      set low $leaf_low
+    }
+    if {$high eq "" || $leaf_high > $high} {
+      set high $leaf_high
+    }
+  }
+  if {$low eq ""} {
+    error "no clk_cfg leaf in $::cfg_scene"
+  }
+  return [list $leaves $low $high]
+}
+
+set cfg_pads_changed   0
+set cfg_leaves_changed 0
+if {$pass in {1 3}} {
+  lassign [cfg_leaves] cfg_leaf_set cfg_low cfg_high
+  set cfg_bound [expr {$cfg_low + $cfg_skew_target}]
+  puts [format "eco: %d clk_cfg leaves, registers %.3f to %.3f ns at ss, late bound %.3f ns" \
+    [dict size $cfg_leaf_set] $cfg_low $cfg_high $cfg_bound]
+
+  dict for {name pins} $cfg_leaf_set {
+    set leaf [$block findInst $name]
+    set pad  [driver_of [[$leaf findITerm A] getNet]]
+    if {$pad eq "" || ![regexp {^clock_pad|_pad$} [$pad getName]] ||
+        [[$pad getMaster] getName] ni $cfg_pad_cells ||
+        [llength [[[$pad findITerm X] getNet] getITerms]] != 2} {
+      continue
+    }
+    lassign [cfg_range $pins] before_low before
+    if {$before <= $cfg_bound} {
+      continue
+    }
     set master [[$pad getMaster] getName]
-    if {$master ni $cfg_pad_cells || ![regexp {^clock_pad|_pad$} [$pad getName]]} {
-      continue
-    }
-    set loads {}
-    foreach iterm [[[$pad findITerm X] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads [$iterm getInst]
-      }
-    }
-    if {[llength $loads] != 1 || ![regexp {__clkbuf_} [[[lindex $loads 0] getMaster] getName]]} {
-      continue
-    }
-    set pins [register_pins [[[lindex $loads 0] findITerm X] getNet]]
-    set before [cfg_latest $pins]
-    if {$before eq "" || $before <= $cfg_bound} {
-      continue
-    }
-    set width [[$pad getMaster] getWidth]
+    set width  [[$pad getMaster] getWidth]
     set best ""
     foreach cell $cfg_pad_cells {
       set candidate [[ord::get_db] findMaster $cell]
@@ -899,7 +950,7 @@ if {$pass in {1 3}} {
         continue
       }
       $pad swapMaster $candidate
-      set latest [cfg_latest $pins]
+      lassign [cfg_range $pins] low latest
       set within [expr {$latest <= $cfg_bound}]
       if {$best eq "" || ($within && (!$best_within || $latest > $best_latest)) ||
           (!$within && !$best_within && $latest < $best_latest)} {
@@ -909,13 +960,58 @@ if {$pass in {1 3}} {
       }
     }
     $pad swapMaster [[ord::get_db] findMaster $best]
-    puts [format "eco: %s from %s to %s for %d clk_cfg registers, latest %.3f to %.3f ns" [$pad getName] \
+    puts [format "eco: pad %s from %s to %s for %d clk_cfg registers, latest %.3f to %.3f ns" [$pad getName] \
       [regsub {^sky130_fd_sc_hd__} $master ""] [regsub {^sky130_fd_sc_hd__} $best ""] [llength $pins] \
       $before $best_latest]
-    incr cfg_repicked [expr {$master ne $best}]
+    incr cfg_pads_changed [expr {$master ne $best}]
   }
-  puts "eco: $cfg_repicked late clk_cfg leaves take a faster pad cell"
-  step_done "late clk_cfg leaves"
+
+  lassign [cfg_leaves] cfg_leaf_set cfg_low cfg_high
+  set cfg_floor [expr {$cfg_high - $cfg_skew_target}]
+  puts [format "eco: clk_cfg registers %.3f to %.3f ns at ss after the pads, early bound %.3f ns" \
+    $cfg_low $cfg_high $cfg_floor]
+
+  dict for {name pins} $cfg_leaf_set {
+    lassign [cfg_range $pins] before before_high
+    if {$before >= $cfg_floor} {
+      continue
+    }
+    set leaf   [$block findInst $name]
+    set master [[$leaf getMaster] getName]
+    set width  [[$leaf getMaster] getWidth]
+    set best ""
+    foreach cell $cfg_leaf_cells {
+      set candidate [[ord::get_db] findMaster $cell]
+      if {[$candidate getWidth] > $width} {
+        continue
+      }
+      $leaf swapMaster $candidate
+      lassign [cfg_range $pins] earliest latest
+      if {$latest > $cfg_high || [worst_typical_slew $pins] > $leaf_slew_limit} {
+        continue
+      }
+      set reached [expr {$earliest >= $cfg_floor}]
+      if {$best eq "" || ($reached && (!$best_reached || $earliest < $best_earliest)) ||
+          (!$reached && !$best_reached && $earliest > $best_earliest)} {
+        set best $cell
+        set best_earliest $earliest
+        set best_reached $reached
+      }
+    }
+    if {$best eq ""} {
+      set best $master
+      set best_earliest $before
+    }
+    $leaf swapMaster [[ord::get_db] findMaster $best]
+    puts [format "eco: leaf %s from %s to %s for %d clk_cfg registers, earliest %.3f to %.3f ns" $name \
+      [regsub {^sky130_fd_sc_hd__} $master ""] [regsub {^sky130_fd_sc_hd__} $best ""] [llength $pins] \
+      $before $best_earliest]
+    incr cfg_leaves_changed [expr {$master ne $best}]
+  }
+  lassign [cfg_leaves] cfg_leaf_set cfg_low cfg_high
+  puts [format "eco: %d clk_cfg pads and %d leaf buffers take another cell, registers %.3f to %.3f ns at ss" \
+    $cfg_pads_changed $cfg_leaves_changed $cfg_low $cfg_high]
+  step_done "clk_cfg leaves"
 }
 
 # The first pass chooses each delay stage on its delay alone, before the
