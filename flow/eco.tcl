@@ -863,12 +863,25 @@ proc driver_of {net} {
   return ""
 }
 
+# clk_cfg's latest rising arrival at ss at PIN, or "" where the report
+# gives no clk_cfg arrival: a register of another clock, or one that no
+# clock reaches in the functional mode
+proc cfg_arrival {pin} {
+  utl::redirectStringBegin
+  report_arrival -scene $::cfg_scene [get_pins $pin]
+  set log [utl::redirectStringEnd]
+  if {[regexp {\(clk_cfg \^\) r [-0-9.]+:([-0-9.]+)} $log -> arrival]} {
+    return $arrival
+  }
+  return ""
+}
+
 # Earliest and latest clk_cfg arrival at ss over PINS
 proc cfg_range {pins} {
   set low  ""
   set high ""
   foreach pin $pins {
-    set arrival [scene_arrival [get_pins $pin] clk_cfg $::cfg_scene]
+    set arrival [cfg_arrival $pin]
     if {$arrival eq ""} {
       error "$pin takes no clk_cfg in $::cfg_scene"
     }
@@ -903,7 +916,7 @@ proc cfg_leaves {} {
     }
     set pins [register_pins [[$inst findITerm X] getNet]]
     if {[llength $pins] == 0 ||
-        [scene_arrival [get_pins [lindex $pins 0]] clk_cfg $::cfg_scene] eq ""} {
+        [cfg_arrival [lindex $pins 0]] eq ""} {
       continue
     }
     lassign [cfg_range $pins] leaf_low leaf_high
