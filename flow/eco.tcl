@@ -835,7 +835,7 @@ set cfg_leaf_cells {
   sky130_fd_sc_hd__clkbuf_1
 }
 
-# Register clock pins on a leaf net, or "" where the net also drives a
+# Register clock pins on a clock net, or "" where the net also drives a
 # clock cell
 proc register_pins {net} {
   set pins {}
@@ -844,7 +844,7 @@ proc register_pins {net} {
       continue
     }
     set master [[[$iterm getInst] getMaster] getName]
-    if {[regexp {__s?df} $master]} {
+    if {[regexp {__s?df} $master] && [regexp {^CLK} [[$iterm getMTerm] getName]]} {
       lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     } elseif {[regexp {__(clkbuf|clkdlybuf4s[0-9]+|sdlclkp|buf)_} $master]} {
       return ""
@@ -853,20 +853,13 @@ proc register_pins {net} {
   return $pins
 }
 
-# Instance that drives NET, or ""
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
-# clk_cfg's latest rising arrival at ss at PIN, or "" where the report
-# gives no clk_cfg arrival: a register of another clock, or one that no
-# clock reaches in the functional mode
+# clk_cfg's latest rising arrival at ss at the clock pin PIN, or "" where
+# clk_cfg does not clock it
 proc cfg_arrival {pin} {
+  set clocks [lmap clock [get_property [get_pins $pin] clocks] {get_full_name $clock}]
+  if {"clk_cfg" ni $clocks} {
+    return ""
+  }
   utl::redirectStringBegin
   report_arrival -scene $::cfg_scene [get_pins $pin]
   set log [utl::redirectStringEnd]
@@ -914,7 +907,11 @@ proc cfg_leaves {} {
     if {![regexp {__clkbuf_} [[$inst getMaster] getName]]} {
       continue
     }
-    set pins [register_pins [[$inst findITerm X] getNet]]
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set pins [register_pins $net]
     if {[llength $pins] == 0 ||
         [cfg_arrival [lindex $pins 0]] eq ""} {
       continue
@@ -930,6 +927,10 @@ proc cfg_leaves {} {
   }
   if {$low eq ""} {
     error "no clk_cfg leaf in $::cfg_scene"
+  }
+  # A spread of several ns is no clock arrival but a misread report
+  if {$high - $low > 2.0} {
+    error [format "clk_cfg registers read from %.3f to %.3f ns at ss" $low $high]
   }
   return [list $leaves $low $high]
 }
