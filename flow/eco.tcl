@@ -854,12 +854,8 @@ proc register_pins {net} {
 }
 
 # clk_cfg's latest rising arrival at ss at the clock pin PIN, or "" where
-# clk_cfg does not clock it
+# the report gives none
 proc cfg_arrival {pin} {
-  set clocks [lmap clock [get_property [get_pins $pin] clocks] {get_full_name $clock}]
-  if {"clk_cfg" ni $clocks} {
-    return ""
-  }
   utl::redirectStringBegin
   report_arrival -scene $::cfg_scene [get_pins $pin]
   set log [utl::redirectStringEnd]
@@ -869,14 +865,15 @@ proc cfg_arrival {pin} {
   return ""
 }
 
-# Earliest and latest clk_cfg arrival at ss over PINS
+# Earliest and latest clk_cfg arrival at ss over PINS, "" "" where no pin
+# has one
 proc cfg_range {pins} {
   set low  ""
   set high ""
   foreach pin $pins {
     set arrival [cfg_arrival $pin]
     if {$arrival eq ""} {
-      error "$pin takes no clk_cfg in $::cfg_scene"
+      continue
     }
     if {$low eq "" || $arrival < $low} {
       set low $arrival
@@ -898,35 +895,68 @@ proc worst_typical_slew {pins} {
 }
 
 # clk_cfg leaf buffers and their register pins, and the earliest and latest
-# clk_cfg register
+# clk_cfg register. The leaves are found from the clk_cfg mux's output
+# through the clock buffers, delay cells and gates below it, since the
+# arrival report at a clk_core register can also carry clk_cfg's data
+# arrivals through the clock muxes' selects.
 proc cfg_leaves {} {
+  set mux [$::block findInst u_clk_cfg_mux.u_cell]
+  if {$mux eq "NULL"} {
+    error "no u_clk_cfg_mux.u_cell"
+  }
   set leaves [dict create]
   set low  ""
   set high ""
-  foreach inst [$::block getInsts] {
-    if {![regexp {__clkbuf_} [[$inst getMaster] getName]]} {
+  set unread 0
+  set pending [list [[$mux findITerm X] getNet]]
+  set seen [dict create]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
       continue
     }
-    set net [[$inst findITerm X] getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set pins [register_pins $net]
-    if {[llength $pins] == 0 ||
-        [cfg_arrival [lindex $pins 0]] eq ""} {
-      continue
-    }
-    lassign [cfg_range $pins] leaf_low leaf_high
-    dict set leaves [$inst getName] $pins
-    if {$low eq "" || $leaf_low < $low} {
-      set low $leaf_low
-    }
-    if {$high eq "" || $leaf_high > $high} {
-      set high $leaf_high
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {__(clkbuf|clkdlybuf4s[0-9]+|buf)_} $master]} {
+        set out [[$inst findITerm X] getNet]
+      } elseif {[string match *__sdlclkp_* $master]} {
+        set out [[$inst findITerm GCLK] getNet]
+      } else {
+        continue
+      }
+      if {$out eq "NULL"} {
+        continue
+      }
+      lappend pending $out
+      set pins [register_pins $out]
+      if {[llength $pins] == 0 || ![regexp {__clkbuf_} $master]} {
+        continue
+      }
+      lassign [cfg_range $pins] leaf_low leaf_high
+      if {$leaf_low eq ""} {
+        incr unread
+        continue
+      }
+      dict set leaves [$inst getName] $pins
+      if {$low eq "" || $leaf_low < $low} {
+        set low $leaf_low
+      }
+      if {$high eq "" || $leaf_high > $high} {
+        set high $leaf_high
+      }
     }
   }
   if {$low eq ""} {
     error "no clk_cfg leaf in $::cfg_scene"
+  }
+  if {$unread > 0} {
+    puts "eco: $unread clk_cfg leaves without an arrival at ss left out"
   }
   # A spread of several ns is no clock arrival but a misread report
   if {$high - $low > 2.0} {
