@@ -809,11 +809,13 @@ step_done "port registers"
 #   among those no wider than its own, whose latest register comes nearest
 #   that bound without passing it, or the fastest when none stays within;
 # - then each clk_cfg leaf whose earliest register is more than
-#   CFG_SKEW_TARGET before the latest clk_cfg register takes the leaf
-#   buffer, among clkbuf_16 to clkbuf_1 no wider than its own, that keeps
-#   its registers within 120 ps at tt and no later than the latest clk_cfg
-#   register, and brings its earliest register to that bound with the least
-#   change, or nearest to it.
+#   CFG_SKEW_TARGET before the latest clk_cfg register takes the leaf cell,
+#   among the clock buffers and delay cells no wider than its own, that
+#   keeps its registers within 120 ps at tt and no later than the latest
+#   clk_cfg register, and brings its earliest register to that bound with
+#   the least change, or nearest to it. A smaller buffer alone gains little,
+#   since the gate or pad ahead of it then drives less and speeds up; a
+#   delay cell in the leaf's place delays its registers without a stage.
 # A narrower cell keeps its place, so no other cell moves, and the step
 # adds no stage. The hold repair below meets the hold that the changed
 # arrivals take.
@@ -833,6 +835,10 @@ set cfg_leaf_cells {
   sky130_fd_sc_hd__clkbuf_4
   sky130_fd_sc_hd__clkbuf_2
   sky130_fd_sc_hd__clkbuf_1
+  sky130_fd_sc_hd__clkdlybuf4s15_2
+  sky130_fd_sc_hd__clkdlybuf4s18_2
+  sky130_fd_sc_hd__clkdlybuf4s25_2
+  sky130_fd_sc_hd__clkdlybuf4s50_2
 }
 
 # Register clock pins on a clock net, or "" where the net also drives a
@@ -885,6 +891,16 @@ proc cfg_range {pins} {
   return [list $low $high]
 }
 
+# Instance that drives NET, or ""
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 # Worst slew at tt over PINS
 proc worst_typical_slew {pins} {
   set worst 0.0
@@ -935,7 +951,7 @@ proc cfg_leaves {} {
       }
       lappend pending $out
       set pins [register_pins $out]
-      if {[llength $pins] == 0 || ![regexp {__clkbuf_} $master]} {
+      if {[llength $pins] == 0 || ![regexp {__(clkbuf|clkdlybuf4s[0-9]+)_} $master]} {
         continue
       }
       lassign [cfg_range $pins] leaf_low leaf_high
