@@ -802,25 +802,28 @@ step_done "port registers"
 # placement estimate that built the tree. The earliest are the access gate's
 # leaves beside the root, the latest the far leaves behind long upper nets:
 # the padded free leaves, whose delay cells' delay grows fast with the
-# routed input slew, and the gated leaves in the north. In the first and
-# third passes, at ss:
-# - each padded clk_cfg leaf whose latest register is more than
-#   CFG_SKEW_TARGET after the earliest clk_cfg register takes the pad cell,
-#   among those no wider than its own, whose latest register comes nearest
-#   that bound without passing it, or the fastest when none stays within;
-# - then each clk_cfg leaf whose earliest register is more than
-#   CFG_SKEW_TARGET before the latest clk_cfg register takes the leaf cell,
-#   among the clock buffers and delay cells no wider than its own, that
-#   keeps its registers within 120 ps at tt and no later than the latest
-#   clk_cfg register, and brings its earliest register to that bound with
-#   the least change, or nearest to it. A smaller buffer alone gains little,
-#   since the gate or pad ahead of it then drives less and speeds up; a
-#   delay cell in the leaf's place delays its registers without a stage.
+# routed input slew, and the gated leaves in the north. The step is for
+# trials and acts only where ECO_CFG_SKEW_TARGET (ns) is set; make never
+# sets it, so the flow's ECO leaves the clk_cfg leaves as the tree stage
+# built them. With it set, in the first and third passes, at ss, on the
+# leaves that can be judged on the extracted route:
+# - each clk_cfg leaf whose latest register is more than the target after
+#   the earliest clk_cfg register takes, in the leaf's place where a delay
+#   cell stands there and then in its pad, the cell no wider than the one
+#   there whose latest register comes nearest that bound without passing
+#   it, or the fastest when none stays within;
+# - then each clk_cfg leaf whose earliest register is more than the target
+#   before the latest clk_cfg register takes the leaf cell, among the clock
+#   buffers and delay cells no wider than its own, that keeps its registers
+#   within 120 ps at tt and no later than the latest clk_cfg register, and
+#   brings its earliest register to that bound with the least change, or
+#   nearest to it. A smaller buffer alone gains little, since the gate or
+#   pad ahead of it then drives less and speeds up; a delay cell in the
+#   leaf's place delays its registers without a stage.
 # A narrower cell keeps its place, so no other cell moves, and the step
 # adds no stage. The hold repair below meets the hold that the changed
 # arrivals take.
 set cfg_scene       ss_100C_1v60_func
-set cfg_skew_target 0.55
 set cfg_pad_cells {
   sky130_fd_sc_hd__clkbuf_4
   sky130_fd_sc_hd__clkbuf_2
@@ -981,62 +984,130 @@ proc cfg_leaves {} {
   return [list $leaves $low $high]
 }
 
+# A leaf is judged only on the extracted route: its own net keeps its pins
+# and its wire, its input net and its pad's input net keep their wires, and
+# no step of this pass moved it. A leaf that the split above created, moved
+# or left with fewer registers is timed on estimates or on a stale network,
+# and a delay cell chosen on them drove its registers through 1.26 ns once
+# routed in the first trial of this step.
+proc cfg_routed {leaf} {
+  if {[dict exists $::moved_clock_cells [$leaf getName]]} {
+    return 0
+  }
+  set out [[$leaf findITerm X] getNet]
+  if {$out eq "NULL" || ![dict exists $::pins_before [$out getName]] ||
+      [dict get $::pins_before [$out getName]] ne [net_pins $out]} {
+    return 0
+  }
+  set nets [list [[$leaf findITerm X] getNet] [[$leaf findITerm A] getNet]]
+  set driver [driver_of [lindex $nets 1]]
+  if {$driver ne "" && [$driver findITerm A] ne "NULL"} {
+    if {[dict exists $::moved_clock_cells [$driver getName]]} {
+      return 0
+    }
+    lappend nets [[$driver findITerm A] getNet]
+  }
+  foreach net $nets {
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The cell of CELLS, no wider than INST's own, whose latest register of
+# PINS comes nearest BOUND without passing it, or the fastest when none
+# stays within it; with SLEW set, only cells that keep the pins within the
+# leaf slew limit at tt. Returns the cell and the latest arrival.
+proc cfg_late_cell {inst cells pins bound slew} {
+  set width [[$inst getMaster] getWidth]
+  set best ""
+  foreach cell $cells {
+    set candidate [[ord::get_db] findMaster $cell]
+    if {[$candidate getWidth] > $width} {
+      continue
+    }
+    $inst swapMaster $candidate
+    lassign [cfg_range $pins] low latest
+    if {$slew && [worst_typical_slew $pins] > $::leaf_slew_limit} {
+      continue
+    }
+    set within [expr {$latest <= $bound}]
+    if {$best eq "" || ($within && (!$best_within || $latest > $best_latest)) ||
+        (!$within && !$best_within && $latest < $best_latest)} {
+      set best $cell
+      set best_latest $latest
+      set best_within $within
+    }
+  }
+  return [list $best $best_latest]
+}
+
+# ECO_CFG_SKEW_TARGET turns the step on for a trial; make never sets it,
+# and without it the step does nothing.
+set cfg_skew_target [expr {[info exists ::env(ECO_CFG_SKEW_TARGET)] ? $::env(ECO_CFG_SKEW_TARGET) : "none"}]
 set cfg_pads_changed   0
 set cfg_leaves_changed 0
-if {$pass in {1 3}} {
+if {$cfg_skew_target ne "none" && $pass in {1 3}} {
   lassign [cfg_leaves] cfg_leaf_set cfg_low cfg_high
   set cfg_bound [expr {$cfg_low + $cfg_skew_target}]
   puts [format "eco: %d clk_cfg leaves, registers %.3f to %.3f ns at ss, late bound %.3f ns" \
     [dict size $cfg_leaf_set] $cfg_low $cfg_high $cfg_bound]
 
+  # Late leaves: a delay cell in the leaf's place first, then the pad
   dict for {name pins} $cfg_leaf_set {
     set leaf [$block findInst $name]
-    set pad  [driver_of [[$leaf findITerm A] getNet]]
-    if {$pad eq "" || ![regexp {^clock_pad|_pad$} [$pad getName]] ||
-        [[$pad getMaster] getName] ni $cfg_pad_cells ||
-        [llength [[[$pad findITerm X] getNet] getITerms]] != 2} {
+    if {![cfg_routed $leaf]} {
       continue
     }
     lassign [cfg_range $pins] before_low before
     if {$before <= $cfg_bound} {
       continue
     }
-    set master [[$pad getMaster] getName]
-    set width  [[$pad getMaster] getWidth]
-    set best ""
-    foreach cell $cfg_pad_cells {
-      set candidate [[ord::get_db] findMaster $cell]
-      if {[$candidate getWidth] > $width} {
-        continue
+    set stages {}
+    if {[regexp {__clkdlybuf4s} [[$leaf getMaster] getName]]} {
+      lappend stages [list $leaf $cfg_leaf_cells 1]
+    }
+    set pad [driver_of [[$leaf findITerm A] getNet]]
+    if {$pad ne "" && [regexp {^clock_pad|_pad$} [$pad getName]] &&
+        [[$pad getMaster] getName] in $cfg_pad_cells &&
+        [llength [[[$pad findITerm X] getNet] getITerms]] == 2} {
+      lappend stages [list $pad $cfg_pad_cells 0]
+    }
+    foreach stage $stages {
+      lassign $stage inst cells slew
+      set master [[$inst getMaster] getName]
+      lassign [cfg_late_cell $inst $cells $pins $cfg_bound $slew] best latest
+      if {$best eq ""} {
+        set best $master
       }
-      $pad swapMaster $candidate
+      $inst swapMaster [[ord::get_db] findMaster $best]
       lassign [cfg_range $pins] low latest
-      set within [expr {$latest <= $cfg_bound}]
-      if {$best eq "" || ($within && (!$best_within || $latest > $best_latest)) ||
-          (!$within && !$best_within && $latest < $best_latest)} {
-        set best $cell
-        set best_latest $latest
-        set best_within $within
+      puts [format "eco: %s from %s to %s for %d clk_cfg registers, latest %.3f to %.3f ns" [$inst getName] \
+        [regsub {^sky130_fd_sc_hd__} $master ""] [regsub {^sky130_fd_sc_hd__} $best ""] [llength $pins] \
+        $before $latest]
+      incr cfg_pads_changed [expr {$master ne $best}]
+      if {$latest <= $cfg_bound} {
+        break
       }
     }
-    $pad swapMaster [[ord::get_db] findMaster $best]
-    puts [format "eco: pad %s from %s to %s for %d clk_cfg registers, latest %.3f to %.3f ns" [$pad getName] \
-      [regsub {^sky130_fd_sc_hd__} $master ""] [regsub {^sky130_fd_sc_hd__} $best ""] [llength $pins] \
-      $before $best_latest]
-    incr cfg_pads_changed [expr {$master ne $best}]
   }
 
   lassign [cfg_leaves] cfg_leaf_set cfg_low cfg_high
   set cfg_floor [expr {$cfg_high - $cfg_skew_target}]
-  puts [format "eco: clk_cfg registers %.3f to %.3f ns at ss after the pads, early bound %.3f ns" \
+  puts [format "eco: clk_cfg registers %.3f to %.3f ns at ss after the late leaves, early bound %.3f ns" \
     $cfg_low $cfg_high $cfg_floor]
 
+  # Early leaves: a smaller buffer or a delay cell in the leaf's place
   dict for {name pins} $cfg_leaf_set {
+    set leaf [$block findInst $name]
+    if {![cfg_routed $leaf]} {
+      continue
+    }
     lassign [cfg_range $pins] before before_high
     if {$before >= $cfg_floor} {
       continue
     }
-    set leaf   [$block findInst $name]
     set master [[$leaf getMaster] getName]
     set width  [[$leaf getMaster] getWidth]
     set best ""
@@ -1069,7 +1140,7 @@ if {$pass in {1 3}} {
     incr cfg_leaves_changed [expr {$master ne $best}]
   }
   lassign [cfg_leaves] cfg_leaf_set cfg_low cfg_high
-  puts [format "eco: %d clk_cfg pads and %d leaf buffers take another cell, registers %.3f to %.3f ns at ss" \
+  puts [format "eco: %d late and %d early clk_cfg leaf stages take another cell, registers %.3f to %.3f ns at ss" \
     $cfg_pads_changed $cfg_leaves_changed $cfg_low $cfg_high]
   step_done "clk_cfg leaves"
 }
