@@ -53,6 +53,18 @@ ECO passes (commit 66e90ca). Its second pass left 1,384 slew pins and
 negative setup in both modes, so the step was taken out again (commit
 6e3bf2f), and the flow is that of run 045 (runs/045-full-run.rst).
 
+Run 048 (runs/048-trials.rst) is the same flow from an empty build folder
+on commit 490e574, stopped after the route stage. On its routed database,
+before the ECO, clk_cfg already spreads 0.718 ns at ss, from the access
+gate's leaves beside the root (3.467 ns) to the threshold gates' leaves in
+the north (4.185 ns), so the skew is set by the tree between gated leaves
+and not only by the far padded leaves. An ECO step that moves clk_cfg's
+leaves toward a 0.55 ns window by resizing pads and leaf buffers in place
+was tried from that database (trials 048t and 048u). TRIAL_SUMMARY The step
+stays in flow/eco.tcl for trials and acts only where ECO_CFG_SKEW_TARGET is
+set, which make never does; without it the ECO is run 045's (commit
+0197e2d). No run of this round went through sign-off.
+
 Known misses of the project's own checks: `make check-scan` looks at the
 flop before each lockup latch and at each chain's tail for a synchronizer's
 first stage (first_stages), and the selftest fails unless every listed item
@@ -127,7 +139,10 @@ runs/040-full-run.rst). Run 045 is the flow of commit 65a08a4 and run 046
 that of commit b32f763 on the same RTL, each from a clean clone with an
 empty build folder; run 046 stopped after its ECO passes. Run 047 is the
 flow of commit 66e90ca, stopped in its third ECO pass and taken out again
-in commit 6e3bf2f (runs/045-full-run.rst).
+in commit 6e3bf2f (runs/045-full-run.rst). Run 048 is run 045's flow on
+commit 490e574 from an empty build folder, stopped after the route stage,
+and trials 048t, 048u and 048b start the ECO from its routed database
+(runs/048-trials.rst).
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
@@ -145,7 +160,7 @@ in commit 6e3bf2f (runs/045-full-run.rst).
 | Global route | no overflow | 0 overflows on met1 to met4 before and after repair (run 017); 136 after repair, at the mouth of the spine channel, with the repair buffers of the fitted estimates (run 018); 0 after repair with the trunk rule on all 62 clock trunk nets, on the taller strip (run 020); 0 with 59 trunk nets, synthesis without a222oi_1 and 0.25 of met1 held back (run 023); 0 overflows after the repair on its estimate (run 038); 0 overflows after the repair on its estimate (runs 039 and 040); 0 overflows after the repair on its estimate (run 045) | e5058f2, run 017; e9625a9, run 018; 8c4ce39, run 020; 0233fe5, run 023; 1101bcd, run 038; bff73b9, run 039; e14adbe, run 040; 65a08a4, run 045 | met in runs 017, 020, 023, 038, 039, 040 and 045 |
 | Detailed route | no violation | 0 violations, in 50 min on eight threads; LVS and the kit's DRC deck clean (run 017); 0 violations after 15 rounds in 46.5 min, and 0 after the ECO's reroute of 3,744 nets (run 020, not through DRC and LVS); 0 violations after 15 rounds in 54.8 min, the route stage's database passing sign-off's routing check (run 023); after run 023's ECO, 40 open clock nets and 179 met3 and met4 pieces under the minimum area (sign-off routing, drc and lvs); 0 violations after 12 rounds in 39.5 min; after run 025's ECO, 8 clock trunk nets open and 3 met3 and met4 pieces under the minimum area on them (sign-off routing, drc and lvs); trial 026, with no trunk rule, no net in pieces after its ECO (own count of the extraction); 0 violations after the route stage and after the ECO's reroute, with routing, DRC, LVS and parasitics clean in sign-off (runs 027, 028 and 031); the same in run 032, whose ECO reroute took 56 rounds (2,083 s) against 8 in run 031; the same in run 036, 46 rounds (1,467 s); the same in run 038, after both ECO passes; the same in runs 039 and 040; the same in run 045 | e5058f2, run 017; 8c4ce39, run 020; 0233fe5, run 023; 7e93175, run 025; trial 026; 61efb93, run 027; c54684d, run 028; 3e3a256, run 031; 944fc9e, run 032; 1cb1d27, run 036; 1101bcd, run 038; bff73b9, run 039; e14adbe, run 040; 65a08a4, run 045 | met (runs 027, 028, 031, 032, 036, 038, 039, 040, 045) |
 | clk_core insertion and skew | 3.5 ns, 0.7 ns | 5.225 ns, 1.665 ns at ss; 2.885 ns, 0.895 ns at tt; 1.873 ns, 0.556 ns at ff; routed and extracted (7.784 ns, 3.345 ns at ss in run 012); 4.635 ns, 1.173 ns at ss and 1.646 ns, 0.380 ns at ff (run 023); 6.474 ns, 2.189 ns at ss behind an open trunk (run 025); 5.854 ns, 1.685 ns at ss (run 027); 5.865 ns, 1.678 ns (run 028); 5.902 ns, 1.829 ns at ss, 3.303 ns, 1.024 ns at tt, 2.120 ns, 0.625 ns at ff (run 031); 7.245 ns, 2.215 ns at ss, 4.039 ns, 1.236 ns at tt, 2.612 ns, 0.767 ns at ff, with the upper-net split (run 032); 7.241 ns, 2.212 ns at ss, 4.037 ns, 1.236 ns at tt, 2.611 ns, 0.767 ns at ff (run 036); 7.243 ns, 2.215 ns at ss, 4.039 ns, 1.237 ns at tt, 2.611 ns, 0.768 ns at ff (run 038); 5.808 ns, 1.630 ns at ss without the upper-net split (run 037, clock report by hand, with 203 clock pins over the slew limit); 7.527 ns, 2.700 ns at ss (run 039); 7.034 ns, 2.213 ns at ss, 3.915 ns, 1.206 ns at tt, 2.521 ns, 0.727 ns at ff (run 040); 6.823 ns, 2.069 ns at ss (run 044); 6.495 ns, 1.334 ns at ss, 3.584 ns, 0.739 ns at tt, 2.301 ns, 0.465 ns at ff (run 045); 7.365 ns, 2.274 ns at ss with the upper-net split of run 044 (run 046) | e5058f2, run 017; 0233fe5, run 023; 7e93175, run 025; 61efb93, run 027; c54684d, run 028; 3e3a256, run 031; 944fc9e, run 032; 1cb1d27, run 036; 1101bcd, run 038; ed1c5f2, run 037; bff73b9, run 039; e14adbe, run 040; 28d4685, run 044; 65a08a4, run 045; b32f763, run 046 | open |
-| clk_cfg insertion and skew | 3.5 ns, 0.7 ns | 4.163 ns, 1.733 ns at ss; 2.379 ns, 1.039 ns at tt; 1.579 ns, 0.687 ns at ff (run 017); 3.592 ns, 1.521 ns at ss, 0.874 ns skew at tt, 1.328 ns, 0.581 ns at ff (run 023); 5.511 ns, 2.356 ns at ss behind the ECO's split leaf (run 025); 3.964 ns, 0.795 ns at ss (run 027); 3.844 ns, 0.720 ns at ss, 2.134 ns, 0.415 ns at tt, 1.394 ns, 0.263 ns at ff (run 031); 5.523 ns, 1.821 ns at ss, 3.090 ns, 1.041 ns at tt, 2.006 ns, 0.648 ns at ff (run 032); 5.523 ns, 1.822 ns at ss, 3.090 ns, 1.042 ns at tt, 2.005 ns, 0.648 ns at ff (run 036); 5.522 ns, 1.821 ns at ss, 3.089 ns, 1.041 ns at tt, 2.005 ns, 0.648 ns at ff (run 038); 4.142 ns, 0.919 ns at ss (run 037); 4.399 ns, 1.059 ns at ss (run 039); 4.474 ns, 0.641 ns at ss, 2.478 ns, 0.355 ns at tt, 1.624 ns, 0.218 ns at ff (run 040); 4.899 ns, 1.198 ns at ss (run 044); 4.342 ns, 0.865 ns at ss, 2.415 ns, 0.491 ns at tt, 1.582 ns, 0.324 ns at ff (run 045); 4.483 ns, 0.981 ns at ss (run 046) | e5058f2, run 017; 0233fe5, run 023; 7e93175, run 025; 61efb93, run 027; 3e3a256, run 031; 944fc9e, run 032; 1cb1d27, run 036; 1101bcd, run 038; ed1c5f2, run 037; bff73b9, run 039; e14adbe, run 040; 28d4685, run 044; 65a08a4, run 045; b32f763, run 046 | open |
+| clk_cfg insertion and skew | 3.5 ns, 0.7 ns | 4.163 ns, 1.733 ns at ss; 2.379 ns, 1.039 ns at tt; 1.579 ns, 0.687 ns at ff (run 017); 3.592 ns, 1.521 ns at ss, 0.874 ns skew at tt, 1.328 ns, 0.581 ns at ff (run 023); 5.511 ns, 2.356 ns at ss behind the ECO's split leaf (run 025); 3.964 ns, 0.795 ns at ss (run 027); 3.844 ns, 0.720 ns at ss, 2.134 ns, 0.415 ns at tt, 1.394 ns, 0.263 ns at ff (run 031); 5.523 ns, 1.821 ns at ss, 3.090 ns, 1.041 ns at tt, 2.006 ns, 0.648 ns at ff (run 032); 5.523 ns, 1.822 ns at ss, 3.090 ns, 1.042 ns at tt, 2.005 ns, 0.648 ns at ff (run 036); 5.522 ns, 1.821 ns at ss, 3.089 ns, 1.041 ns at tt, 2.005 ns, 0.648 ns at ff (run 038); 4.142 ns, 0.919 ns at ss (run 037); 4.399 ns, 1.059 ns at ss (run 039); 4.474 ns, 0.641 ns at ss, 2.478 ns, 0.355 ns at tt, 1.624 ns, 0.218 ns at ff (run 040); 4.899 ns, 1.198 ns at ss (run 044); 4.342 ns, 0.865 ns at ss, 2.415 ns, 0.491 ns at tt, 1.582 ns, 0.324 ns at ff (run 045); 4.483 ns, 0.981 ns at ss (run 046); 4.185 ns, 0.718 ns at ss on the routed database before the ECO (run 048) | e5058f2, run 017; 0233fe5, run 023; 7e93175, run 025; 61efb93, run 027; 3e3a256, run 031; 944fc9e, run 032; 1cb1d27, run 036; 1101bcd, run 038; ed1c5f2, run 037; bff73b9, run 039; e14adbe, run 040; 28d4685, run 044; 65a08a4, run 045; b32f763, run 046; 490e574, run 048 | open |
 | clk_fe insertion and skew | 3.0 ns, 0.5 ns | 3.148 ns, 0.600 ns at ss; 1.741 ns, 0.354 ns at tt; 1.141 ns, 0.249 ns at ff; 2.986 ns, 0.481 ns at ss; 1.676 ns, 0.283 ns at tt; 1.115 ns, 0.192 ns at ff (run 025); 2.985 ns, 0.365 ns at ss (run 027); 3.071 ns, 0.386 ns at ss, 1.720 ns, 0.223 ns at tt, 1.141 ns, 0.154 ns at ff (run 031); 3.074 ns, 0.385 ns at ss, 1.722 ns, 0.220 ns at tt, 1.146 ns, 0.153 ns at ff (run 032); 3.064 ns, 0.383 ns at ss, 1.719 ns, 0.222 ns at tt, 1.146 ns, 0.154 ns at ff (run 036); 3.064 ns, 0.383 ns at ss, 1.719 ns, 0.222 ns at tt, 1.146 ns, 0.154 ns at ff (run 038); 3.068 ns, 0.384 ns at ss (run 039); 3.094 ns, 0.365 ns at ss, 1.732 ns, 0.210 ns at tt, 1.149 ns, 0.144 ns at ff (run 040); 2.838 ns, 0.545 ns at ss; 1.588 ns, 0.291 ns at tt (run 044); 2.604 ns, 0.300 ns at ss, 1.462 ns, 0.159 ns at tt, 0.959 ns, 0.091 ns at ff (run 045); 2.607 ns, 0.317 ns at ss (run 046) | e5058f2, run 017; 7e93175, run 025; 61efb93, run 027; 3e3a256, run 031; 944fc9e, run 032; 1cb1d27, run 036; 1101bcd, run 038; bff73b9, run 039; e14adbe, run 040; 28d4685, run 044; 65a08a4, run 045; b32f763, run 046 | met in runs 025, 027 and 045; 71 ps over at ss in run 031, 74 ps in run 032, 64 ps in runs 036 and 038, 68 ps in run 039, 94 ps in run 040; insertion met and skew 45 ps over at ss in run 044 |
 | Clock-pin slew at tt | at most 150 ps | 822.5 ps, 7,785 of 17,274 pins over (run 017, sign-off); 476 of 18,144 pins over, worst 1.894 ns on the detoured trunk (run 018, routed, before post-route repair, own STA count); 266.9 ps, 34 of 17,273 pins over (run 023, sign-off); 229.6 ps, 25 of 17,273 pins over (run 025, sign-off); 151.11 ps, 3 pins over (run 027, sign-off); 345.73 ps, 15 pins over (run 028); 228.95 ps, 12 pins over, behind the ECO's split copy of one clk_cfg leaf (run 031, sign-off); 174.32 ps, 6 pins over, behind the part of a split clk_cfg leaf that stays with the leaf buffer (run 032, sign-off); 136.887 ps, no pin over, with each split leaf moved to its registers (run 036, sign-off); 137.001 ps, no pin over (run 038, sign-off); 159.08 ps, 31 pins over (run 039, sign-off); 307.31 ps, 10 pins over (run 040, sign-off); 142.7 ps, no pin over (run 044, sign-off); 164.36 ps, 6 pins over, one clk_cfg leaf (run 045, sign-off) | e5058f2, run 017; e9625a9, run 018; 0233fe5, run 023; 7e93175, run 025; 61efb93, run 027; c54684d, run 028; 3e3a256, run 031; 944fc9e, run 032; 1cb1d27, run 036; 1101bcd, run 038; bff73b9, run 039; e14adbe, run 040; 28d4685, run 044; 65a08a4, run 045 | open (met in runs 036, 038 and 044) |
 | Slew and capacitance, every corner | 0.5 ns and Liberty's limits | 27,779 slew pins at ss, 4 over capacitance (run 017, sign-off); 2,046 slew and 36 capacitance violators over all scenes (run 018, routed, before post-route repair, ECO session); 1,019 slew pins at ss and 17 over capacitance, on the nets that the ECO's route sent round (run 023, sign-off); 792 slew pins at ss, 10 over capacitance; the worst behind a clkbuf_1 that the ECO's repair put on a 564 um net (run 025, sign-off); 886 slew pins at ss, 4 over capacitance (run 027); 918 and 4 (run 028); 452 slew pins at ss, 101 at tt, 8 at ff, none over capacitance, with a second repair on the global-route estimate (run 031, sign-off); 392 slew pins at ss, 46 at tt, 27 at ff, 6 over capacitance at ss and 1 at tt, the worst on two nets that the ECO's reroute sent round (run 032, sign-off); 373 slew pins at ss, 34 at tt, 7 at ff, 1 over capacitance at ss, a hold buffer on a 155 um net that the ECO's global route sent round (run 036, sign-off); 196 slew pins at ss, 12 at tt, 3 at ff, 40 of those at ss on the clock trees, none over capacitance, after the ECO's second pass (run 038, sign-off); 247 slew pins at ss, 34 at tt, 9 at ff, none over capacitance (run 039, sign-off); 193 slew pins at ss, 15 at tt, none at ff, none over capacitance (run 040, sign-off); 112 slew pins at ss, 8 at tt, none at ff, none over capacitance (run 044, sign-off); 183 slew pins at ss, 18 at tt, 3 at ff, none over capacitance (run 045, sign-off) | e5058f2, run 017; e9625a9, run 018; 0233fe5, run 023; 7e93175, run 025; 61efb93, run 027; c54684d, run 028; 3e3a256, run 031; 944fc9e, run 032; 1cb1d27, run 036; 1101bcd, run 038; bff73b9, run 039; e14adbe, run 040; 28d4685, run 044; 65a08a4, run 045 | open |
