@@ -16,6 +16,12 @@ clock-tree stage 340 s and 63 s (two modes), the route 4,394 s, with no
 overflow after the global route's repair and no violation after detailed
 routing.
 
+Runs 049 (commit 5f3e55c) and 050 (commits 54428ba to 1d992e9, each
+restarted after a trial below stopped) were ``make signoff`` from empty
+build folders with the step of section 2, and were stopped before their
+ECO, once the trials had shown its faults and the time left no longer
+held a full run.
+
 The trials copy run 048's build folder into a clone of the named commit
 and run make from the ECO, at seven threads. Their figures are not those
 of a run from an empty build folder.
@@ -126,7 +132,26 @@ ECO_CFG_SKEW_TARGET=0.55, and trial 048b ``make eco`` on the same commit
 without it (the ECO of run 045), both from run 048's routed database,
 from 00:16 UTC.
 
-FIGURES_048
+Trial 048u changed 11 leaves in its first pass: the access gate's leaves
+1 to 4 took clkdlybuf4s15_2 and clkdlybuf4s25_2 (leaf 2 from 3.640 to
+3.890 ns), leaf 0 clkbuf_4 and leaf 5 clkbuf_8, and five single-register
+mask-gate leaves clkdlybuf4s18_2 (the ECO's derated arrivals). It passed
+over the three leaf copies that the split had just made, and the padded
+free leaves with 7 to 11 registers kept clkbuf_16. After the first pass,
+its reroute and two antenna rounds (one net left for the next pass)::
+
+    ss func  setup -0.536 ns  hold -0.078 ns;  ss shift setup -1.039 ns
+    violators: slew 370, capacitance 1;  hold cells 2,305 (2.29%)
+    clock report on eco.odb: clk_cfg 4.334 ns, 0.784 ns at ss
+                             (0.444 ns at tt, 0.291 ns at ff)
+
+The earliest register is now u_regs.access_addr_q[2] on leaf 0 (9
+registers, where no delay cell kept 120 ps at tt), and the latest
+u_regs.error_q[9] at 4.334 ns, on a leaf copy that the split had just made
+with a copy of its clkdlybuf4s50_2 pad, as in run 045. That copy is routed
+by the third pass, where the step may give its pad a faster cell. The
+second and third passes had not ended when this record was written, so
+the trial's final skew is not known. BASELINE_048B
 
 4. Open
 =======

@@ -79,3 +79,6 @@ ci-54a14b5,54a14b5,make ci on a clean clone (function sign-off with coverage and
 045-full-run,65a08a4,sign-off (make signoff from an empty build folder),0.062,0,0.051,0,0,989550,40270,"SIGNOFF FAIL 26 passed; clocks failed on clock-pin slew at tt (164.36 ps, 6 pins behind a clk_cfg far leaf); electrical (183/18/3 slew pins at ss/tt/ff) and record open; setup +0.069 func, +0.062 shift; hold cells 2.34%; clock report clk_fe 2.604/0.300 ns, clk_cfg 4.342/0.865 ns, clk_core 6.495/1.334 ns at ss; seven threads from 15:18 UTC (runs/045-full-run.rst)"
 046-full-run,b32f763,"ECO pass 3 (make signoff, stopped in views)",0.065,0,0.050,0,,990261,40270,"clk_core's old upper-net split: clock report clk_core 7.365/2.274 ns, clk_cfg 4.483/0.981 ns, clk_fe 2.607/0.317 ns at ss; shift +0.092 ns; 157 slew pins (ECO count); hold cells 2.63%; reverted in 81d5e2f; seven threads from 15:30 UTC (runs/045-full-run.rst)"
 047-full-run,66e90ca,"ECO pass 2 (make signoff, stopped in pass 3)",-1.341,-7.356,0.044,0,,1007797,40270,"clk_cfg leaves given delay stages on the extracted route (38 in pass 1) and slew repaired to 20% under the limit in passes 2 and 3: pass 2 left func -0.513 ns, shift -1.341 ns, 1,384 slew pins, hold cells 2.72%, clk_cfg 3.900 to 5.500 ns at ss; reverted in 6e3bf2f; twelve threads from 18:27 UTC (runs/045-full-run.rst)"
+048-full-run,490e574,"route (make signoff from an empty build folder, stopped in the ECO)",-1.182,-8.406,-0.378,0,0,978158,,"run 045's flow on a new machine: route 4,394 s, 0 overflow, 0 violations; extracted route at ss: setup -0.693 func, -1.182 shift, hold -0.378; 1,229 slew violators over all scenes; hold cells 1.87%; clock report on route.odb: clk_cfg 4.185/0.718 ns, clk_core 6.480/1.332 ns, clk_fe 2.542/0.307 ns at ss; seven threads from 20:35 UTC (runs/048-trials.rst)"
+048t-cfg-leaves,2349885,ECO pass 1 (trial on run 048's routed database),-1.056,-3.492,-0.970,,,987851,,"clk_cfg leaf step at 0.55 ns: 14 leaves resized, three of them leaf copies on estimated nets; a clkdlybuf4s18_2 copy drove u_regs.error_q[17] through 1.26 ns once routed; clock report on eco.odb clk_cfg 5.021/1.472 ns at ss; slew 374; hold cells 2.29%; stopped in pass 2 (runs/048-trials.rst)"
+048u-cfg-leaves,0197e2d,ECO pass 1 (trial on run 048's routed database),-1.039,-3.447,-0.078,,,987909,,"clk_cfg leaf step at 0.55 ns (ECO_CFG_SKEW_TARGET) on routed leaves only: 11 leaves resized; func setup -0.536 ns; clock report on eco.odb clk_cfg 4.334/0.784 ns at ss, 0.444 at tt, 0.291 at ff; slew 370, capacitance 1; hold cells 2.29%; later passes not ended when recorded (runs/048-trials.rst)"

@@ -60,10 +60,15 @@ gate's leaves beside the root (3.467 ns) to the threshold gates' leaves in
 the north (4.185 ns), so the skew is set by the tree between gated leaves
 and not only by the far padded leaves. An ECO step that moves clk_cfg's
 leaves toward a 0.55 ns window by resizing pads and leaf buffers in place
-was tried from that database (trials 048t and 048u). TRIAL_SUMMARY The step
+was tried from that database (trials 048t and 048u). After its first ECO
+pass, trial 048u read clk_cfg at 4.334 ns and 0.784 ns at ss, the latest
+register again behind a leaf copy that the pass's leaf split had just made,
+with setup at -0.536 ns and hold at -0.078 ns at ss left to the later
+passes, which had not ended when this was written. The step
 stays in flow/eco.tcl for trials and acts only where ECO_CFG_SKEW_TARGET is
-set, which make never does; without it the ECO is run 045's (commit
-0197e2d). No run of this round went through sign-off.
+set, which make never does; without it the step does nothing and the ECO
+does what run 045's did (commit 0197e2d). No run of this round went
+through sign-off.
 
 Known misses of the project's own checks: `make check-scan` looks at the
 flop before each lockup latch and at each chain's tail for a synchronizer's
