@@ -1015,19 +1015,27 @@ proc cfg_routed {leaf} {
   return 1
 }
 
+# The cells of CELLS no wider than INST's own cell, which can take its
+# place without moving it or its neighbours
+proc cfg_fitting {inst cells} {
+  set width [[$inst getMaster] getWidth]
+  set fitting {}
+  foreach cell $cells {
+    if {[[[ord::get_db] findMaster $cell] getWidth] <= $width} {
+      lappend fitting $cell
+    }
+  }
+  return $fitting
+}
+
 # The cell of CELLS, no wider than INST's own, whose latest register of
 # PINS comes nearest BOUND without passing it, or the fastest when none
 # stays within it; with SLEW set, only cells that keep the pins within the
 # leaf slew limit at tt. Returns the cell and the latest arrival.
 proc cfg_late_cell {inst cells pins bound slew} {
-  set width [[$inst getMaster] getWidth]
   set best ""
-  foreach cell $cells {
-    set candidate [[ord::get_db] findMaster $cell]
-    if {[$candidate getWidth] > $width} {
-      continue
-    }
-    $inst swapMaster $candidate
+  foreach cell [cfg_fitting $inst $cells] {
+    $inst swapMaster [[ord::get_db] findMaster $cell]
     lassign [cfg_range $pins] low latest
     if {$slew && [worst_typical_slew $pins] > $::leaf_slew_limit} {
       continue
@@ -1109,14 +1117,9 @@ if {$cfg_skew_target ne "none" && $pass in {1 3}} {
       continue
     }
     set master [[$leaf getMaster] getName]
-    set width  [[$leaf getMaster] getWidth]
     set best ""
-    foreach cell $cfg_leaf_cells {
-      set candidate [[ord::get_db] findMaster $cell]
-      if {[$candidate getWidth] > $width} {
-        continue
-      }
-      $leaf swapMaster $candidate
+    foreach cell [cfg_fitting $leaf $cfg_leaf_cells] {
+      $leaf swapMaster [[ord::get_db] findMaster $cell]
       lassign [cfg_range $pins] earliest latest
       if {$latest > $cfg_high || [worst_typical_slew $pins] > $leaf_slew_limit} {
         continue
