@@ -122,7 +122,11 @@ Commit 0197e2d judges only leaves whose own net keeps its pins and wire
 and whose input nets keep their wires, and none that the pass moved, and
 lets a late leaf give back a delay cell in its place. It also puts the
 step out of the flow: it acts only where ECO_CFG_SKEW_TARGET is set, which
-make never does, so the flow's ECO is that of run 045.
+make never does, so the flow's ECO is that of run 045. Commit ca21bc6
+lets the two choices share one list of the cells that fit in place; a
+first pass of eco.tcl on run 048's routed database with the target set
+printed the same 11 leaf changes as trial 048u and was stopped after its
+hold repair.
 
 3. Trials 048u and 048b
 =======================
@@ -151,7 +155,19 @@ u_regs.error_q[9] at 4.334 ns, on a leaf copy that the split had just made
 with a copy of its clkdlybuf4s50_2 pad, as in run 045. That copy is routed
 by the third pass, where the step may give its pad a faster cell. The
 second and third passes had not ended when this record was written, so
-the trial's final skew is not known. BASELINE_048B
+the trial's final skew is not known.
+
+Trial 048b, the same first pass without the step, ended with::
+
+    ss func  setup -0.530 ns  hold -0.081 ns;  ss shift setup -1.032 ns
+    violators: slew 371, capacitance 1;  hold cells 2,305 (2.29%)
+    clock report on eco.odb: clk_cfg 4.339 ns, 0.862 ns at ss
+                             (0.489 ns at tt, 0.323 ns at ff)
+
+so the first pass of run 045's ECO already sets clk_cfg's final figures
+(4.342 ns and 0.865 ns in run 045), and the step took 78 ps off the skew
+at ss for the same setup, hold, slew and hold-cell figures within 6 ps and
+one pin. Trial 048b was stopped after its first pass.
 
 4. Open
 =======

@@ -82,3 +82,4 @@ ci-54a14b5,54a14b5,make ci on a clean clone (function sign-off with coverage and
 048-full-run,490e574,"route (make signoff from an empty build folder, stopped in the ECO)",-1.182,-8.406,-0.378,0,0,978158,,"run 045's flow on a new machine: route 4,394 s, 0 overflow, 0 violations; extracted route at ss: setup -0.693 func, -1.182 shift, hold -0.378; 1,229 slew violators over all scenes; hold cells 1.87%; clock report on route.odb: clk_cfg 4.185/0.718 ns, clk_core 6.480/1.332 ns, clk_fe 2.542/0.307 ns at ss; seven threads from 20:35 UTC (runs/048-trials.rst)"
 048t-cfg-leaves,2349885,ECO pass 1 (trial on run 048's routed database),-1.056,-3.492,-0.970,,,987851,,"clk_cfg leaf step at 0.55 ns: 14 leaves resized, three of them leaf copies on estimated nets; a clkdlybuf4s18_2 copy drove u_regs.error_q[17] through 1.26 ns once routed; clock report on eco.odb clk_cfg 5.021/1.472 ns at ss; slew 374; hold cells 2.29%; stopped in pass 2 (runs/048-trials.rst)"
 048u-cfg-leaves,0197e2d,ECO pass 1 (trial on run 048's routed database),-1.039,-3.447,-0.078,,,987909,,"clk_cfg leaf step at 0.55 ns (ECO_CFG_SKEW_TARGET) on routed leaves only: 11 leaves resized; func setup -0.536 ns; clock report on eco.odb clk_cfg 4.334/0.784 ns at ss, 0.444 at tt, 0.291 at ff; slew 370, capacitance 1; hold cells 2.29%; later passes not ended when recorded (runs/048-trials.rst)"
+048b-eco-pass1,0197e2d,ECO pass 1 (trial on run 048's routed database),-1.032,-3.407,-0.081,,,988076,,"run 045's ECO (the clk_cfg leaf step off): func setup -0.530 ns; clock report on eco.odb clk_cfg 4.339/0.862 ns at ss, 0.489 at tt, 0.323 at ff; slew 371, capacitance 1; hold cells 2.29%; stopped after pass 1 (runs/048-trials.rst)"

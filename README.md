@@ -61,7 +61,8 @@ the north (4.185 ns), so the skew is set by the tree between gated leaves
 and not only by the far padded leaves. An ECO step that moves clk_cfg's
 leaves toward a 0.55 ns window by resizing pads and leaf buffers in place
 was tried from that database (trials 048t and 048u). After its first ECO
-pass, trial 048u read clk_cfg at 4.334 ns and 0.784 ns at ss, the latest
+pass, trial 048u read clk_cfg at 4.334 ns and 0.784 ns at ss, against
+4.339 ns and 0.862 ns for the same pass without the step (trial 048b), the latest
 register again behind a leaf copy that the pass's leaf split had just made,
 with setup at -0.536 ns and hold at -0.078 ns at ss left to the later
 passes, which had not ended when this was written. The step
