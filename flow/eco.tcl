@@ -794,6 +794,360 @@ if {$pass == 1} {
 puts "eco: $port_pads delay stages for $port_registers_early early clk_core port registers"
 step_done "port registers"
 
+# ==============================================================================
+# clk_cfg leaves against the skew limit
+# ==============================================================================
+
+# clk_cfg's leaves spread further once routed and extracted than on the
+# placement estimate that built the tree. The earliest are the access gate's
+# leaves beside the root, the latest the far leaves behind long upper nets:
+# the padded free leaves, whose delay cells' delay grows fast with the
+# routed input slew, and the gated leaves in the north. The step is for
+# trials and acts only where ECO_CFG_SKEW_TARGET (ns) is set; make never
+# sets it, so the flow's ECO leaves the clk_cfg leaves as the tree stage
+# built them. With it set, in the first and third passes, at ss, on the
+# leaves that can be judged on the extracted route:
+# - each clk_cfg leaf whose latest register is more than the target after
+#   the earliest clk_cfg register takes, in the leaf's place where a delay
+#   cell stands there and then in its pad, the cell no wider than the one
+#   there whose latest register comes nearest that bound without passing
+#   it, or the fastest when none stays within;
+# - then each clk_cfg leaf whose earliest register is more than the target
+#   before the latest clk_cfg register takes the leaf cell, among the clock
+#   buffers and delay cells no wider than its own, that keeps its registers
+#   within 120 ps at tt and no later than the latest clk_cfg register, and
+#   brings its earliest register to that bound with the least change, or
+#   nearest to it. A smaller buffer alone gains little, since the gate or
+#   pad ahead of it then drives less and speeds up; a delay cell in the
+#   leaf's place delays its registers without a stage.
+# A narrower cell keeps its place, so no other cell moves, and the step
+# adds no stage. The hold repair below meets the hold that the changed
+# arrivals take.
+set cfg_scene       ss_100C_1v60_func
+set cfg_pad_cells {
+  sky130_fd_sc_hd__clkbuf_4
+  sky130_fd_sc_hd__clkbuf_2
+  sky130_fd_sc_hd__clkdlybuf4s15_2
+  sky130_fd_sc_hd__clkdlybuf4s18_2
+  sky130_fd_sc_hd__clkdlybuf4s25_2
+  sky130_fd_sc_hd__clkdlybuf4s50_2
+}
+set cfg_leaf_cells {
+  sky130_fd_sc_hd__clkbuf_16
+  sky130_fd_sc_hd__clkbuf_8
+  sky130_fd_sc_hd__clkbuf_4
+  sky130_fd_sc_hd__clkbuf_2
+  sky130_fd_sc_hd__clkbuf_1
+  sky130_fd_sc_hd__clkdlybuf4s15_2
+  sky130_fd_sc_hd__clkdlybuf4s18_2
+  sky130_fd_sc_hd__clkdlybuf4s25_2
+  sky130_fd_sc_hd__clkdlybuf4s50_2
+}
+
+# Register clock pins on a clock net, or "" where the net also drives a
+# clock cell
+proc register_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[regexp {__s?df} $master] && [regexp {^CLK} [[$iterm getMTerm] getName]]} {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    } elseif {[regexp {__(clkbuf|clkdlybuf4s[0-9]+|sdlclkp|buf)_} $master]} {
+      return ""
+    }
+  }
+  return $pins
+}
+
+# clk_cfg's latest rising arrival at ss at the clock pin PIN, or "" where
+# the report gives none
+proc cfg_arrival {pin} {
+  utl::redirectStringBegin
+  report_arrival -scene $::cfg_scene [get_pins $pin]
+  set log [utl::redirectStringEnd]
+  if {[regexp {\(clk_cfg \^\) r [-0-9.]+:([-0-9.]+)} $log -> arrival]} {
+    return $arrival
+  }
+  return ""
+}
+
+# Earliest and latest clk_cfg arrival at ss over PINS, "" "" where no pin
+# has one
+proc cfg_range {pins} {
+  set low  ""
+  set high ""
+  foreach pin $pins {
+    set arrival [cfg_arrival $pin]
+    if {$arrival eq ""} {
+      continue
+    }
+    if {$low eq "" || $arrival < $low} {
+      set low $arrival
+    }
+    if {$high eq "" || $arrival > $high} {
+      set high $arrival
+    }
+  }
+  return [list $low $high]
+}
+
+# Instance that drives NET, or ""
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Worst slew at tt over PINS
+proc worst_typical_slew {pins} {
+  set worst 0.0
+  foreach pin $pins {
+    set worst [expr {max($worst, [typical_slew $pin])}]
+  }
+  return $worst
+}
+
+# clk_cfg leaf buffers and their register pins, and the earliest and latest
+# clk_cfg register. The leaves are found from the clk_cfg mux's output
+# through the clock buffers, delay cells and gates below it, since the
+# arrival report at a clk_core register can also carry clk_cfg's data
+# arrivals through the clock muxes' selects.
+proc cfg_leaves {} {
+  set mux [$::block findInst u_clk_cfg_mux.u_cell]
+  if {$mux eq "NULL"} {
+    error "no u_clk_cfg_mux.u_cell"
+  }
+  set leaves [dict create]
+  set low  ""
+  set high ""
+  set unread 0
+  set pending [list [[$mux findITerm X] getNet]]
+  set seen [dict create]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {__(clkbuf|clkdlybuf4s[0-9]+|buf)_} $master]} {
+        set out [[$inst findITerm X] getNet]
+      } elseif {[string match *__sdlclkp_* $master]} {
+        set out [[$inst findITerm GCLK] getNet]
+      } else {
+        continue
+      }
+      if {$out eq "NULL"} {
+        continue
+      }
+      lappend pending $out
+      set pins [register_pins $out]
+      if {[llength $pins] == 0 || ![regexp {__(clkbuf|clkdlybuf4s[0-9]+)_} $master]} {
+        continue
+      }
+      lassign [cfg_range $pins] leaf_low leaf_high
+      if {$leaf_low eq ""} {
+        incr unread
+        continue
+      }
+      dict set leaves [$inst getName] $pins
+      if {$low eq "" || $leaf_low < $low} {
+        set low $leaf_low
+      }
+      if {$high eq "" || $leaf_high > $high} {
+        set high $leaf_high
+      }
+    }
+  }
+  if {$low eq ""} {
+    error "no clk_cfg leaf in $::cfg_scene"
+  }
+  if {$unread > 0} {
+    puts "eco: $unread clk_cfg leaves without an arrival at ss left out"
+  }
+  # A spread of several ns is no clock arrival but a misread report
+  if {$high - $low > 2.0} {
+    error [format "clk_cfg registers read from %.3f to %.3f ns at ss" $low $high]
+  }
+  return [list $leaves $low $high]
+}
+
+# A leaf is judged only on the extracted route: its own net keeps its pins
+# and its wire, its input net and its pad's input net keep their wires, and
+# no step of this pass moved it. A leaf that the split above created, moved
+# or left with fewer registers is timed on estimates or on a stale network,
+# and a delay cell chosen on them drove its registers through 1.26 ns once
+# routed in the first trial of this step.
+proc cfg_routed {leaf} {
+  if {[dict exists $::moved_clock_cells [$leaf getName]]} {
+    return 0
+  }
+  set out [[$leaf findITerm X] getNet]
+  if {$out eq "NULL" || ![dict exists $::pins_before [$out getName]] ||
+      [dict get $::pins_before [$out getName]] ne [net_pins $out]} {
+    return 0
+  }
+  set nets [list [[$leaf findITerm X] getNet] [[$leaf findITerm A] getNet]]
+  set driver [driver_of [lindex $nets 1]]
+  if {$driver ne "" && [$driver findITerm A] ne "NULL"} {
+    if {[dict exists $::moved_clock_cells [$driver getName]]} {
+      return 0
+    }
+    lappend nets [[$driver findITerm A] getNet]
+  }
+  foreach net $nets {
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The cells of CELLS no wider than INST's own cell, which can take its
+# place without moving it or its neighbours
+proc cfg_fitting {inst cells} {
+  set width [[$inst getMaster] getWidth]
+  set fitting {}
+  foreach cell $cells {
+    if {[[[ord::get_db] findMaster $cell] getWidth] <= $width} {
+      lappend fitting $cell
+    }
+  }
+  return $fitting
+}
+
+# The cell of CELLS, no wider than INST's own, whose latest register of
+# PINS comes nearest BOUND without passing it, or the fastest when none
+# stays within it; with SLEW set, only cells that keep the pins within the
+# leaf slew limit at tt. Returns the cell and the latest arrival.
+proc cfg_late_cell {inst cells pins bound slew} {
+  set best ""
+  foreach cell [cfg_fitting $inst $cells] {
+    $inst swapMaster [[ord::get_db] findMaster $cell]
+    lassign [cfg_range $pins] low latest
+    if {$slew && [worst_typical_slew $pins] > $::leaf_slew_limit} {
+      continue
+    }
+    set within [expr {$latest <= $bound}]
+    if {$best eq "" || ($within && (!$best_within || $latest > $best_latest)) ||
+        (!$within && !$best_within && $latest < $best_latest)} {
+      set best $cell
+      set best_latest $latest
+      set best_within $within
+    }
+  }
+  return [list $best $best_latest]
+}
+
+# ECO_CFG_SKEW_TARGET turns the step on for a trial; make never sets it,
+# and without it the step does nothing.
+set cfg_skew_target [expr {[info exists ::env(ECO_CFG_SKEW_TARGET)] ? $::env(ECO_CFG_SKEW_TARGET) : "none"}]
+set cfg_pads_changed   0
+set cfg_leaves_changed 0
+if {$cfg_skew_target ne "none" && $pass in {1 3}} {
+  lassign [cfg_leaves] cfg_leaf_set cfg_low cfg_high
+  set cfg_bound [expr {$cfg_low + $cfg_skew_target}]
+  puts [format "eco: %d clk_cfg leaves, registers %.3f to %.3f ns at ss, late bound %.3f ns" \
+    [dict size $cfg_leaf_set] $cfg_low $cfg_high $cfg_bound]
+
+  # Late leaves: a delay cell in the leaf's place first, then the pad
+  dict for {name pins} $cfg_leaf_set {
+    set leaf [$block findInst $name]
+    if {![cfg_routed $leaf]} {
+      continue
+    }
+    lassign [cfg_range $pins] before_low before
+    if {$before <= $cfg_bound} {
+      continue
+    }
+    set stages {}
+    if {[regexp {__clkdlybuf4s} [[$leaf getMaster] getName]]} {
+      lappend stages [list $leaf $cfg_leaf_cells 1]
+    }
+    set pad [driver_of [[$leaf findITerm A] getNet]]
+    if {$pad ne "" && [regexp {^clock_pad|_pad$} [$pad getName]] &&
+        [[$pad getMaster] getName] in $cfg_pad_cells &&
+        [llength [[[$pad findITerm X] getNet] getITerms]] == 2} {
+      lappend stages [list $pad $cfg_pad_cells 0]
+    }
+    foreach stage $stages {
+      lassign $stage inst cells slew
+      set master [[$inst getMaster] getName]
+      lassign [cfg_late_cell $inst $cells $pins $cfg_bound $slew] best latest
+      if {$best eq ""} {
+        set best $master
+      }
+      $inst swapMaster [[ord::get_db] findMaster $best]
+      lassign [cfg_range $pins] low latest
+      puts [format "eco: %s from %s to %s for %d clk_cfg registers, latest %.3f to %.3f ns" [$inst getName] \
+        [regsub {^sky130_fd_sc_hd__} $master ""] [regsub {^sky130_fd_sc_hd__} $best ""] [llength $pins] \
+        $before $latest]
+      incr cfg_pads_changed [expr {$master ne $best}]
+      if {$latest <= $cfg_bound} {
+        break
+      }
+    }
+  }
+
+  lassign [cfg_leaves] cfg_leaf_set cfg_low cfg_high
+  set cfg_floor [expr {$cfg_high - $cfg_skew_target}]
+  puts [format "eco: clk_cfg registers %.3f to %.3f ns at ss after the late leaves, early bound %.3f ns" \
+    $cfg_low $cfg_high $cfg_floor]
+
+  # Early leaves: a smaller buffer or a delay cell in the leaf's place
+  dict for {name pins} $cfg_leaf_set {
+    set leaf [$block findInst $name]
+    if {![cfg_routed $leaf]} {
+      continue
+    }
+    lassign [cfg_range $pins] before before_high
+    if {$before >= $cfg_floor} {
+      continue
+    }
+    set master [[$leaf getMaster] getName]
+    set best ""
+    foreach cell [cfg_fitting $leaf $cfg_leaf_cells] {
+      $leaf swapMaster [[ord::get_db] findMaster $cell]
+      lassign [cfg_range $pins] earliest latest
+      if {$latest > $cfg_high || [worst_typical_slew $pins] > $leaf_slew_limit} {
+        continue
+      }
+      set reached [expr {$earliest >= $cfg_floor}]
+      if {$best eq "" || ($reached && (!$best_reached || $earliest < $best_earliest)) ||
+          (!$reached && !$best_reached && $earliest > $best_earliest)} {
+        set best $cell
+        set best_earliest $earliest
+        set best_reached $reached
+      }
+    }
+    if {$best eq ""} {
+      set best $master
+      set best_earliest $before
+    }
+    $leaf swapMaster [[ord::get_db] findMaster $best]
+    puts [format "eco: leaf %s from %s to %s for %d clk_cfg registers, earliest %.3f to %.3f ns" $name \
+      [regsub {^sky130_fd_sc_hd__} $master ""] [regsub {^sky130_fd_sc_hd__} $best ""] [llength $pins] \
+      $before $best_earliest]
+    incr cfg_leaves_changed [expr {$master ne $best}]
+  }
+  lassign [cfg_leaves] cfg_leaf_set cfg_low cfg_high
+  puts [format "eco: %d late and %d early clk_cfg leaf stages take another cell, registers %.3f to %.3f ns at ss" \
+    $cfg_pads_changed $cfg_leaves_changed $cfg_low $cfg_high]
+  step_done "clk_cfg leaves"
+}
+
 # The first pass chooses each delay stage on its delay alone, before the
 # stage is routed, and the weaker cells of the list can then drive their
 # registers past the 150 ps slew limit at tt. The third pass chooses each
