@@ -98,7 +98,13 @@ clk_core at 6.495 ns and 1.334 ns at ss, clk_cfg at 4.342 ns and 0.865 ns,
 and clk_fe at 2.604 ns and 0.300 ns, within its limits at every corner
 (RF-6 open for clk_core and clk_cfg); its hold report met every corner,
 mode and clock pair, clk_cfg to clk_core at +0.305, +0.082 and +0.063 ns
-(RF-9 partial). A row reads pass when every
+(RF-9 partial). Run 048 (commit 490e574, the same flow from an empty
+build folder, stopped after the route stage, runs/048-trials.rst) read
+clk_cfg at 4.185 ns and 0.718 ns at ss on its routed database before the
+ECO, clk_core at 6.480 ns and 1.332 ns and clk_fe at 2.542 ns and 0.307 ns
+(RF-6 open); trial 048u's first ECO pass on that database, with the clk_cfg
+leaf step that the flow leaves off, read clk_cfg at 4.334 ns and 0.784 ns,
+against 4.339 ns and 0.862 ns without it (trial 048b). A row reads pass when every
 test that covers it passes, partial when some do, open when none has run or
 passed, and done when the recorded run settles it.
 

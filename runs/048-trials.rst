@@ -22,6 +22,10 @@ build folders with the step of section 2, and were stopped before their
 ECO, once the trials had shown its faults and the time left no longer
 held a full run.
 
+The routed layout of run 048, with the met3 and met4 wires of the clock
+trees in red, is runs/048-route.png (flow/layout_image.py on a DEF written
+from route.odb); it is the layout that every trial below starts from.
+
 The trials copy run 048's build folder into a clone of the named commit
 and run make from the ECO, at seven threads. Their figures are not those
 of a run from an empty build folder.
